@@ -1,0 +1,294 @@
+Thalassa-TMC sector correlator
+==============================
+
+The block correlates the tracks of one 60-degree phi sector with the muon stubs of its four stations.
+For every track it keeps the two stubs nearest to the expected position in each station, scores each of the 144 track-stub pairs with a small INT8 network, and gives each stub to the track that scores highest.
+Tracks left with stubs in fewer than two stations are dropped, and the survivors leave as candidates.
+An event arrives every 150 core cycles (one every 150 ns at 1.0 GHz), and the scoring array takes one pair per cycle, so the whole pipeline runs on a fixed schedule and every event leaves at the same latency.
+
+The block is implemented flat as one level, ``tmc_top``, on ASAP7 with the metal stack cut to M1-M7.
+This document is the specification.
+The ports, registers and the outcome of colliding requests are given in the interface specification (``doc/interface.rst``).
+
+Parameters
+----------
+
+================  =========  ===========================================================
+name              value      meaning
+================  =========  ===========================================================
+``HIDDEN``        6 (4..8)   hidden columns of the network, one weight SRAM each
+tracks            18         track slots in an event
+stubs             8          stub slots per station, 4 stations
+pairs             144        18 tracks x 4 stations x 2 nearest stubs
+event interval    150        core cycles between accepted events, at least
+================  =========  ===========================================================
+
+Words
+-----
+
+Track word (46 bits, ``trk_data``)
+
+=========  =======  ==========  ===========================================
+bits       field    format      meaning
+=========  =======  ==========  ===========================================
+[45:43]    quality  unsigned 3  reconstruction quality
+[42:38]    pt       unsigned 5  transverse momentum code
+[37:26]    eta      signed 12   track eta
+[25:14]    phi      unsigned 12 track phi, wraps at 4096
+[13:0]     curv     signed 14   signed curvature (charge over momentum)
+=========  =======  ==========  ===========================================
+
+The rank word of a track is ``{quality, pt}``, 8 bits, as in the ranking words of the sorter described in "The Muon Sorter in the CMS Drift Tubes Regional Trigger", section II.
+A higher rank word is the better track.
+
+Stub word (32 bits, ``stubN_data``)
+
+=========  =======  ==========  ===========================================
+bits       field    format      meaning
+=========  =======  ==========  ===========================================
+[31:20]    phi      unsigned 12 stub phi, same units as the track phi
+[19:8]     eta      signed 12   stub eta, same units as the track eta
+[7:0]      bend     signed 8    bending angle of the stub
+=========  =======  ==========  ===========================================
+
+Candidate word (48 bits, ``cand_data``)
+
+=========  ===========  ======================================================
+bits       field        source
+=========  ===========  ======================================================
+[47:40]    rank         track quality and pt, ``{quality, pt}``
+[39:28]    phi          track phi
+[27:16]    eta          track eta
+[15:12]    stations     station mask: bit s is set when the track owns a stub of station s
+[11:7]     slot         track slot, 0 to 17
+[6:0]      curv         track curvature bits [13:7] (charge and coarse curvature)
+=========  ===========  ======================================================
+
+Lookup words
+~~~~~~~~~~~~
+
+Each station has two 256x32 lookup SRAMs, A and B, read at the same index.
+The index of a track is ``{curv[13:10], eta[11:8]}`` (curvature bin in the upper four bits).
+
+Lookup A
+
+=========  ==========  ===========  =============================================
+bits       field       format       meaning
+=========  ==========  ===========  =============================================
+[31:20]    phi_exp     signed 12    expected stub phi minus track phi
+[19:12]    eta_exp     signed 8     expected stub eta minus track eta
+[11:4]     bend_exp    signed 8     expected bend
+[3:0]      bend_shift  unsigned 4   right shift of the bend residual
+=========  ==========  ===========  =============================================
+
+Lookup B
+
+=========  ==========  ===========  =============================================
+bits       field       format       meaning
+=========  ==========  ===========  =============================================
+[31:24]    phi_half    unsigned 8   phi window half-width
+[23:16]    eta_half    unsigned 8   eta window half-width
+[15:8]     phi_recip   unsigned 8   phi normalisation, about 32512 / phi_half
+[7:0]      eta_recip   unsigned 8   eta normalisation, about 32512 / eta_half
+=========  ==========  ===========  =============================================
+
+Weight words
+~~~~~~~~~~~~
+
+The weight SRAMs are 128x64.
+A pair of track t and station s reads every weight SRAM at the weight index ``{s[1:0], eta[11:7]}`` of its track (7 bits).
+
+Hidden column j (``j < HIDDEN``)
+
+=========  ===========  ==========  ================================================
+bits       field        format      meaning
+=========  ===========  ==========  ================================================
+[8i+7:8i]  w[i]         signed 8    weight of feature i, i = 0..5
+[59:48]    bias         signed 12   hidden bias, added as ``bias * 16``
+[63:60]    out_bias     4 bits      slice j of the output bias (columns 0 to 3 only)
+=========  ===========  ==========  ================================================
+
+The 16-bit output bias is ``{slice 3, slice 2, slice 1, slice 0}``, where slice c is bits [63:60] of hidden column c.
+Bits [63:60] of columns 4 and above are not used.
+The bias is carried this way so that the output SRAM holds only weights at every ``HIDDEN`` from 4 to 8, and one read of each SRAM per pair serves the whole network.
+
+Output column
+
+=========  ==========  ==========  ================================================
+bits       field       format      meaning
+=========  ==========  ==========  ================================================
+[8j+7:8j]  v[j]        signed 8    output weight of hidden unit j, j < HIDDEN
+=========  ==========  ==========  ================================================
+
+Bits above ``8*HIDDEN-1`` are not used.
+
+Function
+--------
+
+Frames
+~~~~~~
+
+Cycles are core clock cycles, and a signal is "at the port" in the cycle whose closing edge samples it.
+
+- An event starts in the cycle in which ``trk_sof`` is high at the port, run is set in the core (see below) and the start is accepted. That cycle is frame cycle 0 of the event.
+- A start is accepted when no event was accepted before it since reset, or when at least 150 cycles have passed since the last accepted start.
+  A start less than 150 cycles after the last accepted one is an overrun. It is counted, and its event is dropped whole.
+- The overrun also closes every open track and stub window of the event in flight.
+  From that cycle on, valid words are discarded (and counted as stray) until the next accepted start.
+  The event in flight keeps the slots that it received before the overrun and is processed on its normal schedule.
+- A start that comes while run is clear in the core, or while a configuration access is in progress in the core, is ignored and not counted.
+- Track slot t (t < 18) is the word at the port in frame cycle t. A slot whose ``trk_valid`` is low is empty.
+- Stub slot j (j < 8) of station N is the word at the port in frame cycle j, provided ``stubN_sof`` was high in frame cycle 0. A station whose SOF is missing in frame cycle 0 contributes no stubs in that event, and the miss is counted.
+- A station SOF in a cycle in which ``trk_sof`` is low is misaligned, and is counted with the misses. A station SOF that comes with a refused or overrun track start is not counted.
+- A valid word outside its open window is dropped and counted as stray, one count per word.
+- Data words whose valid is low are ignored, wherever they fall.
+
+Window and the two nearest stubs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each valid track t, each station s reads lookups A and B at the track's index.
+For each valid stub j of that station:
+
+- ``dphi = (stub.phi - track.phi - phi_exp) mod 4096``, taken as a signed 12-bit number (-2048 to 2047).
+- ``deta = stub.eta - track.eta - eta_exp``, exact (14 bits signed).
+- The stub is in the window when ``|dphi| <= phi_half`` and ``|deta| <= eta_half``.
+
+Of the stubs in the window, the one with the smallest ``|dphi|`` is nearest (k = 0) and the next is second (k = 1).
+Between equal ``|dphi|``, the lower stub slot comes first.
+A track with fewer than two stubs in the window of a station has one or no valid pair there.
+The pair index is ``p = 8t + 2s + k``.
+
+Features
+~~~~~~~~
+
+Six signed 8-bit features are formed for each pair.
+``sat8(x)`` clamps x to -128..127, and ``>>>`` is an arithmetic right shift (rounding toward minus infinity).
+
+====  ==================================================  ======================
+f     value                                               meaning
+====  ==================================================  ======================
+f0    ``sat8((dphi * phi_recip) >>> 8)``                  normalised phi residual
+f1    ``sat8((deta * eta_recip) >>> 8)``                  normalised eta residual
+f2    ``sat8((stub.bend - bend_exp) >>> bend_shift)``     bend residual (9 bits before the shift)
+f3    ``s * 32``                                          station, 0, 32, 64 or 96
+f4    ``curv[13:6]``                                      track curvature
+f5    ``eta[11:4]``                                       track eta
+====  ==================================================  ======================
+
+Network
+~~~~~~~
+
+For each pair, hidden unit j (j < HIDDEN) computes
+
+- ``acc[j] = sum over i of f[i] * w[j][i] + bias[j] * 16``, exact in 18 bits signed;
+- ``h[j] = 0`` when ``acc[j] <= 0``, else ``min(acc[j] >>> 7, 127)``, an unsigned value of 7 bits.
+
+The output unit computes ``score = sum over j of h[j] * v[j] + out_bias``, exact.
+Its range is within +-(8 x 127 x 128 + 32768) = +-162,816, so the score is 19 bits signed.
+It keeps that width through the winner reduction and never saturates.
+
+Winner reduction
+~~~~~~~~~~~~~~~~
+
+- Every valid pair competes for its stub. A stub goes to the pair with the highest score.
+  On equal score the track with the lower rank word loses, and on equal rank the later track slot loses.
+- A track's station mask has bit s set when the track owns at least one stub of station s.
+- A track whose mask has fewer than two bits set is dropped. The others survive.
+- Ownership is decided once, from all pairs of the event. A stub owned by a track that is then dropped is not given to another track.
+
+Output
+~~~~~~
+
+Each accepted event gives one output frame of 18 cycles.
+``cand_sof`` is high in the first cycle of the frame, also when no candidate survives.
+The survivors leave in track-slot order, one per cycle, packed from the first cycle of the frame, with ``cand_valid`` high.
+In the remaining cycles of the frame, and between frames, ``cand_valid`` is low and ``cand_data`` is zero.
+Frames follow the order of the events, at a fixed latency from the event's frame cycle 0.
+
+Run control
+~~~~~~~~~~~
+
+The run bit is written in the hclk domain and synchronized into the core.
+The core's copy gates event starts, and it decides whether a lookup or weight access may proceed.
+An access to a lookup or weight SRAM is refused with ERROR, and writes nothing, while run is set in the core or while any event is in flight.
+An event is in flight from its frame cycle 0 until the last cycle of its output frame.
+A change of run therefore takes effect at an event boundary: events already accepted complete, and a later start is ignored.
+
+Units and internal interfaces
+-----------------------------
+
+===================  =====  =====================================================================================
+module               count  job
+===================  =====  =====================================================================================
+``tmc_top``          1      ports, unit instances, the OR of the configuration read buses
+``tmc_track_ingest`` 1      port registers, track SRAM pair (ping-pong by event parity), valid bits, bypass of reads that fall in the write window, read port for the candidate stage
+``tmc_stub_ingest``  4      port registers of one station stream, ping-pong flop banks of 8 x 32 bits with valid bits
+``tmc_event_ctrl``   1      start acceptance, overrun and window rules, fixed slot schedule, bank selects, counters, events in flight
+``tmc_station``      4      lookup SRAMs A and B, window test of 8 stubs against one track, two nearest, six features per kept pair
+``tmc_pair_stream``  1      serializes the 8 pairs of each track slot to one pair per cycle, with weight index and tag
+``tmc_mlp_array``    1      6 x HIDDEN systolic grid of ``tmc_mac_pe``, one weight SRAM per column, skew registers, ReLU and requantization
+``tmc_output_layer`` 1      HIDDEN-input output row of ``tmc_mac_pe`` with its own weight SRAM, 19-bit score
+``tmc_winner``       1      per-stub best score and owner, per-track station mask, drop of tracks with fewer than two stations, banked by event parity
+``tmc_cand_out``     1      candidate words from the track SRAM and the winner result, 18-cycle output frame, output port registers
+``tmc_ahb_slave``    1      AHB-Lite slave and the hclk registers
+``tmc_cfg_bridge``   1      hclk to core request and acknowledge handshake, core registers, read-modify-write over the load bus
+wrappers                    ``tmc_sram_32x46``, ``tmc_sram_256x32``, ``tmc_sram_128x64``, ``tmc_clock_gate``, ``tmc_sync``, ``tmc_reset_sync``
+===================  =====  =====================================================================================
+
+Load bus
+~~~~~~~~
+
+The core half of the bridge reaches the lookup and weight SRAMs over a pipelined load bus, in the core clock domain.
+
+=================  =====  ======================================================================================
+signal             width  meaning
+=================  =====  ======================================================================================
+``cfg_valid``      1      one-cycle request from the bridge
+``cfg_write``      1      write (else read)
+``cfg_sel``        5      0 to 7: lookup SRAM 2 x station + (0 A, 1 B); 16 + c: weight column c (8 is the output column)
+``cfg_addr``       8      lookup index, or weight row in [6:0]
+``cfg_wdata``      64     write data; lookups use [31:0]
+``cfg_done``       1      one cycle, from the addressed unit, once per request: after the SRAM write, or with read data
+``cfg_rdata``      64     read data with ``cfg_done``, zero otherwise; the top ORs the units' buses
+=================  =====  ======================================================================================
+
+The bridge issues a request only after the previous one is done.
+A unit may register the bus on its way to the SRAM, at a fixed latency of at most eight cycles.
+The bridge serves a lookup or weight access only when the core's run copy is clear and no event is in flight, and it raises ``cfg_busy`` from the next cycle until the access ends.
+The event controller accepts a start only when the core's run copy is set and ``cfg_busy`` is low, so the datapath and the load bus never use an SRAM in the same cycle.
+
+Pair stream
+~~~~~~~~~~~
+
+Every accepted event sends exactly 144 consecutive slots into the array, pair p = 8t + 2s + k in slot p, valid or not.
+
+==================  =====  ==============================================================================
+signal              width  meaning
+==================  =====  ==============================================================================
+``pair_slot``       1      one of the 144 slots of an event
+``pair_first``      1      slot 0 of an event
+``pair_valid``      1      the slot carries a real pair (valid track, stub in the window)
+``pair_feature``    48     f0 in [7:0] up to f5 in [47:40]
+``pair_waddr``      7      weight index ``{s, eta[11:7]}``
+``pair_tag``        19     [18] event parity, [17:13] track slot, [12:11] station, [10:8] stub slot, [7:0] rank word
+==================  =====  ==============================================================================
+
+The output layer hands the winner the same slot, first, valid and tag signals, with the 19-bit score, a fixed number of cycles later.
+
+Track read port
+~~~~~~~~~~~~~~~
+
+The candidate stage reads the track SRAM of an event's parity through ``trk_rd_en``, ``trk_rd_bank`` and ``trk_rd_slot``.
+``trk_rd_data`` (46 bits) is valid in the second cycle after the request.
+Writes of one bank happen only in frame cycles 0 to 17 of an event of that parity, which never meet these reads.
+
+Other signals
+~~~~~~~~~~~~~
+
+- ``run_core`` (bridge to event controller): the core's synchronized copy of ``RUN``.
+- ``cfg_busy`` (bridge to event controller): a lookup or weight access is in progress in the core.
+- ``in_flight`` (event controller to bridge): an event is in flight.
+- ``frame_done`` (candidate stage to event controller): the last cycle of an output frame.
+- The four 16-bit counters, from the event controller to the bridge's register read mux.
+- Clock gates take ``scan_en`` as their test enable.
+- Every SRAM wrapper holds ``ce_in`` and ``we_in`` low while its domain is in reset.
