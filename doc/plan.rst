@@ -28,28 +28,28 @@ Words
 
 Track word (46 bits, ``trk_data``)
 
-=========  =======  ==========  ===========================================
-bits       field    format      meaning
-=========  =======  ==========  ===========================================
-[45:43]    quality  unsigned 3  reconstruction quality
-[42:38]    pt       unsigned 5  transverse momentum code
-[37:26]    eta      signed 12   track eta
-[25:14]    phi      unsigned 12 track phi, wraps at 4096
-[13:0]     curv     signed 14   signed curvature (charge over momentum)
-=========  =======  ==========  ===========================================
+=========  =======  ===========  ===========================================
+bits       field    format       meaning
+=========  =======  ===========  ===========================================
+[45:43]    quality  unsigned 3   reconstruction quality
+[42:38]    pt       unsigned 5   transverse momentum code
+[37:26]    eta      signed 12    track eta
+[25:14]    phi      unsigned 12  track phi, wraps at 4096
+[13:0]     curv     signed 14    signed curvature (charge over momentum)
+=========  =======  ===========  ===========================================
 
 The rank word of a track is ``{quality, pt}``, 8 bits, as in the ranking words of the sorter described in "The Muon Sorter in the CMS Drift Tubes Regional Trigger", section II.
 A higher rank word is the better track.
 
 Stub word (32 bits, ``stubN_data``)
 
-=========  =======  ==========  ===========================================
-bits       field    format      meaning
-=========  =======  ==========  ===========================================
-[31:20]    phi      unsigned 12 stub phi, same units as the track phi
-[19:8]     eta      signed 12   stub eta, same units as the track eta
-[7:0]      bend     signed 8    bending angle of the stub
-=========  =======  ==========  ===========================================
+=========  =======  ===========  ===========================================
+bits       field    format       meaning
+=========  =======  ===========  ===========================================
+[31:20]    phi      unsigned 12  stub phi, same units as the track phi
+[19:8]     eta      signed 12    stub eta, same units as the track eta
+[7:0]      bend     signed 8     bending angle of the stub
+=========  =======  ===========  ===========================================
 
 Candidate word (48 bits, ``cand_data``)
 
@@ -108,7 +108,7 @@ bits       field        format      meaning
 [63:60]    out_bias     4 bits      slice j of the output bias (columns 0 to 3 only)
 =========  ===========  ==========  ================================================
 
-The 16-bit output bias is ``{slice 3, slice 2, slice 1, slice 0}``, where slice c is bits [63:60] of hidden column c.
+The output bias is the signed 16-bit value ``{slice 3, slice 2, slice 1, slice 0}``, where slice c is bits [63:60] of hidden column c.
 Bits [63:60] of columns 4 and above are not used.
 The bias is carried this way so that the output SRAM holds only weights at every ``HIDDEN`` from 4 to 8, and one read of each SRAM per pair serves the whole network.
 
@@ -137,9 +137,13 @@ Cycles are core clock cycles, and a signal is "at the port" in the cycle whose c
   From that cycle on, valid words are discarded (and counted as stray) until the next accepted start.
   The event in flight keeps the slots that it received before the overrun and is processed on its normal schedule.
 - A start that comes while run is clear in the core, or while a configuration access is in progress in the core, is ignored and not counted.
+  It leaves the windows of the event in flight as they are.
+- A start is taken from ``trk_sof`` alone. A start with ``trk_valid`` low is accepted like any other and has track slot 0 empty.
+  In the same way a station SOF with its valid low opens the station's window with stub slot 0 empty.
 - Track slot t (t < 18) is the word at the port in frame cycle t. A slot whose ``trk_valid`` is low is empty.
 - Stub slot j (j < 8) of station N is the word at the port in frame cycle j, provided ``stubN_sof`` was high in frame cycle 0. A station whose SOF is missing in frame cycle 0 contributes no stubs in that event, and the miss is counted.
 - A station SOF in a cycle in which ``trk_sof`` is low is misaligned, and is counted with the misses. A station SOF that comes with a refused or overrun track start is not counted.
+  A misaligned SOF neither opens nor closes a window, and the word that comes with it is treated like any other word of that cycle.
 - A valid word outside its open window is dropped and counted as stray, one count per word.
 - Data words whose valid is low are ignored, wherever they fall.
 
@@ -217,23 +221,23 @@ A change of run therefore takes effect at an event boundary: events already acce
 Units and internal interfaces
 -----------------------------
 
-===================  =====  =====================================================================================
-module               count  job
-===================  =====  =====================================================================================
-``tmc_top``          1      ports, unit instances, the OR of the configuration read buses
-``tmc_track_ingest`` 1      port registers, track SRAM pair (ping-pong by event parity), valid bits, bypass of reads that fall in the write window, read port for the candidate stage
-``tmc_stub_ingest``  4      port registers of one station stream, ping-pong flop banks of 8 x 32 bits with valid bits
-``tmc_event_ctrl``   1      start acceptance, overrun and window rules, fixed slot schedule, bank selects, counters, events in flight
-``tmc_station``      4      lookup SRAMs A and B, window test of 8 stubs against one track, two nearest, six features per kept pair
-``tmc_pair_stream``  1      serializes the 8 pairs of each track slot to one pair per cycle, with weight index and tag
-``tmc_mlp_array``    1      6 x HIDDEN systolic grid of ``tmc_mac_pe``, one weight SRAM per column, skew registers, ReLU and requantization
-``tmc_output_layer`` 1      HIDDEN-input output row of ``tmc_mac_pe`` with its own weight SRAM, 19-bit score
-``tmc_winner``       1      per-stub best score and owner, per-track station mask, drop of tracks with fewer than two stations, banked by event parity
-``tmc_cand_out``     1      candidate words from the track SRAM and the winner result, 18-cycle output frame, output port registers
-``tmc_ahb_slave``    1      AHB-Lite slave and the hclk registers
-``tmc_cfg_bridge``   1      hclk to core request and acknowledge handshake, core registers, read-modify-write over the load bus
-wrappers                    ``tmc_sram_32x46``, ``tmc_sram_256x32``, ``tmc_sram_128x64``, ``tmc_clock_gate``, ``tmc_sync``, ``tmc_reset_sync``
-===================  =====  =====================================================================================
+====================  =====  =====================================================================================
+module                count  job
+====================  =====  =====================================================================================
+``tmc_top``           1      ports, unit instances, the OR of the configuration read buses
+``tmc_track_ingest``  1      port registers, track SRAM pair (ping-pong by event parity), valid bits, bypass of reads that fall in the write window, read port for the candidate stage
+``tmc_stub_ingest``   4      port registers of one station stream, ping-pong flop banks of 8 x 32 bits with valid bits
+``tmc_event_ctrl``    1      start acceptance, overrun and window rules, fixed slot schedule, bank selects, counters, events in flight
+``tmc_station``       4      lookup SRAMs A and B, window test of 8 stubs against one track, two nearest, six features per kept pair
+``tmc_pair_stream``   1      serializes the 8 pairs of each track slot to one pair per cycle, with weight index and tag
+``tmc_mlp_array``     1      6 x HIDDEN systolic grid of ``tmc_mac_pe``, one weight SRAM per column, skew registers, ReLU and requantization
+``tmc_output_layer``  1      HIDDEN-input output row of ``tmc_mac_pe`` with its own weight SRAM, 19-bit score
+``tmc_winner``        1      per-stub best score and owner, per-track station mask, drop of tracks with fewer than two stations, banked by event parity
+``tmc_cand_out``      1      candidate words from the track SRAM and the winner result, 18-cycle output frame, output port registers
+``tmc_ahb_slave``     1      AHB-Lite slave and the hclk registers
+``tmc_cfg_bridge``    1      hclk to core request and acknowledge handshake, core registers, read-modify-write over the load bus
+wrappers                     ``tmc_sram_32x46``, ``tmc_sram_256x32``, ``tmc_sram_128x64``, ``tmc_clock_gate``, ``tmc_sync``, ``tmc_reset_sync``
+====================  =====  =====================================================================================
 
 Load bus
 ~~~~~~~~
@@ -292,3 +296,57 @@ Other signals
 - The four 16-bit counters, from the event controller to the bridge's register read mux.
 - Clock gates take ``scan_en`` as their test enable.
 - Every SRAM wrapper holds ``ce_in`` and ``we_in`` low while its domain is in reset.
+
+Reference model
+---------------
+
+The reference model, ``model/tmc_model.py``, is this specification written out in plain Python integer arithmetic.
+It takes the contents of the lookup and weight SRAMs and a cycle-by-cycle list of the input ports.
+From these it finds the accepted starts, overruns, station start errors and stray words with the frame rules, and for every accepted event it computes the pairs, scores, stub owners and the 18-cycle output frame.
+It follows the sections above step by step and shares no code with the RTL.
+Reading an SRAM row that was never written is an error in the model, so a case that runs in the model reads only the rows that it loads.
+
+``python3 model/tmc_model.py --self-test`` runs the model on hand-worked events and checks the window edges and the phi wrap, the order of the two nearest stubs at equal distance, the features with their rounding and saturation, the network with the bias slices, the tie rules, the drop of one-station tracks, the frame rules with their counters, and the stimulus word layout.
+With ``--inject-fault`` it adds one wrong expectation and must fail.
+
+Test cases
+~~~~~~~~~~
+
+``python3 model/gen_cases.py`` writes the cases into ``tests/cases/<case>/``.
+It is deterministic for a given ``--seed`` (1 by default), and ``--hidden`` sets the HIDDEN of every case but hidden4 and hidden8, which must match the top's parameter.
+``--check`` regenerates the cases in a scratch folder, compares them with the files in the repository and replays each case from its own files through the model, and fails on any difference.
+The files are never edited by hand.
+
+===========  ======  ====================================================================================================
+case         HIDDEN  content
+===========  ======  ====================================================================================================
+workload     6       24 events every 150 cycles, each with 18 tracks, 8 stubs per station and 144 valid pairs
+random       6       20 events 150 to 200 cycles apart with random fill, two empty events and missing station starts; duplicated tracks tie on shared stubs at equal score, with and without equal rank, some tracks are left with one station, stubs lie on the window edge and one step outside, and features and hidden units saturate
+errors       6       overruns at frame cycles 5, 10, 12, 17 and 149, a start one cycle after an overrun, missing and misaligned station starts, lone station starts, stray words, a start with track slot 0 empty
+large        6       fixed pair scores from -130,304 to 129,541 (6 x 64 x 90 = 34,560 among them), chosen so that the stub owners change if the score wraps at 16 or 17 bits
+hidden4      4       the random events with weights for HIDDEN = 4, then three events of large scores
+hidden8      8       the same at HIDDEN = 8, where the large scores reach 161,799 and -162,816 and the owners change if the score wraps at 18 bits
+runctl       6       10 events 150 to 200 cycles apart, the first one full; run is cleared inside event 2 and across the starts of events 5 and 8, which are ignored
+===========  ======  ====================================================================================================
+
+Every file starts with a comment line that names the generator and a second that names the case and its HIDDEN.
+The other lines are hex words for ``$readmemh``, apart from comment lines in ``expect.hex`` that mark each event.
+
+================  ==============================================================================================================
+file              one line per word
+================  ==============================================================================================================
+``cfg.hex``       an AHB write, 48 bits ``{haddr[15:0], hwdata[31:0]}``: lookup words, then weight words as half 0 and half 1, then ``CTRL`` = 1; ended by ``ffffffffffff``
+``stim.hex``      a core cycle, 184 bits: ``trk_valid`` [183], ``trk_sof`` [182], ``trk_data`` [181:136], then ``{stubN_valid, stubN_sof, stubN_data}`` in [135-34N:102-34N]; ended by 46 hex digits f
+``expect.hex``    a cycle of an output frame, 49 bits ``{cand_valid, cand_data}``, 18 lines per accepted event starting with the ``cand_sof`` cycle; ended by ``1ffffffffffff``
+``counters.hex``  ``EVENTS``, ``OVERRUNS``, ``SOF_ERRORS`` and ``STRAY`` after the whole stimulus, 16 bits each
+``pairs.hex``     the number of valid pairs of each accepted event
+``starts.hex``    the ``stim.hex`` line of frame cycle 0 of each accepted event
+``run.hex``       runctl only: the ``stim.hex`` lines at which run in the core changes, starting set and first cleared
+================  ==============================================================================================================
+
+The testbench loads ``cfg.hex`` over AHB, waits until ``CORE_STATUS`` shows run in the core, and drives line i of ``stim.hex`` at the ports in core cycle i, with every input low after the last line.
+Line 0 of every case holds an accepted start.
+Every change of run in ``run.hex`` is at least 40 cycles from any start, because a change made over AHB reaches the core a few cycles after the write.
+Output frames are compared in event order, since the latency is not part of the files.
+Only the rows that a case reads are loaded, at most 24 per weight SRAM and 16 per lookup SRAM.
+Track words are chosen so that the words of empty slots and the zero words between events also index loaded rows.
