@@ -81,12 +81,50 @@ A write to one half is a read-modify-write in the core, and the other half keeps
 A read of one half returns that half.
 The track SRAMs are not mapped.
 
+AHB-Lite timing
+---------------
+
+A transfer is taken at an hclk edge at which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
+NONSEQ and SEQ are served alike, and IDLE and BUSY get a zero-wait OKAY.
+``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops.
+
+The registers at 0x0000-0x0008 answer without wait states.
+A write to ``CTRL`` takes effect at the end of its data phase, and a read of ``CTRL`` right behind it returns the new value.
+Every other mapped address is a core access, which holds ``ahb_hreadyout`` low until the core has answered.
+Only one core access is in progress at a time.
+
+==============================================  ===================================
+transfer                                        cycles with ``ahb_hreadyout`` low
+==============================================  ===================================
+``CTRL``, ``STATUS``, ``INFO``                  0
+refused at the address decode                   1
+``EVENTS`` to ``CORE_STATUS`` read              4 or 5
+lookup or weight read                           5 or 6
+lookup write                                    7 or 8
+weight half write                               8 or 9
+lookup or weight access refused in the core     5 or 6 for a read, 7 or 8 for a write
+==============================================  ===================================
+
+The counts hold at 1.0 GHz and 250 MHz, with ``cfg_done`` 2 cycles after ``cfg_valid`` for lookups and 3 for weights, and the phase of the two clocks decides between the two values.
+A core access placed right behind another can wait one cycle more.
+
+An ERROR response takes two cycles.
+In the first ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the second both are high.
+The address decode refuses a wrong size or alignment, an unmapped address, a write to a read-only register and any core access while ``CORE_RESET`` is set.
+``ahb_hrdata`` is zero in every cycle except the last cycle of a read that ends with OKAY, where it holds the read data.
+
+A core write goes to the core two hclk cycles after its data is sampled, and ``RUN`` goes to the core's synchronizer two hclk cycles after it is written.
+By then an ``hresetn`` fall from before the sampling edge has reached the internal reset, so a write whose data phase was cut by the reset never reaches the core.
+The bridge needs a core clock period of at most half the hclk period.
+
 Clocks and resets
 -----------------
 
 - ``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the core domain. In test mode the pin is used directly.
 - ``hresetn`` is released on an hclk edge, as AHB-Lite requires, so its release is used directly. Its assertion may be asynchronous, so it takes effect through a two-stage synchronizer: the internal hclk reset is asserted two hclk edges after the pin falls and released at the edge at which the pin is sampled high. A reset pulse must last at least four hclk cycles.
 - The hclk side keeps its own copy of the core reset. It is asserted at once by ``core_rst_n`` and released two hclk edges after the pin rises.
+- From the second core clock edge after ``core_rst_n`` falls until the core leaves reset, ``cand_valid`` and ``cand_sof`` are low and ``cand_data`` is zero. An event cut by a core reset never gives an output frame.
+- After ``core_rst_n`` rises, the core needs a few cycles to leave reset and to take up ``RUN`` again. We count as cycle 1 the core cycle that ends at the first edge which samples the pin high. The track and stub ports must be idle (valid and SOF low) in cycles 1 to 7, and a start in cycle 8 is accepted when ``RUN`` is set.
 
 Outcomes where requests meet
 ----------------------------
@@ -101,8 +139,9 @@ any core access while ``CORE_RESET`` is set                            ERROR, no
 access to 0x0000-0x0008 during a core reset                            served normally
 transfer during ``hresetn``                                            not accepted; ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
 transfer in the first cycle after ``hresetn`` is released              served
-core reset while a core access is pending                              the access ends with OKAY or ERROR, never hangs; a write may or may not have landed
-hclk reset while a core access is pending                              the access is dropped; the core finishes an SRAM cycle that it has started; a later access is never answered by it
+core reset while a core access is pending                              ERROR once the hclk side sees ``CORE_RESET``, OKAY if the core answered before; never hangs; a write lands whole or not at all; a read that ends with OKAY returns the addressed word
+hclk reset while a core access is pending                              the access is abandoned; the core completes an access that it has taken, without an answer, and a later access is never answered by it; a write lands whole or not at all, with its own address and data
+``hresetn`` during the data phase of a ``CTRL`` write                  ``RUN`` is cleared, and the written value never reaches the core
 event start while a core access is in progress in the core             start ignored, as with run clear
 half write to a weight word                                            read-modify-write; the other half keeps its value
 run cleared while an event is in flight                                the event completes; later starts are ignored
@@ -111,3 +150,42 @@ station start missing with an accepted track start                     counted; 
 station start without a track start                                    counted; ignored
 valid word outside its open window                                     counted as stray; dropped
 =====================================================================  ==============================================================================
+
+Port timing
+-----------
+
+Port delays are the share of the period taken outside the block, counted from the mean arrival of the clock at the block's registers.
+Minimum delays are zero, every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 10 fF.
+
+========================================  =========  ========================  ========================
+ports                                     clock      functional mode           shift mode
+========================================  =========  ========================  ========================
+``stubN_*``                               core_clk   350 ps input              350 ps input
+``trk_*``                                 core_clk   500 ps input              500 ps input
+``cand_*``                                core_clk   400 ps output             400 ps output
+``ahb_*``, ``hresetn``                    hclk       1.8 ns input and output   1.8 ns input and output
+``scan_in[14:0]``, ``scan_out[14:0]``     core_clk   400 ps (40%)              4 ns (40%)
+``scan_in[15]``, ``scan_out[15]``         hclk       1.6 ns (40%)              4 ns (40%)
+========================================  =========  ========================  ========================
+
+``core_rst_n`` is asynchronous in both modes and reaches its synchronizers within 1 ns.
+The request, run and acknowledge signals between the two clocks, and the words that they qualify, are bounded to 1 ns.
+
+Scan
+----
+
+Every flip-flop is a scan flop except the four stages of the two reset synchronizers.
+The flops form 16 chains, stitched by placement.
+
+=========  =========  ===============================================================
+chain      clock      flops
+=========  =========  ===============================================================
+0 to 14    core_clk   the core flops in 15 strips of equal count, west to east
+15         hclk       every hclk flop
+=========  =========  ===============================================================
+
+- In shift mode ``scan_en``, ``test_mode``, ``core_rst_n`` and ``hresetn`` are high, and both clock ports carry the 100 MHz tester clock.
+- ``scan_en`` holds every clock gate open, and ``test_mode`` takes both resets straight from their pins, past the synchronizers.
+- Each stage inverts, since the scan flop has only an inverted output. A chain of L flops shows at ``scan_out`` the bit that entered ``scan_in`` L clocks earlier, inverted when L is odd.
+- No chain ends on the first stage of a synchronizer.
+- The chain lengths follow the layout, and the stitch lists each chain's flops in order for the shift test.

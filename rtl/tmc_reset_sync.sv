@@ -1,0 +1,22 @@
+// Reset synchronizer: asserts at once, releases after two clock edges.
+module tmc_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  // These are the only asynchronous-clear flops of the design (DFFASRHQNx1).
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in)
+      stage <= 2'b00;
+    else
+      stage <= {stage[0], 1'b1};
+  end
+
+  // Scan controls the reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+
+endmodule
