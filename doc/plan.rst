@@ -399,6 +399,162 @@ rest of the 18-cycle output frame                               17      199
 The array and the output row take 10 + ``HIDDEN`` cycles, so the latency is 197 cycles at ``HIDDEN`` = 4, 199 at 6 and 201 at 8, which leaves 13, 11 and 9 cycles against the limit of 210.
 The rows after the array input are the stage counts of the array, output row, winner and candidate stage, and the totals were also measured at the ports in simulation of the whole block.
 
+Sizing
+------
+
+``HIDDEN`` sets the size of the block, and the target is about 50,000 placed standard-cell instances, counted without fill, decap and taps.
+We synthesized and placed the block at every width from 4 to 8 (scan flops in, ``repair_design`` and detailed placement done) and added what the later steps will bring:
+
+- the clock tree, one buffer for every 20 registers and clock gates;
+- hold buffers, five on each SRAM input (DR-09): 53 inputs on each track SRAM, 42 on each lookup SRAM and 73 on each weight SRAM;
+- timing repair after the tree and routing, 3% of the placed cells, because placement already meets the clock with 30 to 65 ps to spare.
+
+======  ===========  =========  ======  =====  =====  ======  ========
+HIDDEN  synthesized  registers  placed  tree   hold   repair  estimate
+======  ===========  =========  ======  =====  =====  ======  ========
+4       34,515       10,888     36,073  554    4,035  1,082   41,744
+5       36,586       11,421     38,040  581    4,400  1,141   44,162
+6       38,812       11,962     40,337  608    4,765  1,210   46,920
+7       40,990       12,511     42,452  636    5,130  1,274   49,492
+8       42,883       13,068     44,554  663    5,495  1,337   52,049
+======  ===========  =========  ======  =====  =====  ======  ========
+
+The width nearest 50,000 placed instances is ``HIDDEN`` = 7, which we propose.
+The count is an estimate until the clock tree and hold repair have been run, and the RTL was still changing when it was taken.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle with its long edges north and south.
+The core sits 1.08 um (four rows) inside it on every side and is sized so that standard cells and macros fill 52% of it.
+The cell area is that of the synthesized netlist, with every flip-flop counted at the size of the scan flop that replaces it (SDFHx1 is 0.365 um2 against 0.292 um2 for DFFHQNx1), so the floorplan holds 52% after the scan swap.
+Until RTL freeze the outline follows the synthesized area, and at freeze it is fixed.
+
+Zones
+~~~~~
+
+The zones run west to east with the data: west (track ingest, event control), stations (stub ingest, the four stations, pair stream), array (hidden and output layers) and east (winner, candidate output, AHB slave and bridge).
+Cells are counted into a zone by the unit instance that holds them, and the glue logic of the top is shared out in proportion.
+A zone is as wide as its cells and macros need at 52% utilization over the full core height, but never narrower than its macros allow.
+A zone held at its least width gives up the difference, which the others share in proportion to their area.
+
+=========  ============================================================  ======================================
+zone       least width                                                   um
+=========  ============================================================  ======================================
+west       track SRAM, halo, pin-edge rows: 6.08 + 1.08 + 3.24            10.40
+stations   four slices of two lookup SRAMs, four halos, two pin edges     4 x 27.52 = 110.08
+array      the fuller SRAM row, 16.72 + 2 x 1.08 + 3.24 per SRAM          66.36 (4, 5), 88.48 (6, 7), 110.60 (8)
+east       winner state, candidate output, AHB slave and bridge (DR-07)  40.00
+=========  ============================================================  ======================================
+
+The widths that follow from the synthesized netlists:
+
+======  ==================  ======  ========  ======  =====
+HIDDEN  core (um)           west    stations  array   east
+======  ==================  ======  ========  ======  =====
+4       298.08 x 72.90      10.42   150.71    92.83   44.12
+5       306.72 x 75.06      10.42   146.12    107.30  42.88
+6       316.44 x 77.49      10.42   142.51    121.55  41.96
+7       325.08 x 79.65      10.42   138.78    134.95  40.93
+8       333.72 x 81.81      10.42   135.32    147.96  40.01
+======  ==================  ======  ========  ======  =====
+
+The east zone needs 40 to 44 um at every width, and the nine weight SRAMs of ``HIDDEN`` = 8 fit with 37 um to spare (DR-07, DR-08).
+
+Macros
+~~~~~~
+
+Every fakeram has all its pins on the west edge of its R0 view (M4), and macros are never turned by 90 degrees (R0, MY, MX or R180 only).
+The orientation therefore decides which side the pins face, and no SRAM pin edge faces north or south.
+
+- The two track SRAMs stand at the west edge in MY, pins east to the ingest logic, above and below the band of track pins in the middle of the edge.
+  Their centres are one M6 strap pitch apart (see Power grid).
+- Each station slice is a quarter of the stations zone.
+  Lookup A stands at its west end in R180 and lookup B at its east end in MX, both on the south edge, so that both pin edges face the slice's window logic and the read-data pins come at the top, nearest to it.
+  The stub banks and the window logic fill the slice above them, under the slice's stub pins.
+  B of one slice and A of the next stand back to back, 2.16 um apart.
+- The weight SRAMs stand in two rows, north and south of the grid: the columns in order, then the output SRAM, alternate between the north row (R0) and the south row (MX).
+  Each row is spread evenly over the array zone, and the read-data pins are at the end nearest the grid.
+
+Rows are cut 1.08 um around every macro.
+At each pin edge 3.24 um of rows stay free of other macros and blockages, for the hold buffers (five buffers on each of the 42 inputs of a lookup SRAM take about 1 um of its edge at 50% density) and the repair buffers.
+A channel narrower than 10 um between two macros gets a soft placement blockage if no pin edge faces it, because the placer would fill it and routing would then overflow at its mouth.
+Blockages stand nowhere else.
+
+Pins
+~~~~
+
+=============================================================================================  =====  ===========================================================  =====
+ports                                                                                          edge   place                                                        layer
+=============================================================================================  =====  ===========================================================  =====
+``stubN_*``                                                                                    north  over station slice N                                         M5
+``cand_*``                                                                                     south  under the east zone                                          M5
+``core_clk``, ``core_rst_n``                                                                   south  gap of the south SRAM row nearest the middle of the edge     M5
+``trk_*``                                                                                      west   band between the two track SRAMs                             M4
+``ahb_*``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``        east   whole edge                                                   M4
+=============================================================================================  =====  ===========================================================  =====
+
+Placement
+~~~~~~~~~
+
+Taps (TAPCELL_ASAP7_75t_L, also as end caps) stand at most 25 um apart in every row.
+Global placement is timing driven, at a target density of 0.60.
+The scan chains are stitched by location after it, and ``repair_design`` and detailed placement follow.
+The first placements at ``HIDDEN`` = 6 and 8 left each zone between 13% (west, whose width the track SRAMs set) and 44% of its free area in use, and over 96% of the cells of the stations and array units inside their own zones.
+Three quarters of the east units' cells stand in the east zone, and the rest next to the output layer.
+
+Power grid
+----------
+
+The grid uses M1 to M7 only.
+M7 is also the top signal layer, and M6 is the horizontal layer that the long east-west buses need, so the M6 straps are only as wide and dense as the drop limit requires.
+
+=====  ===========  ================  ===========  ================================================
+layer  width (um)   pitch of a pair   track share  role
+=====  ===========  ================  ===========  ================================================
+M1     0.018        0.54 (rows)                    rails along the rows
+M2     0.018        0.54 (rows)                    rails along the rows
+M5     0.216        5.4               10%          vertical straps down to the rails, over the SRAMs' M4 rails
+M6     0.288        21.6              3.3%         horizontal straps between M5 and M7
+M7     0.544        21.6              5.6%         vertical straps, the block's supply pins
+=====  ===========  ================  ===========  ================================================
+
+The M6 and M7 straps are joined by via arrays at a cut pitch of 0.078 um, because the generated arrays stand 34 nm apart and the deck wants 45.
+The SRAMs' supply rails are M4, and the M5 straps cross them.
+An M6 pair runs across the middle of each track SRAM, which carries as much power as the larger SRAMs on a fifth of their area.
+
+We sized the grid by its static drop after placement: cell power from the timer at its default activity, 1.2 mW on each SRAM (the specification's estimate), the supply fed along the M7 straps as the parent feeds the block's pins, at the slow corner.
+Widening M5 relieves M6 more cheaply than denser M6 straps, since the current runs mostly along M5 between two M6 crossings.
+
+=============  ============  =========  ================  ==============
+M6             M5            M6 tracks  worst drop (6)    notes
+=============  ============  =========  ================  ==============
+0.288 / 10.8   0.12 / 5.4    6.5%       1.5%              the first grid
+0.288 / 21.6   0.12 / 5.4    3.3%       2.9%
+0.16 / 21.6    0.216 / 5.4   2.1%       3.0%
+0.288 / 21.6   0.216 / 5.4   3.3%       2.1% (2.0% at 8)  chosen
+0.16 / 32.4    0.216 / 5.4   1.4%       4.7%
+=============  ============  =========  ================  ==============
+
+The chosen grid leaves about a third of the 3% for the clock tree, which the placement estimate lacks, and for the workload's real activity.
+The estimate is the flow's own, and the sign-off figure comes from the routed layout with the workload's activity.
+
+Clocking
+--------
+
+The clock trees are built in the next step of the flow, to this plan.
+
+- ``core_clk`` enters at the south pin in the middle of the strip.
+  One tree serves every core register, clock gate and SRAM, with a balanced trunk to the west and east halves.
+  The tree uses LVT buffers, and its wires are estimated on M5 (``set_wire_rc -clock -layer M5``) rather than with the platform's figure.
+- The SRAM clock pins are taken off the clock net before the tree is built and hung on the register tree after it, so that no separate macro tree clocks the SRAMs early.
+- At ``HIDDEN`` = 6 the core domain holds about 11,800 registers behind 197 clock gates (``tmc_clock_gate``, test enable ``scan_en``).
+- ``hclk`` gets its own small tree in the east zone, for the AHB slave and the hclk half of the bridge (scan chain 15).
+- The tree builder's skew is bounded, because sign-off holds the registers on port paths close to the mean clock arrival.
+- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival, and timing and hold repair follow.
+  Hold repair puts its buffers in the rows kept at the SRAM pin edges.
+- In shift mode both clock ports carry the 100 MHz tester clock through the same trees.
+
 Reference model
 ---------------
 
@@ -468,7 +624,7 @@ Stimulus and checks
 - Inputs change at the falling edge of their clock, and outputs are sampled at the falling edge. Line i of ``stim.hex`` is therefore at the port in core cycle i of the case.
 - ``core_rst_n`` is asserted and released between clock edges. ``hresetn`` is asserted at any time and released after a falling edge of ``hclk``, and every pulse lasts at least four hclk cycles.
 - Every output frame is compared cycle by cycle with ``expect.hex``, in event order. Outside a frame ``cand_valid`` must be low and ``cand_data`` zero, ``cand_sof`` may not come inside a frame, and no frame may come that no accepted event explains.
-- The latency of each event, from its frame cycle 0 to the last cycle of its output frame, must be the same for every event of a run.
+- The latency of each event, from its frame cycle 0 to the last cycle of its output frame, must be 193 + ``HIDDEN`` cycles, as the schedule above gives.
 - The four counters are read over AHB at the end of a case and compared with ``counters.hex``.
 - Every run watches the AHB-Lite port: a zero-wait OKAY when no transfer is in its data phase, ERROR as two cycles (``ahb_hreadyout`` low, then high), ``ahb_hreadyout`` high, OKAY and zero read data during ``hresetn``, ``ahb_hrdata`` zero outside the last cycle of a read, and no unknown value on the outputs after reset. The wait states of every transfer that no reset touched are held to the AHB-Lite timing of the interface specification: none for ``CTRL``, ``STATUS`` and ``INFO``, one for a refusal at the address decode, and at most ten for a core access.
 - A watchdog ends every run (120 us, 600 us for ``ahb``), and every AHB transfer must end within 400 hclk cycles.
@@ -480,7 +636,7 @@ Runs
 run               case      what it checks
 ================  ========  =====================================================================================================
 ``workload``      workload  24 full events back to back, every frame and the counters; it gives the activity for power
-``random``        random    partly filled and empty events, ties on shared stubs, tracks left with one station
+``random``        random    partly filled and empty events, ties on shared stubs, tracks left with one station; then, after a core reset, the directed case edges on its own SRAM contents
 ``errors``        errors    overruns, missing and misaligned station starts and stray words, in the frames and the four counters; then 16,400 cycles of stray words and misaligned station starts, after which ``STRAY`` and ``SOF_ERRORS`` read 0xFFFF and the other counters have not moved
 ``core_reset``    workload  a core reset in mid-traffic, during an output frame, a register read and a start; during the reset the hclk registers serve, ``STATUS`` shows it and core accesses get ERROR; a full replay from a start in cycle 4 after the reset gives every frame and the counters of the case, with no frame of a cut event; SRAM reads and writes cut by a core reset; an SRAM read at the third hclk edge after the pin rises is served, a register read at the second gets ERROR; the SRAM contents survive
 ``hclk_reset``    runctl    run cleared over AHB and by two ``hresetn`` pulses in mid-traffic, each cutting a register read and offering a write to ``CTRL`` during the reset; a write and a read of ``CTRL`` in the first cycle after the reset; the frames and counters of the run schedule; 32 pulses swept across a weight half write, each followed in the first cycle by a lookup write and a read of another word, so that no old acknowledge can answer them; ``hresetn`` in the data phase of a ``CTRL`` write with starts offered throughout, none of which may be accepted
@@ -494,8 +650,18 @@ run               case      what it checks
 It also prints ``traffic_start_ns`` and ``traffic_end_ns``, from the first stimulus line to the end of the last frame, because the SRAM load over AHB before them is not representative activity for power.
 Every run that checks frames prints ``FIGURE latency_cycles``, its worst latency.
 
+The output frame shows only the surviving tracks and their station masks, so a wrong window edge, a wrong choice of the two nearest stubs or a wrong low bit of a score is seldom visible in random events.
+The case edges, written by ``tests/gen_edges.py`` with the reference model as its oracle, makes each of them decide a station bit or a survival:
+
+- In each window test a track has one partner stub well inside the window of one station and a single stub in another station at, or one step past, the edge of the phi or the eta window, with both signs, in every station and every stub slot. The track survives only when the edge stub is inside.
+- In each two-nearest test a track T has stubs at distances 1, 4 and 5 in one station, with the stub at 5 in a lower slot than the one at 4. A second track U sees only the stub at 5 and loses it to T's higher score if T keeps it, so U survives only when the two nearest are chosen correctly. Every station and stub slots 0 to 6 take the watched place.
+- In each of 16 contests two tracks in neighbouring eta bins share one stub and each has one stub of its own. Every weight is zero, so a pair scores exactly the output bias of its row, and the biases of the two rows are 2^k - 1 and 2^k (-1 and 0 for k = 15). An error in bit k of the output bias or of the score compare gives the stub to the other track, which then survives in place of the first.
+- Window events are replayed at the same event parity with stub slots 0 to 3 emptied, and with the even track slots emptied, so that a valid bit left over from two events before would bring back an old word.
+
+The generator checks in the model that every test gives its intended survivor and mask before it writes the files, and it writes edges4 and edges8 for other HIDDEN values with ``--hidden``.
+
 ``tests/run_hidden.sh`` covers DR-03 outside the sign-off bench.
-It builds the bench with ``-DTMC_HIDDEN=4`` and ``-DTMC_HIDDEN=8``, which set the top's parameter, runs the random test on the cases hidden4 and hidden8, and fails unless both end with ``BENCH PASS``.
+It builds the bench with ``-DTMC_HIDDEN=4`` and ``-DTMC_HIDDEN=8``, which set the top's parameter, runs the random test on the cases hidden4 and hidden8 (followed by edges4 and edges8), and fails unless both end with ``BENCH PASS``.
 The bench also fails when ``INFO`` shows another HIDDEN than the case was built for.
 
 Results
@@ -508,15 +674,15 @@ The figures are 150 cycles between events, 144 pairs per event and a latency of 
 run               simulated time  Verilator CPU (s)
 ================  ==============  =================
 ``workload``      18 us           0.43
-``random``        18 us           0.42
-``errors``        32 us           0.76
-``core_reset``    28 us           0.62
-``hclk_reset``    33 us           0.71
-``run_control``   33 us           0.72
-``ahb``           267 us          5.52
-``bridge_reset``  29 us           0.66
-``large``         10 us           0.25
-total                             10.1
+``random``        45 us           0.92
+``errors``        32 us           0.62
+``core_reset``    28 us           0.59
+``hclk_reset``    33 us           0.67
+``run_control``   33 us           0.67
+``ahb``           267 us          4.82
+``bridge_reset``  29 us           0.58
+``large``         10 us           0.21
+total                             9.5
 ================  ==============  =================
 
 Line coverage of the RTL over the nine runs is 99.6% and branch coverage 97.6%.
@@ -530,3 +696,65 @@ Two faults could not be reached from the ports.
 The hclk side ends a pending core access with ERROR as soon as its copy of the core reset is set, so the core half never finds a request still raised when it leaves reset, and removing its error acknowledge changes nothing that the ports show.
 A legal ``hresetn`` pulse of four cycles outlasts the longest core access, so the old acknowledge that the core half suppresses after an hclk reset never meets a new request in these runs.
 The bench holds ``scan_en`` low, so scan shift is left to the scan shift simulation.
+
+Own checks
+----------
+
+Sign-off does not measure every target, so short scripts of the project cover the rest.
+Each of them has been seen to fail on a bad input that the repository keeps or makes.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/xcheck/tmc_xcheck_tb.sv`` (top ``tmc_xcheck_tb``) holds every input of ``tmc_top`` at an idle value: functional mode, no stream words, and an AHB-Lite master that offers only IDLE with ``ahb_hready`` high.
+The simulator runs in four states, so every register starts unknown.
+Both resets are low from time 0 for six hclk cycles.
+A core reset of five core cycles and an ``hresetn`` pulse of four hclk cycles follow, each alone, and 300 core cycles follow each release, which is more than the latency of an event.
+Outputs are sampled at the falling edge of their clock and must be known and idle in every cycle of their window, which runs to the end of the run.
+
+=====================================  ==========  ===========================================================
+outputs                                idle value  window opens at
+=====================================  ==========  ===========================================================
+``cand_valid``, ``cand_sof``           0           the second core edge after ``core_rst_n`` falls
+``cand_data``                          0           the second core edge after ``core_rst_n`` falls
+``ahb_hreadyout``                      1           the third hclk edge after ``hresetn`` falls
+``ahb_hresp``, ``ahb_hrdata``          0           the third hclk edge after ``hresetn`` falls
+=====================================  ==========  ===========================================================
+
+The same bench runs on the RTL, with the models of the SRAMs and of the instantiated cells, and on a netlist with the kit's cell models and no delays.
+A copy of the RTL whose candidate stage loses the reset of its frame-issue state (``tests/cases/xcheck_unreset``) must fail it.
+Note that the RTL simulation takes an unknown ``if`` condition as false, so a register without reset whose unknown value only reaches such a condition can pass there.
+The netlist run, in which unknown values pass through every gate, is the stronger of the two.
+
+SLVT share
+~~~~~~~~~~
+
+``flow/check_slvt.tcl`` reads a DEF, or a netlist, with the cell and macro LEFs.
+It counts the standard-cell instances without fill and decap (LEF class ``CORE SPACER``), taps (``CORE WELLTAP``) and macros, as the instance count of the sizing does.
+A cell is SLVT when its name ends in ``_SL``, and at most 25% of the counted cells may be SLVT.
+The bad input is the placed DEF with LVT cells swapped for their SLVT twins until SLVT holds 26% (``tests/cases/slvt_bad``).
+
+GDS layers
+~~~~~~~~~~
+
+``flow/check_gds_layers.py`` lists every shape on a layer above M7 in every cell of the GDS, macro cells included.
+The layers are taken from the platform's KLayout layer map at run time: M8 (80) and M9 (90), and the vias V7 (75), V8 (85) and V9 (95), in every datatype (drawing, pin, label, net and blockage).
+The kit has no GDS of the fakeram macros, so their cells are empty in the merged GDS, and the check names every empty cell.
+It is tested on two small layouts that ``tests/cases/gds_layers/make_gds.py`` draws, one clean and one with an M8 strap and label in a macro cell and a V7 cut in the top cell.
+
+Checks run
+~~~~~~~~~~
+
+==========================  ===================================================  ===============================================================
+check                       input                                                result
+==========================  ===================================================  ===============================================================
+four-state reset            RTL                                                  pass, 946 core and 234 hclk samples
+four-state reset            placed netlist, ``HIDDEN`` = 6 and 8                 pass
+four-state reset            synthesized netlist, ``HIDDEN`` = 6                  pass
+four-state reset            RTL without the frame-issue reset                    fail, ``cand_valid`` and ``cand_data`` unknown from 30 ns on
+SLVT share                  placed DEF, ``HIDDEN`` = 6                           pass, 1,142 of 40,319 cells (2.83%)
+SLVT share                  placed DEF swapped to 26%                            fail
+GDS layers                  drawn clean layout                                   pass
+GDS layers                  drawn layout with M8 and V7                          fail, three shapes listed
+GDS layers                  final GDS                                            not run, no GDS yet
+==========================  ===================================================  ===============================================================

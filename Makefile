@@ -1,0 +1,190 @@
+DESIGN      := tmc_top
+PLAN_HIDDEN := 6
+HIDDEN      ?= $(PLAN_HIDDEN)
+THREADS     ?= 8
+
+include tools/tools.mk
+
+# BUILD FOLDERS
+# The planned width builds in build/tmc_top, every other width beside it.
+BUILD    := build/$(DESIGN)$(if $(filter-out $(PLAN_HIDDEN),$(HIDDEN)),_hidden$(HIDDEN))
+PLATFORM := build/platform/asap7_m1_m7
+KIT      := $(FLOW_HOME)/platforms/asap7
+STAMPS   := $(BUILD)/stamps
+LOGS     := $(BUILD)/logs
+REPORTS  := $(BUILD)/reports
+
+# SOURCES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  ?= constraints/tmc_func.sdc
+SDC_HELPERS := /opt/signoff
+SCAN_SWAP   ?= flow/scan_swap.tcl
+SCAN_STITCH ?= flow/scan_stitch.tcl
+
+# LIBRARIES, SLOW CORNER
+# LVT gives flops, clock gates and clock buffers. SLVT adds only combinational cells.
+LIB_DIR      := $(KIT)/lib/NLDM
+LVT_LIBS     := $(foreach g,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+                  SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(g))
+SLVT_LIBS    := $(foreach g,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
+                  SIMPLE_SLVT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(g))
+MACROS       := fakeram_32x46 fakeram7_256x32 fakeram7_128x64
+MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS   := $(foreach m,$(MACROS),$(KIT)/lef/$(m).lef)
+CELL_LEFS    := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TECH_LEF     := $(PLATFORM)/tech_m1_M7.lef
+
+# DFFHQx4 has no scan twin. The small and fractional drives are left out to ease routing.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export DESIGN HIDDEN THREADS BUILD PLATFORM KIT REPORTS
+export FLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
+export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export FLOW_SDC  := $(SDC_FUNC)
+export FLOW_DONT_USE := $(DONT_USE)
+export FLOW_SCAN_SWAP := $(SCAN_SWAP)
+export FLOW_SCAN_STITCH := $(SCAN_STITCH)
+
+.DELETE_ON_ERROR:
+.PHONY: all platform synth floorplan gpl place picture ci-flow eqcheck check-flow check-floorplan \
+        check-floorplan-bad scan-sim scan-sim-broken signoff-early clean-flow tool-versions FORCE
+FORCE:
+
+all: place
+
+# STAGE STAMPS
+# A stamp holds the checksum of a stage's input files and settings. It is
+# rewritten only when that changes, so a stage reruns on new content and never
+# on a new date. Upstream results are built before their checksum is taken.
+define stamp
+$(STAMPS)/$(1).sum: FORCE $(4) | platform
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stamp: $(1) inputs changed"; fi
+endef
+
+# One batch session a stage; its summary lines start with "flow:"
+define pnr_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(PNR_RUN) -log $(LOGS)/$(1).log $(2) > /dev/null 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+	@grep -h "^flow:" $(LOGS)/$(1).log || true
+endef
+
+# TRIMMED STACK
+# Rebuilt from the installed kit at every build. Unchanged files keep their
+# content, so no stage reruns for it.
+platform:
+	@tclsh flow/trim_stack.tcl $(KIT) $(PLATFORM) M7
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SDC_HELPERS)/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(HIDDEN) $(DONT_USE) $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS),))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS)
+	rm -rf $(BUILD)/1_synth.stages
+	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_PARAMETERS="HIDDEN=$(HIDDEN)" \
+	SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SDC_HELPERS) SYNTH_CELL_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=2 SYNTH_STAGES=$(BUILD)/1_synth.stages \
+	SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@.tmp \
+	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+	@grep -h "FLOW-040" $(LOGS)/1_synth.log || true
+
+synth: $(BUILD)/1_synth.v
+
+# FLOORPLAN: outline, macros, pins, scan swap, taps, power grid
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(TECH_LEF) $(PLATFORM)/setRC.tcl $(SDC_FUNC) $(SDC_HELPERS)/sdc.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOW_COMMON) $(PLATFORM)/make_tracks.tcl flow/floorplan.tcl \
+                    flow/zones.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE),$(BUILD)/1_synth.v))
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call pnr_stage,2_floorplan,flow/floorplan.tcl)
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+# GLOBAL PLACEMENT AND SCAN STITCH
+GPL_INPUTS := $(BUILD)/2_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/report_timing.tcl \
+              $(SCAN_STITCH)
+$(eval $(call stamp,gpl,$(GPL_INPUTS),,$(BUILD)/2_floorplan.odb))
+
+$(BUILD)/3_1_gpl.odb: $(STAMPS)/gpl.sum
+	$(call pnr_stage,3_1_gpl,flow/global_place.tcl)
+
+gpl: $(BUILD)/3_1_gpl.odb
+
+# REPAIR AND DETAILED PLACEMENT
+PLACE_INPUTS := $(BUILD)/3_1_gpl.odb $(FLOW_COMMON) flow/place.tcl flow/report_timing.tcl
+$(eval $(call stamp,place,$(PLACE_INPUTS),,$(BUILD)/3_1_gpl.odb))
+
+$(BUILD)/3_2_place.odb: $(STAMPS)/place.sum
+	$(call pnr_stage,3_2_place,flow/place.tcl)
+
+place: $(BUILD)/3_2_place.odb
+
+# PICTURE OF THE PLACED DESIGN
+PICTURE := runs/$(DESIGN)$(if $(filter-out $(PLAN_HIDDEN),$(HIDDEN)),_hidden$(HIDDEN))_place.png
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/3_2_place.odb
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_2_place.def PICTURE_PNG=$(abspath $@) \
+	PICTURE_RESOLUTION=0.4 openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	@test -s $@ || { tail -5 $(LOGS)/picture.log; exit 1; }
+
+# CI FLOW
+# Synthesis through global placement, then the checks of that layout and the
+# proof of its netlist against the RTL.
+CHECK_STAGE ?= 3_1_gpl
+check-flow: $(BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(LOGS)
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) -log $(LOGS)/check_$(CHECK_STAGE).log flow/check_flow.tcl > /dev/null 2>&1; \
+	status=$$?; grep -h "^flow:" $(LOGS)/check_$(CHECK_STAGE).log; \
+	if grep -E "$(PNR_UNMATCHED_SDC)" $(LOGS)/check_$(CHECK_STAGE).log; then \
+	  echo "flow: FAIL constraints that match nothing (above)"; status=1; fi; \
+	exit $$status
+
+ci-flow: check-flow check-floorplan eqcheck
+
+# FLOORPLAN AND SCAN TARGETS
+# The floorplan as built and the placed design against the settings, and the
+# same check seen to fail on a damaged copy.
+check-floorplan: $(BUILD)/3_2_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(PNR_RUN) flow/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/3_2_place.def $(PNR_RUN) flow/check_floorplan.tcl
+
+check-floorplan-bad: $(BUILD)/3_2_place.odb
+	CHECK_DEF=$(BUILD)/3_2_place.def BAD_DEF=$(BUILD)/check_bad.def $(PNR_RUN) tests/cases/floorplan_bad/damage.tcl
+	! CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check_bad.def CHECK_ZONES=$(BUILD)/2_floorplan.zones.tsv \
+	  CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/check_bad.log
+	@while read -r finding; do grep -qF "$$finding" $(BUILD)/check_bad.log || { echo "missed: $$finding"; exit 1; }; done \
+	  < tests/cases/floorplan_bad/expected.txt
+	@grep "check: FAIL" $(BUILD)/check_bad.log
+
+# Scan shift through every chain of the placed netlist, and a broken chain that must fail
+scan-sim: $(BUILD)/3_2_place.odb
+	SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(BUILD)/3_2_place.v $(BUILD)/scan_chains.tsv $(BUILD)/scan
+
+scan-sim-broken: $(BUILD)/3_2_place.odb
+	! SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(BUILD)/3_2_place.v $(BUILD)/scan_chains.tsv $(BUILD)/scan broken
+
+# Early sign-off: constraints and taps of the placed design in every mode and corner
+signoff-early: $(BUILD)/3_2_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_place.def --out build/signoff/early
+
+# EQUIVALENCE
+# The last netlist of the CI flow against the RTL, with scan held off and the
+# scan outputs removed from both.
+EQ_NETLIST ?= $(BUILD)/3_1_gpl.v
+eqcheck: $(BUILD)/3_1_gpl.odb
+	EQ_WORK=$(BUILD)/eqcheck EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(BUILD)/1_synth.stages EQ_TOP=$(DESIGN) \
+	EQ_PARAMETERS="HIDDEN=$(HIDDEN)" EQ_SOURCES="$(RTL_FILES)" EQ_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
+	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" \
+	EQ_BUDGET=900 EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+tool-versions:
+	@$(TOOL_VERSIONS)

@@ -1,0 +1,37 @@
+# SUPPLY CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails under the rows, M5 straps down to them, M6 straps across,
+# and M7 straps that are the block's supply pins. M6 is the horizontal layer
+# that the long buses need, so its straps are as narrow and sparse as the
+# drop limit allows.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing 0.072 -pitch $pdn(m5_pitch) -offset 0.3
+# An M6 pair crosses the middle of each track SRAM
+set track_box [[$block findInst [lindex $track_srams 1]] getBBox]
+set track_centre_y [expr {([micron [$track_box yMin]] + [micron [$track_box yMax]]) / 2.0}]
+set m6_pair [expr {2 * $pdn(m6_width) + 0.096}]
+set m6_offset [expr {fmod($track_centre_y - $margin - $m6_pair / 2.0, $pdn(m6_pitch))}]
+add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing 0.096 -pitch $pdn(m6_pitch) \
+  -offset [format %.3f $m6_offset]
+add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing 0.096 -pitch $pdn(m7_pitch) -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The generated via arrays between M6 and M7 stand closer than the deck allows
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAM GRID
+# The macros' own rails are M4: the M5 straps of the core grid cross them.
+define_pdn_grid -name srams -macro -default -voltage_domains CORE -halo $macro(halo)
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+global_connect

@@ -1,0 +1,48 @@
+# PIN PLACEMENT
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  return $names
+}
+
+# Tracks on the west edge, in the band between the two track SRAMs
+set band_lo [expr {$core_mid_y - $track_pin_band / 2.0 + 1.0}]
+set band_hi [expr {$core_mid_y + $track_pin_band / 2.0 - 1.0}]
+set_io_pin_constraint -pin_names [port_names $pins(west)] -region left:$band_lo-$band_hi
+
+# Stubs on the north edge, each station above its own slice
+for {set station 0} {$station < 4} {incr station} {
+  set lo [expr {$slice_lo_x($station) + 1.0}]
+  set hi [expr {$slice_hi_x($station) - 1.0}]
+  set_io_pin_constraint -pin_names [port_names "stub${station}_*"] -region top:$lo-$hi
+}
+
+# Candidates on the south edge under the east zone
+set_io_pin_constraint -pin_names [port_names {cand_*}] \
+  -region bottom:[expr {$zone_lo(east) + 1.0}]-[expr {$zone_hi(east) - 1.0}]
+
+# Core clock and reset in the middle of the south edge, in the gap of the
+# south macro row nearest to the centre
+set gaps {}
+set previous $zone_lo(array)
+foreach x [lsort -real $south_x] {
+  lappend gaps [expr {($previous + $x) / 2.0}]
+  set previous [expr {$x + $weight_width}]
+}
+lappend gaps [expr {($previous + $zone_hi(array)) / 2.0}]
+set centre [expr {$die_width / 2.0}]
+set clock_x [lindex [lsort -real -command {apply {{a b} {
+  expr {abs($a - $::centre) < abs($b - $::centre) ? -1 : 1}
+}}} $gaps] 0]
+set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] \
+  -region bottom:[expr {$clock_x - 1.5}]-[expr {$clock_x + 1.5}]
+
+# Fabric, clock, reset and test ports on the east edge
+set_io_pin_constraint -pin_names [port_names $pins(east)] -region right:*
+
+place_pins -hor_layers $pins(hor_layer) -ver_layers $pins(ver_layer) -corner_avoidance 2.0 \
+  -min_distance 2 -min_distance_in_tracks

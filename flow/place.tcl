@@ -1,0 +1,19 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::flow_stage place
+load_stage 3_1_gpl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+source [file join [file dirname [info script]] report_timing.tcl]
+estimate_parasitics -placement
+report_stage 3_2_place
+report_zones 3_2_place
+report_supply_drop 3_2_place
+
+save_stage 3_2_place 1
