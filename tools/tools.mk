@@ -1,0 +1,29 @@
+# TOOL COMMANDS
+# Every command of the four team tools is named here and nowhere else.
+
+SYNTH_CMD   = gatesyn
+PNR_CMD     = laypnr
+EQUIV_CMD   = eqcheck
+
+# Synthesis script, run with its settings in the environment
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN    = $(SYNTH_CMD) $(SYNTH_SCRIPT)
+
+# Place and route: one batch session a stage
+PNR_RUN      = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence: the reference is written by synthesis from the RTL
+EQUIV_REF    = $(SYNTH_CMD) ref
+EQUIV_RUN    = $(EQUIV_CMD) --config
+
+TOOL_VERSIONS = $(SYNTH_CMD) --version; $(PNR_CMD) -version; $(EQUIV_CMD) --version
+
+# Equivalence check of a flow netlist against the RTL
+EQUIV_SCRIPT = tools/equiv.sh
+
+# Messages of the place-and-route tool for a constraint that matches nothing
+PNR_UNMATCHED_SDC = \[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
+
+# Scan shift simulation of the placed netlist
+SIM_CMD  = poppy
+SCAN_SIM = $(SIM_CMD) sim -nospecify --top tmc_scan_tb --threads $(THREADS)
