@@ -131,10 +131,14 @@ module tmc_cand_out (
     track_q <= trk_rd_data[45:7];
 
   // CANDIDATE WORD
-  logic [3:0]  stations;
-  logic [47:0] word;
+  logic [3:0]   stations;
+  logic [47:0]  word;
+  logic [127:0] mask_padded;
 
-  assign stations = mask_q[4*slot_q[4] +: 4];
+  // Padded so that every 5-bit slot code selects a defined field
+  assign mask_padded = {56'b0, mask_q};
+
+  assign stations = mask_padded[4*slot_q[4] +: 4];
 
   assign word = {track_q[45:38],
                  track_q[25:14],
