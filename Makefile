@@ -46,7 +46,7 @@ export FLOW_SCAN_SWAP := $(SCAN_SWAP)
 export FLOW_SCAN_STITCH := $(SCAN_STITCH)
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan gpl place picture ci-flow eqcheck check-flow check-floorplan \
+.PHONY: all platform synth floorplan gpl place picture ci-flow equiv check-flow check-floorplan \
         check-floorplan-bad scan-sim scan-sim-broken signoff-early clean-flow tool-versions FORCE
 FORCE:
 
@@ -145,7 +145,7 @@ check-flow: $(BUILD)/$(CHECK_STAGE).odb
 	  echo "flow: FAIL constraints that match nothing (above)"; status=1; fi; \
 	exit $$status
 
-ci-flow: check-flow check-floorplan eqcheck
+ci-flow: check-flow check-floorplan equiv
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan as built and the placed design against the settings, and the
@@ -177,8 +177,8 @@ signoff-early: $(BUILD)/3_2_place.odb
 # The last netlist of the CI flow against the RTL, with scan held off and the
 # scan outputs removed from both.
 EQ_NETLIST ?= $(BUILD)/3_1_gpl.v
-eqcheck: $(BUILD)/3_1_gpl.odb
-	EQ_WORK=$(BUILD)/eqcheck EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(BUILD)/1_synth.stages EQ_TOP=$(DESIGN) \
+equiv: $(BUILD)/3_1_gpl.odb
+	EQ_WORK=$(BUILD)/equiv EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(BUILD)/1_synth.stages EQ_TOP=$(DESIGN) \
 	EQ_PARAMETERS="HIDDEN=$(HIDDEN)" EQ_SOURCES="$(RTL_FILES)" EQ_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
 	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" \
 	EQ_BUDGET=900 EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
@@ -188,3 +188,71 @@ clean-flow:
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# OWN CHECKS
+# Four-state reset check, SLVT share and GDS layers, each with a bad input that must fail
+include tools/xcheck.mk
+OWN_CHECKS := build/own_checks
+PYTHON_EXE ?= python3
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-broken check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
+        hidden-runs model-check bench ci
+
+XCHECK_NETLIST ?= $(BUILD)/3_2_place.v
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck rtl
+
+xcheck-netlist: $(BUILD)/3_2_place.odb
+	XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck netlist $(XCHECK_NETLIST)
+
+xcheck-broken:
+	@mkdir -p $(OWN_CHECKS)
+	! XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck broken \
+	  tests/cases/xcheck_unreset/tmc_cand_out.patch > $(OWN_CHECKS)/xcheck_broken.log
+	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/xcheck_broken.log || { echo "missed: $$finding"; exit 1; }; done \
+	  < tests/cases/xcheck_unreset/expected.txt
+	@cat $(OWN_CHECKS)/xcheck_broken.log
+
+VT_LAYOUT ?= $(BUILD)/3_2_place.def
+check-slvt: $(BUILD)/3_2_place.odb
+	@mkdir -p $(OWN_CHECKS)
+	VT_LAYOUT=$(VT_LAYOUT) $(PNR_RUN) -log $(OWN_CHECKS)/check_slvt.log flow/check_slvt.tcl > /dev/null 2>&1; \
+	status=$$?; grep -h "^vt:" $(OWN_CHECKS)/check_slvt.log || tail -5 $(OWN_CHECKS)/check_slvt.log; exit $$status
+
+check-slvt-bad: $(BUILD)/3_2_place.odb
+	@mkdir -p $(OWN_CHECKS)
+	VT_LAYOUT=$(BUILD)/3_2_place.def BAD_DEF=$(OWN_CHECKS)/slvt_bad.def $(PNR_RUN) -log $(OWN_CHECKS)/slvt_bad.log \
+	  tests/cases/slvt_bad/swap_to_slvt.tcl > /dev/null 2>&1 || { tail -20 $(OWN_CHECKS)/slvt_bad.log; exit 1; }
+	@grep -h "^damage:" $(OWN_CHECKS)/slvt_bad.log
+	! VT_LAYOUT=$(OWN_CHECKS)/slvt_bad.def $(PNR_RUN) -log $(OWN_CHECKS)/check_slvt_bad.log flow/check_slvt.tcl > /dev/null 2>&1
+	@grep -h "^vt:" $(OWN_CHECKS)/check_slvt_bad.log
+	@grep -q "^vt: FAIL SLVT share" $(OWN_CHECKS)/check_slvt_bad.log
+
+GDS_LAYOUT ?= $(BUILD)/6_final.gds
+check-gds-layers: $(GDS_LAYOUT)
+	$(PYTHON_EXE) flow/check_gds_layers.py $(GDS_LAYOUT)
+
+check-gds-layers-bad:
+	$(PYTHON_EXE) tests/cases/gds_layers/make_gds.py $(OWN_CHECKS)/gds_layers
+	$(PYTHON_EXE) flow/check_gds_layers.py $(OWN_CHECKS)/gds_layers/clean.gds
+	! $(PYTHON_EXE) flow/check_gds_layers.py $(OWN_CHECKS)/gds_layers/above_m7.gds > $(OWN_CHECKS)/gds_layers/above_m7.log
+	@cat $(OWN_CHECKS)/gds_layers/above_m7.log
+	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/gds_layers/above_m7.log || { echo "missed: $$finding"; exit 1; }; done \
+	  < tests/cases/gds_layers/expected.txt
+
+# Reference model self-test and the generated cases against their generator
+model-check:
+	python3 model/tmc_model.py --self-test
+	python3 model/gen_cases.py --check
+
+# The testbench's runs in the simulator that sign-off uses, and the network at HIDDEN 4 and 8 (design review DR-03)
+bench:
+	bash tests/run_bench.sh verilator
+
+hidden-runs:
+	bash tests/run_hidden.sh
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash tests/ci.sh

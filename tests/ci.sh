@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Runs every check of a landing and ends with a count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+signoff_function() {
+  signoff run signoff/tmc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+}
+
+signoff_early() {
+  make signoff-early
+}
+
+# The sign-off bench, coverage and mutants run beside the flow.
+signoff_function > "$logs/signoff_function.log" 2>&1 &
+function_job=$!
+
+step model make model-check
+step bench make bench
+step hidden make hidden-runs
+step flow make ci-flow
+step floorplan_bad make check-floorplan-bad
+step xcheck_rtl make xcheck-rtl
+step xcheck_broken make xcheck-broken
+step xcheck_netlist make xcheck-netlist
+step slvt make check-slvt
+step slvt_bad make check-slvt-bad
+step gds_layers_bad make check-gds-layers-bad
+step scan make scan-sim
+step scan_broken make scan-sim-broken
+step early signoff_early
+
+start=$SECONDS
+if wait "$function_job"; then
+  passed=$((passed + 1))
+  echo "pass  signoff_function (finished $((SECONDS - start)) s after the flow)"
+else
+  failed=$((failed + 1))
+  failures+=(signoff_function)
+  echo "FAIL  signoff_function"
+fi
+grep -E "^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|survivor" "$logs/signoff_function.log" | sed 's/^/      /'
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
