@@ -122,9 +122,10 @@ Clocks and resets
 
 - ``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the core domain. In test mode the pin is used directly.
 - ``hresetn`` is released on an hclk edge, as AHB-Lite requires, so its release is used directly. Its assertion may be asynchronous, so it takes effect through a two-stage synchronizer: the internal hclk reset is asserted two hclk edges after the pin falls and released at the edge at which the pin is sampled high. A reset pulse must last at least four hclk cycles.
+  From the third hclk edge after the pin falls, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero until a transfer is taken after the release.
 - The hclk side keeps its own copy of the core reset. It is asserted at once by ``core_rst_n`` and released two hclk edges after the pin rises.
 - From the second core clock edge after ``core_rst_n`` falls until the core leaves reset, ``cand_valid`` and ``cand_sof`` are low and ``cand_data`` is zero. An event cut by a core reset never gives an output frame.
-- After ``core_rst_n`` rises, the core needs a few cycles to leave reset and to take up ``RUN`` again. We count as cycle 1 the core cycle that ends at the first edge which samples the pin high. The track and stub ports must be idle (valid and SOF low) in cycles 1 to 7, and a start in cycle 8 is accepted when ``RUN`` is set.
+- After ``core_rst_n`` rises, the core needs a few cycles to leave reset and to take up ``RUN`` again. We count as cycle 1 the core cycle that ends at the first edge which samples the pin high. The reset synchronizer releases the core after two edges and the run synchronizer takes two more, so the track and stub ports must be idle (valid and SOF low) in cycles 1 to 3, and a start in cycle 4 is accepted when ``RUN`` is set.
 
 Outcomes where requests meet
 ----------------------------
@@ -164,10 +165,11 @@ ports                                     clock      functional mode           s
 ``trk_*``                                 core_clk   500 ps input              500 ps input
 ``cand_*``                                core_clk   400 ps output             400 ps output
 ``ahb_*``, ``hresetn``                    hclk       1.8 ns input and output   1.8 ns input and output
-``scan_in[14:0]``, ``scan_out[14:0]``     core_clk   400 ps (40%)              4 ns (40%)
-``scan_in[15]``, ``scan_out[15]``         hclk       1.6 ns (40%)              4 ns (40%)
+``scan_in[14:0]``, ``scan_out[14:0]``     core_clk   100 ps input and output   4 ns input and output
+``scan_in[15]``, ``scan_out[15]``         hclk       400 ps input and output   4 ns input and output
 ========================================  =========  ========================  ========================
 
+The tester takes 40% of the period at the scan ports in shift mode. They carry no data in functional mode, where a tenth of the period only keeps them constrained.
 ``core_rst_n`` is asynchronous in both modes and reaches its synchronizers within 1 ns.
 The request, run and acknowledge signals between the two clocks, and the words that they qualify, are bounded to 1 ns.
 

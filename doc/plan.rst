@@ -638,7 +638,7 @@ run               case      what it checks
 ``workload``      workload  24 full events back to back, every frame and the counters; it gives the activity for power
 ``random``        random    partly filled and empty events, ties on shared stubs, tracks left with one station; then, after a core reset, the directed case edges on its own SRAM contents
 ``errors``        errors    overruns, missing and misaligned station starts and stray words, in the frames and the four counters; then 16,400 cycles of stray words and misaligned station starts, after which ``STRAY`` and ``SOF_ERRORS`` read 0xFFFF and the other counters have not moved
-``core_reset``    workload  a core reset in mid-traffic, during an output frame, a register read and a start; during the reset the hclk registers serve, ``STATUS`` shows it and core accesses get ERROR; a full replay from a start in cycle 4 after the reset gives every frame and the counters of the case, with no frame of a cut event; SRAM reads and writes cut by a core reset; an SRAM read at the third hclk edge after the pin rises is served, a register read at the second gets ERROR; the SRAM contents survive
+``core_reset``    workload  a core reset in mid-traffic, during an output frame, a register read and a start; during the reset the hclk registers serve, ``STATUS`` shows it and core accesses get ERROR; a full replay from a start in cycle 4 after the reset gives every frame and the counters of the case, with no frame of a cut event; a one-cycle core reset while one event is in the stations and another is leaving, followed by two events; SRAM reads and writes cut by a core reset; an SRAM read at the third hclk edge after the pin rises is served, a register read at the second gets ERROR; the SRAM contents survive
 ``hclk_reset``    runctl    run cleared over AHB and by two ``hresetn`` pulses in mid-traffic, each cutting a register read and offering a write to ``CTRL`` during the reset; a write and a read of ``CTRL`` in the first cycle after the reset; the frames and counters of the run schedule; 32 pulses swept across a weight half write, each followed in the first cycle by a lookup write and a read of another word, so that no old acknowledge can answer them; ``hresetn`` in the data phase of a ``CTRL`` write with starts offered throughout, none of which may be accepted
 ``run_control``   runctl    SRAM accesses while running and while events are in flight get ERROR and write nothing; run cleared and a weight write at once while events are in flight (DR-06); the frames and counters of the run schedule; run cleared with a weight write at once around a start, swept over 14 offsets so that the start is accepted in some and ignored in others, with the old weights in every accepted event
 ``ahb``           none      INFO, ``CTRL`` and the read-only registers; every word of all 8 lookup and HIDDEN + 1 weight SRAMs written with random data and read back (DR-02); half writes keep the other half; unmapped addresses, unaligned addresses, other sizes and writes to read-only registers get ERROR and write nothing; IDLE, BUSY, SEQ, back-to-back and unselected transfers with wait states from another slave; registers and SRAM reads and writes with ``test_mode`` high, which bypasses the reset synchronizers
@@ -673,20 +673,23 @@ The figures are 150 cycles between events, 144 pairs per event and a latency of 
 ================  ==============  =================
 run               simulated time  Verilator CPU (s)
 ================  ==============  =================
-``workload``      18 us           0.43
-``random``        45 us           0.92
-``errors``        32 us           0.62
-``core_reset``    28 us           0.59
-``hclk_reset``    33 us           0.67
+``workload``      18 us           0.38
+``random``        45 us           0.82
+``errors``        32 us           0.63
+``core_reset``    29 us           0.55
+``hclk_reset``    33 us           0.63
 ``run_control``   33 us           0.67
-``ahb``           267 us          4.82
-``bridge_reset``  29 us           0.58
-``large``         10 us           0.21
-total                             9.5
+``ahb``           267 us          5.02
+``bridge_reset``  29 us           0.59
+``large``         10 us           0.15
+total                             9.4
 ================  ==============  =================
 
-Line coverage of the RTL over the nine runs is 99.6% and branch coverage 97.6%.
-The branches left are the test-mode side of the reset multiplexers (since covered by ``ahb``), the unused default state of the bridge, counter saturation (since covered by ``errors``), and two bridge branches for an access that finishes after an hclk reset dropped its request, which the four-cycle minimum pulse does not leave time for.
+The sign-off's bench check, with its own build, measured 13.4 s for the nine runs.
+
+Line coverage of the RTL over the nine runs is 99.6% and branch coverage 98.8%, and the bench catches 28 of 30 drawn mutants and 19 of 20 in control logic.
+The three survivors (a valid-bit clear and a winner-state clear aimed at the other bank, and the reset of the pair stream's strobe delay) change nothing that the fixed schedule lets reach the ports.
+The branches left are the unused default state of the bridge and two bridge branches for an access that finishes after an hclk reset dropped its request, which the four-cycle minimum pulse does not leave time for.
 
 We broke copies of the RTL on purpose to see the bench fail.
 It caught a reversed rank tie rule (``random``), a score compared on 16 bits (``large``), an SRAM refusal that ignores events in flight (``run_control``), a core half that takes a raised request as new after its reset (``bridge_reset``), a one-cycle ERROR (``ahb``), a held ``ahb_hrdata`` (``ahb``), a stale ``CTRL`` read behind its write (``ahb``), an hclk reset released through its synchronizer (``hclk_reset``), ``RUN`` sent to the core without its two-cycle delay (``hclk_reset``), an overrun that leaves the track window open and a lost stray count (``errors``).

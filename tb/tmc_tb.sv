@@ -21,6 +21,7 @@ module tmc_tb;
   // First cycle that accepts a start after core_rst_n is sampled high, counting that cycle as 1; the ports idle before it
   localparam int WAKE_CYCLE = 4;
 
+  localparam int LATENCY = 193 + HIDDEN_EXPECTED;   // frame cycle 0 to the last cycle of the output frame
   localparam int FRAME_CYCLES = 18;
   localparam int STIM_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 4096;
@@ -432,8 +433,8 @@ module tmc_tb;
       latency_worst = latency;
     if (latency_fixed < 0)
       latency_fixed = latency;
-    else if (latency != latency_fixed)
-      fail($sformatf("event %0d left %0d cycles after its start, earlier events %0d", current_frame.frame, latency, latency_fixed));
+    if (latency != LATENCY)
+      fail($sformatf("event %0d left %0d cycles after its start, the specification gives %0d", current_frame.frame, latency, LATENCY));
     if (int'(pair_lines[current_frame.frame]) < pairs_fewest)
       pairs_fewest = pair_lines[current_frame.frame];
   endfunction
@@ -851,7 +852,6 @@ module tmc_tb;
     $display("case %s: %0d frames checked, latency %0d cycles", name, frames_checked, latency_fixed);
   endtask
 
-  // The traffic window, from the first stimulus line to the end of the last frame, bounds the activity for power
   // The edge case follows on its own SRAM contents, after a core reset that clears the counters
   task automatic test_random();
     string edges;
@@ -863,11 +863,11 @@ module tmc_tb;
       "hidden8": edges = "edges8";
       default:   edges = "";
     endcase
-    file = 0;
-    if (edges != "")
-      file = $fopen({"tests/cases/", edges, "/stim.hex"}, "r");
+    if (edges == "")
+      return;
+    file = $fopen({"tests/cases/", edges, "/stim.hex"}, "r");
     if (file == 0) begin
-      $display("note: no edge case follows %s", case_name);
+      fail($sformatf("case %s has no stim.hex", edges));
       return;
     end
     $fclose(file);
@@ -906,6 +906,7 @@ module tmc_tb;
     ahb_expect(OVERRUNS, overruns, " after stray words alone");
   endtask
 
+  // The traffic window, from the first stimulus line to the end of the last frame, bounds the activity for power
   task automatic test_workload();
     run_case(case_name == "" ? "workload" : case_name);
     $display("FIGURE event_interval_cycles %0d", interval_worst);
@@ -985,6 +986,23 @@ module tmc_tb;
     check_counters(" after the core reset and a full replay");
     if (frames_checked != frame_count)
       fail($sformatf("%0d of %0d frames checked after the core reset", frames_checked, frame_count));
+
+    // A one-cycle core reset while event 2 is in the stations and event 1 is leaving
+    frames_checked = 0;
+    fork
+      play(0, start_lines[3], 1'b1);
+      begin
+        wait_line(start_lines[2] + 40);
+        #(0.43);
+        core_reset_pulse(core_period_ns);
+      end
+    join
+    wait_core_wake();
+    play(0, start_lines[2], 1'b1);
+    drain_frames();
+    if (frames_checked != 3)
+      fail($sformatf("%0d frames around a one-cycle core reset, expected event 0 before it and events 0 and 1 after it", frames_checked));
+    ahb_expect(EVENTS, 32'd2, " after a one-cycle core reset and two events");
 
     // SRAM accesses cut by a core reset
     stop_and_settle();
