@@ -38,6 +38,7 @@ function_job=$!
 
 step model make model-check
 step bench make bench
+step bench_four_state make bench-four-state
 step hidden make hidden-runs
 step flow make ci-flow
 step floorplan_bad make check-floorplan-bad
