@@ -17,6 +17,7 @@ REPORTS  := $(BUILD)/reports
 # SOURCES
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  ?= constraints/tmc_func.sdc
+SDC_SHIFT ?= constraints/tmc_shift.sdc
 SDC_HELPERS := /opt/signoff
 SCAN_SWAP   ?= flow/scan_swap.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
@@ -39,6 +40,8 @@ DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export DESIGN HIDDEN THREADS BUILD PLATFORM KIT REPORTS
 export FLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
+export FLOW_LIBS_TYPICAL := $(subst _SS_,_TT_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
+export FLOW_LIBS_FAST := $(subst _SS_,_FF_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
 export FLOW_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 export FLOW_SDC  := $(SDC_FUNC)
 export FLOW_DONT_USE := $(DONT_USE)
@@ -46,7 +49,7 @@ export FLOW_SCAN_SWAP := $(SCAN_SWAP)
 export FLOW_SCAN_STITCH := $(SCAN_STITCH)
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan gpl place picture ci-flow equiv check-flow check-floorplan \
+.PHONY: all platform synth floorplan gpl place cts grt route final eco gds handoff picture ci-flow equiv check-flow check-floorplan \
         check-floorplan-bad scan-sim scan-sim-broken signoff-early clean-flow tool-versions FORCE
 FORCE:
 
@@ -124,6 +127,110 @@ $(BUILD)/3_2_place.odb: $(STAMPS)/place.sum
 
 place: $(BUILD)/3_2_place.odb
 
+# CLOCK TREE, TIMING AND HOLD REPAIR
+CTS_INPUTS := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_LIBS_TYPICAL) $(FLOW_LIBS_FAST),$(BUILD)/3_2_place.odb))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call pnr_stage,4_cts,flow/cts.tcl)
+
+cts: $(BUILD)/4_cts.odb
+
+# GLOBAL ROUTE AND REPAIR ON ROUTED WIRES
+GRT_INPUTS := $(BUILD)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/report_timing.tcl
+$(eval $(call stamp,grt,$(GRT_INPUTS),,$(BUILD)/4_cts.odb))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(call pnr_stage,5_1_grt,flow/global_route.tcl)
+
+grt: $(BUILD)/5_1_grt.odb
+
+# DETAILED ROUTE
+ROUTE_INPUTS := $(BUILD)/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl
+$(eval $(call stamp,route,$(ROUTE_INPUTS),,$(BUILD)/5_1_grt.odb))
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sum
+	$(call pnr_stage,5_2_route,flow/detail_route.tcl)
+
+route: $(BUILD)/5_2_route.odb
+
+# FILL, FINAL LAYOUT AND EXTRACTION
+FINAL_INPUTS := $(BUILD)/5_2_route.odb $(FLOW_COMMON) flow/final.tcl flow/report_timing.tcl $(PLATFORM)/rcx_patterns.rules
+$(eval $(call stamp,final,$(FINAL_INPUTS),,$(BUILD)/5_2_route.odb))
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sum
+	$(call pnr_stage,6_final,flow/final.tcl)
+
+final: $(BUILD)/6_final.odb
+
+# ECO ON THE ROUTED DESIGN
+# Extracted timing, repair, incremental global route and detailed route of
+# the touched nets. Its result is the layout that is signed off and handed on.
+ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/report_timing.tcl $(PLATFORM)/rcx_patterns.rules
+$(eval $(call stamp,eco,$(ECO_INPUTS),,$(BUILD)/6_final.odb))
+
+$(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sum
+	$(call pnr_stage,6_1_eco,flow/eco.tcl)
+
+eco: $(BUILD)/6_1_eco.odb
+
+# GDS
+# The standard cells come from the kit's layouts. The fakerams have none and
+# stay empty cells of their own name. The layer check runs on every stream.
+GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_TECH  := $(KIT)/KLayout/asap7.lyt
+
+$(BUILD)/6_1_eco.gds: $(BUILD)/6_1_eco.odb flow/stream_gds.py flow/check_gds_layers.py
+	python3 flow/stream_gds.py $(BUILD)/6_1_eco.def $@.part --tech $(GDS_TECH) --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --cells $(GDS_CELLS) --abstract $(MACRO_LEFS) > $(LOGS)/6_2_gds.log 2>&1 || { tail -5 $(LOGS)/6_2_gds.log; exit 1; }
+	python3 flow/check_gds_layers.py $@.part >> $(LOGS)/6_2_gds.log 2>&1 || { tail -5 $(LOGS)/6_2_gds.log; exit 1; }
+	mv $@.part $@
+	@grep -h "^stream:\|^gds: pass" $(LOGS)/6_2_gds.log
+
+gds: $(BUILD)/6_1_eco.gds
+
+# HAND-OFF VIEWS
+# Each timing model is written in a session with its own corner alone, from
+# the functional constraints without set_driving_cell.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
+                 $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+                 $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_1_eco.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/$(DESIGN).%: $(BUILD)/6_1_eco.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_1_eco.$* $@
+
+$(HANDOFF)/model_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+MODEL_CORNER_ss := slow
+MODEL_CORNER_tt := typical
+MODEL_CORNER_ff := fast
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/6_1_eco.odb $(HANDOFF)/model_func.sdc flow/timing_model.tcl
+	MODEL_CORNER=$(MODEL_CORNER_$*) MODEL_NAME=$* \
+	MODEL_SDC=$(HANDOFF)/model_func.sdc MODEL_OUT=$@ \
+	  $(PNR_RUN) -log $(LOGS)/handoff_$*.log flow/timing_model.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_func.sdc: $(BUILD)/6_1_eco.odb flow/abstract.tcl
+	@mkdir -p $(HANDOFF)
+	ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef ABSTRACT_MODE_SDC=$(SDC_FUNC) ABSTRACT_SDC=$(HANDOFF)/$(DESIGN)_func.sdc \
+	  $(PNR_RUN) -log $(LOGS)/handoff_func.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_func.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN)_shift.sdc: $(BUILD)/6_1_eco.odb flow/abstract.tcl $(SDC_SHIFT)
+	@mkdir -p $(HANDOFF)
+	ABSTRACT_MODE_SDC=$(SDC_SHIFT) ABSTRACT_SDC=$@ \
+	  $(PNR_RUN) -log $(LOGS)/handoff_shift.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_shift.log; exit 1; }
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
 # PICTURE OF THE PLACED DESIGN
 PICTURE := runs/$(DESIGN)$(if $(filter-out $(PLAN_HIDDEN),$(HIDDEN)),_hidden$(HIDDEN))_place.png
 picture: $(PICTURE)
@@ -195,7 +302,7 @@ include tools/xcheck.mk
 OWN_CHECKS := build/own_checks
 PYTHON_EXE ?= python3
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-broken check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
-        hidden-runs model-check bench ci
+        hidden-runs model-check bench bench-four-state ci
 
 XCHECK_NETLIST ?= $(BUILD)/3_2_place.v
 xcheck: xcheck-rtl xcheck-netlist
@@ -252,6 +359,10 @@ bench:
 
 hidden-runs:
 	bash tests/run_hidden.sh
+
+# The same runs in the four-state simulator
+bench-four-state:
+	bash tests/run_bench.sh simulator
 
 # CONTINUOUS INTEGRATION
 ci:

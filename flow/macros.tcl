@@ -11,12 +11,47 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+# The router reaches a fakeram pin only on an M4 track. Tracks and rows fall
+# in step every eight rows, so the macro moves by up to four rows, inward
+# first, until its pins lie on tracks.
+proc pins_on_tracks {inst} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $origin) % $step != 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc place_sram {name x y orientation} {
   set x [snap [expr {$x - $::margin}] $::site_width]
   set y [snap [expr {$y - $::margin}] $::row_height]
-  place_macro -macro_name $name -location [list [expr {$x + $::margin}] [expr {$y + $::margin}]] \
-    -orientation $orientation -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set inst [[ord::get_db_block] findInst $name]
+  set height [micron [[$inst getMaster] getHeight]]
+  set inward [expr {$y + $height / 2.0 < $::core_height / 2.0 ? 1 : -1}]
+  foreach rows {0 1 -1 2 -2 3 -3 4 -4} {
+    set shifted [expr {$y + $inward * $rows * $::row_height}]
+    if {$shifted < -1e-6 || $shifted + $height > $::core_height + 1e-6} {
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list [expr {$x + $::margin}] [expr {$shifted + $::margin}]] \
+      -orientation $orientation -exact
+    if {[pins_on_tracks $inst]} {
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  puts "flow: ERROR no row puts the pins of $name on M4 tracks"
+  exit 1
 }
 
 # Track SRAMs at the west edge, above and below the band of track pins, pins

@@ -6,10 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails under the rows, M5 straps down to them, M6 straps across,
-# and M7 straps that are the block's supply pins. M6 is the horizontal layer
-# that the long buses need, so its straps are as narrow and sparse as the
-# drop limit allows.
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+# and M7 straps that run out to the north and south edges, where the block's
+# supply pins are. M6 is the horizontal layer that the long buses need, so
+# its straps are as narrow and sparse as the drop limit allows.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing 0.072 -pitch $pdn(m5_pitch) -offset 0.3
@@ -20,7 +20,8 @@ set m6_pair [expr {2 * $pdn(m6_width) + 0.096}]
 set m6_offset [expr {fmod($track_centre_y - $margin - $m6_pair / 2.0, $pdn(m6_pitch))}]
 add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing 0.096 -pitch $pdn(m6_pitch) \
   -offset [format %.3f $m6_offset]
-add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing 0.096 -pitch $pdn(m7_pitch) -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing 0.096 -pitch $pdn(m7_pitch) -offset 2.0 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,5 +34,41 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 define_pdn_grid -name srams -macro -default -voltage_domains CORE -halo $macro(halo)
 add_pdn_connect -grid srams -layers {M4 M5}
 
-pdngen
+pdngen -dont_add_pins
 global_connect
+
+# SUPPLY PINS
+# Without M8 and M9 the chip can reach the M7 straps only at the block's
+# north and south edges, so the pins stand there alone. A pin along a whole
+# strap would let the drop analysis feed the strap over its full length.
+set m7 [[ord::get_db_tech] findLayer M7]
+set die [$block getDieArea]
+set pin_depth [dbu $pdn(pin_depth)]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set supply_pins 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne $m7 || [$box isVia]} {
+        continue
+      }
+      foreach {y0 y1} [list [$die yMin] [expr {[$die yMin] + $pin_depth}] \
+                            [expr {[$die yMax] - $pin_depth}] [$die yMax]] {
+        if {[$box yMin] > $y0 || [$box yMax] < $y1} {
+          continue
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m7 [$box xMin] $y0 [$box xMax] $y1
+        $pin setPlacementStatus FIRM
+        incr supply_pins
+      }
+    }
+  }
+  puts "flow: $net_name has $supply_pins supply pins at the ends of its M7 straps"
+}

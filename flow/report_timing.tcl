@@ -3,7 +3,7 @@
 # make shows.
 
 proc stage_cells {} {
-  set counts [dict create placed 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 slvt 0 taps 0 macros 0]
+  set counts [dict create placed 0 flops 0 scan_flops 0 clock_gates 0 buffers 0 slvt 0 taps 0 fill 0 macros 0]
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -15,8 +15,12 @@ proc stage_cells {} {
       set macro_area [expr {$macro_area + $area}]
       continue
     }
-    if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+    if {[string match TAPCELL* $name]} {
       dict incr counts taps
+      continue
+    }
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      dict incr counts fill
       continue
     }
     dict incr counts placed
@@ -68,6 +72,14 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.rpt
   puts [format "flow: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      puts [format "flow: %s %-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $stage $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    }
+  }
 
   # Worst paths by endpoint, with the cells each passes through
   set channel [open $reports/${stage}_paths.tsv w]
@@ -158,16 +170,64 @@ proc report_zones {stage} {
 
 # STATIC DROP ESTIMATE
 # Cell power comes from the timer at its default activity. Each SRAM adds the
-# specification's 1.2 mW. The grid is fed along its M7 straps, as a parent
-# feeds the block's supply pins.
-proc report_supply_drop {stage} {
-  foreach inst [[ord::get_db_block] getInsts] {
+# specification's 1.2 mW. The grid is fed only at its supply pins, the ends
+# of the M7 straps, as the chip feeds them.
+proc report_supply_drop {stage {corner ""}} {
+  set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  set volts [expr {$corner eq "" ? $::pdn(volts,slow) : $::pdn(volts,$corner)}]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set_pdnsim_inst_power -inst [$inst getName] -power 0.0012
+      set_pdnsim_inst_power -inst [$inst getName] -power 0.0012 {*}$corner_args
     }
   }
-  set_pdnsim_source_settings -strap_track_pitch 10
   foreach net {VDD VSS} {
-    analyze_power_grid -net $net -source_type STRAPS -voltage_file $::build/reports/${stage}_drop_$net.csv
+    set sources $::build/reports/${stage}_sources_$net.csv
+    set channel [open $sources w]
+    foreach pin [[$block findBTerm $net] getBPins] {
+      foreach box [$pin getBoxes] {
+        puts $channel [format "%.3f, %.3f, %.3f, %.3f" \
+          [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]] \
+          [micron [expr {min([$box dx], [$box dy])}]] [expr {$net eq "VDD" ? $volts : 0.0}]]
+      }
+    }
+    close $channel
+    sta::with_output_to_variable text {
+      analyze_power_grid -net $net -vsrc $sources {*}$corner_args \
+        -voltage_file $::build/reports/${stage}_drop_$net.csv
+    }
+    puts $text
+    if {[regexp {Percentage drop\s*:\s*([0-9.]+)} $text -> percent]} {
+      puts [format "flow: %s static drop on %s %.2f%% of %.2f V, fed at the M7 strap ends" $stage $net $percent $volts]
+    }
   }
+}
+
+# SRAM CLOCK ARRIVAL
+# Each SRAM clock pin against the mean of the register clock pins, at the
+# slow corner.
+proc report_sram_clocks {stage} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [get_property $pin instance] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$total / max(1, $count)}]
+  set worst 0.0
+  set channel [open $::build/reports/${stage}_sram_clocks.rpt w]
+  puts $channel [format "register mean %.1f ps over %d pins" $mean $count]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [get_property [get_pins "[$inst getName]/$::cts(sram_clock)"] arrival_max_rise]
+      puts $channel [format "%-48s %7.1f %+7.1f" [$inst getName] $arrival [expr {$arrival - $mean}]]
+      if {abs($arrival - $mean) > abs($worst)} {
+        set worst [expr {$arrival - $mean}]
+      }
+    }
+  }
+  close $channel
+  puts [format "flow: %s register clock mean %.1f ps, SRAM clocks at most %+.1f ps from it" $stage $mean $worst]
 }

@@ -3,8 +3,47 @@ design = "design.json"
 
 [files]
 synth = "build/tmc_top/1_synth.v"
-def = "build/tmc_top/6_final.def"
-gds = "build/tmc_top/6_final.gds"
+def = "build/tmc_top/6_1_eco.def"
+gds = "build/tmc_top/6_1_eco.gds"
+
+# SUPPLY FEED
+# The chip reaches the M7 straps only at the north and south edges, where the
+# block's supply pins are, so the drop is computed with the grid fed there.
+[power]
+sources.VDD = [
+    ["M7", 4.176, 0.540], ["M7", 4.176, 79.110], ["M7", 14.976, 0.540], ["M7", 14.976, 79.110],
+    ["M7", 25.776, 0.540], ["M7", 25.776, 79.110], ["M7", 36.576, 0.540], ["M7", 36.576, 79.110],
+    ["M7", 47.376, 0.540], ["M7", 47.376, 79.110], ["M7", 58.176, 0.540], ["M7", 58.176, 79.110],
+    ["M7", 68.976, 0.540], ["M7", 68.976, 79.110], ["M7", 79.776, 0.540], ["M7", 79.776, 79.110],
+    ["M7", 90.576, 0.540], ["M7", 90.576, 79.110], ["M7", 101.376, 0.540], ["M7", 101.376, 79.110],
+    ["M7", 112.176, 0.540], ["M7", 112.176, 79.110], ["M7", 122.976, 0.540], ["M7", 122.976, 79.110],
+    ["M7", 133.776, 0.540], ["M7", 133.776, 79.110], ["M7", 144.576, 0.540], ["M7", 144.576, 79.110],
+    ["M7", 155.376, 0.540], ["M7", 155.376, 79.110], ["M7", 166.176, 0.540], ["M7", 166.176, 79.110],
+    ["M7", 176.976, 0.540], ["M7", 176.976, 79.110], ["M7", 187.776, 0.540], ["M7", 187.776, 79.110],
+    ["M7", 198.576, 0.540], ["M7", 198.576, 79.110], ["M7", 209.376, 0.540], ["M7", 209.376, 79.110],
+    ["M7", 220.176, 0.540], ["M7", 220.176, 79.110], ["M7", 230.976, 0.540], ["M7", 230.976, 79.110],
+    ["M7", 241.776, 0.540], ["M7", 241.776, 79.110], ["M7", 252.576, 0.540], ["M7", 252.576, 79.110],
+    ["M7", 263.376, 0.540], ["M7", 263.376, 79.110], ["M7", 274.176, 0.540], ["M7", 274.176, 79.110],
+    ["M7", 284.976, 0.540], ["M7", 284.976, 79.110], ["M7", 295.776, 0.540], ["M7", 295.776, 79.110],
+    ["M7", 306.576, 0.540], ["M7", 306.576, 79.110], ["M7", 317.376, 0.540], ["M7", 317.376, 79.110],
+]
+sources.VSS = [
+    ["M7", 3.080, 0.540], ["M7", 3.080, 79.110], ["M7", 13.880, 0.540], ["M7", 13.880, 79.110],
+    ["M7", 24.680, 0.540], ["M7", 24.680, 79.110], ["M7", 35.480, 0.540], ["M7", 35.480, 79.110],
+    ["M7", 46.280, 0.540], ["M7", 46.280, 79.110], ["M7", 57.080, 0.540], ["M7", 57.080, 79.110],
+    ["M7", 67.880, 0.540], ["M7", 67.880, 79.110], ["M7", 78.680, 0.540], ["M7", 78.680, 79.110],
+    ["M7", 89.480, 0.540], ["M7", 89.480, 79.110], ["M7", 100.280, 0.540], ["M7", 100.280, 79.110],
+    ["M7", 111.080, 0.540], ["M7", 111.080, 79.110], ["M7", 121.880, 0.540], ["M7", 121.880, 79.110],
+    ["M7", 132.680, 0.540], ["M7", 132.680, 79.110], ["M7", 143.480, 0.540], ["M7", 143.480, 79.110],
+    ["M7", 154.280, 0.540], ["M7", 154.280, 79.110], ["M7", 165.080, 0.540], ["M7", 165.080, 79.110],
+    ["M7", 175.880, 0.540], ["M7", 175.880, 79.110], ["M7", 186.680, 0.540], ["M7", 186.680, 79.110],
+    ["M7", 197.480, 0.540], ["M7", 197.480, 79.110], ["M7", 208.280, 0.540], ["M7", 208.280, 79.110],
+    ["M7", 219.080, 0.540], ["M7", 219.080, 79.110], ["M7", 229.880, 0.540], ["M7", 229.880, 79.110],
+    ["M7", 240.680, 0.540], ["M7", 240.680, 79.110], ["M7", 251.480, 0.540], ["M7", 251.480, 79.110],
+    ["M7", 262.280, 0.540], ["M7", 262.280, 79.110], ["M7", 273.080, 0.540], ["M7", 273.080, 79.110],
+    ["M7", 283.880, 0.540], ["M7", 283.880, 79.110], ["M7", 294.680, 0.540], ["M7", 294.680, 79.110],
+    ["M7", 305.480, 0.540], ["M7", 305.480, 79.110], ["M7", 316.280, 0.540], ["M7", 316.280, 79.110],
+]
 
 # MODES
 [[mode]]

@@ -1,0 +1,171 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::flow_stage cts
+load_stage 3_2_place corners
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform's clock wire estimate is that of the lower layers. The tree is
+# routed on M5 and above.
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the registers. Their clock pins come off the net here and go onto a
+# leaf of the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm $cts(sram_clock)]
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "flow: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
+
+# TREES
+# The trunk gets no non-default rule: sign-off reads the DEF with the kit's
+# nine-metal technology, in which a rule that stops at M7 is an error.
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+  -max_skew $cts(max_skew) -max_slew $cts(max_slew) -apply_ndr none
+
+# Nets of a clock's register tree, reached from its root through buffers and
+# inverters alone, so that no gated branch is taken
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM takes the leaf with a register nearest its clock pin, through a
+# buffer of its own beside the pin that is driven from the same net as that
+# leaf's buffer. An SRAM clock pin loads as much as fifty register pins, and
+# on the leaf itself it would make those registers late.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set leaves {}
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root_name
+  if {![dict exists $leaves $root_name]} {
+    dict set leaves $root_name [leaf_nets [$block findNet $root_name]]
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach net [dict get $leaves $root_name] {
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      lassign [[$sink getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set driver [net_driver $best]
+  if {$best eq "" || $driver eq "NULL"} {
+    puts "flow: ERROR no register leaf of $root_name for [[$iterm getInst] getName]"
+    exit 1
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $iterm connect $parent
+
+  # The buffer stands just outside the pin edge
+  set sram [$iterm getInst]
+  set sram_box [$sram getBBox]
+  set side [expr {$pin_x - [$sram_box xMin] < [$sram_box xMax] - $pin_x ? -1 : 1}]
+  set edge [expr {$side < 0 ? [$sram_box xMin] : [$sram_box xMax]}]
+  set location [list [expr {[micron $edge] + $side * ($macro(halo) + 0.5)}] [micron $pin_y]]
+  insert_buffer -buffer_cell $cts(sram_buffer) -load_pins [list "[$sram getName]/$cts(sram_clock)"] \
+    -location $location -buffer_name sram_clock -net_name sram_clock
+  puts [format "flow: %s clock beside leaf %s, nearest register %.1f um away" [$sram getName] [$best getName] \
+    [micron $best_distance]]
+}
+
+# CLOCK PORTS
+# A clock with few registers can be left without a tree, and sign-off wants a
+# buffer between every clock port and its registers.
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set net [$block findNet [get_name $port]]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      insert_buffer -net [$net getName] -buffer_cell [lindex $cts(buffers) end] \
+        -buffer_name [get_name $port]_root -net_name [get_name $port]_tree
+      puts "flow: [get_name $port] drove $registers registers directly, buffer inserted"
+    }
+  }
+}
+
+# PROPAGATED CLOCKS
+# The constraints are read again with the tree built, which propagates the
+# clocks and moves the port budgets to the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report_timing.tcl]
+report_stage 4_1_tree
+report_sram_clocks 4_1_tree
+
+# TIMING REPAIR
+# Setup at the slow corner, hold at every corner. The hold delay cells are
+# free for this step alone, since the SRAM inputs need about 50 ps each.
+repair_timing -setup
+unset_dont_use $cts(hold_cells)
+repair_timing -hold -hold_margin $cts(hold_margin)
+set_dont_use $cts(hold_cells)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 4_cts
+report_sram_clocks 4_cts
+report_clock_skew > $build/reports/4_cts_skew.rpt
+report_clock_properties > $build/reports/4_cts_clocks.rpt
+report_zones 4_cts
+
+save_stage 4_cts 1
