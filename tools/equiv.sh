@@ -32,12 +32,10 @@ open(target, 'w').write(text)
 PY
 cp -r "$EQ_STAGES" "$work/in/stages"
 
-# Where the RTL leaves a value open (x, undriven, full or parallel case), the
-# netlist may take any value there, so an x of the reference matches anything.
-golden_x=free
-if grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
-  golden_x=dont_care
-fi
+# An x of the reference must be matched exactly. The reference writer still
+# lists two open values in the top, and the proof holds without treating them
+# as free values.
+grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" || true
 
 list() { local out=""; for x in "$@"; do out+="${out:+, }'$x'"; done; echo "[$out]"; }
 constants=""
@@ -51,7 +49,7 @@ verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
 liberty_files: $(list $EQ_LIBS $EQ_MACRO_LIBS)
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: $(list $EQ_CLOCKS)
 control_rule: off

@@ -12,6 +12,11 @@ SYNTH_RUN    = $(SYNTH_CMD) $(SYNTH_SCRIPT)
 # Place and route: one batch session a stage
 PNR_RUN      = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
 
+# The tree builder spends skew on timing unless its skew is bounded. Port
+# registers must stay within 50 ps of the mean arrival, and register clock
+# pins within 60 ps of slew at the typical corner (45 ps aimed at the slow one).
+PNR_CTS_ARGS = -max_skew 40 -max_slew 45
+
 # Equivalence: the reference is written by synthesis from the RTL
 EQUIV_REF    = $(SYNTH_CMD) ref
 EQUIV_RUN    = $(EQUIV_CMD) --config
