@@ -47,9 +47,10 @@ export FLOW_SDC  := $(SDC_FUNC)
 export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_SCAN_SWAP := $(SCAN_SWAP)
 export FLOW_SCAN_STITCH := $(SCAN_STITCH)
+export FLOW_CTS_ARGS := $(PNR_CTS_ARGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan gpl place cts grt route final eco gds handoff picture ci-flow equiv check-flow check-floorplan \
+.PHONY: all platform synth floorplan gpl place cts grt route final eco gds handoff signoff picture picture-final ci-flow equiv check-flow check-floorplan \
         check-floorplan-bad scan-sim scan-sim-broken signoff-early clean-flow tool-versions FORCE
 FORCE:
 
@@ -129,7 +130,7 @@ place: $(BUILD)/3_2_place.odb
 
 # CLOCK TREE, TIMING AND HOLD REPAIR
 CTS_INPUTS := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl
-$(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_LIBS_TYPICAL) $(FLOW_LIBS_FAST),$(BUILD)/3_2_place.odb))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_LIBS_TYPICAL) $(FLOW_LIBS_FAST) $(PNR_CTS_ARGS),$(BUILD)/3_2_place.odb))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call pnr_stage,4_cts,flow/cts.tcl)
@@ -189,6 +190,9 @@ $(BUILD)/6_1_eco.gds: $(BUILD)/6_1_eco.odb flow/stream_gds.py flow/check_gds_lay
 
 gds: $(BUILD)/6_1_eco.gds
 
+# The layer check of the own checks reads the final GDS
+GDS_LAYOUT := $(BUILD)/6_1_eco.gds
+
 # HAND-OFF VIEWS
 # Each timing model is written in a session with its own corner alone, from
 # the functional constraints without set_driving_cell.
@@ -240,6 +244,15 @@ $(PICTURE): $(BUILD)/3_2_place.odb
 	PICTURE_RESOLUTION=0.4 openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@test -s $@ || { tail -5 $(LOGS)/picture.log; exit 1; }
 
+# Picture of the final layout
+PICTURE_FINAL := runs/$(DESIGN)$(if $(filter-out $(PLAN_HIDDEN),$(HIDDEN)),_hidden$(HIDDEN))_final.png
+picture-final: $(PICTURE_FINAL)
+$(PICTURE_FINAL): $(BUILD)/6_1_eco.odb
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_1_eco.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 \
+	PICTURE_RESOLUTION=0.6 openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+	@test -s $@ || { tail -5 $(LOGS)/picture_final.log; exit 1; }
+
 # CI FLOW
 # Synthesis through global placement, then the checks of that layout and the
 # proof of its netlist against the RTL.
@@ -270,11 +283,12 @@ check-floorplan-bad: $(BUILD)/3_2_place.odb
 	@grep "check: FAIL" $(BUILD)/check_bad.log
 
 # Scan shift through every chain of the placed netlist, and a broken chain that must fail
+SCAN_NETLIST ?= $(BUILD)/3_2_place.v
 scan-sim: $(BUILD)/3_2_place.odb
-	SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(BUILD)/3_2_place.v $(BUILD)/scan_chains.tsv $(BUILD)/scan
+	SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.tsv $(BUILD)/scan
 
 scan-sim-broken: $(BUILD)/3_2_place.odb
-	! SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(BUILD)/3_2_place.v $(BUILD)/scan_chains.tsv $(BUILD)/scan broken
+	! SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.tsv $(BUILD)/scan broken
 
 # Early sign-off: constraints and taps of the placed design in every mode and corner
 signoff-early: $(BUILD)/3_2_place.odb
@@ -289,6 +303,24 @@ equiv: $(BUILD)/3_1_gpl.odb
 	EQ_PARAMETERS="HIDDEN=$(HIDDEN)" EQ_SOURCES="$(RTL_FILES)" EQ_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
 	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" \
 	EQ_BUDGET=900 EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
+
+# SIGN-OFF
+# The whole flow from the checkout to GDS and the hand-off views, the sign-off
+# run and the project's own checks on the final layout. Every check runs, and
+# the target fails if any of them failed.
+FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
+                check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad
+FINAL_LAYOUT := SCAN_NETLIST=$(BUILD)/6_1_eco.v XCHECK_NETLIST=$(BUILD)/6_1_eco.v VT_LAYOUT=$(BUILD)/6_1_eco.def \
+                GDS_LAYOUT=$(BUILD)/6_1_eco.gds
+
+signoff: handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) --no-print-directory $(FINAL_LAYOUT) $$check > $(LOGS)/own_$$check.log 2>&1 \
+	    && echo "own check $$check: pass" || { echo "own check $$check: FAIL (see $(LOGS)/own_$$check.log)"; status=1; }; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

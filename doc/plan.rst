@@ -419,8 +419,23 @@ HIDDEN  synthesized  registers  placed  tree   hold   repair  estimate
 8       42,883       13,068     44,554  663    5,495  1,337   52,049
 ======  ===========  =========  ======  =====  =====  ======  ========
 
-The width nearest 50,000 placed instances is ``HIDDEN`` = 7, which we propose.
-The count is an estimate until the clock tree and hold repair have been run, and the RTL was still changing when it was taken.
+These estimates were taken before the layout was run to the end.
+The routed block at ``HIDDEN`` = 6 counts as follows (a buffer on every port included):
+
+=====================================  ======  ======
+step                                   cells   added
+=====================================  ======  ======
+placed                                 40,700
+clock trees and SRAM clock buffers     41,287  587
+hold and timing repair after the tree  47,461  6,174
+repair on global routes                48,900  1,439
+ECO on extracted wires                 48,947  47
+=====================================  ======  ======
+
+Hold repair added 8,025 buffers in all, against the 4,765 of the estimate (DR-09).
+Most of them serve the scan chains: of the 6,352 hold buffer chains in the final netlist, 4,760 end at a scan input (``SI``) of the next flop in its chain, 1,281 at a ``D`` pin and about 530 at SRAM inputs, directly or behind a buffer.
+The SRAM inputs need fewer than estimated because the SRAMs are clocked with the registers around them (see Clocking).
+Scaled by the register count, the same additions give about 51,400 cells at ``HIDDEN`` = 7, so 6 stays the width nearest 50,000.
 
 Floorplan
 ---------
@@ -467,14 +482,18 @@ Macros
 Every fakeram has all its pins on the west edge of its R0 view (M4), and macros are never turned by 90 degrees (R0, MY, MX or R180 only).
 The orientation therefore decides which side the pins face, and no SRAM pin edge faces north or south.
 
-- The two track SRAMs stand at the west edge in MY, pins east to the ingest logic, above and below the band of track pins in the middle of the edge.
-  Their centres are one M6 strap pitch apart (see Power grid).
+- The two track SRAMs stand in the north-west and south-west corners in MY, pins east to the ingest logic, with the track pins between them in the middle of the edge.
+  Each draws about 4 mW on 68 um2 (its Liberty power and the 1.2 mW estimate), the densest load of the block, and the grid is fed only at the north and south edges (see Power grid), so they stand next to the feed.
 - Each station slice is a quarter of the stations zone.
   Lookup A stands at its west end in R180 and lookup B at its east end in MX, both on the south edge, so that both pin edges face the slice's window logic and the read-data pins come at the top, nearest to it.
   The stub banks and the window logic fill the slice above them, under the slice's stub pins.
   B of one slice and A of the next stand back to back, 2.16 um apart.
 - The weight SRAMs stand in two rows, north and south of the grid: the columns in order, then the output SRAM, alternate between the north row (R0) and the south row (MX).
   Each row is spread evenly over the array zone, and the read-data pins are at the end nearest the grid.
+
+A fakeram pin is an M4 stripe 24 nm wide, and the router reaches it only on an M4 track.
+The M4 tracks (48 nm pitch) and the rows (270 nm) fall in step every eight rows, so each macro is moved by up to four rows from its planned place, inward first, until its pins lie on tracks.
+This moves the north row of weight SRAMs 1.08 um down from the core edge.
 
 Rows are cut 1.08 um around every macro.
 At each pin edge 3.24 um of rows stay free of other macros and blockages, for the hold buffers (five buffers on each of the 42 inputs of a lookup SRAM take about 1 um of its edge at 50% density) and the repair buffers.
@@ -490,7 +509,7 @@ ports                                                                           
 ``stubN_*``                                                                                    north  over station slice N                                         M5
 ``cand_*``                                                                                     south  under the east zone                                          M5
 ``core_clk``, ``core_rst_n``                                                                   south  gap of the south SRAM row nearest the middle of the edge     M5
-``trk_*``                                                                                      west   band between the two track SRAMs                             M4
+``trk_*``                                                                                      west   8.4 um band in the middle of the edge                        M4
 ``ahb_*``, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``        east   whole edge                                                   M4
 =============================================================================================  =====  ===========================================================  =====
 
@@ -499,7 +518,8 @@ Placement
 
 Taps (TAPCELL_ASAP7_75t_L, also as end caps) stand at most 25 um apart in every row.
 Global placement is timing driven, at a target density of 0.60.
-The scan chains are stitched by location after it, and ``repair_design`` and detailed placement follow.
+The scan chains are stitched by location after it.
+Every port then gets a buffer of its own, because sign-off allows no port that meets logic directly, and ``repair_design`` and detailed placement follow.
 The first placements at ``HIDDEN`` = 6 and 8 left each zone between 13% (west, whose width the track SRAMs set) and 44% of its free area in use, and over 96% of the cells of the stations and array units inside their own zones.
 Three quarters of the east units' cells stand in the east zone, and the rest next to the output layer.
 
@@ -507,52 +527,68 @@ Power grid
 ----------
 
 The grid uses M1 to M7 only.
-M7 is also the top signal layer, and M6 is the horizontal layer that the long east-west buses need, so the M6 straps are only as wide and dense as the drop limit requires.
+Without M8 and M9 the chip can reach the block's M7 straps only where they meet its north and south edges, so the supply pins stand there and nowhere else: one pin, 1.08 um deep, at each end of every M7 strap, 176 for each net.
+The chip's side of that connection is described in the integration notes (``doc/integration.rst``).
+M6 is the horizontal layer that the long east-west buses need, so its straps stay sparse, and the vertical M5 and M7 straps carry the current in from the two edges.
 
-=====  ===========  ================  ===========  ================================================
+=====  ===========  ================  ===========  ==================================================
 layer  width (um)   pitch of a pair   track share  role
-=====  ===========  ================  ===========  ================================================
+=====  ===========  ================  ===========  ==================================================
 M1     0.018        0.54 (rows)                    rails along the rows
 M2     0.018        0.54 (rows)                    rails along the rows
-M5     0.216        5.4               10%          vertical straps down to the rails, over the SRAMs' M4 rails
+M5     0.408        2.7               30%          vertical straps down to the rails, over the SRAMs' M4 rails
 M6     0.288        21.6              3.3%         horizontal straps between M5 and M7
-M7     0.544        21.6              5.6%         vertical straps, the block's supply pins
-=====  ===========  ================  ===========  ================================================
+M7     0.64         3.6               36%          vertical straps from the north to the south edge, pins at both ends
+=====  ===========  ================  ===========  ==================================================
 
+M7 straps are at most 0.64 um wide, the widest that the deck allows (M7.W.2).
 The M6 and M7 straps are joined by via arrays at a cut pitch of 0.078 um, because the generated arrays stand 34 nm apart and the deck wants 45.
 The SRAMs' supply rails are M4, and the M5 straps cross them.
-An M6 pair runs across the middle of each track SRAM, which carries as much power as the larger SRAMs on a fifth of their area.
 
-We sized the grid by its static drop after placement: cell power from the timer at its default activity, 1.2 mW on each SRAM (the specification's estimate), the supply fed along the M7 straps as the parent feeds the block's pins, at the slow corner.
-Widening M5 relieves M6 more cheaply than denser M6 straps, since the current runs mostly along M5 between two M6 crossings.
+Sign-off counts each SRAM at its Liberty power (2.82 mW at 1.0 GHz) with the specification's 1.2 mW on top, about 4.0 mW, and 17 SRAMs then draw 68 of the block's 74 mW.
+The flow's own estimate counts them the same way, with cell power from the timer at its default activity, the grid fed only at the supply pins, and the typical corner (0.70 V).
+On the same layout it read 5.96% where sign-off read 5.56%, so it errs slightly high.
+We sized the grid with it on placed layouts:
 
-=============  ============  =========  ================  ==============
-M6             M5            M6 tracks  worst drop (6)    notes
-=============  ============  =========  ================  ==============
-0.288 / 10.8   0.12 / 5.4    6.5%       1.5%              the first grid
-0.288 / 21.6   0.12 / 5.4    3.3%       2.9%
-0.16 / 21.6    0.216 / 5.4   2.1%       3.0%
-0.288 / 21.6   0.216 / 5.4   3.3%       2.1% (2.0% at 8)  chosen
-0.16 / 32.4    0.216 / 5.4   1.4%       4.7%
-=============  ============  =========  ================  ==============
+===========  ============  ============  ==================  ==========  ========================================
+M5           M6            M7            track SRAMs         worst drop  notes
+===========  ============  ============  ==================  ==========  ========================================
+0.216 / 5.4  0.288 / 21.6  0.544 / 21.6  middle of the edge  5.75% (1)   first grid, fed at the strap ends only
+0.408 / 5.4  0.288 / 21.6  1.0 / 10.8    middle of the edge  5.96%       sign-off 5.56%; M7 too wide for the deck
+0.408 / 5.4  0.288 / 21.6  0.64 / 10.8   corners             5.05%
+0.408 / 5.4  0.288 / 21.6  0.64 / 5.4    corners             3.76%
+0.408 / 5.4  0.288 / 10.8  0.64 / 3.6    corners             2.97%
+0.408 / 2.7  0.288 / 21.6  0.64 / 5.4    corners             3.00%
+0.408 / 5.4  0.288 / 10.8  0.64 / 2.7    corners             2.78%
+0.408 / 2.7  0.288 / 21.6  0.64 / 3.6    corners             2.43%       chosen; 2.44% routed, sign-off 2.33%
+===========  ============  ============  ==================  ==========  ========================================
 
-The chosen grid leaves about a third of the 3% for the clock tree, which the placement estimate lacks, and for the workload's real activity.
-The estimate is the flow's own, and the sign-off figure comes from the routed layout with the workload's activity.
+(1) At the slow corner (0.63 V) with 1.2 mW on each SRAM, before sign-off's way of counting SRAM power was known.
+
+The worst point is always at an SRAM, the track SRAMs first: 17 mV there in the routed block, against at most 14 mV for the logic.
+Denser M7 alone helps little past a pitch of 3.6 um, because the current then drops mostly on the M5 straps over each SRAM, and denser M5 relieves that.
+A grid of its own over each SRAM (M5 at 2.7 um and M6 at 5.4 um in a macro grid) made the drop worse, since the core straps over the macros then stop at their halo.
+With 1.2 mW on each SRAM and nothing else, the chosen grid drops 0.95% on VDD and 0.90% on VSS.
 
 Clocking
 --------
 
-The clock trees are built in the next step of the flow, to this plan.
-
-- ``core_clk`` enters at the south pin in the middle of the strip.
-  One tree serves every core register, clock gate and SRAM, with a balanced trunk to the west and east halves.
-  The tree uses LVT buffers, and its wires are estimated on M5 (``set_wire_rc -clock -layer M5``) rather than with the platform's figure.
-- The SRAM clock pins are taken off the clock net before the tree is built and hung on the register tree after it, so that no separate macro tree clocks the SRAMs early.
-- At ``HIDDEN`` = 6 the core domain holds about 11,800 registers behind 197 clock gates (``tmc_clock_gate``, test enable ``scan_en``).
-- ``hclk`` gets its own small tree in the east zone, for the AHB slave and the hclk half of the bridge (scan chain 15).
-- The tree builder's skew is bounded, because sign-off holds the registers on port paths close to the mean clock arrival.
-- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival, and timing and hold repair follow.
-  Hold repair puts its buffers in the rows kept at the SRAM pin edges.
+- ``core_clk`` enters at the south pin in the middle of the strip, and one tree serves every core register, clock gate and SRAM.
+  The tree builder balances it from a root buffer at the pin with a trunk to both halves (552 buffers, 6 to 7 levels, 481 leaf buffers for 11,848 sinks).
+  It uses LVT buffers from BUFx4 to BUFx16f, and BUFx24 at the root, and its wires are estimated on M5 (``set_wire_rc -clock -layer M5``) rather than with the platform's figure.
+- Skew is bounded at 40 ps, because sign-off holds the registers on port paths within 50 ps (5% of the period) of the mean clock arrival at every corner.
+  The builder reports 249.7 to 270.4 ps of latency on its estimate, with a largest register clock slew of 47 ps at the slow corner.
+- The SRAM clock pins are taken off the clock net before the tree is built, because the builder would give them a macro tree of their own that clocks them early.
+  After the tree, each SRAM is driven by a BUFx12 of its own, placed just outside its pin edge and fed from the net that drives the leaf buffer nearest to it.
+  An SRAM clock pin loads 25 fF, as much as fifty register clock pins, and hung on a leaf net it made that leaf's registers 130 ps late.
+  The SRAM clocks then arrive 10 to 20 ps after the mean of the register clocks.
+- ``hclk`` gets its own tree in the east zone, for the AHB slave and the hclk half of the bridge (18 buffers, 4.8 ps of skew).
+- The tree's nets carry no non-default rule: sign-off reads the DEF with the kit's nine-metal technology, in which a rule that stops at M7 is an error.
+- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival.
+  Setup is then repaired at the slow corner, and hold at all three corners with 10 ps in hand, with the HB delay cells allowed for this step alone.
+  The flow loads the slow, typical and fast libraries together from the clock tree on, and the SRAMs' typical views serve all three.
+- On extracted wires the mean register arrival is 243.6 ps at the slow corner (182.5 ps typical, 148.3 ps fast), below the placement estimate of 272 ps, and the skew over all registers is 28.9 ps.
+  The repairs on global routes (5 ps of hold in hand) and in the ECO on extracted wires (3 ps) follow the routed tree.
 - In shift mode both clock ports carry the 100 MHz tester clock through the same trees.
 
 Reference model

@@ -11,8 +11,8 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
-# ahead of the registers. Their clock pins come off the net here and go onto a
-# leaf of the register tree afterwards.
+# ahead of the registers. Their clock pins come off the net here and are
+# driven from the register tree afterwards.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -25,9 +25,10 @@ puts "flow: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
 # TREES
 # The trunk gets no non-default rule: sign-off reads the DEF with the kit's
-# nine-metal technology, in which a rule that stops at M7 is an error.
-clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
-  -max_skew $cts(max_skew) -max_slew $cts(max_slew) -apply_ndr none
+# nine-metal technology, in which a rule that stops at M7 is an error. The
+# bounds on skew and slew are the tool's own options.
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -apply_ndr none \
+  {*}$::env(FLOW_CTS_ARGS)
 
 # Nets of a clock's register tree, reached from its root through buffers and
 # inverters alone, so that no gated branch is taken

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_stage 4_cts corners
 
 # LAYER CAPACITY
-foreach {layer adjustment} $routing(adjustments) {
+foreach {layer adjustment} $grt(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -19,7 +19,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $routing(hold_margin)
+repair_timing -hold -hold_margin $grt(hold_margin)
 set_dont_use $cts(hold_cells)
 detailed_placement
 check_placement -verbose

@@ -54,13 +54,12 @@ proc place_sram {name x y orientation} {
   exit 1
 }
 
-# Track SRAMs at the west edge, above and below the band of track pins, pins
-# facing east to the ingest logic. Their centres stand one M6 strap pitch apart,
-# so that the grid runs a strap pair across the middle of each: the smallest
-# SRAMs carry the same power as the others.
-set track_pin_band [expr {$pdn(m6_pitch) - $track_height}]
-place_sram [lindex $track_srams 0] $core_lx [expr {$core_mid_y + $track_pin_band / 2.0}] MY
-place_sram [lindex $track_srams 1] $core_lx [expr {$core_mid_y - $track_pin_band / 2.0 - $track_height}] MY
+# Track SRAMs in the north-west and south-west corners, pins facing east to the
+# ingest logic. Each draws about 4 mW on 68 um2, and the chip feeds the grid
+# only at the north and south edges, so they stand next to the feed. The track
+# pins lie between them, in the middle of the west edge.
+place_sram [lindex $track_srams 0] $core_lx [expr {$core_uy - $track_height}] MY
+place_sram [lindex $track_srams 1] $core_lx $core_ly MY
 
 # Lookup SRAMs at the south edge of each station slice: A at the west end with
 # pins east, B at the east end with pins west. Read data pins are at the top.

@@ -13,7 +13,8 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing 0.072 -pitch $pdn(m5_pitch) -offset 0.3
-# An M6 pair crosses the middle of each track SRAM
+# An M6 pair crosses the middle of the south track SRAM, and of the north one,
+# whose centre stands three strap pitches higher once its pins are on tracks.
 set track_box [[$block findInst [lindex $track_srams 1]] getBBox]
 set track_centre_y [expr {([micron [$track_box yMin]] + [micron [$track_box yMax]]) / 2.0}]
 set m6_pair [expr {2 * $pdn(m6_width) + 0.096}]

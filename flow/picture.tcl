@@ -13,5 +13,13 @@ set view {
   gui::set_heatmap Placement GridX 2
   gui::set_heatmap Placement GridY 2
 }
+# The routed layout also shows its supply straps and clock nets
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  append view {
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+  }
+}
 append view "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)\n"
 gui::show $view false

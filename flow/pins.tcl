@@ -9,9 +9,9 @@ proc port_names {patterns} {
   return $names
 }
 
-# Tracks on the west edge, in the band between the two track SRAMs
-set band_lo [expr {$core_mid_y - $track_pin_band / 2.0 + 1.0}]
-set band_hi [expr {$core_mid_y + $track_pin_band / 2.0 - 1.0}]
+# Tracks in the middle of the west edge, between the two track SRAMs
+set band_lo [expr {$core_mid_y - $pins(west_band) / 2.0}]
+set band_hi [expr {$core_mid_y + $pins(west_band) / 2.0}]
 set_io_pin_constraint -pin_names [port_names $pins(west)] -region left:$band_lo-$band_hi
 
 # Stubs on the north edge, each station above its own slice

@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::flow_stage place
 load_stage 3_1_gpl
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every port and the logic behind it.
+buffer_ports -inputs -outputs
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

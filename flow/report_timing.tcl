@@ -169,16 +169,21 @@ proc report_zones {stage} {
 }
 
 # STATIC DROP ESTIMATE
-# Cell power comes from the timer at its default activity. Each SRAM adds the
-# specification's 1.2 mW. The grid is fed only at its supply pins, the ends
-# of the M7 straps, as the chip feeds them.
+# Cell power comes from the timer at its default activity. Each SRAM takes
+# its Liberty power and the specification's 1.2 mW on top, as sign-off counts
+# it. The grid is fed only at its supply pins, the ends of the M7 straps, as
+# the chip feeds them.
 proc report_supply_drop {stage {corner ""}} {
   set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
   set volts [expr {$corner eq "" ? $::pdn(volts,slow) : $::pdn(volts,$corner)}]
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      set_pdnsim_inst_power -inst [$inst getName] -power 0.0012 {*}$corner_args
+      sta::with_output_to_variable text {
+        report_power -instances [get_cells [$inst getName]] -format json {*}$corner_args
+      }
+      regexp {"total":\s*([-0-9.eE+]+)} $text -> liberty
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$liberty + $::pdn(sram_mw) * 1e-3}] {*}$corner_args
     }
   }
   foreach net {VDD VSS} {

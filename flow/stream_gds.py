@@ -94,6 +94,7 @@ def main():
     # OUTPUT
     save = kdb.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(arguments.gds_file, save)
     print(f"stream: wrote {arguments.gds_file}")

@@ -1,0 +1,13 @@
+run,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow (tracks),router DRC,cell area (um2),cells,timing source,record,result
+place,3_2_place,+38.0,0,-8.0,,,7460.8,40319,placement estimate slow,,first-round placement at HIDDEN 6
+tree_leaf_srams,5_1_grt,+64.2,0,+10.0,0,,8158.7,49113,global-route estimate three corners,cts_sram_clocks.rst,SRAM clock pins on register leaf nets; hold met on estimates
+route_pin_access,5_2_route,,,,0,,8134.6,48765,,route_macro_pins.rst,stopped: DRT-0073 no access point for 740 fakeram pins off the M4 tracks
+fill_implants,6_final,,,,0,0,8134.6,48765,,route_macro_pins.rst,stopped: DPL-0050 no filler for SLVT implant rows
+leaf_srams_extracted,6_final,+65.4,0,-86.8,0,0,8092.5,48579,extracted slow,cts_sram_clocks.rst,leaves carrying an SRAM clock pin 130 ps late
+sram_clock_buffers,6_1_eco,+39.9,0,+5.2,0,0,8053.2,48190,extracted three corners,cts_sram_clocks.rst,one BUFx12 per SRAM clock pin; ECO mends hold
+end_fed_grid,3_2_place,+47.1,0,-8.1,,,7459.7,40300,placement estimate slow,power_grid_end_feed.rst,supply pins moved to the M7 strap ends: drop 5.75% at 1.2 mW per SRAM
+signoff_ndr,6_1_eco,,,,0,0,8044.7,48216,,signoff_first.rst,sign-off could not read the DEF: clock rule without M8 and M9 (ODB-0387)
+signoff_port_buffers,6_1_eco,+63.2,0,+2.9,0,0,8045.3,48193,sign-off slack,signoff_first.rst,slack and clocks pass; 34 ports without a buffer
+signoff_full_grid_v1,6_1_eco,+58.1,0,+2.5,0,0,8079.0,47988,sign-off all checks,signoff_first.rst,IR 5.56% and M7.W.2 (49) fail; structure fails on ahb_htrans[0]
+grid_v2,6_1_eco,+39.4,0,+7.7,0,0,8101.7,48947,extracted three corners,power_grid_end_feed.rst,track SRAMs in the corners; M5 2.7 and M7 0.64/3.6 um; drop estimate 2.44%
+signoff_final,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks,signoff_final.rst,SIGNOFF PASS: 28 passed; IR 2.33%; DRC 0; flow estimate +39.4 / +7.7 ps and 2.44%
