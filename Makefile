@@ -368,7 +368,6 @@ check-slvt-bad: $(BUILD)/3_2_place.odb
 	@grep -h "^vt:" $(OWN_CHECKS)/check_slvt_bad.log
 	@grep -q "^vt: FAIL SLVT share" $(OWN_CHECKS)/check_slvt_bad.log
 
-GDS_LAYOUT ?= $(BUILD)/6_final.gds
 check-gds-layers: $(GDS_LAYOUT)
 	$(PYTHON_EXE) flow/check_gds_layers.py $(GDS_LAYOUT)
 

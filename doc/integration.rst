@@ -29,8 +29,8 @@ With several corners in one session the fast model would take the slow corner's 
 The models are written from the functional constraints without ``set_driving_cell``, so that no port arc carries the delay of a driver that the chip will supply itself.
 The SRAMs have typical views only, so every arc that passes through an SRAM is an estimate at the slow and fast corners.
 
-The committed constraints (``constraints/tmc_func.sdc``, ``constraints/tmc_shift.sdc``) set the port budgets against the mean clock arrival of the block's registers through a helper procedure of the sign-off tool.
-The two SDC files of the hand-off carry the same budgets resolved against this layout (``-reference_pin`` on a register clock pin at the mean arrival), so they need no helper.
+The committed constraints (``constraints/tmc_func.sdc``, ``constraints/tmc_shift.sdc``) set the port budgets against the mean clock arrival of the block's registers through a procedure that the sign-off tool supplies (``at_mean_arrival``).
+The two SDC files of the hand-off carry the same budgets resolved against this layout (``-reference_pin`` on a register clock pin at the mean arrival), so they need no such procedure.
 
 Supply connection
 -----------------

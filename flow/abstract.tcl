@@ -13,7 +13,7 @@ if {[info exists ::env(ABSTRACT_LEF)]} {
 
 # CONSTRAINTS AS APPLIED
 # One mode a session, with the port budgets resolved against this layout's
-# clock tree, for tools that lack the sign-off helper procedures.
+# clock tree, for tools that lack the sign-off procedures.
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_MODE_SDC)
 write_sdc -digits 2 $::env(ABSTRACT_SDC)
