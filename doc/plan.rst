@@ -254,6 +254,44 @@ An access to a lookup or weight SRAM is refused with ERROR, and writes nothing, 
 An event is in flight from its frame cycle 0 until the last cycle of its output frame.
 A change of run therefore takes effect at an event boundary: events already accepted complete, and a later start is ignored.
 
+Memories
+--------
+
+================  ===============  ==========  =============  ============================  =====================
+role              macro            count       size (um)      address                       word
+================  ===============  ==========  =============  ============================  =====================
+track buffer      fakeram_32x46    2           6.08 x 11.20   track slot                    the 46-bit track word
+station lookup    fakeram7_256x32  8           8.36 x 42.00   ``{curv[13:10], eta[11:8]}``  lookup A or B
+hidden weights    fakeram7_128x64  ``HIDDEN``  16.72 x 21.60  ``{s, eta[11:7]}``            hidden column word
+output weights    fakeram7_128x64  1           16.72 x 21.60  ``{s, eta[11:7]}``            output column word
+================  ===============  ==========  =============  ============================  =====================
+
+At ``HIDDEN`` = 6 that is 17 macros and 5,473 um2.
+The track SRAMs are ping-pong by event parity and are not mapped on the bus.
+The kit ships no model for ``fakeram7_128x64``, so the project's simulation models of all three macros are in ``tb/macros/``, with the LEF's pin names and a write that replaces the word.
+Every SRAM wrapper holds ``ce_in`` and ``we_in`` low while its clock domain is in reset, and SRAM contents survive a reset.
+All three have typical timing views only, so sign-off derates them by 10% and marks the paths through them as estimates.
+
+Clocks, resets and modes
+------------------------
+
+===========  ============  ===============================  ========  =====================================================
+clock        port          func                             shift     domain
+===========  ============  ===============================  ========  =====================================================
+core         ``core_clk``  1.0 ns, setup uncertainty 30 ps  10 ns     everything but the AHB slave
+fabric       ``hclk``      4.0 ns, asynchronous, 120 ps     10 ns     ``tmc_ahb_slave`` and the hclk half of ``tmc_cfg_bridge``
+===========  ============  ===============================  ========  =====================================================
+
+Hold uncertainty is 8 ps in both modes.
+Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0 (``constraints/tmc_func.sdc``), and mode ``shift`` has both at 1 (``constraints/tmc_shift.sdc``), with the 100 MHz tester clock on both clock ports.
+
+A reset of one clock domain alone does the following.
+
+- Core reset (``core_rst_n``): every bank, window, pipeline and output register of the core is emptied, the counters clear and the SRAM enables are held low. SRAM contents survive. ``cand_valid`` and ``cand_sof`` are low from the second core edge after the pin falls, and an event cut by the reset gives no output frame. The hclk side sets its copy of the core reset at once, answers every core access with ERROR while it is set, and serves ``CTRL``, ``STATUS`` and ``INFO`` as usual. The first event after the reset uses bank 0.
+- hclk reset (``hresetn``): the hclk registers clear, so RUN drops to 0 and the core stops accepting events at the next start. Events already accepted complete. A core access in progress is dropped at the bus. The core finishes an SRAM cycle it has started, and its acknowledge never answers a later access. The core's own state and counters are not touched.
+
+The rules at the ports around each reset are in the interface specification.
+
 Units and internal interfaces
 -----------------------------
 
@@ -590,6 +628,13 @@ Clocking
 - On extracted wires the mean register arrival is 243.6 ps at the slow corner (182.5 ps typical, 148.3 ps fast), below the placement estimate of 272 ps, and the skew over all registers is 28.9 ps.
   The repairs on global routes (5 ps of hold in hand) and in the ECO on extracted wires (3 ps) follow the routed tree.
 - In shift mode both clock ports carry the 100 MHz tester clock through the same trees.
+
+Trimmed stack
+-------------
+
+``flow/trim_stack.tcl`` builds the M1-M7 technology LEF, the routing tracks, the layer RC set-up and the extraction rules from the installed ASAP7 platform into ``build/platform`` at every build.
+M8, M9 and their vias are removed, and the script fails if any of them is still named in its output.
+Routing, the power grid and extraction use only these files, and the GDS layer check (see Own checks) proves that the final GDS holds nothing above M7.
 
 Reference model
 ---------------
