@@ -473,7 +473,9 @@ ECO on extracted wires                 48,947  47
 Hold repair added 8,025 buffers in all, against the 4,765 of the estimate (DR-09).
 Most of them serve the scan chains: of the 6,352 hold buffer chains in the final netlist, 4,760 end at a scan input (``SI``) of the next flop in its chain, 1,281 at a ``D`` pin and about 530 at SRAM inputs, directly or behind a buffer.
 The SRAM inputs need fewer than estimated because the SRAMs are clocked with the registers around them (see Clocking).
-Scaled by the register count, the same additions give about 51,400 cells at ``HIDDEN`` = 7, so 6 stays the width nearest 50,000.
+Scaled by the register count, the same additions give about 51,400 cells at ``HIDDEN`` = 7.
+A trial of the whole flow at ``HIDDEN`` = 7, run before the final power grid and macro placement, ended its ECO stage with 51,094 cells, 0 router violations and +70 ps of setup slack on extracted wires (run ``hidden7_trial``).
+Both measures put ``HIDDEN`` = 6 nearest 50,000 (1,053 cells under it, against 1,094 over it at 7), so the RTL is frozen at 6 with 17 SRAM macros.
 
 Floorplan
 ---------
