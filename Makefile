@@ -267,6 +267,22 @@ check-flow: $(BUILD)/$(CHECK_STAGE).odb
 
 ci-flow: check-flow check-floorplan equiv
 
+# The same check on a damaged copy of the globally placed design, which must fail
+FLOW_BAD := build/flow_bad
+check-flow-bad: $(BUILD)/3_1_gpl.odb
+	@mkdir -p $(FLOW_BAD)/reports
+	cp $(BUILD)/2_floorplan.zones.tsv $(FLOW_BAD)/
+	GOOD_DB=$(BUILD)/3_1_gpl.odb BAD_DB=$(FLOW_BAD)/3_1_gpl.odb $(PNR_RUN) -log $(FLOW_BAD)/damage.log \
+	  tests/cases/flow_bad/damage.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_BAD)/damage.log; exit 1; }
+	@grep -h "^damage:" $(FLOW_BAD)/damage.log
+	-BUILD=$(FLOW_BAD) FLOW_SDC=tests/cases/flow_bad/bad.sdc CHECK_STAGE=3_1_gpl $(PNR_RUN) -log $(FLOW_BAD)/check.log \
+	  flow/check_flow.tcl > /dev/null 2>&1; echo "exit $$?" > $(FLOW_BAD)/status
+	@if grep -E "$(PNR_UNMATCHED_SDC)" $(FLOW_BAD)/check.log > /dev/null; then echo "flow: FAIL constraints that match nothing" >> $(FLOW_BAD)/check.log; fi
+	@grep -h "^flow:" $(FLOW_BAD)/check.log
+	@grep -q "^exit [1-9]" $(FLOW_BAD)/status || { echo "check-flow-bad: the damaged copy passed"; exit 1; }
+	@while read -r finding; do grep -qF "$$finding" $(FLOW_BAD)/check.log || { echo "missed: $$finding"; exit 1; }; done \
+	  < tests/cases/flow_bad/expected.txt
+
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan as built and the placed design against the settings, and the
 # same check seen to fail on a damaged copy.

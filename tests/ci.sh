@@ -41,6 +41,7 @@ step bench make bench
 step bench_four_state make bench-four-state
 step hidden make hidden-runs
 step flow make ci-flow
+step flow_bad make check-flow-bad
 step floorplan_bad make check-floorplan-bad
 step xcheck_rtl make xcheck-rtl
 step xcheck_broken make xcheck-broken
