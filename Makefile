@@ -269,6 +269,7 @@ ci-flow: check-flow check-floorplan equiv
 
 # The same check on a damaged copy of the globally placed design, which must fail
 FLOW_BAD := build/flow_bad
+.PHONY: check-flow-bad
 check-flow-bad: $(BUILD)/3_1_gpl.odb
 	@mkdir -p $(FLOW_BAD)/reports
 	cp $(BUILD)/2_floorplan.zones.tsv $(FLOW_BAD)/
