@@ -9,6 +9,7 @@ include tools/tools.mk
 # The planned width builds in build/tmc_top, every other width beside it.
 BUILD    := build/$(DESIGN)$(if $(filter-out $(PLAN_HIDDEN),$(HIDDEN)),_hidden$(HIDDEN))
 PLATFORM := build/platform/asap7_m1_m7
+FLOW_HOME ?= /opt/orfs/flow
 KIT      := $(FLOW_HOME)/platforms/asap7
 STAMPS   := $(BUILD)/stamps
 LOGS     := $(BUILD)/logs
@@ -38,7 +39,7 @@ TECH_LEF     := $(PLATFORM)/tech_m1_M7.lef
 # DFFHQx4 has no scan twin. The small and fractional drives are left out to ease routing.
 DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export DESIGN HIDDEN THREADS BUILD PLATFORM KIT REPORTS
+export DESIGN HIDDEN THREADS BUILD PLATFORM KIT REPORTS FLOW_HOME
 export FLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS)
 export FLOW_LIBS_TYPICAL := $(subst _SS_,_TT_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
 export FLOW_LIBS_FAST := $(subst _SS_,_FF_,$(LVT_LIBS) $(SLVT_LIBS)) $(MACRO_LIBS)
