@@ -21,7 +21,7 @@ DR-04    high      a short core reset just after the request rises clears the   
                    acknowledge between two hclk edges, and both halves wait      with an error acknowledge and does nothing else; writes are
                    for each other until hresetn                                  acknowledged only after their SRAM cycle; the hclk side keeps its
                                                                                  own copy of the core reset
-DR-05    high      with a two-stage synchronizer on hresetn the slave is still   the release of hresetn is used directly (released on an hclk edge    `  `hclk_reset``
+DR-05    high      with a two-stage synchronizer on hresetn the slave is still   the release of hresetn is used directly (released on an hclk edge       ``hclk_reset``
                    in reset when the first transfer after release completes      by AHB-Lite)
 DR-06    medium    software clears run and writes a weight at once; a start      the core half decides from its own run copy, the one that gates         ``run_control``
                    accepted before the core sees run fall lets the write land    starts, and from its own in-flight state, and refuses with ERROR
