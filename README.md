@@ -12,6 +12,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The block is signed off: `signoff run signoff/tmc_top.toml` ended with `SIGNOFF PASS tmc_top: 28 passed` on the routed layout of the ECO stage (run `signoff_final` in [runs/](runs/), figures from commit `c1dedba`, recorded in `runs/signoff.csv`).
 The project's own checks passed on the same layout.
+`make signoff` on a clean checkout of commit `92b9a60` rebuilt the block from RTL to GDS and ended with `SIGNOFF PASS tmc_top: 29 passed`, its record check finding every figure within 2% of `runs/signoff.csv`, and every own check passing (run `signoff_clean_checkout`).
+The worst paths of each unit at placement, global route and the ECO stage are in `runs/timing_paths.rst`; no RTL change was needed for timing.
 Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
 
 RTL freeze is declared at `HIDDEN` = 6.
