@@ -359,6 +359,94 @@ def wrapped_winners(result, width):
     return {key: value[1] for key, value in owners.items()}
 
 
+# WINNER STATE FAULTS
+# The ties case is chosen so that every bit of every stored score of the winner, stuck at 0 or at 1, changes some
+# event's output frame. A stored score counts only on an equal or close score, which random events rarely give.
+
+SCORE_BITS = 19
+
+
+def owner_with_stuck_bit(group, bit=None, value=0):
+    """Owner of one stub when the stored score of its winner entry has one bit stuck; pairs in arrival order."""
+    stored = None
+    for pair in sorted(group, key=lambda p: p.track_slot):
+        if stored is None:
+            stored = (pair.score, pair.rank, pair.track_slot)
+            continue
+        score = stored[0]
+        if bit is not None:
+            raw = score & ((1 << SCORE_BITS) - 1)
+            raw = raw | (1 << bit) if value else raw & ~(1 << bit)
+            score = signed(raw, SCORE_BITS)
+        if pair.score > score or (pair.score == score and pair.rank > stored[1]):
+            stored = (pair.score, pair.rank, pair.track_slot)
+    return stored[2]
+
+
+def frame_key(owners):
+    """Survivors and their station masks, which fix the output frame of an event."""
+    masks = {}
+    for (station, _), track_slot in owners.items():
+        masks[track_slot] = masks.get(track_slot, 0) | (1 << station)
+    return tuple(sorted((t, mask) for t, mask in masks.items() if bin(mask).count("1") >= 2))
+
+
+def stored_score_faults(result, parity):
+    """Faults (winner entry, score bit, stuck value) that change this event's output frame."""
+    groups = {}
+    for pair in result.pairs:
+        groups.setdefault((pair.station, pair.stub_slot), []).append(pair)
+    reference = frame_key(result.owner)
+    found = set()
+    for (station, stub_slot), group in groups.items():
+        if owner_with_stuck_bit(group) != result.owner[(station, stub_slot)]:
+            raise RuntimeError("winner order differs from the model's ownership")
+        entry = 32 * parity + 8 * station + stub_slot
+        for bit in range(SCORE_BITS):
+            for value in (0, 1):
+                owner = owner_with_stuck_bit(group, bit, value)
+                if owner == result.owner[(station, stub_slot)]:
+                    continue
+                owners = dict(result.owner)
+                owners[(station, stub_slot)] = owner
+                if frame_key(owners) != reference:
+                    found.add((entry, bit, value))
+    return found
+
+
+def tie_event(rng, config, rows):
+    """Nine tracks and their twins, equal but for the rank word, so that every stub is won on an equal score."""
+    for _ in range(200):
+        plan = EventPlan()
+        fill_garbage(plan, rng, rows)
+        clusters = []
+        phi = rng.randint(0, 4095)
+        for _ in range(3):
+            row = rng.choice(rows)
+            curv_bin = rng.choice(CURV_BINS)
+            base = random_track(rng, row, curv_bin, phi)
+            phi += rng.randint(900, 1400)
+            members = [base] + [random_track(rng, row, curv_bin, Track(base).phi + rng.randint(-40, 40))
+                                for _ in range(2)]
+            twins = [retrack(word, rank=rng.choice([r for r in range(256) if r != Track(word).rank]))
+                     for word in members]
+            clusters.append(members + twins)
+        words = [word for members in clusters for word in members]
+        rng.shuffle(words)
+        plan.tracks = words
+        for s in range(STATIONS):
+            slots = list(range(STUBS))
+            rng.shuffle(slots)
+            counts = [3, 3, 2]
+            rng.shuffle(counts)
+            for members, count in zip(clusters, counts):
+                for _ in range(count):
+                    plan.stubs[s][slots.pop()] = shared_stub(rng, config, members, s, margin=0.7)
+        if all(word is not None for station in plan.stubs for word in station):
+            return plan
+    raise RuntimeError("no tie event found")
+
+
 # STIMULUS
 
 def lay_events(plans, starts, length):
@@ -417,6 +505,38 @@ def case_large(seed, hidden):
     build_lookups(config, rng)
     large_rows(config, rng, LARGE_ROWS)
     plans = [large_event(rng, config, LARGE_ROWS) for _ in range(6)]
+    starts = spaced_starts(rng, len(plans), 0, 150, 170)
+    return config, lay_events(plans, starts, starts[-1] + 30), []
+
+
+def case_ties(seed, hidden):
+    """Events picked from a pool of tie events until every stored-score fault of both parities shows."""
+    rng = random.Random("ties %d" % seed)
+    config = Config(hidden)
+    build_lookups(config, rng)
+    random_rows(config, rng, RANDOM_ROWS)
+    pool = []
+    for _ in range(300):
+        plan = tie_event(rng, config, RANDOM_ROWS)
+        result = model.score_event(plan.tracks, plan.stubs, config)
+        pool.append((plan, stored_score_faults(result, 0)))
+    target = set().union(*(faults for _, faults in pool))
+    picks = []
+    for parity in (0, 1):
+        covered = set()
+        chosen = []
+        while covered != target:
+            best = max((i for i in range(len(pool)) if i not in picks and i not in chosen),
+                       key=lambda i: len(pool[i][1] - covered))
+            if not pool[best][1] - covered:
+                break
+            chosen.append(best)
+            covered |= pool[best][1]
+        picks.append(chosen)
+    while len(picks[0]) != len(picks[1]):
+        shorter = picks[0] if len(picks[0]) < len(picks[1]) else picks[1]
+        shorter.append(next(i for i in range(len(pool)) if i not in picks[0] and i not in picks[1]))
+    plans = [pool[i][0] for pair in zip(*picks) for i in pair]
     starts = spaced_starts(rng, len(plans), 0, 150, 170)
     return config, lay_events(plans, starts, starts[-1] + 30), []
 
@@ -484,7 +604,7 @@ def case_runctl(seed, hidden):
     return config, lay_events(plans, starts, starts[-1] + 30), changes
 
 
-CASES = ["workload", "random", "errors", "large", "hidden4", "hidden8", "runctl"]
+CASES = ["workload", "random", "errors", "large", "hidden4", "hidden8", "runctl", "ties"]
 
 
 def run_schedule(changes, length):
@@ -511,6 +631,8 @@ def build_case(name, seed, hidden):
         return case_random(seed, 8, with_large=True)
     if name == "runctl":
         return case_runctl(seed, hidden)
+    if name == "ties":
+        return case_ties(seed, hidden)
     raise ValueError(name)
 
 
@@ -596,6 +718,13 @@ def check_purpose(name, config, cycles, changes, events, counters):
                 problems.append("no owner depends on bit %d of the score" % width)
         if not any(pair.score < -65536 for result in results for pair in result.pairs):
             problems.append("no large negative score")
+    if name == "ties":
+        faults = set()
+        for number, result in enumerate(results):
+            faults |= stored_score_faults(result, number % 2)
+        if len(events) % 2 or len(faults) != 64 * SCORE_BITS * 2:
+            problems.append("%d of %d stored-score faults change an output frame"
+                            % (len(faults), 64 * SCORE_BITS * 2))
     if len(config.ahb_writes()) > 1200:
         problems.append("configuration too long")
     return problems

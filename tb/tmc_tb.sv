@@ -23,7 +23,7 @@ module tmc_tb;
 
   localparam int LATENCY = 193 + HIDDEN_EXPECTED;   // frame cycle 0 to the last cycle of the output frame
   localparam int FRAME_CYCLES = 18;
-  localparam int STIM_DEPTH = 8192;
+  localparam int STIM_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 4096;
   localparam int CFG_DEPTH = 4096;
   localparam int EVENT_DEPTH = 256;
@@ -1621,6 +1621,7 @@ module tmc_tb;
       "ahb":          begin hclk_offset_ns = 1.55; hclk_half_ns = 2.001; watchdog_ns = 600000.0; end
       "bridge_reset": begin hclk_offset_ns = 0.95; hclk_half_ns = 2.000; end
       "large":        begin hclk_offset_ns = 2.60; hclk_half_ns = 2.002; end
+      "ties":         begin hclk_offset_ns = 3.45; hclk_half_ns = 2.001; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1657,6 +1658,7 @@ module tmc_tb;
       "random":       test_random();
       "errors":       test_errors();
       "large":        run_case("large");
+      "ties":         run_case("ties");
       "core_reset":   test_core_reset();
       "hclk_reset":   test_hclk_reset();
       "run_control":  test_run_control();

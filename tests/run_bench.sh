@@ -10,7 +10,7 @@ simulator=${1:-verilator}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload random errors core_reset hclk_reset run_control ahb bridge_reset large)
+  tests=(workload random errors core_reset hclk_reset run_control ahb bridge_reset large ties)
 fi
 folder=build/bench/$simulator
 mkdir -p "$folder"
