@@ -51,7 +51,7 @@ export FLOW_SCAN_STITCH := $(SCAN_STITCH)
 export FLOW_CTS_ARGS := $(PNR_CTS_ARGS)
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan gpl place cts grt route final eco gds handoff signoff picture picture-final ci-flow equiv check-flow check-floorplan \
+.PHONY: drc-seeds all platform synth floorplan gpl place cts grt route final eco gds handoff signoff picture picture-final ci-flow equiv check-flow check-floorplan \
         check-floorplan-bad scan-sim scan-sim-broken signoff-early clean-flow tool-versions FORCE
 FORCE:
 
@@ -338,6 +338,23 @@ signoff: handoff
 	  $(MAKE) --no-print-directory $(FINAL_LAYOUT) $$check > $(LOGS)/own_$$check.log 2>&1 \
 	    && echo "own check $$check: pass" || { echo "own check $$check: FAIL (see $(LOGS)/own_$$check.log)"; status=1; }; \
 	done; \
+	exit $$status
+
+# More DRC windows: sign-off's DRC alone on further draws of windows (--seed),
+# each in a folder of its own, then the count of distinct windows covered by
+# these draws and by the full sign-off run's draw, where that run has been made.
+DRC_SEEDS ?= 1 2 3 4 5 6
+DRC_JOBS  ?= 3
+drc-seeds: $(BUILD)/6_1_eco.gds
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(DESIGN).toml --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff_drc/seed$$seed \
+	    > build/signoff_drc_seed$$seed.log 2>&1 || status=1; \
+	  grep -h "^SIGNOFF\|drc " build/signoff_drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	  grep -q "^PASS  drc" build/signoff_drc_seed$$seed.log || status=1; \
+	done; \
+	$(PYTHON_EXE) flow/drc_windows.py --def $(BUILD)/6_1_eco.def $(wildcard build/signoff/$(DESIGN)/drc) \
+	  $(foreach seed,$(DRC_SEEDS),build/signoff_drc/seed$(seed)/drc) || status=1; \
 	exit $$status
 
 clean-flow:

@@ -1,0 +1,102 @@
+"""Count the die windows that sign-off's DRC runs covered.
+
+Sign-off runs the DRC deck on a draw of windows of the die (the die cut into
+equal windows of at most 10 um a side), one GDS
+clip per window (drc/windowN.gds in its output folder), and draws others with
+--seed. This script reads the clips of one or more such folders, finds the
+window of each from the centre of its cell-level shapes, and prints how
+many distinct windows each folder and all of them together covered. It judges
+no rule: the verdict of each run is sign-off's own.
+
+Usage: python flow/drc_windows.py --def LAYOUT.def FOLDER...
+"""
+
+import argparse
+import glob
+import math
+import os
+import sys
+
+import re
+
+import klayout.db as db
+
+# Layers that only the cells' own drawing and the M1 wiring inside the window
+# use (GDS layer numbers of the platform's map); straps and the outline span
+# the whole die and are left out.
+CELL_LAYERS = [(7, 0), (18, 0), (21, 0), (25, 0), (88, 0)]
+WINDOW_UM = 10.0
+
+
+def window_of(path, pitch_x, pitch_y):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = db.DBox()
+    for number, datatype in CELL_LAYERS:
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each():
+            box += shape.dbbox()
+    if box.empty():
+        return None
+    centre = box.center()
+    return int(centre.x // pitch_x), int(centre.y // pitch_y)
+
+
+def die_size(def_path):
+    """Die width and height in um from the DEF's UNITS and DIEAREA lines."""
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) for value in match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+    raise SystemExit(f"drc windows: FAIL no UNITS and DIEAREA in {def_path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("folders", nargs="+")
+    args = parser.parse_args()
+
+    width, height = die_size(args.def_path)
+    columns = math.ceil(width / WINDOW_UM)
+    rows = math.ceil(height / WINDOW_UM)
+    total = columns * rows
+    # The die is cut into equal windows of at most 10 um a side
+    pitch_x = width / columns
+    pitch_y = height / rows
+    union = set()
+    status = 0
+    for folder in args.folders:
+        clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        if not clips:
+            print(f"drc windows: FAIL no window clips in {folder}")
+            status = 1
+            continue
+        windows = set()
+        for clip in clips:
+            window = window_of(clip, pitch_x, pitch_y)
+            if window is None:
+                print(f"drc windows: FAIL no cell shapes in {clip}")
+                status = 1
+                continue
+            windows.add(window)
+        print(f"drc windows: {folder}: {len(windows)} windows from {len(clips)} clips")
+        if len(windows) != len(clips):
+            print(f"drc windows: FAIL {len(clips) - len(windows)} clips of {folder} fell on a window already counted")
+            status = 1
+        union |= windows
+    print(f"drc windows: together {len(union)} of the die's {total} windows")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

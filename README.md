@@ -51,6 +51,7 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`. A stage reruns when the content of its inputs changes.
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
 - `make signoff`: rebuilds the block from RTL to GDS, runs the sign-off command and the own checks on the final layout.
+- `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
 - `make HIDDEN=8 place`: another width, in its own build folder.
 
 `build` should be a link to a folder outside the checkout, for example under `/var/cache`, so that every run starts from an empty folder.
@@ -64,7 +65,7 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The DRC deck of the sign-off run covered 52 of the die's 256 windows.
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. Six more draws (`make drc-seeds`) found no violation, and with the full run's draw covered 167 windows; the other 89 have not been checked by the deck (record `runs/drc_windows.rst`).
 - Two bridge mechanisms, the error acknowledge after a core reset (DR-04) and the suppression of an old acknowledge after an hclk reset (R2-1), cannot be reached with legal stimulus at the ports: the hclk side aborts a pending access as soon as its copy of the core reset is set, and a legal `hresetn` pulse outlasts the longest core access. The testbench therefore cannot show them failing.
 - Three mutants survive (a valid-bit clear and a winner-state clear aimed at the other bank, and the reset of the pair stream's strobe delay). They change nothing that the fixed schedule lets reach the ports, but no proof shows it.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them.
