@@ -698,7 +698,7 @@ Verification
 The testbench ``tb/tmc_tb.sv`` (top ``tmc_tb``) drives the ports of ``tmc_top`` and checks them against the reference model's files in ``tests/cases/`` and against the rules of this specification and of the interface specification.
 It holds the design once, as ``dut``, with its default parameters, and sees only its ports.
 Each run is chosen by ``+test=NAME``, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all nine runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
+``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all ten runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
 
 Stimulus and checks
 ~~~~~~~~~~~~~~~~~~~
@@ -727,6 +727,7 @@ run               case      what it checks
 ``ahb``           none      INFO, ``CTRL`` and the read-only registers; every word of all 8 lookup and HIDDEN + 1 weight SRAMs written with random data and read back (DR-02); half writes keep the other half; unmapped addresses, unaligned addresses, other sizes and writes to read-only registers get ERROR and write nothing; IDLE, BUSY, SEQ, back-to-back and unselected transfers with wait states from another slave; registers and SRAM reads and writes with ``test_mode`` high, which bypasses the reset synchronizers
 ``bridge_reset``  none      a core reset of one core cycle placed 0 to 63 ns after the edge that takes a lookup write, a weight half write, a lookup read and a register read, which covers every phase of the handshake (DR-04); each transfer ends with OKAY or ERROR, an OKAY read returns the word, a write lands whole or not at all, and the next accesses are served
 ``large``         large     pair scores beyond 16 and 17 bits, positive and negative (DR-01)
+``ties``          ties      64 events of twin tracks, equal but for the rank word, so that every stub is won on an equal score; every stored-score bit of every winner entry decides some output frame
 ================  ========  =====================================================================================================
 
 ``workload`` prints ``FIGURE event_interval_cycles`` (the largest interval between consecutive ``cand_sof``) and ``FIGURE pairs_per_event`` (the smallest count of valid pairs over the checked events, from ``pairs.hex``).
@@ -743,6 +744,12 @@ The case edges, written by ``tests/gen_edges.py`` with the reference model as it
 
 The generator checks in the model that every test gives its intended survivor and mask before it writes the files, and it writes edges4 and edges8 for other HIDDEN values with ``--hidden``.
 
+The winner keeps a 19-bit score for each of its 64 entries (two parities of 32 stubs), and a stored score decides an output only against an equal or close challenger, which random events seldom bring.
+The case ties, written by ``model/gen_cases.py``, draws 300 full events of nine tracks and their twins, which differ only in the rank word and therefore score equally on every stub.
+For each event the generator replays the winner of every stub in the model with one bit of its stored score stuck at 0 or at 1, and keeps the faults that change the event's survivors or masks.
+It then picks events from the pool, for each parity in turn, until every one of the 64 x 19 x 2 = 2,432 faults changes some frame (32 events for each parity), and it fails when the cover is short.
+A copy of the generator cut to 40 events reported ``ties: 2360 of 2432 stored-score faults change an output frame`` and exited 1.
+
 ``tests/run_hidden.sh`` covers DR-03 outside the sign-off bench.
 It builds the bench with ``-DTMC_HIDDEN=4`` and ``-DTMC_HIDDEN=8``, which set the top's parameter, runs the random test on the cases hidden4 and hidden8 (followed by edges4 and edges8), and fails unless both end with ``BENCH PASS``.
 The bench also fails when ``INFO`` shows another HIDDEN than the case was built for.
@@ -750,31 +757,47 @@ The bench also fails when ``INFO`` shows another HIDDEN than the case was built 
 Results
 ~~~~~~~
 
-All nine runs pass in Verilator and in the simulator, and both HIDDEN runs pass.
+All ten runs pass in Verilator and in the simulator, and both HIDDEN runs pass.
 The figures are 150 cycles between events, 144 pairs per event and a latency of 199 cycles.
+The times below are from ``tests/run_bench.sh verilator`` at the commit that added the ties run.
 
 ================  ==============  =================
 run               simulated time  Verilator CPU (s)
 ================  ==============  =================
 ``workload``      18 us           0.38
-``random``        45 us           0.82
-``errors``        32 us           0.63
-``core_reset``    29 us           0.55
-``hclk_reset``    33 us           0.63
-``run_control``   33 us           0.67
-``ahb``           267 us          5.02
-``bridge_reset``  29 us           0.59
-``large``         10 us           0.15
-total                             9.4
+``random``        45 us           1.06
+``errors``        32 us           0.76
+``core_reset``    29 us           0.69
+``hclk_reset``    33 us           0.69
+``run_control``   33 us           0.72
+``ahb``           267 us          5.00
+``bridge_reset``  29 us           0.69
+``large``         10 us           0.25
+``ties``          24 us           0.68
+total                             10.9
 ================  ==============  =================
 
-The sign-off's bench check, with its own build, measured 13.4 s for the nine runs.
+``signoff run --only lock,design,bench,coverage,mutants`` at the same commit passed all ten runs.
+Line coverage of the RTL over the ten runs is 99.6% (704 of 707 lines) and branch coverage 98.8% (243 of 246), and the bench catches 28 of 30 drawn mutants and 19 of 20 in control logic.
+The three survivors are taken to change nothing that the fixed schedule lets reach the ports, by the reasoning below; no proof has been run.
 
-Line coverage of the RTL over the nine runs is 99.6% and branch coverage 98.8%, and the bench catches 28 of 30 drawn mutants and 19 of 20 in control logic.
-The three survivors (a valid-bit clear and a winner-state clear aimed at the other bank, and the reset of the pair stream's strobe delay) change nothing that the fixed schedule lets reach the ports.
+- A valid-bit clear aimed at the other bank (station 3's stub ingest): at an accepted start the bank of the event before is cleared instead of the new event's own, which the start before had already cleared. The old bank is cleared 150 cycles or more after its own start, and the workload run, whose events are exactly 150 cycles apart, shows that its stations have read it by then.
+- A winner-state clear of both parities at once: the state of an event is cleared 2 cycles after its last score, and the next event's first score comes at least 7 cycles after that last score (Winner reduction), so the other parity holds no score yet.
+- The reset of the pair stream's strobe delay taken away: the delay line then keeps its bits through a core reset. The stations are cleared by the same reset, so no valid pair can follow; whether a kept bit can mark an empty slot that the winner then takes for an event has not been analysed, and the one-cycle core reset of ``core_reset``, taken while events are in the stations, did not show it.
+
+Another draw of mutants (``--seed 11``), taken as a probe, had 7 survivors before the ties run existed.
+The ties run catches two of them: a stored-score bit of winner entry 47 stuck at 1, and an inverted bit in the entry index that forms the station masks.
+Five still survive that draw:
+
+- the same kind of valid-bit clear as above, at station 0 (bank 1 cleared at every start);
+- the input of the reset bypass's inverter in the hclk copy of the core reset stuck at 0: the bypass then passes the synchronized copy also in test mode, which differs from the pin only while the pin is low, and then the asynchronous clear holds the copy low as well;
+- the reset value of the hclk side's ``issued`` flag of the bridge, stuck at 0; not analysed further;
+- the core half's answer to a request found raised when it leaves reset (DR-04) removed, which the ports cannot reach (below);
+- the enable of the bridge's request capture inverted: the request address and data are held by the hclk side from before the request rises until the acknowledge, so capturing them in every other cycle stores the same values; only the clock gate's power changes.
+
 The branches left are the unused default state of the bridge and two bridge branches for an access that finishes after an hclk reset dropped its request, which the four-cycle minimum pulse does not leave time for.
 
-We broke copies of the RTL on purpose to see the bench fail.
+Copies of the RTL broken on purpose made the bench fail.
 It caught a reversed rank tie rule (``random``), a score compared on 16 bits (``large``), an SRAM refusal that ignores events in flight (``run_control``), a core half that takes a raised request as new after its reset (``bridge_reset``), a one-cycle ERROR (``ahb``), a held ``ahb_hrdata`` (``ahb``), a stale ``CTRL`` read behind its write (``ahb``), an hclk reset released through its synchronizer (``hclk_reset``), ``RUN`` sent to the core without its two-cycle delay (``hclk_reset``), an overrun that leaves the track window open and a lost stray count (``errors``).
 A score compared on 18 bits passes every sign-off run and fails ``tests/run_hidden.sh`` at HIDDEN = 8.
 
