@@ -26,3 +26,15 @@ The rebuilt layout had the same figures as run ``signoff_final``: 48,947 placed 
 
 The record check compared the run's figures with ``runs/signoff.csv`` (written by run ``signoff_final``) and found all 20 within 2%.
 Frozen, antenna, rebuilt, levels and faults were not applicable, for the reasons given in ``signoff_final.rst``.
+
+After the ties run was added to the bench (commit ``d3d2866``, RTL and layout unchanged), ``make signoff`` in the same folder found every stage up to date, ran the sign-off command and the own checks again, and ended in 23.9 minutes with
+
+::
+
+   PASS  bench        14 of 14 items passed, 153 s
+   PASS  gatesim      20 of 20 items passed, 666 s
+   PASS  mutants      2 of 2 items passed, 1283 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tmc_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passing.
