@@ -725,7 +725,7 @@ run               case      what it checks
 ``hclk_reset``    runctl    run cleared over AHB and by two ``hresetn`` pulses in mid-traffic, each cutting a register read and offering a write to ``CTRL`` during the reset; a write and a read of ``CTRL`` in the first cycle after the reset; the frames and counters of the run schedule; 32 pulses swept across a weight half write, each followed in the first cycle by a lookup write and a read of another word, so that no old acknowledge can answer them; ``hresetn`` in the data phase of a ``CTRL`` write with starts offered throughout, none of which may be accepted
 ``run_control``   runctl    SRAM accesses while running and while events are in flight get ERROR and write nothing; run cleared and a weight write at once while events are in flight (DR-06); the frames and counters of the run schedule; run cleared with a weight write at once around a start, swept over 14 offsets so that the start is accepted in some and ignored in others, with the old weights in every accepted event
 ``ahb``           none      INFO, ``CTRL`` and the read-only registers; every word of all 8 lookup and HIDDEN + 1 weight SRAMs written with random data and read back (DR-02); half writes keep the other half; unmapped addresses, unaligned addresses, other sizes and writes to read-only registers get ERROR and write nothing; IDLE, BUSY, SEQ, back-to-back and unselected transfers with wait states from another slave; registers and SRAM reads and writes with ``test_mode`` high, which bypasses the reset synchronizers
-``bridge_reset``  none      a core reset of one core cycle placed 0 to 63 ns after the edge that takes a lookup write, a weight half write, a lookup read and a register read, which covers every phase of the handshake (DR-04); each transfer ends with OKAY or ERROR, an OKAY read returns the word, a write lands whole or not at all, and the next accesses are served
+``bridge_reset``  none      a core reset of one core cycle placed 0 to 63 ns after the edge that takes a lookup write, a weight half write, a lookup read and a register read, which covers every phase of the handshake (DR-04); each transfer ends with OKAY or ERROR, an OKAY read returns the word, a write lands whole or not at all, and the next accesses are served; then 72 lookup writes, weight half writes and lookup reads cut by a 13 ns core reset at 0.5 ns steps, each followed by an SRAM read at the third hclk edge after the pin rises, which must end with OKAY and its word
 ``large``         large     pair scores beyond 16 and 17 bits, positive and negative (DR-01)
 ``ties``          ties      64 events of twin tracks, equal but for the rank word, so that every stub is won on an equal score; every stored-score bit of every winner entry decides some output frame
 ================  ========  =====================================================================================================
@@ -771,7 +771,7 @@ run               simulated time  Verilator CPU (s)
 ``hclk_reset``    33 us           0.69
 ``run_control``   33 us           0.72
 ``ahb``           267 us          5.00
-``bridge_reset``  29 us           0.69
+``bridge_reset``  35 us           0.70
 ``large``         10 us           0.25
 ``ties``          24 us           0.68
 total                             10.9
@@ -787,12 +787,12 @@ The three survivors are taken to change nothing that the fixed schedule lets rea
 
 Another draw of mutants (``--seed 11``), taken as a probe, had 7 survivors before the ties run existed.
 The ties run catches two of them: a stored-score bit of winner entry 47 stuck at 1, and an inverted bit in the entry index that forms the station masks.
-Five still survive that draw:
+The SRAM reads after cut accesses in ``bridge_reset`` catch a third, the hclk side's ``issued`` flag held at 0: its abort on a core reset is then lost, and the core half's late answer to the cut access ends the next read with ERROR.
+Four still survive that draw:
 
 - the same kind of valid-bit clear as above, at station 0 (bank 1 cleared at every start);
 - the input of the reset bypass's inverter in the hclk copy of the core reset stuck at 0: the bypass then passes the synchronized copy also in test mode, which differs from the pin only while the pin is low, and then the asynchronous clear holds the copy low as well;
-- the reset value of the hclk side's ``issued`` flag of the bridge, stuck at 0; not analysed further;
-- the core half's answer to a request found raised when it leaves reset (DR-04) removed, which the ports cannot reach (below);
+- the core half's answer to a request found raised when it leaves reset (DR-04) removed: by a reading of the RTL, the core half then takes the orphaned request as a new access and acknowledges it, so a cut write may land after the bus got ERROR, which the interface allows (a write cut by a core reset lands whole or not at all);
 - the enable of the bridge's request capture inverted: the request address and data are held by the hclk side from before the request rises until the acknowledge, so capturing them in every other cycle stores the same values; only the clock gate's power changes.
 
 The branches left are the unused default state of the bridge and two bridge branches for an access that finishes after an hclk reset dropped its request, which the four-cycle minimum pulse does not leave time for.

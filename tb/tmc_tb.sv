@@ -1588,6 +1588,42 @@ module tmc_tb;
       end
     $display("transfers cut by one-cycle core resets ending in OKAY: lookup write %0d, weight half write %0d, lookup read %0d, register read %0d of 64 each",
              outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+
+    // The first SRAM read after a core reset that cut an access: its address phase is at the third hclk
+    // edge after the pin rises, when the hclk side's copy of the core reset has cleared, so it is served
+    // with OKAY and its word, however late the answer to the cut access comes back from the core half.
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < 24; step++) begin
+        case (kind)
+          0: addr = lookup_address(step % 8, 17);
+          1: addr = weight_address(step % 2 ? 8 : step % HIDDEN_EXPECTED, 17, step % 4 / 2);
+          default: addr = lookup_address(7 - step % 8, 17);
+        endcase
+        old_value = shadow[addr];
+        new_value = old_value ^ (32'h0101_0101 * (step + 1));
+        tag = ahb_post(kind < 2, addr, new_value);
+        wait_stalled();
+        #(0.5 * step + 0.13);
+        core_reset_pulse(13.0);
+        @(posedge hclk);
+        @(posedge hclk);
+        ahb_access(1'b0, lookup_address((step + 3) % 8, 17), '0, status, data);
+        if (status != OKAY || data !== shadow[lookup_address((step + 3) % 8, 17)])
+          fail($sformatf("SRAM read at the third hclk edge after a core reset that cut a %s %0d: %s %h, expected OKAY %h",
+                         kind == 0 ? "lookup write" : kind == 1 ? "weight half write" : "lookup read", step,
+                         status_name(status), data, shadow[lookup_address((step + 3) % 8, 17)]));
+        ahb_wait(tag, status, data);
+        if (status == ABORTED || status == PENDING)
+          fail($sformatf("transfer cut by a 13 ns core reset, step %0d: %s", step, status_name(status)));
+        if (kind < 2) begin
+          ahb_read(addr, data);
+          if (data !== old_value && data !== new_value)
+            fail($sformatf("write cut by a 13 ns core reset, step %0d: %h, neither old %h nor new %h", step, data, old_value, new_value));
+          shadow[addr] = data;
+        end else if (status == OKAY && data !== old_value) begin
+          fail($sformatf("read cut by a 13 ns core reset, step %0d: OKAY with %h, expected %h", step, data, old_value));
+        end
+      end
     check_shadow("after the short core resets");
   endtask
 

@@ -68,5 +68,5 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 - The DRC deck of a sign-off run covers 52 of the die's 256 windows. Six more draws (`make drc-seeds`) found no violation, and with the full run's draw covered 167 windows; the other 89 have not been checked by the deck (record `runs/drc_windows.rst`).
 - Two bridge mechanisms, the error acknowledge after a core reset (DR-04) and the suppression of an old acknowledge after an hclk reset (R2-1), cannot be reached with legal stimulus at the ports: the hclk side aborts a pending access as soon as its copy of the core reset is set, and a legal `hresetn` pulse outlasts the longest core access. The testbench therefore cannot show them failing.
 - Three mutants of sign-off's draw survive (a valid-bit clear and a winner-state clear aimed at the other bank, and the reset of the pair stream's strobe delay). They are taken to change nothing that the fixed schedule lets reach the ports, but no proof shows it, and the strobe-delay case is only partly analysed.
-- Another draw of mutants (`--seed 11`), taken as a probe, left 7 survivors; the `ties` run, added for them, catches two (a stored-score bit of the winner and an index bit of its station masks). Five still survive that draw, each listed with its reason in the verification section of the specification; one of them (the reset value of the bridge's `issued` flag) has not been analysed.
+- Another draw of mutants (`--seed 11`), taken as a probe, left 7 survivors. The `ties` run and the reads after cut accesses in `bridge_reset`, added for them, catch three (a stored-score bit of the winner, an index bit of its station masks, and the bridge's `issued` flag held at 0). Four still survive that draw, each listed with its reason, from reading the RTL, in the verification section of the specification.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them.
