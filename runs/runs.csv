@@ -15,3 +15,4 @@ hidden7_trial,6_1_eco,+70.2,0,+5.8,0,0,8492.1,51094,extracted three corners,sizi
 signoff_clean_checkout,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks,signoff_clean_checkout.rst,make signoff from a clean checkout: SIGNOFF PASS 29 passed with record; own checks pass; figures equal to signoff_final
 drc_seeds,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"six more draws of windows: 0 violations in each; 167 of the 256 windows checked together"
 signoff_ties_bench,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks,signoff_clean_checkout.rst,"bench with the ties run (ten runs): SIGNOFF PASS 29 passed, gatesim 20 of 20, record within 2%; own checks pass"
+signoff_bridge_reads,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks,signoff_clean_checkout.rst,"bench with SRAM reads after cut accesses: SIGNOFF PASS 29 passed, gatesim 20 of 20; own checks pass"

@@ -38,3 +38,5 @@ After the ties run was added to the bench (commit ``d3d2866``, RTL and layout un
    SIGNOFF PASS tmc_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and every own check passing.
+
+With the SRAM reads after cut accesses added to ``bridge_reset`` (commit ``106b63f``, RTL and layout unchanged), the same command ended in 23.3 minutes with ``SIGNOFF PASS tmc_top: 29 passed`` (bench 14 of 14, gatesim 20 of 20, coverage 99.6% of lines and 98.8% of branches, mutants 28 of 30 and 19 of 20, record 20 of 20), and every own check passing.
