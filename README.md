@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The block is signed off: `signoff run signoff/tmc_top.toml` ended with `SIGNOFF PASS tmc_top: 28 passed` on the routed layout of the ECO stage (run `signoff_final` in [runs/](runs/), figures from commit `c1dedba`, recorded in `runs/signoff.csv`).
 The project's own checks passed on the same layout.
-`make signoff` on a clean checkout of commit `92b9a60` rebuilt the block from RTL to GDS and ended with `SIGNOFF PASS tmc_top: 29 passed`, its record check finding every figure within 2% of `runs/signoff.csv`, and every own check passing (run `signoff_clean_checkout`).
+`make signoff` on a clean checkout of commit `92b9a60` rebuilt the block from RTL to GDS and ended with `SIGNOFF PASS tmc_top: 29 passed`, its record check finding every figure within 2% of `runs/signoff.csv`, and every own check passing (run `signoff_clean_checkout`). After the bench gained the `ties` run and the reads after cut accesses (commit `106b63f`, RTL and layout unchanged), the same sign-off passed again with 29 checks.
 The worst paths of each unit at placement, global route and the ECO stage are in `runs/timing_paths.rst`; no RTL change was needed for timing.
 Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
 
@@ -70,3 +70,4 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 - Three mutants of sign-off's draw survive (a valid-bit clear and a winner-state clear aimed at the other bank, and the reset of the pair stream's strobe delay). They are taken to change nothing that the fixed schedule lets reach the ports, but no proof shows it, and the strobe-delay case is only partly analysed.
 - Another draw of mutants (`--seed 11`), taken as a probe, left 7 survivors. The `ties` run and the reads after cut accesses in `bridge_reset`, added for them, catch three (a stored-score bit of the winner, an index bit of its station masks, and the bridge's `issued` flag held at 0). Four still survive that draw, each listed with its reason, from reading the RTL, in the verification section of the specification.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them.
+- Sign-off's RTL-to-netlist check notes that 640 of its 36,940 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only; the project's own equivalence proof of the final netlist (`make equiv`) holds `scan_en` at 0 as well, and scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
