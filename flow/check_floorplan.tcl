@@ -95,6 +95,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# OUTLINE
+# At the frozen width the die and core are the specification's fixed numbers.
+if {[info exists ::env(HIDDEN)] && $::env(HIDDEN) == $floorplan(frozen_hidden)} {
+  set built [list [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+  set frozen [concat $floorplan(frozen_die) $floorplan(frozen_core)]
+  set words [format "outline die %.3f x %.3f um, core %.3f x %.3f um" {*}$built]
+  set equal 1
+  foreach a $built b $frozen {
+    if {abs($a - $b) > 0.0005} {
+      set equal 0
+    }
+  }
+  if {$equal} {
+    pass "$words, as frozen"
+  } else {
+    fail [format "%s, frozen at die %.3f x %.3f um, core %.3f x %.3f um" $words {*}$frozen]
+  }
+}
+
 # UTILIZATION AT THE FLOORPLAN
 # (standard cells + macros) / core area, without taps and end caps
 if {$stage eq "floorplan"} {

@@ -85,6 +85,22 @@ set sites [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 
+# At the frozen width the outline is the specification's fixed numbers, not
+# the synthesized area of the day. What the area would give is only reported.
+if {$::env(HIDDEN) == $floorplan(frozen_hidden)} {
+  puts [format "flow: outline from the synthesized area would be %.3f x %.3f um" $die_width $die_height]
+  lassign $floorplan(frozen_die) die_width die_height
+  lassign $floorplan(frozen_core) core_width core_height
+  set rows [expr {round($core_height / $row_height)}]
+  set sites [expr {round($core_width / $site_width)}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6 \
+      || abs($die_width - $core_width - 2.0 * $margin) > 1e-6 || abs($die_height - $core_height - 2.0 * $margin) > 1e-6} {
+    puts "flow: ERROR the frozen outline is not whole rows and sites inside the core margin"
+    exit 1
+  }
+  puts [format "flow: outline frozen at %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+}
+
 initialize_floorplan -site $floorplan(site) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -6,6 +6,13 @@ set floorplan(site)        asap7sc7p5t
 set floorplan(zones)       {west stations array east}
 set floorplan(min_width,east) 40.0
 
+# Outline frozen at RTL freeze (specification, Floorplan): die and core in um
+# at the frozen HIDDEN. Other widths, built only for study, still size their
+# outline from the synthesized area.
+set floorplan(frozen_hidden) 6
+set floorplan(frozen_die)    {318.60 79.65}
+set floorplan(frozen_core)   {316.44 77.49}
+
 # Cells are counted into zones by the unit instance that holds them.
 set floorplan(units,west)     {u_track_ingest* u_event_ctrl* u_core_reset*}
 set floorplan(units,stations) {g_station* u_pair_stream*}

@@ -81,3 +81,9 @@ min = 144
 [[goal]]
 figure = "bench_max_latency_cycles"       # worst over all runs
 max = 210
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                   # 318.60 x 79.65 um, 4:1 at 52% starting utilization
+min = 25370
+max = 25380
