@@ -22,6 +22,7 @@ SDC_SHIFT ?= constraints/tmc_shift.sdc
 SDC_HELPERS := /opt/signoff
 SCAN_SWAP   ?= flow/scan_swap.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
+SCAN_RESTITCH ?= flow/scan_restitch.tcl
 
 # LIBRARIES, SLOW CORNER
 # LVT gives flops, clock gates and clock buffers. SLVT adds only combinational cells.
@@ -48,6 +49,7 @@ export FLOW_SDC  := $(SDC_FUNC)
 export FLOW_DONT_USE := $(DONT_USE)
 export FLOW_SCAN_SWAP := $(SCAN_SWAP)
 export FLOW_SCAN_STITCH := $(SCAN_STITCH)
+export FLOW_SCAN_RESTITCH := $(SCAN_RESTITCH)
 export FLOW_CTS_ARGS := $(PNR_CTS_ARGS)
 
 .DELETE_ON_ERROR:
@@ -130,7 +132,7 @@ $(BUILD)/3_2_place.odb: $(STAMPS)/place.sum
 place: $(BUILD)/3_2_place.odb
 
 # CLOCK TREE, TIMING AND HOLD REPAIR
-CTS_INPUTS := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl
+CTS_INPUTS := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/report_timing.tcl $(SCAN_RESTITCH)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_LIBS_TYPICAL) $(FLOW_LIBS_FAST) $(PNR_CTS_ARGS),$(BUILD)/3_2_place.odb))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
@@ -168,11 +170,16 @@ final: $(BUILD)/6_final.odb
 # ECO ON THE ROUTED DESIGN
 # Extracted timing, repair, incremental global route and detailed route of
 # the touched nets. Its result is the layout that is signed off and handed on.
-ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/report_timing.tcl $(PLATFORM)/rcx_patterns.rules
-$(eval $(call stamp,eco,$(ECO_INPUTS),,$(BUILD)/6_final.odb))
+# Hold at the fast corner is repaired once more in a session of that corner
+# alone, and the last session writes the parasitics and the reports.
+ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl flow/eco_report.tcl \
+              flow/report_timing.tcl $(PLATFORM)/rcx_patterns.rules
+$(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_LIBS_FAST),$(BUILD)/6_final.odb))
 
 $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sum
-	$(call pnr_stage,6_1_eco,flow/eco.tcl)
+	$(call pnr_stage,6_1_repair,flow/eco.tcl)
+	$(call pnr_stage,6_1_eco_hold,flow/eco_hold.tcl)
+	$(call pnr_stage,6_1_eco,flow/eco_report.tcl)
 
 eco: $(BUILD)/6_1_eco.odb
 
@@ -200,7 +207,11 @@ GDS_LAYOUT := $(BUILD)/6_1_eco.gds
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef \
                  $(foreach corner,ss tt ff,$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-                 $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+                 $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc $(HANDOFF)/$(DESIGN)_scan_chains.tsv
+
+# The abstract and the timing models are also committed in views/, and sign-off
+# compares them with the ones just built. make views copies them there.
+DELIVERED_VIEWS := $(DESIGN).lef $(foreach corner,ss tt ff,$(DESIGN)_$(corner).lib)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_1_eco.gds
 	@mkdir -p $(HANDOFF)
@@ -233,6 +244,10 @@ $(HANDOFF)/$(DESIGN)_shift.sdc: $(BUILD)/6_1_eco.odb flow/abstract.tcl $(SDC_SHI
 	ABSTRACT_MODE_SDC=$(SDC_SHIFT) ABSTRACT_SDC=$@ \
 	  $(PNR_RUN) -log $(LOGS)/handoff_shift.log flow/abstract.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/handoff_shift.log; exit 1; }
 
+$(HANDOFF)/$(DESIGN)_scan_chains.tsv: $(BUILD)/6_1_eco.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/scan_chains_tree.tsv $@
+
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
@@ -253,6 +268,21 @@ $(PICTURE_FINAL): $(BUILD)/6_1_eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_1_eco.def PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 \
 	PICTURE_RESOLUTION=0.6 openroad -no_init -no_splash -exit flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 	@test -s $@ || { tail -5 $(LOGS)/picture_final.log; exit 1; }
+
+# HOLD PATHS
+# The hold paths of a saved stage in one mode at one corner, for reading the
+# cause of hold repair: 4_1_tree is the tree before any repair.
+HOLD_STAGE  ?= 4_1_tree
+HOLD_MODE   ?= shift
+HOLD_CORNER ?= fast
+HOLD_MARGIN ?= 0
+.PHONY: hold-paths
+hold-paths:
+	HOLD_SDC=$(if $(filter shift,$(HOLD_MODE)),$(SDC_SHIFT),$(SDC_FUNC)); \
+	REPORT_STAGE=$(HOLD_STAGE) REPORT_SDC=$$HOLD_SDC REPORT_CORNER=$(HOLD_CORNER) REPORT_MARGIN=$(HOLD_MARGIN) \
+	REPORT_OUT=$(REPORTS)/$(HOLD_STAGE)_$(HOLD_MODE)_$(HOLD_CORNER)_hold_paths.rpt \
+	  $(PNR_RUN) -log $(LOGS)/hold_paths.log flow/report_hold_paths.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/hold_paths.log; exit 1; }
+	@grep -h "^flow:" $(LOGS)/hold_paths.log
 
 # CI FLOW
 # Synthesis through global placement, then the checks of that layout and the
@@ -302,11 +332,12 @@ check-floorplan-bad: $(BUILD)/3_2_place.odb
 
 # Scan shift through every chain of the placed netlist, and a broken chain that must fail
 SCAN_NETLIST ?= $(BUILD)/3_2_place.v
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.tsv
 scan-sim: $(BUILD)/3_2_place.odb
-	SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.tsv $(BUILD)/scan
+	SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan
 
 scan-sim-broken: $(BUILD)/3_2_place.odb
-	! SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(SCAN_NETLIST) $(BUILD)/scan_chains.tsv $(BUILD)/scan broken
+	! SCAN_SIM="$(SCAN_SIM)" tclsh tests/scan/run_scan.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan broken
 
 # Early sign-off: constraints and taps of the placed design in every mode and corner
 signoff-early: $(BUILD)/3_2_place.odb
@@ -328,7 +359,7 @@ equiv: $(BUILD)/3_1_gpl.odb
 # the target fails if any of them failed.
 FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad
-FINAL_LAYOUT := SCAN_NETLIST=$(BUILD)/6_1_eco.v XCHECK_NETLIST=$(BUILD)/6_1_eco.v VT_LAYOUT=$(BUILD)/6_1_eco.def \
+FINAL_LAYOUT := SCAN_NETLIST=$(BUILD)/6_1_eco.v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(BUILD)/6_1_eco.v VT_LAYOUT=$(BUILD)/6_1_eco.def \
                 GDS_LAYOUT=$(BUILD)/6_1_eco.gds
 
 signoff: handoff

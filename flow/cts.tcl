@@ -140,6 +140,9 @@ foreach clock [all_clocks] {
   }
 }
 
+# SCAN ORDER BY LEAF
+run_hook $::env(FLOW_SCAN_RESTITCH)
+
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree built, which propagates the
 # clocks and moves the port budgets to the mean clock arrival.
@@ -149,6 +152,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] report_timing.tcl]
 report_stage 4_1_tree
 report_sram_clocks 4_1_tree
+save_stage 4_1_tree
 
 # TIMING REPAIR
 # Setup at the slow corner, hold at every corner. The hold delay cells are

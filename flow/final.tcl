@@ -12,10 +12,12 @@ check_placement -verbose
 save_stage 6_final 1
 
 # PARASITICS
-# The trimmed rules hold nothing above M7.
+# The trimmed rules hold nothing above M7. The timer reads the written
+# parasitics back, since an extraction alone is not handed to it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $::env(FLOW_SDC)
 write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] report_timing.tcl]
 report_stage 6_final
 report_clock_skew > $build/reports/6_final_skew.rpt

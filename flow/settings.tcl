@@ -71,7 +71,7 @@ set grt(hold_margin) 5.0            ;# ps, repairs on routed wires
 
 # ECO ON THE ROUTED DESIGN
 set eco(setup_margin) 0.0           ;# ps
-set eco(hold_margin)  3.0           ;# ps, extracted wires
+set eco(hold_margin)  1.0           ;# ps, extracted wires at the fast corner alone
 
 # FILL
 # Filler cells alone: the decap cells carry M1 obstructions that can meet

@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] setup.tcl]
+set ::flow_stage eco
+set ::clock_tree_built 1
+set rules $platform/rcx_patterns.rules
+
+# FAST CORNER ALONE
+# The port budgets count from the mean clock arrival of the corner that is
+# timed. With three corners loaded, one reference register serves them all,
+# and input hold at the fast corner was seen up to 6 ps kinder than in a
+# session of that corner alone, as sign-off times it. Hold at the fast corner
+# is therefore repaired once more here, on extracted wires.
+foreach lib $::env(FLOW_LIBS_FAST) {
+  read_liberty $lib
+}
+read_db $build/6_1_repair.odb
+read_constraints
+set_routing_layers -signal $routing(signal) -clock $routing(clock)
+extract_parasitics -for_timing -ext_model_file $rules
+read_sdc $::env(FLOW_SDC)
+puts [format "flow: 6_1_eco fast corner alone, hold WNS %.1f ps before repair" [sta::worst_slack -min]]
+
+# Only new and resized cells move, and only their nets are routed again. The
+# repair runs only for a miss: once started, it also pads every end that
+# meets hold narrowly, which cost about 400 buffers where one end missed.
+set hold_before [sta::worst_slack -min]
+if {$hold_before < $eco(hold_margin)} {
+  global_route -start_incremental
+  unset_dont_use $cts(hold_cells)
+  repair_timing -hold -hold_margin $eco(hold_margin)
+  set_dont_use $cts(hold_cells)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $routing(top) -verbose 1
+  puts "flow: 6_1_eco router violations [drt::detailed_route_num_drvs]"
+} else {
+  puts [format "flow: 6_1_eco no hold repair, %.1f ps against a margin of %.1f ps" $hold_before $eco(hold_margin)]
+}
+
+# FILL
+filler_placement $fill(cells)
+global_connect
+check_placement -verbose
+save_stage 6_1_eco 1
+
+# The layout is written first: extraction drops the router's patches.
+extract_parasitics -for_timing -ext_model_file $rules
+puts [format "flow: 6_1_eco fast corner alone, hold WNS %.1f ps after repair" [sta::worst_slack -min]]
