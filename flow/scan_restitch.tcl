@@ -75,8 +75,9 @@ proc order_length {names} {
 
 # CHAIN ENDS
 # The entry of a chain is the net that its first SI hangs on, behind the
-# scan_in port buffers. The exit is the input of the buffer chain that ends
-# at the scan_out port.
+# scan_in port buffers. The exit is the input of the buffers that drive the
+# scan_out port and nothing else: a repair buffer that also feeds logic from
+# the old last flop is no part of it and stays where it is.
 set old_order {}
 for {set chain 0} {$chain <= $fabric_chain} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -102,14 +103,15 @@ for {set chain 0} {$chain <= $fabric_chain} {incr chain} {
       exit 1
     }
     set master [[$driver getInst] getMaster]
-    if {![string match BUF* [$master getName]]} {
+    set sinks [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {![string match BUF* [$master getName]] || $sinks != 1} {
       break
     }
     set chain_exit($chain) [[$driver getInst] findITerm A]
     set net [$chain_exit($chain) getNet]
   }
-  if {![info exists chain_exit($chain)] || ![string match SDFH* [$master getName]]} {
-    puts "scan: ERROR scan_out\[$chain\] is not reached from a flop through a buffer"
+  if {![info exists chain_exit($chain)]} {
+    puts "scan: ERROR scan_out\[$chain\] has no buffer of its own"
     exit 1
   }
 }
