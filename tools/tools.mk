@@ -26,6 +26,12 @@ TOOL_VERSIONS = $(SYNTH_CMD) --version; $(PNR_CMD) -version; $(EQUIV_CMD) --vers
 # Equivalence check of a flow netlist against the RTL
 EQUIV_SCRIPT = tools/equiv.sh
 
+# The configuration bridge with a patch applied against the RTL bridge, from reset
+BRIDGE_EQUIV_SCRIPT = tools/bridge_equiv.sh
+
+# Equivalence of a mutated module against the RTL module, in both directions
+MUTANT_EQUIV_SCRIPT = tools/mutant_equiv.sh
+
 # Messages of the place-and-route tool for a constraint that matches nothing
 PNR_UNMATCHED_SDC = \[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
 
