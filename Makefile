@@ -558,6 +558,51 @@ hidden-runs:
 bench-four-state:
 	bash tests/run_bench.sh simulator
 
+# Unit testbench of the configuration bridge (design review DR-04 and R2-1), in both simulators
+.PHONY: bridge-unit bridge-unit-broken
+bridge-unit:
+	bash tests/run_bridge_unit.sh verilator
+	bash tests/run_bridge_unit.sh simulator
+
+# The unit bench on copies of the bridge with one mechanism removed, each of which must fail
+BRIDGE_BROKEN := bridge_dr04 bridge_r21 bridge_error_flag bridge_take_inverted
+bridge-unit-broken:
+	@mkdir -p build/bridge_unit
+	@for case in $(BRIDGE_BROKEN); do \
+	  log=build/bridge_unit/$$case.log; \
+	  if bash tests/run_bridge_unit.sh verilator tests/cases/$$case/tmc_cfg_bridge.patch > $$log 2>&1; then \
+	    echo "$$case: the bench passed"; exit 1; fi; \
+	  while read -r finding; do grep -qF "$$finding" $$log || { echo "$$case missed: $$finding"; exit 1; }; done \
+	    < tests/cases/$$case/expected.txt; \
+	  echo "$$case: $$(tail -n 1 $$log)"; grep -m1 '^seed' $$log; \
+	done
+
+# Proofs that a bridge with one of two changes equals the RTL bridge at every port. The
+# equivalence checker takes every input as free. The model checker holds the inputs to the
+# protocol of the AHB slave and of the load bus units, and its last task must find the
+# difference that the unit bench shows.
+.PHONY: bridge-mutant-equiv bridge-mutant-proof
+bridge-mutant-equiv:
+	@mkdir -p build/bridge_unit
+	BRIDGE_EQUIV_WORK=build/bridge_unit/equiv BRIDGE_EQUIV_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
+	BRIDGE_EQUIV_DONT_USE="$(DONT_USE)" bash $(BRIDGE_EQUIV_SCRIPT) tests/cases/bridge_capture/tmc_cfg_bridge.patch
+
+bridge-mutant-proof:
+	bash tests/formal/run_bridge_proof.sh capture tests/cases/bridge_capture/tmc_cfg_bridge.patch
+	bash tests/formal/run_bridge_proof.sh take tests/cases/bridge_take_inverted/tmc_cfg_bridge.patch
+	bash tests/formal/run_bridge_proof.sh take_slow tests/cases/bridge_take_inverted/tmc_cfg_bridge.patch differ
+
+# Proofs that the surviving mutants of the stub banks, the winner banks and the reset
+# bypass change no port, each beside a broken copy whose proof must fail
+SURVIVOR_EQUIV := MUT_TOP=tmc_reset_sync MUT_SOURCES=rtl/tmc_reset_sync.sv MUT_LIBS="$(LVT_LIBS)" MUT_CLOCKS=clk MUT_BUDGET=300
+.PHONY: survivor-proofs
+survivor-proofs:
+	bash tests/formal/prove_survivors.sh 3
+	$(SURVIVOR_EQUIV) MUT_WORK=build/formal/equiv_bypass_low MUT_EXPECT=equal \
+	  MUT_PATCH=tests/cases/reset_bypass_inverter_low/tmc_reset_sync.patch bash $(MUTANT_EQUIV_SCRIPT)
+	$(SURVIVOR_EQUIV) MUT_WORK=build/formal/equiv_bypass_high MUT_EXPECT=different \
+	  MUT_PATCH=tests/cases/reset_bypass_inverter_high/tmc_reset_sync.patch bash $(MUTANT_EQUIV_SCRIPT)
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash tests/ci.sh

@@ -17,9 +17,9 @@ DR-02    high      the weight and lookup SRAMs have no write mask, so writing   
                    lookup word, stores garbage in the rest
 DR-03    medium    eight INT8 output weights fill the 64-bit word at HIDDEN 8    output bias carried as four 4-bit slices in hidden columns 0 to 3,      ``tests/run_hidden.sh`` (HIDDEN 4, 8)
                    and leave no room for the output bias                         so the output word holds only weights at every HIDDEN
-DR-04    high      a short core reset just after the request rises clears the    the core half answers a request found raised when it leaves reset       ``bridge_reset``, ``core_reset``
-                   acknowledge between two hclk edges, and both halves wait      with an error acknowledge and does nothing else; writes are
-                   for each other until hresetn                                  acknowledged only after their SRAM cycle; the hclk side keeps its
+DR-04    high      a short core reset just after the request rises clears the    the core half answers a request found raised when it leaves reset       ``bridge_reset``, ``core_reset``; bridge unit testbench
+                   acknowledge between two hclk edges, and both halves wait      with an error acknowledge and does nothing else; writes are             (``make bridge-unit``), which fails with the error answer
+                   for each other until hresetn                                  acknowledged only after their SRAM cycle; the hclk side keeps its       removed (``make bridge-unit-broken``)
                                                                                  own copy of the core reset
 DR-05    high      with a two-stage synchronizer on hresetn the slave is still   the release of hresetn is used directly (released on an hclk edge       ``hclk_reset``
                    in reset when the first transfer after release completes      by AHB-Lite)
@@ -36,10 +36,10 @@ DR-10    medium    AHB outputs loaded from registered inputs answer a refused   
                    write with OKAY and cannot give a zero-wait IDLE              hready inputs                                                           ``ahb``
 DR-11    medium    raising HIDDEN to reach 50,000 instances adds logic only to   not changed: the requirements fix the size and allow HIDDEN 4 to 8,     sizing note in the specification
                    reach a size                                                  and every added column is a hidden unit of the network
-R2-1     high      after a one-cycle hresetn during a read-modify-write, the     the core half notes a fall of the request during an access,             ``hclk_reset`` (not reachable with a legal reset pulse, see below)
-                   old access's acknowledge answers the first new access with    finishes the access without acknowledging it and treats a request
-                   wrong data or a false OKAY                                    raised since as new; the hclk half raises a request only when the
-                                                                                 acknowledge is low
+R2-1     high      after a one-cycle hresetn during a read-modify-write, the     the core half notes a fall of the request during an access,             ``hclk_reset``; bridge unit testbench (``make bridge-unit``),
+                   old access's acknowledge answers the first new access with    finishes the access without acknowledging it and treats a request       with load bus units of up to 8 cycles and internal hclk
+                   wrong data or a false OKAY                                    raised since as new; the hclk half raises a request only when the       resets of two edges, which fails with the suppression removed
+                                                                                 acknowledge is low                                                      (``make bridge-unit-broken``)
 R2-2     high      an asynchronous fall of hresetn inside the setup window       internal hclk reset is hresetn ORed with its two-stage synchronized     reasoning; ``hclk_reset``
                    clears the address and data flops while the request flop      copy (assertion synchronized, release direct); minimum pulse of
                    captures 1, so zeros are written to an address no one wrote   four hclk cycles; request address and data registers have no reset
@@ -49,9 +49,14 @@ R2-4     medium    supply pins along whole M7 straps hide the drop along the    
                    straps, which chip integration feeds only at their ends       sources there, stated in the integration notes
 =======  ========  ============================================================  ======================================================================  ==================================================================
 
-Two of these fixes cannot be shown failing from the ports.
+Two of these fixes cannot be shown failing from the ports of the block.
 The hclk side aborts a pending core access as soon as its own copy of the core reset is set, so the core half's error acknowledge after a short core reset (DR-04) is never the answer that the bus sees.
 A legal ``hresetn`` pulse lasts at least four hclk cycles, which is longer than the longest core access, so the old acknowledge of R2-1 has always been dropped before a new request rises.
-The testbench passes with either mechanism removed.
-Both are kept, because they close the hazard if the clock ratio or the access length changes, and both are listed as untested.
+The block's testbench passes with either mechanism removed.
+Both are checked instead by a unit testbench of the bridge (``make bridge-unit``), which drives its two resets and its request directly, with load bus units of 2 to 8 cycles, and fails with either mechanism removed (``make bridge-unit-broken``).
+
+The unit testbench also showed that the R2-1 protection needs the internal hclk reset to last at least two hclk edges.
+With a reset of one edge, an acknowledge still inside the core-to-hclk synchronizer answered the next request in 5 of 40 seeds (for example a read of 0x3024 answered OKAY with another word).
+At the block's port the minimum ``hresetn`` pulse of four hclk cycles always gives at least two edges, so the case cannot arise there, and the unit testbench keeps to two edges or more.
+R2-1 is therefore closed by the listed fix together with the minimum pulse, not by the fix alone.
 

@@ -1004,6 +1004,22 @@ module tmc_tb;
       fail($sformatf("%0d frames around a one-cycle core reset, expected event 0 before it and events 0 and 1 after it", frames_checked));
     ahb_expect(EVENTS, 32'd2, " after a one-cycle core reset and two events");
 
+    // One-cycle core resets while the first track slot of an event is between the track bus and
+    // the pair stream. The reset reaches the core for three edges, so a strobe bit that it did not
+    // clear would come out after it as a stream of empty slots headed by a first slot.
+    for (int cut = 6; cut <= 9; cut++) begin
+      fork
+        play(0, start_lines[0] + cut + 1, 1'b1);
+        begin
+          wait_line(start_lines[0] + cut);
+          #(0.43);
+          core_reset_pulse(core_period_ns);
+        end
+      join
+      wait_core_wake();
+      drain_frames();
+    end
+
     // SRAM accesses cut by a core reset
     stop_and_settle();
     tag = ahb_post(1'b0, lookup_address(0, 0), '0);
