@@ -3,34 +3,46 @@ Integration notes
 
 ``tmc_top`` is delivered as a hard block for the chip's sector slice: a rectangle of 318.60 x 79.65 um that uses M1 to M7 only, with its signal pins on all four edges and its supply pins on the north and south edges.
 The chip builds no metal above M7, so the block is reached from its sides, never from above.
-The ports and registers are specified in the interface specification (``doc/interface.rst``), and the floorplan, grid and clocks in the specification (``doc/plan.rst``).
+Its ports and registers, their timing budgets and the rules around each reset are specified in the interface specification, and the floorplan, grid and clocks in the specification.
+These notes give what the chip needs beyond them.
 
 Views
 -----
 
 ``make handoff`` writes every view into ``build/tmc_top/handoff/`` from the final database, the result of the ECO stage.
+The abstract and the three timing models are also committed in ``views/`` (``make views`` copies them there), and sign-off fails when they differ from the ones just built.
+The other views are build products and are never committed.
 
-=====================  ==========================================================================================
-file                   contents
-=====================  ==========================================================================================
-``tmc_top.gds``        layout, standard cells merged from the kit's GDS, nothing above M7
-``tmc_top.lef``        abstract: outline, signal pins, supply pins, every used layer blocked over the whole block
-``tmc_top.v``          final netlist, without taps and fillers
-``tmc_top.spef``       parasitics extracted with the M1-M7 rules that the flow derives from the kit
-``tmc_top_ss.lib``     timing model at the slow corner (SS, 0.63 V)
-``tmc_top_tt.lib``     timing model at the typical corner (TT, 0.70 V)
-``tmc_top_ff.lib``     timing model at the fast corner (FF)
-``tmc_top_func.sdc``   functional constraints as applied to the final layout
-``tmc_top_shift.sdc``  scan shift constraints as applied to the final layout
-=====================  ==========================================================================================
+============================  ===============  =========================================================================================
+file                          where            contents
+============================  ===============  =========================================================================================
+``tmc_top.lef``               ``views/``       abstract: outline, signal pins, supply pins, every used layer blocked over the whole block
+``tmc_top_ss.lib``            ``views/``       timing model at the slow corner (SS, 0.63 V, 100 C)
+``tmc_top_tt.lib``            ``views/``       timing model at the typical corner (TT, 0.70 V)
+``tmc_top_ff.lib``            ``views/``       timing model at the fast corner (FF)
+``tmc_top.gds``               hand-off folder  layout, standard cells merged from the kit's GDS, nothing above M7
+``tmc_top.v``                 hand-off folder  final netlist, without taps and fillers
+``tmc_top.spef``              hand-off folder  parasitics extracted with the M1-M7 rules that the flow derives from the kit
+``tmc_top_func.sdc``          hand-off folder  functional constraints as applied to the final layout
+``tmc_top_shift.sdc``         hand-off folder  scan shift constraints as applied to the final layout
+``tmc_top_scan_chains.tsv``   hand-off folder  scan chain order (chain, clock, position, instance)
+============================  ===============  =========================================================================================
 
-Each timing model is written in a session that has only its own corner's libraries loaded.
-With several corners in one session the fast model would take the slow corner's clock-to-output delays, which hides hold misses at the chip level.
-The models are written from the functional constraints without ``set_driving_cell``, so that no port arc carries the delay of a driver that the chip will supply itself.
-The SRAMs have typical views only, so every arc that passes through an SRAM is an estimate at the slow and fast corners.
+Each timing model is written in a session that has only its own corner's libraries loaded, from the functional constraints without ``set_driving_cell``.
+Its clock-to-output arcs are nominal delays, and its setup and hold arcs already hold the block's own 5% derates of the paths inside.
+The chip must therefore derate the block's instance like its own cells (``set_timing_derate -cell_delay``) and set no derate on timing checks.
+The models hold only the arcs of the functional mode (see Scan).
 
-The committed constraints (``constraints/tmc_func.sdc``, ``constraints/tmc_shift.sdc``) set the port budgets against the mean clock arrival of the block's registers through a procedure that the sign-off tool supplies (``at_mean_arrival``).
-The two SDC files of the hand-off carry the same budgets resolved against this layout (``-reference_pin`` on a register clock pin at the mean arrival), so they need no such procedure.
+The committed constraints set the port budgets against the mean clock arrival of the block's registers through a procedure that the sign-off tool supplies.
+The two SDC files of the hand-off carry the same budgets resolved against this layout (``-reference_pin`` on a register clock pin near the mean arrival), so they need no such procedure.
+
+Placement
+---------
+
+The block's pins lie on the flow's routing tracks (``make_tracks.tcl`` of the trimmed platform), counted from the block's own origin.
+The chip must therefore place the block's origin on the M4 and M5 track pitch of 0.048 um from the origin of those tracks, and a multiple of 0.432 um in x and 2.16 um in y keeps rows and sites in step as well.
+Placed 5.4 um from the die corner instead, 174 of the east and west M4 pins had no access point (run ``integration_trial``).
+Only the R0 orientation has been tried.
 
 Supply connection
 -----------------
@@ -46,43 +58,138 @@ The chip connects the block as follows:
   The drop figures below assume every pin of both edges at the supply voltage.
 - The chip's supply wires meet the pins in the plane of the block's edge: an M7 stub continues each strap beyond the edge and lands on a horizontal supply rail of the chip (M6, or M7 where the chip's straps are horizontal there) that runs along the edge.
   The ``VDD`` and ``VSS`` straps alternate at 3.6 um with 0.096 um between the straps of a pair, so each rail must be reached through its own stubs without crossing the other net.
-- The block's own static drop at sign-off is 2.33% of 0.70 V on ``VDD`` (16.3 mV) and 1.94% on ``VSS``, from the pins to the worst SRAM supply pin.
-  The chip's drop up to the pins adds to it, so the chip must hold the block's pins within the remainder of its own drop budget.
 
-The drop is computed with the feed points at the centres of those pins (``[power] sources`` in ``signoff/tmc_top.toml``), with each SRAM at its Liberty power plus the specification's 1.2 mW, about 4.0 mW, and the logic at the activity of the testbench's workload run.
-The worst point lies at the track SRAM in the south-west corner.
-With 1.2 mW on each SRAM and nothing else, the flow's estimate of the drop is 0.95%.
+The static drop limit of 3% on each rail is shared between the block and the chip, because the two drops add.
 
-Layout
+======  ==========================  =============================  ========================
+rail    block, pins to worst point  left to the chip, up to pins   worst point in the block
+======  ==========================  =============================  ========================
+VDD     2.33% (16.3 mV)             0.67% (4.7 mV)                 south-west track SRAM
+VSS     1.94% (13.6 mV)             1.06% (7.4 mV)                 south-west track SRAM
+======  ==========================  =============================  ========================
+
+The block's figures are sign-off's (run ``signoff_scan_order``, and the same to two decimals in run ``signoff_final``), at 0.70 V, with the feed points at the centres of the supply pins.
+Each SRAM counts with its Liberty power plus the specification's 1.2 mW, about 4.0 mW, and the logic with the activity of the testbench's workload run.
+The chip must hold every supply pin within its share.
+
+Clocks
 ------
 
-The fakeram macros have no layout in the kit.
-The GDS holds an empty cell for each of them (``fakeram_32x46``, ``fakeram7_256x32``, ``fakeram7_128x64``), placed where the database places the macro, so the chip's assembly must replace those cells by the memories' own layouts of the same names.
-Sign-off treats them as black boxes at their LEF pins.
-The block's pin shapes are written on both the pin and the drawing datatype of their layer (for example 40/251 and 40/0 on M4), and each signal pin carries its port name as a label.
-The GDS is checked for shapes above M7 (``flow/check_gds_layers.py``) every time it is written.
+``core_clk`` enters at the middle of the south edge and ``hclk`` at the east edge.
+Each has its own tree inside the block, and the SRAM clock pins hang on the register tree of ``core_clk`` (see the specification, section Clocking).
+The arrivals below count from the clock source with the specification's ``BUFx2_ASAP7_75t_L`` driving the pin, and the "pin" column gives the arrival at the first cell inside the block, which that driver and the pin's wire make up.
+They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (run ``integration_trial``).
 
-Clocks and timing
------------------
+======  ============  ====  =============================  ==============================  ========================
+corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
+======  ============  ====  =============================  ==============================  ========================
+SS      ``core_clk``  17.2  243.4 (234.6 to 258.6)         222.7, 264.1                    256.0 (249.2 to 263.3)
+TT      ``core_clk``  12.3  182.0 (174.0 to 194.2)         167.1, 196.9                    192.8 (187.5 to 200.9)
+FF      ``core_clk``  9.5   147.7 (139.4 to 158.6)         135.9, 159.4                    157.2 (150.9 to 165.9)
+SS      ``hclk``      21.8  147.2 (145.0 to 148.6)         135.5, 158.8
+TT      ``hclk``      15.5  108.4 (106.4 to 110.0)         100.0, 116.8
+FF      ``hclk``      11.8  86.3 (84.3 to 88.5)            79.8, 92.8
+======  ============  ====  =============================  ==============================  ========================
 
-============  =====  =================================================  ===================================
-clock         pin    tree                                               mean register arrival, SS / TT / FF
-============  =====  =================================================  ===================================
-``core_clk``  south  552 buffers, 6 to 7 levels, 17 SRAM clock buffers  243.6 / 182.5 / 148.3 ps
-``hclk``      east   18 buffers, 4 to 5 levels                          145.1 / 107.0 / 85.3 ps
-============  =====  =================================================  ===================================
+All figures are in ps, over 11,848 registers and 17 SRAMs of ``core_clk`` and 114 registers of ``hclk``.
+Sign-off's own mean for ``core_clk`` at SS is 243.3 ps on the same layout (run ``signoff_scan_order``), from its own extraction.
+``make integration-trial`` measures the table again (``build/integration/<corner>_clocks.tsv``).
 
-The arrivals are sign-off's, on the extracted layout.
-The registers at the ports lie within 15.4 ps of the mean, and the clock skew over all registers is 28.9 ps.
+The timing models hold the insertion delay in every port arc, so the chip must propagate its clocks when it times the block, also before its own tree exists.
+With ideal clocks the timer moves the edge by the model's clock tree path instead, 199 ps at the capture side and 244 ps at the launch side at SS on the views of run ``signoff_final``.
+The chip balances its tree so that the flops at the block's ports are clocked at the block's mean register arrival.
 
-The port budgets of the specification count from the mean clock arrival at the block's registers, and the timing models include the block's insertion delay in every port arc.
-The chip balances its own clock tree against the models, which were written from the final routed layout.
-Every core clock port is registered next to its pin, and every port has a buffer between the pin and the logic.
+Port timing
+-----------
+
+The budgets of every interface and mode are those of the interface specification (section Port timing).
+To apply them at the chip, each budget is moved by the block's mean register arrival of its clock at the corner: an input delay is the budget plus the late mean for setup and plus the early mean for hold, and an output delay is the budget less the early mean for setup and less the late mean for hold.
+The drive and load of every port are those of the same section.
+
+Worst port slack with the models at a top that does so (run ``integration_trial``, ps, setup / hold):
+
+==========================  =====  ===============  ===============  ===============
+interface                   mode   SS               TT               FF
+==========================  =====  ===============  ===============  ===============
+stubs                       func   369.4 / 58.9     450.9 / 35.1     493.1 / 23.1
+tracks                      func   213.0 / 70.8     297.9 / 43.5     341.9 / 28.6
+candidates                  func   382.6 / 58.9     440.5 / 38.6     472.9 / 25.9
+AHB-Lite inputs, hresetn    func   1443.2 / 32.0    1637.5 / 20.7    1744.5 / 11.5
+AHB-Lite outputs            func   1835.5 / 110.2   1910.5 / 75.5    1953.7 / 54.3
+``scan_in``                 shift  5523.1 / 25.7    5662.0 / 19.3    5745.0 / 11.9
+``scan_out``                shift  5459.5 / 66.6    5613.0 / 43.0    5702.4 / 28.4
+==========================  =====  ===============  ===============  ===============
+
+The functional interfaces keep the same hold slack in shift mode.
+Every group agrees with flat timing of the routed block within 2.3 ps, once the flat figure of an output group loses its clock reconvergence credit of 4 to 21 ps, which a model cannot carry.
+The comparison, corner by corner, is in the run record ``integration_trial``.
+
+``core_rst_n`` is asynchronous and takes no budget from the chip. The models hold its recovery checks at the clears of the two reset synchronizers.
+
+Resets
+------
+
+The two clock domains are reset apart.
+The rules and their cycle counts are in the interface specification (section Clocks and resets), and the chip's reset sequence follows from them:
+
+==============  ==========================================  ================================================  =================================================================
+reset           assertion                                   release                                           first access after the release
+==============  ==========================================  ================================================  =================================================================
+``core_rst_n``  asynchronous, any length                    through a two-stage synchronizer in the core       track and stub ports idle in cycles 1 to 3, a start in cycle 4 accepted when ``RUN`` is set, the first event in bank 0
+``hresetn``     at least four hclk cycles                   on an hclk edge, used directly                    a transfer in the first hclk cycle after the release is served
+==============  ==========================================  ================================================  =================================================================
+
+- A core reset alone empties the core and clears its counters, and the SRAM contents survive. The hclk side sets its own copy of the core reset at once and answers every core access with ERROR until two hclk edges after the pin rises. The registers at 0x0000 to 0x0008 are served throughout.
+- An hclk reset alone clears ``CTRL``, so ``RUN`` falls and the core accepts no further start. Events already accepted complete.
+- After both resets the chip loads the lookup and weight SRAMs over AHB-Lite with ``RUN`` clear and then sets ``RUN``. SRAM accesses while ``RUN`` is set in the core or an event is in flight get ERROR.
 
 Scan
 ----
 
 The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``.
-``scan_en`` switches the flops to shift, and ``test_mode`` takes the resets past their synchronizers.
-In shift mode both clock pins carry the 100 MHz tester clock.
-The chain order is in ``build/tmc_top/scan_chains.tsv`` (chain, clock, position, instance), and every chain of the final netlist is shifted in simulation by ``make scan-sim``.
+In shift mode ``scan_en``, ``test_mode``, ``core_rst_n`` and ``hresetn`` are held high and both clock pins carry the 100 MHz tester clock.
+``scan_en`` switches the flops to shift and holds every clock gate open, and ``test_mode`` takes the resets past their synchronizers.
+The chain order is in ``tmc_top_scan_chains.tsv`` of the hand-off, which the flow writes after the clock tree, where the chains are ordered again.
+Each stage inverts, so a chain of odd length shows its input inverted, and every chain of the final netlist is shifted in simulation by ``make scan-sim``.
+
+The tester takes 40% of the shift period at the scan ports.
+The timing models are written in functional mode, where the scan inputs still carry their setup and hold checks and the scan outputs their clock-to-output arcs, and they matched flat timing in shift mode (see Port timing).
+The paths that ``test_mode`` opens from ``core_rst_n`` past the synchronizers are not in the models, so the chip must hold ``core_rst_n`` high in shift mode by case analysis, as the interface specification requires.
+``scan_en`` and ``test_mode`` have no arcs in the models.
+
+SRAMs
+-----
+
+The 17 fakeram macros have no layout in the kit.
+The GDS holds an empty cell for each of them (``fakeram_32x46``, ``fakeram7_256x32``, ``fakeram7_128x64``), placed where the database places the macro, so the chip's assembly must replace those cells by the memories' own layouts of the same names and pins.
+Sign-off treats them as black boxes at their LEF pins.
+
+The SRAMs have typical timing views only, and sign-off derates them by 10% at every corner.
+Every path through an SRAM, the hold repair at the SRAM inputs, the SRAM clock arrivals above, the power and the static drop are therefore estimates, and so are the timing models' internal figures that rest on them.
+No port path passes through an SRAM, because every core port is registered next to its pin and the AHB-Lite outputs come from flops, so the port timing above does not rest on them.
+When the real memories arrive, the block must be timed and its drop analysed again with their views.
+
+Layout and trimmed stack
+------------------------
+
+The block's pin shapes are written on both the pin and the drawing datatype of their layer (for example 40/251 and 40/0 on M4), and each signal pin carries its port name as a label.
+The GDS is checked for shapes above M7 (``flow/check_gds_layers.py``) every time it is written.
+
+``flow/trim_stack.tcl`` makes the M1-M7 stack from the installed ASAP7 platform at every build (``make platform``).
+It writes the technology LEF without M8, M9 and their vias, the routing tracks, the layer RC set-up and the extraction rules into ``build/platform/asap7_m1_m7/``, and fails if any removed layer is still named.
+The chip should read the same technology LEF and tracks, because the block's pins are placed on them.
+
+Checks for integration
+----------------------
+
+==========================  =============================================================================================================
+target                      what it does
+==========================  =============================================================================================================
+``check-abstract``          holds the abstract to the netlist's ports, the pin edges and layers of the settings, the routing tracks, the frozen die and sign-off's supply feed points
+``check-abstract-bad``      the same check on a copy with a pin on the wrong edge, a supply pin dropped and an obstruction on M8, which must fail
+``integration-trial``       the abstract check, then at each corner a top from the views alone: placement, pin access, supply connection and port timing in both modes, compared with flat timing of the routed block
+``integration-trial-bad``   the slow corner with the setup arc of one stub input taken out of the model, which must fail
+==========================  =============================================================================================================
+
+The targets read the views in ``build/tmc_top/handoff/`` and the routed block of ``build/tmc_top/`` (``VIEWS``, ``BUILD``, ``BLOCK_NETLIST`` and ``BLOCK_SPEF`` name others) and write into ``build/integration/``.
+They build no layout and fail on any view that is missing.

@@ -16,5 +16,5 @@ signoff_clean_checkout,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks
 drc_seeds,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"six more draws of windows: 0 violations in each; 167 of the 256 windows checked together"
 signoff_ties_bench,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks,signoff_clean_checkout.rst,"bench with the ties run (ten runs): SIGNOFF PASS 29 passed, gatesim 20 of 20, record within 2%; own checks pass"
 signoff_bridge_reads,6_1_eco,+50.5,0,+5.1,0,0,8101.7,48947,sign-off all checks,signoff_clean_checkout.rst,"bench with SRAM reads after cut accesses: SIGNOFF PASS 29 passed, gatesim 20 of 20; own checks pass"
-integration_trial,6_1_eco,,,,,,8101.7,48947,views at a top and flat with SPEF at SS TT FF,integration_trial.rst,"abstract check passes; every port group of the models within 1.8 ps of flat timing (outputs less the flat CRPR credit) in both modes; views of the signoff_final layout"
+integration_trial,6_1_eco,,,,,,7821.1,44264,views at a top and flat with SPEF at SS TT FF,integration_trial.rst,"abstract check passes; every port group of the models within 2.3 ps of flat timing (outputs less the flat CRPR credit) in both modes; views of the signoff_scan_order layout"
 signoff_scan_order,6_1_eco,+53.0,0,+2.4,0,0,7821.1,44264,sign-off all checks,hold_scan_order.rst,"scan chains ordered by clock leaf after the tree, ECO on extracted wires: SIGNOFF PASS 29 passed with --record; hold buffers 8074 -> 3695; wire 344608 um; power 74.53 mW"
