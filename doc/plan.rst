@@ -458,7 +458,7 @@ HIDDEN  synthesized  registers  placed  tree   hold   repair  estimate
 ======  ===========  =========  ======  =====  =====  ======  ========
 
 These estimates were taken before the layout was run to the end.
-The routed block at ``HIDDEN`` = 6 counts as follows (a buffer on every port included):
+The routed block at ``HIDDEN`` = 6 first counted as follows (a buffer on every port included), with the scan chains in the order of global placement (run ``signoff_final``):
 
 =====================================  ======  ======
 step                                   cells   added
@@ -470,12 +470,26 @@ repair on global routes                48,900  1,439
 ECO on extracted wires                 48,947  47
 =====================================  ======  ======
 
-Hold repair added 8,025 buffers in all, against the 4,765 of the estimate (DR-09).
-Most of them serve the scan chains: of the 6,352 hold buffer chains in the final netlist, 4,760 end at a scan input (``SI``) of the next flop in its chain, 1,281 at a ``D`` pin and about 530 at SRAM inputs, directly or behind a buffer.
-The SRAM inputs need fewer than estimated because the SRAMs are clocked with the registers around them (see Clocking).
 Scaled by the register count, the same additions give about 51,400 cells at ``HIDDEN`` = 7.
 A trial of the whole flow at ``HIDDEN`` = 7, run before the final power grid and macro placement, ended its ECO stage with 51,094 cells, 0 router violations and +70 ps of setup slack on extracted wires (run ``hidden7_trial``).
 Both measures put ``HIDDEN`` = 6 nearest 50,000 (1,053 cells under it, against 1,094 over it at 7), so the RTL is frozen at 6 with 17 SRAM macros.
+
+Hold repair had added 8,074 buffers, against the 4,765 of the estimate (DR-09), and 5,464 of them stood on 4,769 chains that ended at a scan input (``SI``), each between two flops on different leaves of the clock tree.
+The chains are now ordered again after the tree, leaf by leaf (see Placement and the run record ``hold_scan_order``), and 3,695 hold buffers remain:
+
+=====================================  ======  ======
+step                                   cells   added
+=====================================  ======  ======
+placed                                 40,700
+clock trees and SRAM clock buffers     41,287  587
+hold and timing repair after the tree  42,757  1,470
+repair on global routes                44,264  1,507
+ECO on extracted wires                 44,264  0
+=====================================  ======  ======
+
+The block therefore holds 44,264 standard cells, 5,736 (11%) under the target of about 50,000.
+The difference is repair buffers that the block no longer needs, and no cells are added to reach a size.
+``HIDDEN`` stays at 6, because the requirements name 17 SRAM macros and the RTL is frozen.
 
 Floorplan
 ---------
@@ -483,7 +497,9 @@ Floorplan
 The die is a 4:1 rectangle with its long edges north and south.
 The core sits 1.08 um (four rows) inside it on every side and is sized so that standard cells and macros fill 52% of it.
 The cell area is that of the synthesized netlist, with every flip-flop counted at the size of the scan flop that replaces it (SDFHx1 is 0.365 um2 against 0.292 um2 for DFFHQNx1), so the floorplan holds 52% after the scan swap.
-Until RTL freeze the outline follows the synthesized area, and at freeze it is fixed.
+Until RTL freeze the outline followed the synthesized area.
+At freeze (``HIDDEN`` = 6) it was fixed at the size that the rule gave then: a die of 318.60 x 79.65 um (25,376.5 um2) and a core of 316.44 x 77.49 um (5,860 sites by 287 rows), at 51.9% utilization.
+The flow takes these numbers as they stand at the frozen width, and the floorplan check holds the layout to them.
 
 Zones
 ~~~~~
@@ -558,7 +574,7 @@ Placement
 
 Taps (TAPCELL_ASAP7_75t_L, also as end caps) stand at most 25 um apart in every row.
 Global placement is timing driven, at a target density of 0.60.
-The scan chains are stitched by location after it.
+The scan chains are stitched by location after it, so that placement and the placed netlist have them, and are ordered again once the clock tree is built (see Clocking).
 Every port then gets a buffer of its own, because sign-off allows no port that meets logic directly, and ``repair_design`` and detailed placement follow.
 The first placements at ``HIDDEN`` = 6 and 8 left each zone between 13% (west, whose width the track SRAMs set) and 44% of its free area in use, and over 96% of the cells of the stations and array units inside their own zones.
 Three quarters of the east units' cells stand in the east zone, and the rest next to the output layer.
@@ -624,11 +640,15 @@ Clocking
   The SRAM clocks then arrive 10 to 20 ps after the mean of the register clocks.
 - ``hclk`` gets its own tree in the east zone, for the AHB slave and the hclk half of the bridge (18 buffers, 4.8 ps of skew).
 - The tree's nets carry no non-default rule: sign-off reads the DEF with the kit's nine-metal technology, in which a rule that stops at M7 is an error.
+- Once the tree is built, the scan chains are stitched again in the order of the leaf nets that clock the flops: leaf by leaf, the leaves in nearest-neighbour order of their centres, and the flops of each leaf in nearest-neighbour order.
+  A shift path within one leaf meets hold with no buffer, because the derates on the two clock paths cancel up to the leaf buffer, while one between leaves parted at the root needed about one hold buffer at the fast corner.
+  11,485 of the 11,942 shift paths lie within a leaf. The chains stay 15 of 789 or 790 core_clk flops and one of 112 hclk flops, and the order is written to ``scan_chains_tree.tsv``.
 - After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival.
   Setup is then repaired at the slow corner, and hold at all three corners with 10 ps in hand, with the HB delay cells allowed for this step alone.
   The flow loads the slow, typical and fast libraries together from the clock tree on, and the SRAMs' typical views serve all three.
 - On extracted wires the mean register arrival is 243.6 ps at the slow corner (182.5 ps typical, 148.3 ps fast), below the placement estimate of 272 ps, and the skew over all registers is 28.9 ps.
-  The repairs on global routes (5 ps of hold in hand) and in the ECO on extracted wires (3 ps) follow the routed tree.
+  The repair on global routes (5 ps of hold in hand) follows the routed tree.
+  The ECO repairs setup and limits on extracted wires, and checks hold at the fast corner in a session of that corner alone, as sign-off times it, repairing only a miss under 1 ps.
 - In shift mode both clock ports carry the 100 MHz tester clock through the same trees.
 
 Trimmed stack
@@ -721,7 +741,7 @@ run               case      what it checks
 ``workload``      workload  24 full events back to back, every frame and the counters; it gives the activity for power
 ``random``        random    partly filled and empty events, ties on shared stubs, tracks left with one station; then, after a core reset, the directed case edges on its own SRAM contents
 ``errors``        errors    overruns, missing and misaligned station starts and stray words, in the frames and the four counters; then 16,400 cycles of stray words and misaligned station starts, after which ``STRAY`` and ``SOF_ERRORS`` read 0xFFFF and the other counters have not moved
-``core_reset``    workload  a core reset in mid-traffic, during an output frame, a register read and a start; during the reset the hclk registers serve, ``STATUS`` shows it and core accesses get ERROR; a full replay from a start in cycle 4 after the reset gives every frame and the counters of the case, with no frame of a cut event; a one-cycle core reset while one event is in the stations and another is leaving, followed by two events; SRAM reads and writes cut by a core reset; an SRAM read at the third hclk edge after the pin rises is served, a register read at the second gets ERROR; the SRAM contents survive
+``core_reset``    workload  a core reset in mid-traffic, during an output frame, a register read and a start; during the reset the hclk registers serve, ``STATUS`` shows it and core accesses get ERROR; a full replay from a start in cycle 4 after the reset gives every frame and the counters of the case, with no frame of a cut event; a one-cycle core reset while one event is in the stations and another is leaving, followed by two events; one-cycle core resets in frame cycles 6 to 9 of an event, while its first track slot is between the track bus and the pair stream, after which no frame may come; SRAM reads and writes cut by a core reset; an SRAM read at the third hclk edge after the pin rises is served, a register read at the second gets ERROR; the SRAM contents survive
 ``hclk_reset``    runctl    run cleared over AHB and by two ``hresetn`` pulses in mid-traffic, each cutting a register read and offering a write to ``CTRL`` during the reset; a write and a read of ``CTRL`` in the first cycle after the reset; the frames and counters of the run schedule; 32 pulses swept across a weight half write, each followed in the first cycle by a lookup write and a read of another word, so that no old acknowledge can answer them; ``hresetn`` in the data phase of a ``CTRL`` write with starts offered throughout, none of which may be accepted
 ``run_control``   runctl    SRAM accesses while running and while events are in flight get ERROR and write nothing; run cleared and a weight write at once while events are in flight (DR-06); the frames and counters of the run schedule; run cleared with a weight write at once around a start, swept over 14 offsets so that the start is accepted in some and ignored in others, with the old weights in every accepted event
 ``ahb``           none      INFO, ``CTRL`` and the read-only registers; every word of all 8 lookup and HIDDEN + 1 weight SRAMs written with random data and read back (DR-02); half writes keep the other half; unmapped addresses, unaligned addresses, other sizes and writes to read-only registers get ERROR and write nothing; IDLE, BUSY, SEQ, back-to-back and unselected transfers with wait states from another slave; registers and SRAM reads and writes with ``test_mode`` high, which bypasses the reset synchronizers
@@ -759,51 +779,65 @@ Results
 
 All ten runs pass in Verilator and in the simulator, and both HIDDEN runs pass.
 The figures are 150 cycles between events, 144 pairs per event and a latency of 199 cycles.
-The times below are from ``tests/run_bench.sh verilator`` at the commit that added the ties run.
+The times below are from ``tests/run_bench.sh verilator`` at the commit that added the core reset sweep.
 
 ================  ==============  =================
 run               simulated time  Verilator CPU (s)
 ================  ==============  =================
-``workload``      18 us           0.38
-``random``        45 us           1.06
-``errors``        32 us           0.76
-``core_reset``    29 us           0.69
+``workload``      18 us           0.36
+``random``        45 us           1.00
+``errors``        32 us           0.63
+``core_reset``    31 us           0.66
 ``hclk_reset``    33 us           0.69
-``run_control``   33 us           0.72
-``ahb``           267 us          5.00
-``bridge_reset``  35 us           0.70
-``large``         10 us           0.25
-``ties``          24 us           0.68
-total                             10.9
+``run_control``   33 us           0.67
+``ahb``           267 us          5.72
+``bridge_reset``  35 us           0.73
+``large``         10 us           0.24
+``ties``          24 us           0.55
+total                             11.2
 ================  ==============  =================
 
-``signoff run --only lock,design,bench,coverage,mutants`` at the same commit passed all ten runs.
-Line coverage of the RTL over the ten runs is 99.6% (704 of 707 lines) and branch coverage 98.8% (243 of 246), and the bench catches 28 of 30 drawn mutants and 19 of 20 in control logic.
-The three survivors are taken to change nothing that the fixed schedule lets reach the ports, by the reasoning below; no proof has been run.
+Sign-off's run of the same bench (run ``signoff_scan_order``) passed all ten runs.
+Line coverage of the RTL over the ten runs is 99.6% (704 of 707 lines) and branch coverage 98.8% (243 of 246).
+The bench catches 28 of 30 drawn mutants and 20 of 20 in control logic.
+The one-cycle resets in frame cycles 6 to 9 of ``core_reset`` catch the pair stream's strobe delay without its reset.
+Its bits then outlive the three edges of the core reset and start a run of empty slots headed by a first slot, and the winner turns that run into a frame that no accepted event explains.
 
-- A valid-bit clear aimed at the other bank (station 3's stub ingest): at an accepted start the bank of the event before is cleared instead of the new event's own, which the start before had already cleared. The old bank is cleared 150 cycles or more after its own start, and the workload run, whose events are exactly 150 cycles apart, shows that its stations have read it by then.
-- A winner-state clear of both parities at once: the state of an event is cleared 2 cycles after its last score, and the next event's first score comes at least 7 cycles after that last score (Winner reduction), so the other parity holds no score yet.
-- The reset of the pair stream's strobe delay taken away: the delay line then keeps its bits through a core reset. The stations are cleared by the same reset, so no valid pair can follow; whether a kept bit can mark an empty slot that the winner then takes for an event has not been analysed, and the one-cycle core reset of ``core_reset``, taken while events are in the stations, did not show it.
+The two survivors change no port, and ``make survivor-proofs`` proves it with the model checker (``tests/formal/``), each proof beside a broken copy that must fail:
 
-Another draw of mutants (``--seed 11``), taken as a probe, had 7 survivors before the ties run existed.
-The ties run catches two of them: a stored-score bit of winner entry 47 stuck at 1, and an inverted bit in the entry index that forms the station masks.
-The SRAM reads after cut accesses in ``bridge_reset`` catch a third, the hclk side's ``issued`` flag held at 0: its abort on a core reset is then lost, and the core half's late answer to the cut access ends the next read with ERROR.
-Four still survive that draw:
+- A valid-bit clear aimed at the other bank (station 3, bank 0, slot 6). The stub bank proof holds the track ingest, the event controller, a station and two stub ingest units, one of them mutated, with every other input free and ``scan_en`` low. From the first core reset on, both copies give the station the same valid bits at every edge that loads its window stage, which is the only place where the valid bits are read. A copy that never clears that bit fails it.
+- A winner-state clear of both parities at once (entry 11). At every resolution no entry of the other parity is owned and no write to it is in progress, so the extra clear acts on a flag that is already clear. The winner proof assumes that an event reaches it as one run of slots with its first slot marked and one parity, at least six idle cycles before a run and no slot in the cycle after a reset. The score stream proof shows these rules at the output row from the event controller, track ingest, pair stream, array and output row as written. A copy that never clears entry 11 fails the first, and the strobe delay without its reset fails the second.
 
-- the same kind of valid-bit clear as above, at station 0 (bank 1 cleared at every start);
-- the input of the reset bypass's inverter in the hclk copy of the core reset stuck at 0: the bypass then passes the synchronized copy also in test mode, which differs from the pin only while the pin is low, and then the asynchronous clear holds the copy low as well;
-- the core half's answer to a request found raised when it leaves reset (DR-04) removed: by a reading of the RTL, the core half then takes the orphaned request as a new access and acknowledges it, so a cut write may land after the bus got ERROR, which the interface allows (a write cut by a core reset lands whole or not at all);
-- the enable of the bridge's request capture inverted: the request address and data are held by the hclk side from before the request rises until the acknowledge, so capturing them in every other cycle stores the same values; only the clock gate's power changes.
+The stub proof reaches the ports by the reading that the window stage is the only reader of the valid bits, and the winner proof by the mutated term being the only difference; neither is a miter of the whole block, and both hold ``scan_en`` low.
+The proofs take 4 to 22 minutes each, so they run outside CI; the last ``make survivor-proofs`` passed all seven model checking tasks and both equivalence pairs.
+Sign-off's own prover does not decide them within its minute, so its report still lists the two as survivors.
+
+Another draw of mutants (``--seed 11``), taken as a probe, catches 28 of 30 and 18 of 20 and leaves four survivors:
+
+- The same kind of valid-bit clear as above, at station 0 (bank 1, slot 6, cleared at every start). The stub bank proof covers it.
+- The input of the reset bypass's inverter in the hclk copy of the core reset stuck at 0. The bypass then passes the synchronized copy also in test mode, which differs from the pin only while the pin is low, and then the asynchronous clear holds it low as well. The equivalence checker proves the mutated reset synchronizer equal to the one as written in both directions, from any power-up state, and finds the copy with the input stuck at 1 different.
+- The core half's load of the error response for a request found raised when it leaves reset (DR-04) stuck off. The core half then still acknowledges, but with the previous access's response (OKAY and old data). The unit testbench of the bridge catches it.
+- The bridge's request-taken signal inverted. It drives both the request capture gate and the clear of the ``dropped`` flag, so ``dropped`` never sets and the R2-1 suppression is gone. The unit testbench catches it with load bus units slower than this design's; with the design's latencies of 2 and 3 cycles the hazard is never reached. The capture enable alone changes nothing that the testbench sees, and no proof of it finished: the equivalence checker cannot take the protocol as an assumption and finds a difference with free inputs, and the model checker found none within 80 core cycles from reset but did not decide the unbounded proof within an hour (``make bridge-mutant-proof`` fails).
 
 The branches left are the unused default state of the bridge and two bridge branches for an access that finishes after an hclk reset dropped its request, which the four-cycle minimum pulse does not leave time for.
 
 Copies of the RTL broken on purpose made the bench fail.
-It caught a reversed rank tie rule (``random``), a score compared on 16 bits (``large``), an SRAM refusal that ignores events in flight (``run_control``), a core half that takes a raised request as new after its reset (``bridge_reset``), a one-cycle ERROR (``ahb``), a held ``ahb_hrdata`` (``ahb``), a stale ``CTRL`` read behind its write (``ahb``), an hclk reset released through its synchronizer (``hclk_reset``), ``RUN`` sent to the core without its two-cycle delay (``hclk_reset``), an overrun that leaves the track window open and a lost stray count (``errors``).
+It caught a reversed rank tie rule (``random``), a score compared on 16 bits (``large``), an SRAM refusal that ignores events in flight (``run_control``), a core half that takes a raised request as new after its reset (``bridge_reset``), a one-cycle ERROR (``ahb``), a held ``ahb_hrdata`` (``ahb``), a stale ``CTRL`` read behind its write (``ahb``), an hclk reset released through its synchronizer (``hclk_reset``), ``RUN`` sent to the core without its two-cycle delay (``hclk_reset``), an overrun that leaves the track window open, a lost stray count (``errors``) and a strobe delay of the pair stream that keeps its bits through a core reset (``core_reset``).
 A score compared on 18 bits passes every sign-off run and fails ``tests/run_hidden.sh`` at HIDDEN = 8.
 
-Two faults could not be reached from the ports.
+Two faults could not be reached from the ports of the block.
 The hclk side ends a pending core access with ERROR as soon as its copy of the core reset is set, so the core half never finds a request still raised when it leaves reset, and removing its error acknowledge changes nothing that the ports show.
 A legal ``hresetn`` pulse of four cycles outlasts the longest core access, so the old acknowledge that the core half suppresses after an hclk reset never meets a new request in these runs.
+
+A unit testbench of the bridge, ``tb/unit/tmc_cfg_bridge_tb.sv`` (``make bridge-unit``, in Verilator and in the simulator), reaches both.
+It drives the core half's reset, the request and the internal hclk reset independently, with 2,800 transfers in each of four seeded runs.
+Core resets of 1 to 60 core edges are placed from 24 ns before to 48 ns after each load, and hclk resets of two or more edges one to twelve cycles after the request rises.
+Its load bus units answer after 2 to 8 cycles, as the load bus allows, because only units slower than this design's keep a dropped access running until the next request rises.
+It checks every answer against the interface specification: a request found raised when the core half leaves reset is answered ERROR and never reaches the load bus (DR-04), and no answer of a dropped access is taken for a newer request (R2-1).
+Each run fails unless it has seen at least 40 requests of the first kind and 20 dropped accesses that end under a newer request.
+``make bridge-unit-broken`` applies four deliberate faults to copies of the bridge (the error answer removed, the suppression removed, and the two bridge survivors of the seed-11 draw), and the testbench fails on every run of each.
+With an internal hclk reset of one edge, an acknowledge still in the core-to-hclk synchronizer answered the next request in 5 of 40 seeds, so R2-1 rests on the minimum ``hresetn`` pulse as well (see the design review).
+
 The bench holds ``scan_en`` low, so scan shift is left to the scan shift simulation.
 
 Own checks
