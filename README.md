@@ -2,7 +2,8 @@
 
 `tmc_top` is one sector correlator of a level-1 trigger ASIC.
 It takes the tracks and muon stubs of one 60-degree phi sector, scores all 144 track-stub pairs of an event with an INT8 network at one pair per cycle, gives each stub to its best track and sends up to 18 candidates out.
-The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 48,947 standard cells and 17 SRAM macros at `HIDDEN` = 6.
+The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 44,264 standard cells and 17 SRAM macros at `HIDDEN` = 6.
+It is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff`.
 
 ![Routed layout of tmc_top](runs/tmc_top_final.png)
 
@@ -10,33 +11,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: `signoff run signoff/tmc_top.toml` ended with `SIGNOFF PASS tmc_top: 28 passed` on the routed layout of the ECO stage (run `signoff_final` in [runs/](runs/), figures from commit `c1dedba`, recorded in `runs/signoff.csv`).
-The project's own checks passed on the same layout.
-`make signoff` on a clean checkout of commit `92b9a60` rebuilt the block from RTL to GDS and ended with `SIGNOFF PASS tmc_top: 29 passed`, its record check finding every figure within 2% of `runs/signoff.csv`, and every own check passing (run `signoff_clean_checkout`). After the bench gained the `ties` run and the reads after cut accesses (commit `106b63f`, RTL and layout unchanged), the same sign-off passed again with 29 checks.
-The worst paths of each unit at placement, global route and the ECO stage are in `runs/timing_paths.rst`; no RTL change was needed for timing.
-Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
+The block is signed off: `signoff run signoff/tmc_top.toml` ended with `SIGNOFF PASS tmc_top: 29 passed` on the routed layout of the ECO stage (run `signoff_scan_order`, figures recorded in `runs/signoff.csv`), and every own check passed on the same layout.
 
-RTL freeze is declared at `HIDDEN` = 6.
-The outline is 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization (51.9% at the floorplan), from run `signoff_final`.
+The scan chains are ordered by the clock leaf of each flop once the tree is built, which took the hold buffers from 8,074 to 3,695 and the block from 48,947 to 44,264 cells (run `signoff_scan_order`, record `runs/hold_scan_order.rst`).
+The block therefore lies 11% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
+RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization (51.9% at the floorplan).
 Later RTL changes need a reason from a report, a review or a failing test.
+Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +50.5 ps at SS | `signoff_final` |
-| hold | met at every corner, 8 ps uncertainty | +5.1 ps at FF, +21.5 ps at SS | `signoff_final` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `signoff_final` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +492.8 ps; every chain shifts in simulation | `signoff_final`, `make scan-sim` |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | bench `workload` |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | bench, `tests/run_hidden.sh` |
-| size | about 50,000 instances, 17 SRAM macros | 48,947 placed cells (no taps or fill), 17 macros | `signoff_final` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 51.9% at the floorplan, 55.9% routed | `place`, `signoff_final` |
-| pin edges | stubs north, candidates south, tracks west, AHB-Lite east | held by the floorplan check | `make check-floorplan` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `signoff_final`, `make check-gds-layers` |
-| Vt mix | SLVT at most 25% of instances | 2.6% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `signoff_final` |
-| power | | 74.5 mW on the workload (68.4 mW in the SRAMs) | `signoff_final` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +53.0 ps at SS | `signoff_scan_order` |
+| hold | met at every corner, 8 ps uncertainty | +2.4 ps at FF, +9.3 ps at TT, +19.0 ps at SS | `signoff_scan_order` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `signoff_scan_order` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +531.6 ps; every chain shifts in simulation | `signoff_scan_order`, `make scan-sim` |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `signoff_scan_order` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `signoff_scan_order`, `tests/run_hidden.sh` |
+| size | about 50,000 instances, 17 SRAM macros | 44,264 placed cells (no taps or fill), 17 macros | `signoff_scan_order` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 51.9% at the floorplan, 54.7% routed | `make check-floorplan`, `signoff_scan_order` |
+| pin edges | stubs north, candidates south, tracks west, AHB-Lite east | held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `signoff_scan_order`, `make check-gds-layers` |
+| Vt mix | SLVT at most 25% of instances | 3.0% | `make check-slvt` on the final layout |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `signoff_scan_order` |
+| power | | 74.5 mW on the workload (68.4 mW in the SRAMs) | `signoff_scan_order` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `signoff_scan_order` |
+| hand-off views | usable without the database | every port group of the models within 2.3 ps of flat timing at SS, TT and FF | `make integration-trial` (record `runs/integration_trial.rst`) |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -46,11 +47,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, and `signoff run --only lock,design,bench,coverage,mutants`.
+It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the unit testbench of the configuration bridge and its broken copies, the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, and `signoff run --only lock,design,bench,coverage,mutants`.
 
 - `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`. A stage reruns when the content of its inputs changes.
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
-- `make signoff`: rebuilds the block from RTL to GDS, runs the sign-off command and the own checks on the final layout.
+- `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
+- `make signoff`: rebuilds the block from RTL to GDS and the hand-off views, runs the sign-off command with its release bars (`SIGNOFF_FLAGS`, default `--release`) and every own check on the final layout.
+- `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
+- `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, 15 to 25 minutes).
+- `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top` counts buffers by the step that added them.
 - `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
 - `make HIDDEN=8 place`: another width, in its own build folder.
 
@@ -65,9 +70,11 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. Six more draws (`make drc-seeds`) found no violation, and with the full run's draw covered 167 windows; the other 89 have not been checked by the deck (record `runs/drc_windows.rst`).
-- Two bridge mechanisms, the error acknowledge after a core reset (DR-04) and the suppression of an old acknowledge after an hclk reset (R2-1), cannot be reached with legal stimulus at the ports: the hclk side aborts a pending access as soon as its copy of the core reset is set, and a legal `hresetn` pulse outlasts the longest core access. The testbench therefore cannot show them failing.
-- Three mutants of sign-off's draw survive (a valid-bit clear and a winner-state clear aimed at the other bank, and the reset of the pair stream's strobe delay). They are taken to change nothing that the fixed schedule lets reach the ports, but no proof shows it, and the strobe-delay case is only partly analysed.
-- Another draw of mutants (`--seed 11`), taken as a probe, left 7 survivors. The `ties` run and the reads after cut accesses in `bridge_reset`, added for them, catch three (a stored-score bit of the winner, an index bit of its station masks, and the bridge's `issued` flag held at 0). Four still survive that draw, each listed with its reason, from reading the RTL, in the verification section of the specification.
-- The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them.
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. Further draws on this layout (`make drc-seeds`) are in `runs/drc_windows.rst`, with the windows that no draw has checked.
+- Hold buffers of functional paths remain (2,547 on 1,666 chains ending at `D` pins): every such path crosses between two clock gate branches, whose clock paths part at the root and carry the 5% derate apart. A tighter skew bound and a common driver for the stage gates were tried and made it worse (record `runs/hold_scan_order.rst`).
+- Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
+- Of the `--seed 11` probe, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour).
+- The bridge's protection against an old acknowledge after an hclk reset (R2-1) needs the internal hclk reset to last two hclk edges; the minimum `hresetn` pulse of four cycles gives that at the block's port, and the design review says so.
+- The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them. Paths through the SRAMs, power and drop rest on their typical views.
+- The timing models hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode.
 - Sign-off's RTL-to-netlist check notes that 640 of its 36,940 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only; the project's own equivalence proof of the final netlist (`make equiv`) holds `scan_en` at 0 as well, and scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
