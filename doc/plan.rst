@@ -888,16 +888,24 @@ It is tested on two small layouts that ``tests/cases/gds_layers/make_gds.py`` dr
 Checks run
 ~~~~~~~~~~
 
+``make signoff`` runs every own check on the final layout after sign-off. In run ``release_1_0``:
+
 ==========================  ===================================================  ===============================================================
 check                       input                                                result
 ==========================  ===================================================  ===============================================================
-four-state reset            RTL                                                  pass, 946 core and 234 hclk samples
-four-state reset            placed netlist, ``HIDDEN`` = 6 and 8                 pass
-four-state reset            synthesized netlist, ``HIDDEN`` = 6                  pass
-four-state reset            RTL without the frame-issue reset                    fail, ``cand_valid`` and ``cand_data`` unknown from 30 ns on
-SLVT share                  placed DEF, ``HIDDEN`` = 6                           pass, 1,142 of 40,319 cells (2.83%)
+four-state reset            RTL and final netlist                                pass, 946 core and 234 hclk samples
+four-state reset            RTL without the frame-issue reset                    fail, ``cand_valid`` unknown from 30 ns on
+SLVT share                  final DEF                                            pass, 1,341 of 44,264 cells (3.03%)
 SLVT share                  placed DEF swapped to 26%                            fail
-GDS layers                  drawn clean layout                                   pass
+GDS layers                  final GDS                                            pass, no shape above M7 in 170 cells
 GDS layers                  drawn layout with M8 and V7                          fail, three shapes listed
-GDS layers                  final GDS                                            not run, no GDS yet
+floorplan                   floorplan and placed DEF                             pass, outline as frozen, 51.93% utilization at the floorplan
+floorplan                   damaged placed DEF and settings                      fail, every expected finding
+scan shift                  final netlist, ``scan_chains_tree.tsv``              pass, 16 chains
+scan shift                  final netlist with one chain broken                  fail
+equivalence                 final netlist against the RTL                        equivalent, ``scan_en`` at 0
+abstract                    hand-off LEF                                         pass, 362 signal and 352 supply pins
+abstract                    damaged LEF                                          fail, every expected finding
+integration trial           hand-off views at SS, TT and FF                      pass, every port group within 3 ps of flat timing
+integration trial           slow model without one setup arc                     fail
 ==========================  ===================================================  ===============================================================

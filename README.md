@@ -11,9 +11,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: `signoff run signoff/tmc_top.toml` ended with `SIGNOFF PASS tmc_top: 29 passed` on the routed layout of the ECO stage (run `signoff_scan_order`, figures recorded in `runs/signoff.csv`), and every own check passed on the same layout.
+Release 1.0 is commit `d1cc753`, and the block is signed off.
+From a clean checkout of that commit, with `build` linked to an empty folder, `make signoff` rebuilt every stage to GDS and the hand-off views, and `signoff run signoff/tmc_top.toml --release` ended with `SIGNOFF PASS tmc_top: 30 passed` (its record check finding all 20 figures within 2% of `runs/signoff.csv`); every own check on the final layout passed as well (run `release_1_0`, record `runs/release_1_0.rst`).
+The figures below are those of that run.
 
-The scan chains are ordered by the clock leaf of each flop once the tree is built, which took the hold buffers from 8,074 to 3,695 and the block from 48,947 to 44,264 cells (run `signoff_scan_order`, record `runs/hold_scan_order.rst`).
+The scan chains are ordered by the clock leaf of each flop once the tree is built, which took the hold buffers from 8,074 to 3,695 and the block from 48,947 to 44,264 cells (runs `signoff_scan_order` and `release_1_0`, record `runs/hold_scan_order.rst`).
 The block therefore lies 11% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
 RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization (51.9% at the floorplan).
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -23,20 +25,20 @@ Figures on paths through the SRAMs, power and IR drop are estimates, because the
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +53.0 ps at SS | `signoff_scan_order` |
-| hold | met at every corner, 8 ps uncertainty | +2.4 ps at FF, +9.3 ps at TT, +19.0 ps at SS | `signoff_scan_order` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `signoff_scan_order` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +531.6 ps; every chain shifts in simulation | `signoff_scan_order`, `make scan-sim` |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `signoff_scan_order` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `signoff_scan_order`, `tests/run_hidden.sh` |
-| size | about 50,000 instances, 17 SRAM macros | 44,264 placed cells (no taps or fill), 17 macros | `signoff_scan_order` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 51.9% at the floorplan, 54.7% routed | `make check-floorplan`, `signoff_scan_order` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +53.0 ps at SS | `release_1_0` |
+| hold | met at every corner, 8 ps uncertainty | +2.4 ps at FF, +9.3 ps at TT, +19.0 ps at SS | `release_1_0` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_0` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +531.6 ps; every chain shifts in simulation | `release_1_0`, `make scan-sim` |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_0` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_0`, `tests/run_hidden.sh` |
+| size | about 50,000 instances, 17 SRAM macros | 44,264 placed cells (no taps or fill), 17 macros | `release_1_0` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 51.9% at the floorplan, 54.7% routed | `make check-floorplan`, `release_1_0` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `signoff_scan_order`, `make check-gds-layers` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_0`, `make check-gds-layers` |
 | Vt mix | SLVT at most 25% of instances | 3.0% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `signoff_scan_order` |
-| power | | 74.5 mW on the workload (68.4 mW in the SRAMs) | `signoff_scan_order` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `signoff_scan_order` |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_0` |
+| power | | 74.5 mW on the workload (68.4 mW in the SRAMs) | `release_1_0` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_0` |
 | hand-off views | usable without the database | every port group of the models within 2.3 ps of flat timing at SS, TT and FF | `make integration-trial` (record `runs/integration_trial.rst`) |
 
 Each run named here has its record or row in [runs/](runs/).
