@@ -123,7 +123,7 @@ The setup repair after the tree rebuilt more logic, because the longer shift wir
 Results
 -------
 
-Sign-off on the new layout (run ``signoff_scan_order``, ``signoff run signoff/tmc_top.toml --record``) ended ``SIGNOFF PASS tmc_top: 29 passed``, and the own proof of the final netlist against the RTL (``make equiv``) and the scan shift of every chain (``make scan-sim`` on the final netlist and ``scan_chains_tree.tsv``) passed.
+Sign-off on the new layout (run ``signoff_scan_order``, ``signoff run signoff/tmc_top.toml --record``, on the files of commit ``8680d4e``) ended ``SIGNOFF PASS tmc_top: 29 passed``, and the own proof of the final netlist against the RTL (``make equiv``) and the scan shift of every chain (``make scan-sim`` on the final netlist and ``scan_chains_tree.tsv``) passed.
 A first run of the new order failed sign-off's equivalence check on eight registers of station 1: the walk from ``scan_out`` back to the chain's last flop had taken a repair buffer that also fed logic, and moved its input to the new last flop. The walk now stops at such a buffer.
 
 ==============================  ====================  =====================
