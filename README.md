@@ -67,7 +67,8 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 
 The project needs the installed `signoff` command (version 1.6d), which is the sign-off of the block, and the team's synthesis, place-and-route, simulation and equivalence tools.
 Their versions, and which of them runs each step, are in [tools/README.rst](tools/README.rst).
-The open tools used are OpenROAD (pictures), KLayout with its Python module (GDS streaming and the layer check), Verilator, Python 3 and Tcl.
+The open tools used are OpenROAD (pictures), KLayout with its Python module (GDS streaming, the layer check and the count of DRC windows), Verilator, SymbiYosys with Yosys and ABC (the model checking of the surviving mutants and of the bridge), Python 3 and Tcl.
+The team's equivalence checker cannot take a protocol as an assumption, so the proofs that need one use the model checker.
 The ASAP7 kit and its platform files are read where they are installed, and none is copied here.
 
 ## Open points
