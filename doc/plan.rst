@@ -809,7 +809,7 @@ The two survivors change no port, and ``make survivor-proofs`` proves it with th
 - A winner-state clear of both parities at once (entry 11). At every resolution no entry of the other parity is owned and no write to it is in progress, so the extra clear acts on a flag that is already clear. The winner proof assumes that an event reaches it as one run of slots with its first slot marked and one parity, at least six idle cycles before a run and no slot in the cycle after a reset. The score stream proof shows these rules at the output row from the event controller, track ingest, pair stream, array and output row as written. A copy that never clears entry 11 fails the first, and the strobe delay without its reset fails the second.
 
 The stub proof reaches the ports by the reading that the window stage is the only reader of the valid bits, and the winner proof by the mutated term being the only difference; neither is a miter of the whole block, and both hold ``scan_en`` low.
-The proofs take 4 to 22 minutes each, so they run outside CI; the last ``make survivor-proofs`` passed all seven model checking tasks and both equivalence pairs.
+The proofs take up to 33 minutes each on a loaded machine, so they run outside CI; the last ``make survivor-proofs`` (35 minutes, with the present time limit of an hour a task) gave the expected answer in all eight model checking tasks, five proofs and three broken copies, and in both equivalence pairs.
 Sign-off's own prover does not decide them within its minute, so its report still lists the two as survivors.
 
 Another draw of mutants (``--seed 11``), taken as a probe, catches 28 of 30 and 18 of 20 and leaves four survivors:

@@ -56,7 +56,7 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
 - `make signoff`: rebuilds the block from RTL to GDS and the hand-off views, runs the sign-off command with its release bars (`SIGNOFF_FLAGS`, default `--release`) and every own check on the final layout.
 - `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
-- `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, 15 to 25 minutes).
+- `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, about 35 minutes).
 - `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top` counts buffers by the step that added them.
 - `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
 - `make HIDDEN=8 place`: another width, in its own build folder.
