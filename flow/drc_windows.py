@@ -95,6 +95,14 @@ def main():
             status = 1
         union |= windows
     print(f"drc windows: together {len(union)} of the die's {total} windows")
+
+    # Windows that no draw has checked, by their lower-left corner in um
+    unchecked = sorted(set((column, row) for column in range(columns) for row in range(rows)) - union,
+                       key=lambda window: (window[1], window[0]))
+    for row in range(rows):
+        corners = [f"{column * pitch_x:.1f}" for column, window_row in unchecked if window_row == row]
+        if corners:
+            print(f"drc windows: unchecked in row {row} (y from {row * pitch_y:.1f} um), x from: {' '.join(corners)}")
     return status
 
 

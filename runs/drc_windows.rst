@@ -2,6 +2,61 @@ DRC on further draws of windows
 ===============================
 
 Sign-off runs the DRC deck on a draw of 52 of the die's 256 windows (the die cut into 32 x 8 equal windows of 9.96 x 9.96 um), and ``--seed`` draws others.
+
+Release layout
+--------------
+
+On the layout of release 1.0 (runs ``signoff_scan_order`` and ``release_1_0``, which are the same layout), sign-off's DRC alone was run with seeds 1 to 16 and 41 to 46, each in its own folder (``signoff run signoff/tmc_top.toml --only drc --seed N -j 4 --out build/signoff_drc/seedN``, or ``-j 3`` for seeds 41 to 46), two or four draws side by side, 20 to 35 minutes a draw.
+Every draw passed with no violation.
+
+==========================================  =======  ===========  ================================================
+draw                                        windows  drc verdict  markers in rules that stock blocks break too
+==========================================  =======  ===========  ================================================
+default draw of run ``signoff_scan_order``  52       PASS, 0      138,103 in 12 rules
+seed 1                                      52       PASS, 0      133,161 in 12 rules
+seed 2                                      52       PASS, 0      131,736 in 13 rules
+seed 3                                      52       PASS, 0      136,806 in 15 rules
+seed 4                                      52       PASS, 0      130,613 in 11 rules
+seed 5                                      52       PASS, 0      129,072 in 11 rules
+seed 6                                      52       PASS, 0      135,427 in 14 rules
+seed 7                                      52       PASS, 0      134,843 in 15 rules
+seed 8                                      52       PASS, 0      132,954 in 15 rules
+seed 9                                      52       PASS, 0      133,757 in 12 rules
+seed 10                                     52       PASS, 0      132,616 in 11 rules
+seed 11                                     52       PASS, 0      132,090 in 12 rules
+seed 12                                     52       PASS, 0      136,206 in 12 rules
+seed 13                                     52       PASS, 0      132,531 in 13 rules
+seed 14                                     52       PASS, 0      134,826 in 12 rules
+seed 15                                     52       PASS, 0      135,183 in 13 rules
+seed 16                                     52       PASS, 0      132,896 in 14 rules
+seed 41                                     52       PASS, 0      134,993 in 13 rules
+seed 42                                     52       PASS, 0      130,861 in 15 rules
+seed 43                                     52       PASS, 0      133,963 in 12 rules
+seed 44                                     52       PASS, 0      132,765 in 15 rules
+seed 45                                     52       PASS, 0      136,501 in 11 rules
+seed 46                                     52       PASS, 0      128,600 in 15 rules
+together                                    206
+==========================================  =======  ===========  ================================================
+
+``flow/drc_windows.py`` counted the windows over the 23 folders and printed ``drc windows: together 206 of the die's 256 windows``, followed by the windows that no draw has checked, by the lower-left corner of each (x and y in um):
+
+::
+
+   row 0 (y 0.0):   x 39.8 49.8 79.7 109.5 139.4 248.9 298.7 308.6
+   row 1 (y 10.0):  x 19.9 29.9 39.8 69.7 79.7 109.5 119.5 129.4 139.4 169.3 209.1 248.9
+   row 2 (y 19.9):  x 39.8 79.7 99.6 109.5 119.5 149.3
+   row 3 (y 29.9):  x 39.8 79.7 109.5 119.5
+   row 6 (y 59.7):  x 169.3 199.1 229.0 258.9 288.7 298.7 308.6
+   row 7 (y 69.7):  x 10.0 149.3 159.3 169.3 199.1 209.1 229.0 258.9 268.8 278.8 288.7 298.7 308.6
+
+The draws do not fall evenly.
+Of the 51 windows that the SRAM macros cover by more than half, 30 are among the 50 left, against 20 of the other 205; over the macros the GDS holds only the grid straps and the wires that cross them, since the macros are empty cells there.
+Further draws found ever fewer new windows (the last eight added 16), and the 50 windows above stay unchecked by the deck.
+Given a folder without clips the counter printed ``drc windows: FAIL no window clips in /tmp/nonexist`` and exited 1.
+
+Earlier layout
+--------------
+
 On the layout of run ``signoff_clean_checkout`` (ECO stage, commit ``92b9a60``), sign-off's DRC alone was run with seeds 1 to 6, each in its own folder (``signoff run signoff/tmc_top.toml --only drc --seed N --out ...``, which ``make drc-seeds`` runs), seeds 1 and 2 side by side with 6 cores each (16 minutes), seeds 3 to 6 side by side with 3 cores each (36 minutes).
 
 ==========================  =======  ===========  ================================================
@@ -20,4 +75,4 @@ together                    167
 ``flow/drc_windows.py`` counted the windows: it finds the window of each clip from the centre of its cell-level shapes, and printed ``drc windows: together 167 of the die's 256 windows`` for the seven folders.
 It judges no rule; each verdict above is sign-off's own.
 Given a folder without clips it printed ``drc windows: FAIL no window clips in /tmp/nonexist`` and exited 1.
-The other 89 windows have not been checked by the deck.
+The other 89 windows of that layout were not checked by the deck. That layout was replaced by the release layout, whose draws are above.

@@ -73,7 +73,7 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. Further draws on this layout (`make drc-seeds`) are in `runs/drc_windows.rst`, with the windows that no draw has checked.
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. With 22 further draws on the release layout (`make drc-seeds`), all clean, 206 windows have been checked; the 50 others, 30 of them mostly over the empty SRAM cells, have not been checked by the deck (record `runs/drc_windows.rst`, which lists them).
 - Hold buffers of functional paths remain (2,547 on 1,666 chains ending at `D` pins): every such path crosses between two clock gate branches, whose clock paths part at the root and carry the 5% derate apart. A tighter skew bound and a common driver for the stage gates were tried and made it worse (record `runs/hold_scan_order.rst`).
 - Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
 - Of the `--seed 11` probe, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour).
