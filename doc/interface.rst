@@ -53,16 +53,23 @@ address      name              access  domain  contents
 ===========  ================  ======  ======  ===================================================
 0x0000       ``CTRL``          RW      hclk    bit 0 ``RUN``; reset value 0
 0x0004       ``STATUS``        RO      hclk    bit 0 ``CORE_RESET``: the hclk side's copy of the core reset is set
-0x0008       ``INFO``          RO      hclk    [31:24] version 1, [23:16] 8, [15:8] 18, [7:0] ``HIDDEN``
+0x0008       ``INFO``          RO      hclk    [31:24] version 2, [23:16] 8, [15:8] 18, [7:0] ``HIDDEN``
 0x0010       ``EVENTS``        RO      core    [15:0] accepted events, saturating
 0x0014       ``OVERRUNS``      RO      core    [15:0] overrun starts, saturating
 0x0018       ``SOF_ERRORS``    RO      core    [15:0] missing and misaligned station starts, saturating
 0x001C       ``STRAY``         RO      core    [15:0] stray words dropped, saturating
 0x0020       ``CORE_STATUS``   RO      core    bit 0 run in the core, bit 1 an event in flight
+0x0024       ``STATION_MASK``  RW      core    [3:0] bit s set takes station s out; reset value 0
 ===========  ================  ======  ======  ===================================================
 
 Unused bits read as zero.
-The core counters are cleared by a core reset.
+The core counters and ``STATION_MASK`` are cleared by a core reset, and an hclk reset leaves them as they are.
+``INFO`` reads version 1 in a part of release 1.1, which has no ``STATION_MASK``.
+
+A write to ``STATION_MASK`` is taken only while run is clear in the core and no event is in flight, as a lookup or weight write is.
+Otherwise it gets ERROR and changes nothing, so the mask never changes inside an event.
+A read is served at any time.
+What a masked station does to an event is given in the specification, section Station mask.
 
 SRAM windows
 ------------
@@ -98,11 +105,13 @@ transfer                                        cycles with ``ahb_hreadyout`` lo
 ==============================================  ===================================
 ``CTRL``, ``STATUS``, ``INFO``                  0
 refused at the address decode                   1
-``EVENTS`` to ``CORE_STATUS`` read              4 or 5
+``EVENTS`` to ``STATION_MASK`` read             4 or 5
+``STATION_MASK`` write                          6 or 7
 lookup or weight read                           5 or 6
 lookup write                                    7 or 8
 weight half write                               8 or 9
 lookup or weight access refused in the core     5 or 6 for a read, 7 or 8 for a write
+``STATION_MASK`` write refused in the core      7 or 8
 ==============================================  ===================================
 
 The counts hold at 1.0 GHz and 250 MHz, with ``cfg_done`` 2 cycles after ``cfg_valid`` for lookups and 3 for weights, and the phase of the two clocks decides between the two values.
@@ -135,8 +144,10 @@ case                                                                   outcome
 =====================================================================  ==============================================================================
 lookup or weight access while run is set in the core                   ERROR, nothing written
 lookup or weight access while an event is in flight                    ERROR, nothing written
-register read (0x0010-0x0020) while run is set or events run           OKAY, current value
-any core access while ``CORE_RESET`` is set                            ERROR, nothing written
+``STATION_MASK`` write while run is set in the core                    ERROR, mask unchanged
+``STATION_MASK`` write while an event is in flight                     ERROR, mask unchanged
+register read (0x0010-0x0024) while run is set or events run           OKAY, current value
+any core access while ``CORE_RESET`` is set                            ERROR, nothing written (``STATION_MASK`` included)
 access to 0x0000-0x0008 during a core reset                            served normally
 transfer during ``hresetn``                                            not accepted; ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
 transfer in the first cycle after ``hresetn`` is released              served
@@ -150,6 +161,8 @@ overrun start                                                          counted; 
 station start missing with an accepted track start                     counted; that station contributes no stubs
 station start without a track start                                    counted; ignored
 valid word outside its open window                                     counted as stray; dropped
+any word or start of a station whose ``STATION_MASK`` bit is set       dropped; not counted
+station words in the cycle in which a ``STATION_MASK`` write lands     taken with the old or the new value of the station's bit
 =====================================================================  ==============================================================================
 
 Port timing

@@ -250,9 +250,26 @@ Run control
 
 The run bit is written in the hclk domain and synchronized into the core.
 The core's copy gates event starts, and it decides whether a lookup or weight access may proceed.
-An access to a lookup or weight SRAM is refused with ERROR, and writes nothing, while run is set in the core or while any event is in flight.
+An access to a lookup or weight SRAM, and a write of ``STATION_MASK``, is refused with ERROR, and writes nothing, while run is set in the core or while any event is in flight.
 An event is in flight from its frame cycle 0 until the last cycle of its output frame.
 A change of run therefore takes effect at an event boundary: events already accepted complete, and a later start is ignored.
+
+Station mask
+~~~~~~~~~~~~
+
+Muon stations lose chambers to noise and high-voltage trips while the trigger runs, and the operators must be able to take a station out of the correlation without reloading its lookups.
+Shrinking its windows to half-width 0 is not enough, because the window test counts a stub on the edge as inside, so a stub at zero residual still passes.
+The core register ``STATION_MASK`` does it instead (see the interface specification, section Register map), and bit s set takes station s out.
+
+- A station whose bit is set gives no stubs to any event. Its words are neither stored nor counted, its start words included, so a missing or misaligned start and a stray word on that station leave ``SOF_ERRORS`` and ``STRAY`` unchanged.
+- A station whose bit is clear follows the frame rules above.
+- The drop of tracks with fewer than two stations counts the stations left in. With two stations masked a track survives only with stubs in both others, and with all four masked every output frame comes without candidates.
+- Starts, the track window, the 144 pair slots of an event and the latency do not depend on the mask. The candidate word keeps its format, and a masked station's bit is never set in it.
+
+The mask is written under the same rule as a lookup or weight word: only while run is clear in the core and no event is in flight, so every event sees one value.
+A refused write gets ERROR and changes nothing, and a read is served at any time.
+The core half of the bridge holds the register, a core reset clears it and an hclk reset leaves it.
+Each stub port gates its valid with the station's bit before the port register, and the event controller removes the station's start errors before they are counted, so no later stage sees the station.
 
 Memories
 --------
@@ -287,8 +304,8 @@ Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0 (``constraints/tmc_func.
 
 A reset of one clock domain alone does the following.
 
-- Core reset (``core_rst_n``): every bank, window, pipeline and output register of the core is emptied, the counters clear and the SRAM enables are held low. SRAM contents survive. ``cand_valid`` and ``cand_sof`` are low from the second core edge after the pin falls, and an event cut by the reset gives no output frame. The hclk side sets its copy of the core reset at once, answers every core access with ERROR while it is set, and serves ``CTRL``, ``STATUS`` and ``INFO`` as usual. The first event after the reset uses bank 0.
-- hclk reset (``hresetn``): the hclk registers clear, so RUN drops to 0 and the core stops accepting events at the next start. Events already accepted complete. A core access in progress is dropped at the bus. The core finishes an SRAM cycle it has started, and its acknowledge never answers a later access. The core's own state and counters are not touched.
+- Core reset (``core_rst_n``): every bank, window, pipeline and output register of the core is emptied, the counters and ``STATION_MASK`` clear and the SRAM enables are held low. SRAM contents survive. ``cand_valid`` and ``cand_sof`` are low from the second core edge after the pin falls, and an event cut by the reset gives no output frame. The hclk side sets its copy of the core reset at once, answers every core access with ERROR while it is set, and serves ``CTRL``, ``STATUS`` and ``INFO`` as usual. The first event after the reset uses bank 0.
+- hclk reset (``hresetn``): the hclk registers clear, so RUN drops to 0 and the core stops accepting events at the next start. Events already accepted complete. A core access in progress is dropped at the bus. The core finishes an SRAM cycle it has started, and its acknowledge never answers a later access. The core's own state, its counters and ``STATION_MASK`` are not touched.
 
 The rules at the ports around each reset are in the interface specification.
 
@@ -300,8 +317,8 @@ module                count  job
 ====================  =====  =====================================================================================
 ``tmc_top``           1      ports, unit instances, the OR of the configuration read buses
 ``tmc_track_ingest``  1      port registers and track window, track SRAM pair (ping-pong by event parity), valid bits, bypass of slots 0 and 1, the read sequence that puts one slot on the track bus every 8 cycles, read port for the candidate stage
-``tmc_stub_ingest``   4      port registers and window of one station stream, ping-pong flop banks of 8 x 32 bits with valid bits
-``tmc_event_ctrl``    1      start acceptance and overrun, bank parity, counters, events in flight
+``tmc_stub_ingest``   4      port registers and window of one station stream, valid gated by the station's mask bit, ping-pong flop banks of 8 x 32 bits with valid bits
+``tmc_event_ctrl``    1      start acceptance and overrun, bank parity, counters (start errors of masked stations removed), events in flight
 ``tmc_station``       4      lookup SRAMs A and B, window test of 8 stubs against one track, two nearest, features f0 to f2 of each kept pair
 ``tmc_pair_stream``   1      adds features f3 to f5 and serializes the 8 pairs of each track slot to one pair per cycle, with weight index and tag
 ``tmc_mlp_array``     1      6 x HIDDEN systolic grid of ``tmc_mac_pe``, one weight SRAM per column, skew registers, ReLU and requantization
@@ -309,7 +326,7 @@ module                count  job
 ``tmc_winner``        1      per-stub best score and owner, per-track station mask, drop of tracks with fewer than two stations, banked by event parity
 ``tmc_cand_out``      1      candidate words from the track SRAM and the winner result, 18-cycle output frame, output port registers
 ``tmc_ahb_slave``     1      AHB-Lite slave and the hclk registers
-``tmc_cfg_bridge``    1      hclk to core request and acknowledge handshake, core registers, read-modify-write over the load bus
+``tmc_cfg_bridge``    1      hclk to core request and acknowledge handshake, core registers with ``STATION_MASK``, read-modify-write over the load bus
 wrappers                     ``tmc_sram_32x46``, ``tmc_sram_256x32``, ``tmc_sram_128x64``, ``tmc_clock_gate``, ``tmc_sync``, ``tmc_reset_sync``
 ====================  =====  =====================================================================================
 
@@ -369,6 +386,7 @@ Other signals
 - ``cfg_busy`` (bridge to event controller): a lookup or weight access is in progress in the core.
 - ``in_flight`` (event controller to bridge): an event is in flight.
 - ``frame_done`` (candidate stage to event controller): the last cycle of an output frame.
+- ``station_mask`` (bridge to event controller and the four stub ingest units): ``STATION_MASK`` [3:0].
 - The four 16-bit counters, from the event controller to the bridge's register read mux.
 - Clock gates take ``scan_en`` as their test enable.
 - Every SRAM wrapper holds ``ce_in`` and ``we_in`` low while its domain is in reset.
@@ -796,6 +814,14 @@ The router changed the four nets whose pins changed and nothing else, on V1 to M
 The spare census with the two in use, and sign-off's frozen table above, its equivalence and its routing check passed, and the frozen check failed on a copy with one spare moved by a site.
 No spare flop was used in the trial.
 
+Changes after RTL freeze
+------------------------
+
+Release 1.2 adds ``STATION_MASK`` (see Station mask) after the RTL freeze.
+The specification changed because the operators must be able to take a station out of the correlation while the trigger runs, and the RTL change follows from it.
+It is built in metal only, on the spare cells of release 1.1, by the method of section Metal-only change.
+``INFO`` reads version 2 in a part of release 1.2, so that software can tell it from a part of release 1.1.
+
 Trimmed stack
 -------------
 
@@ -807,12 +833,12 @@ Reference model
 ---------------
 
 The reference model, ``model/tmc_model.py``, is this specification written out in plain Python integer arithmetic.
-It takes the contents of the lookup and weight SRAMs and a cycle-by-cycle list of the input ports.
+It takes the contents of the lookup and weight SRAMs, a cycle-by-cycle list of the input ports and, where a case changes them, the core's run bit and ``STATION_MASK`` for each cycle.
 From these it finds the accepted starts, overruns, station start errors and stray words with the frame rules, and for every accepted event it computes the pairs, scores, stub owners and the 18-cycle output frame.
 It follows the sections above step by step and shares no code with the RTL.
 Reading an SRAM row that was never written is an error in the model, so a case that runs in the model reads only the rows that it loads.
 
-``python3 model/tmc_model.py --self-test`` runs the model on hand-worked events and checks the window edges and the phi wrap, the order of the two nearest stubs at equal distance, the features with their rounding and saturation, the network with the bias slices, the tie rules, the drop of one-station tracks, the frame rules with their counters, and the stimulus word layout.
+``python3 model/tmc_model.py --self-test`` runs the model on hand-worked events and checks the window edges and the phi wrap, the order of the two nearest stubs at equal distance, the features with their rounding and saturation, the network with the bias slices, the tie rules, the drop of one-station tracks, the frame rules with their counters, the station mask (its refused writes, its reset, and the stubs, starts and strays of a masked station), and the stimulus word layout.
 With ``--inject-fault`` it adds one wrong expectation and must fail.
 
 Test cases
@@ -833,6 +859,7 @@ large        6       fixed pair scores from -130,304 to 129,541 (6 x 64 x 90 = 3
 hidden4      4       the random events with weights for HIDDEN = 4, then three events of large scores
 hidden8      8       the same at HIDDEN = 8, where the large scores reach 161,799 and -162,816 and the owners change if the score wraps at 18 bits
 runctl       6       10 events 150 to 200 cycles apart, the first one full; run is cleared inside event 2 and across the starts of events 5 and 8, which are ignored
+mask         6       three events (one full; one with a track for each pair of stations and stubs in those two only; one with a missing and a misaligned station start, and a stray word and a lone start on every station) replayed in ten segments, each under its own ``STATION_MASK``: 0, each station alone, 0x3, 0xC, 0x5, all four, and 0 again
 ===========  ======  ====================================================================================================
 
 Every file starts with a comment line that names the generator and a second that names the case and its HIDDEN.
@@ -848,11 +875,14 @@ file              one line per word
 ``pairs.hex``     the number of valid pairs of each accepted event
 ``starts.hex``    the ``stim.hex`` line of frame cycle 0 of each accepted event
 ``run.hex``       runctl only: the ``stim.hex`` lines at which run in the core changes, starting set and first cleared
+``mask.hex``      mask only: a segment, 96 bits ``{first stim.hex line, STATION_MASK, EVENTS, OVERRUNS, SOF_ERRORS, STRAY}``, 16 bits each, with the counters after the segment
 ================  ==============================================================================================================
 
 The testbench loads ``cfg.hex`` over AHB, waits until ``CORE_STATUS`` shows run in the core, and drives line i of ``stim.hex`` at the ports in core cycle i, with every input low after the last line.
 Line 0 of every case holds an accepted start.
 Every change of run in ``run.hex`` is at least 40 cycles from any start, because a change made over AHB reaches the core a few cycles after the write.
+Each segment of ``mask.hex`` starts with an accepted start at least 200 lines after the last start of the segment before, and the testbench writes its mask between the two, with run clear and no event in flight.
+The generator checks that every mask drops a track and changes a frame, that no candidate keeps a masked station, that the starts and strays of masked stations are not counted while those of the others are, that a track survives on the two stations that 0x3 and 0xC leave, that all four masked give no pair, and that the last segment repeats the first.
 Output frames are compared in event order, since the latency is not part of the files.
 Only the rows that a case reads are loaded, at most 24 per weight SRAM and 16 per lookup SRAM.
 Track words are chosen so that the words of empty slots and the zero words between events also index loaded rows.
@@ -863,7 +893,7 @@ Verification
 The testbench ``tb/tmc_tb.sv`` (top ``tmc_tb``) drives the ports of ``tmc_top`` and checks them against the reference model's files in ``tests/cases/`` and against the rules of this specification and of the interface specification.
 It holds the design once, as ``dut``, with its default parameters, and sees only its ports.
 Each run is chosen by ``+test=NAME``, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all ten runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
+``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all eleven runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
 
 Stimulus and checks
 ~~~~~~~~~~~~~~~~~~~
@@ -893,6 +923,7 @@ run               case      what it checks
 ``bridge_reset``  none      a core reset of one core cycle placed 0 to 63 ns after the edge that takes a lookup write, a weight half write, a lookup read and a register read, which covers every phase of the handshake (DR-04); each transfer ends with OKAY or ERROR, an OKAY read returns the word, a write lands whole or not at all, and the next accesses are served; then 72 lookup writes, weight half writes and lookup reads cut by a 13 ns core reset at 0.5 ns steps, each followed by an SRAM read at the third hclk edge after the pin rises, which must end with OKAY and its word
 ``large``         large     pair scores beyond 16 and 17 bits, positive and negative (DR-01)
 ``ties``          ties      64 events of twin tracks, equal but for the rank word, so that every stub is won on an equal score; every stored-score bit of every winner entry decides some output frame
+``station_mask``  mask      ``INFO`` version 2; ``STATION_MASK`` reads 0 after reset and after the configuration load, keeps bits 3:0 of a write, refuses other sizes and alignments, and is left alone by lookup and weight writes with the same address bits 5:2; 40 lone writes and 80 lone reads, and 40 lone writes refused while run is set, held to the wait states of the interface specification; each segment under its own mask, with a write refused in its first event while running and in its last event with run clear, the mask read back after each, and the frames and the four counters after every segment; ``hresetn`` leaves the mask, a core reset clears it and refuses every access to it while it lasts, and the first segment replayed after that reset, with no mask written, gives its own frames and counters
 ================  ========  =====================================================================================================
 
 ``workload`` prints ``FIGURE event_interval_cycles`` (the largest interval between consecutive ``cand_sof``) and ``FIGURE pairs_per_event`` (the smallest count of valid pairs over the checked events, from ``pairs.hex``).
@@ -922,7 +953,7 @@ The bench also fails when ``INFO`` shows another HIDDEN than the case was built 
 Results
 ~~~~~~~
 
-All ten runs pass in Verilator and in the simulator, and both HIDDEN runs pass.
+All eleven runs pass in Verilator and in the simulator, and both HIDDEN runs pass.
 The figures are 150 cycles between events, 144 pairs per event and a latency of 199 cycles.
 The times below are from ``tests/run_bench.sh verilator`` at the commit that added the core reset sweep.
 
@@ -942,9 +973,13 @@ run               simulated time  Verilator CPU (s)
 total                             11.2
 ================  ==============  =================
 
+The ``station_mask`` run, added in release 1.2, takes 35 us of simulated time and 0.74 s of Verilator CPU, and all eleven runs took 9.3 s together.
+
 Sign-off's run of the same bench (run ``signoff_scan_order``) passed all ten runs.
 Line coverage of the RTL over the ten runs is 99.6% (704 of 707 lines) and branch coverage 98.8% (243 of 246).
 The bench catches 28 of 30 drawn mutants and 20 of 20 in control logic.
+On the RTL of release 1.2, sign-off's function checks (``--only lock,design,bench,coverage,mutants``) passed all eleven runs, with line coverage 99.6% (711 of 714 lines) and branch coverage 98.8% (247 of 250), the same three bridge lines and branches left as before.
+The bench still catches 28 of 30 drawn mutants and 20 of 20 in control logic, and the two survivors are of the two kinds below, at the same places.
 The one-cycle resets in frame cycles 6 to 9 of ``core_reset`` catch the pair stream's strobe delay without its reset.
 Its bits then outlive the three edges of the core reset and start a run of empty slots headed by a first slot, and the winner turns that run into a frame that no accepted event explains.
 
@@ -982,6 +1017,12 @@ It checks every answer against the interface specification: a request found rais
 Each run fails unless it has seen at least 40 requests of the first kind and 20 dropped accesses that end under a newer request.
 ``make bridge-unit-broken`` applies four deliberate faults to copies of the bridge (the error answer removed, the suppression removed, and the two bridge survivors of the seed-11 draw), and the testbench fails on every run of each.
 With an internal hclk reset of one edge, an acknowledge still in the core-to-hclk synchronizer answered the next request in 5 of 40 seeds, so R2-1 rests on the minimum ``hresetn`` pulse as well (see the design review).
+
+``make mask-mutants`` runs ``station_mask`` in the simulator on thirteen copies of the RTL, each with one part of the station mask broken, and fails unless every run fails with its expected findings (``tests/cases/mask_*``).
+The faults are the valid gate removed, the start errors of masked stations counted, a write that lands while run is set or while an event is in flight, the write decoded at 0x0020, a read with its bits rotated, a mask that a core reset does not clear, a refused write answered OKAY, ``INFO`` left at version 1, the slave without the register's decode, the mask bits given to the stub ports in reverse order, a lookup or weight write that also writes the mask, and a read that also writes it.
+All thirteen fail, in 12 s.
+One change cannot be seen at the ports: the core half's mask write without its address compare.
+The slave refuses every write to the other core registers at its decode, so the only register write that reaches the core half is one to ``STATION_MASK``, and the station_mask run passes on that copy.
 
 The bench holds ``scan_en`` low, so scan shift is left to the scan shift simulation.
 
