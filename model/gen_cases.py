@@ -604,7 +604,77 @@ def case_runctl(seed, hidden):
     return config, lay_events(plans, starts, starts[-1] + 30), changes
 
 
-CASES = ["workload", "random", "errors", "large", "hidden4", "hidden8", "runctl", "ties"]
+def station_pair_event(rng, config, rows):
+    """One track for each pair of stations, with stubs in those two stations only."""
+    pairs = [(0, 1), (2, 3), (0, 2), (1, 3), (0, 3), (1, 2)]
+    for _ in range(200):
+        plan = EventPlan()
+        fill_garbage(plan, rng, rows)
+        curv_bin = rng.choice(CURV_BINS)
+        phi = rng.randint(0, 4095)
+        words = []
+        for _ in pairs:
+            words.append(random_track(rng, rng.choice(rows), curv_bin, phi))
+            phi += rng.randint(580, 640)
+        slots = sorted(rng.sample(range(TRACKS), len(words)))
+        for slot, word in zip(slots, words):
+            plan.tracks[slot] = word
+        for stations, word in zip(pairs, words):
+            for s in stations:
+                for _ in range(rng.randint(1, 2)):
+                    stub = shared_stub(rng, config, [word], s, margin=0.6)
+                    open_slots = [j for j in range(STUBS) if plan.stubs[s][j] is None]
+                    if stub is not None:
+                        plan.stubs[s][rng.choice(open_slots)] = stub
+        result = model.score_event(plan.tracks, plan.stubs, config)
+        if all(result.masks[slot] == (1 << a) | (1 << b) for slot, (a, b) in zip(slots, pairs)):
+            return plan
+    raise RuntimeError("no station pair event found")
+
+
+def error_event(rng, config, rows):
+    """A random event with a missing and a misaligned station start, stray words and lone starts on every station."""
+    plan = random_event(rng, config, rows)
+    while not any(plan.tracks):
+        plan = random_event(rng, config, rows)
+    plan.sof = [1, 0, 1, 1]
+    plan.sof_cycle = [0, 0, 1, 0]
+    plan.extra.append((25, "trk", 1, 0, loaded_track(rng, rows)))
+    for s in range(STATIONS):
+        plan.extra.append((30 + s, s, 1, 0, random_stub(rng)))
+        plan.extra.append((50 + s, s, 0, 1, 0))
+    return plan
+
+
+# Every segment replays the same three events under its own STATION_MASK, which the testbench writes between
+# segments while run is clear and no event is in flight.
+MASK_SEGMENTS = [0x0, 0x1, 0x2, 0x4, 0x8, 0x3, 0xC, 0x5, 0xF, 0x0]
+
+
+def case_mask(seed, hidden):
+    rng = random.Random("mask %d" % seed)
+    config = Config(hidden)
+    build_lookups(config, rng)
+    random_rows(config, rng, RANDOM_ROWS)
+    plans = [full_event(rng, config, RANDOM_ROWS), station_pair_event(rng, config, RANDOM_ROWS),
+             error_event(rng, config, RANDOM_ROWS)]
+    offsets = spaced_starts(rng, len(plans), 0, 150, 200)
+    register = model.StationMask()
+    segments = []
+    all_plans = []
+    starts = []
+    first = 0
+    for mask in MASK_SEGMENTS:
+        if register.write(mask, run_core=False, in_flight=False) != model.OKAY:
+            raise RuntimeError("mask write refused between segments")
+        segments.append((first, register.read()[1]))
+        all_plans += plans
+        starts += [first + offset for offset in offsets]
+        first = starts[-1] + 200
+    return config, lay_events(all_plans, starts, first), [], segments
+
+
+CASES = ["workload", "random", "errors", "large", "hidden4", "hidden8", "runctl", "ties", "mask"]
 
 
 def run_schedule(changes, length):
@@ -616,24 +686,44 @@ def run_schedule(changes, length):
     return run
 
 
+def mask_schedule(segments, length):
+    """STATION_MASK per cycle: each segment's value from its first line on, 0 before the first."""
+    mask = [0] * length
+    for first, value in segments:
+        for c in range(first, length):
+            mask[c] = value
+    return mask
+
+
+def segment_counters(cycles, segments):
+    """The four counters at the end of each segment."""
+    mask = mask_schedule(segments, len(cycles))
+    ends = [first for first, _ in segments[1:]] + [len(cycles)]
+    return [model.run_frames(cycles[:end], mask=mask[:end])[1].as_list() for end in ends]
+
+
 def build_case(name, seed, hidden):
+    if name == "mask":
+        return case_mask(seed, hidden)
     if name == "workload":
-        return case_workload(seed, hidden)
-    if name == "random":
-        return case_random(seed, hidden)
-    if name == "errors":
-        return case_errors(seed, hidden)
-    if name == "large":
-        return case_large(seed, hidden)
-    if name == "hidden4":
-        return case_random(seed, 4, with_large=True)
-    if name == "hidden8":
-        return case_random(seed, 8, with_large=True)
-    if name == "runctl":
-        return case_runctl(seed, hidden)
-    if name == "ties":
-        return case_ties(seed, hidden)
-    raise ValueError(name)
+        case = case_workload(seed, hidden)
+    elif name == "random":
+        case = case_random(seed, hidden)
+    elif name == "errors":
+        case = case_errors(seed, hidden)
+    elif name == "large":
+        case = case_large(seed, hidden)
+    elif name == "hidden4":
+        case = case_random(seed, 4, with_large=True)
+    elif name == "hidden8":
+        case = case_random(seed, 8, with_large=True)
+    elif name == "runctl":
+        case = case_runctl(seed, hidden)
+    elif name == "ties":
+        case = case_ties(seed, hidden)
+    else:
+        raise ValueError(name)
+    return case + ([],)
 
 
 # FILES
@@ -646,7 +736,7 @@ def write_hex(path, title, lines):
             handle.write(line + "\n")
 
 
-def write_case(folder, name, config, cycles, events, counters, changes):
+def write_case(folder, name, config, cycles, events, counters, changes, segments):
     os.makedirs(folder, exist_ok=True)
     title = "case %s HIDDEN %d" % (name, config.hidden)
     writes = ["%04x%08x" % write for write in config.ahb_writes()] + ["%04x%08x" % (0x0000, 1), "ffffffffffff"]
@@ -663,6 +753,10 @@ def write_case(folder, name, config, cycles, events, counters, changes):
     write_hex(os.path.join(folder, "starts.hex"), title, ["%04x" % event.start for event in events])
     if changes:
         write_hex(os.path.join(folder, "run.hex"), title, ["%04x" % line for line in changes])
+    if segments:
+        lines = ["%04x%04x" % segment + "".join("%04x" % value for value in after)
+                 for segment, after in zip(segments, segment_counters(cycles, segments))]
+        write_hex(os.path.join(folder, "mask.hex"), title, lines)
 
 
 def summary(name, config, cycles, events, counters):
@@ -682,7 +776,7 @@ def summary(name, config, cycles, events, counters):
     return text
 
 
-def check_purpose(name, config, cycles, changes, events, counters):
+def check_purpose(name, config, cycles, changes, events, counters, segments):
     """Fails when a case no longer covers what it was made for."""
     results = [event.result for event in events]
     problems = []
@@ -725,8 +819,43 @@ def check_purpose(name, config, cycles, changes, events, counters):
         if len(events) % 2 or len(faults) != 64 * SCORE_BITS * 2:
             problems.append("%d of %d stored-score faults change an output frame"
                             % (len(faults), 64 * SCORE_BITS * 2))
+    if name == "mask":
+        problems += mask_purpose(cycles, events, segments)
     if len(config.ahb_writes()) > 1200:
         problems.append("configuration too long")
+    return problems
+
+
+def mask_purpose(cycles, events, segments):
+    """Each segment must show what its mask does to the frames and to the counters."""
+    problems = []
+    ends = [first for first, _ in segments[1:]] + [len(cycles)]
+    after = segment_counters(cycles, segments)
+    before = [[0] * 4] + after[:-1]
+    steps = [[a - b for a, b in zip(later, earlier)] for later, earlier in zip(after, before)]
+    results = [[event.result for event in events if first <= event.start < end] for (first, _), end in zip(segments, ends)]
+    survivors = [[(number, t, result.masks[t]) for number, result in enumerate(group) for t in result.survivors]
+                 for group in results]
+    frames = [[result.frame for result in group] for group in results]
+    masked_all = steps[[mask for _, mask in segments].index(0xF)]
+    if segments[0][1] != 0 or segments[-1][1] != 0 or frames[-1] != frames[0] or steps[-1] != steps[0]:
+        problems.append("the last segment does not repeat the first with the mask cleared")
+    for number, (_, mask) in enumerate(segments):
+        if mask == 0:
+            continue
+        lost = {track[:2] for track in survivors[0]} - {track[:2] for track in survivors[number]}
+        if frames[number] == frames[0] or not lost:
+            problems.append("mask %x drops no track" % mask)
+        if any(bits & mask for _, _, bits in survivors[number]):
+            problems.append("mask %x leaves a masked station in a candidate" % mask)
+        if steps[number][2] >= steps[0][2] or steps[number][3] >= steps[0][3]:
+            problems.append("mask %x does not hide the starts and strays of its stations" % mask)
+        if mask != 0xF and (steps[number][2] <= masked_all[2] or steps[number][3] <= masked_all[3]):
+            problems.append("mask %x hides the starts and strays of other stations" % mask)
+        if bin(mask).count("1") == 2 and not any(bits == 0xF & ~mask for _, _, bits in survivors[number]):
+            problems.append("no track survives on the two stations that mask %x leaves" % mask)
+        if mask == 0xF and (survivors[number] or any(result.pairs for result in results[number]) or steps[number][2]):
+            problems.append("a pair, a candidate or a start error with every station masked")
     return problems
 
 
@@ -760,8 +889,12 @@ def replay_case(folder):
     changes = []
     if os.path.exists(os.path.join(folder, "run.hex")):
         changes = read_hex(os.path.join(folder, "run.hex"))[1]
-    run = run_schedule(changes, len(stimulus) - 1)
-    events, counters = model.run_model([Cycle.unpack(word) for word in stimulus[:-1]], config, run)
+    segments = []
+    if os.path.exists(os.path.join(folder, "mask.hex")):
+        segments = [(word >> 80, word >> 64 & 0xFFFF) for word in read_hex(os.path.join(folder, "mask.hex"))[1]]
+    cycles = [Cycle.unpack(word) for word in stimulus[:-1]]
+    run = run_schedule(changes, len(cycles))
+    events, counters = model.run_model(cycles, config, run, mask_schedule(segments, len(cycles)))
     expected = [word for event in events for word in event.result.frame] + [(1 << 49) - 1]
     problems = []
     if read_hex(os.path.join(folder, "expect.hex"))[1] != expected:
@@ -772,15 +905,21 @@ def replay_case(folder):
         problems.append("pairs.hex differs from a replay of the stimulus")
     if read_hex(os.path.join(folder, "starts.hex"))[1] != [event.start for event in events]:
         problems.append("starts.hex differs from a replay of the stimulus")
+    if segments:
+        after = [word & ((1 << 64) - 1) for word in read_hex(os.path.join(folder, "mask.hex"))[1]]
+        packed = [sum(value << (16 * (3 - i)) for i, value in enumerate(values)) for values in segment_counters(cycles, segments)]
+        if after != packed:
+            problems.append("mask.hex differs from a replay of the stimulus")
     return problems
 
 
 def generate(out, seed, hidden, names, verbose=True):
     failed = False
     for name in names:
-        config, cycles, changes = build_case(name, seed, hidden)
-        events, counters = model.run_model(cycles, config, run_schedule(changes, len(cycles)))
-        write_case(os.path.join(out, name), name, config, cycles, events, counters, changes)
+        config, cycles, changes, segments = build_case(name, seed, hidden)
+        events, counters = model.run_model(cycles, config, run_schedule(changes, len(cycles)),
+                                           mask_schedule(segments, len(cycles)))
+        write_case(os.path.join(out, name), name, config, cycles, events, counters, changes, segments)
         if verbose:
             print(summary(name, config, cycles, events, counters))
         if name in ("large", "hidden4", "hidden8") and verbose:
@@ -793,7 +932,7 @@ def generate(out, seed, hidden, names, verbose=True):
                 widths.append("%d-bit %d" % (width, changed))
             print("%-9s scores %d..%d, stubs whose owner a narrower score would change: %s"
                   % (name, min(scores), max(scores), ", ".join(widths)))
-        for problem in check_purpose(name, config, cycles, changes, events, counters):
+        for problem in check_purpose(name, config, cycles, changes, events, counters, segments):
             print("%s: %s" % (name, problem))
             failed = True
     return failed

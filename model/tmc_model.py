@@ -8,6 +8,8 @@ EVENT_INTERVAL = 150
 FRAME_CYCLES = 18
 OUTPUT_COLUMN = 8
 COUNTER_MAX = 0xFFFF
+OKAY = "OKAY"
+ERROR = "ERROR"
 
 
 # FIELD HELPERS
@@ -332,14 +334,16 @@ class Counters:
         return [self.values[name] for name in ("events", "overruns", "sof_errors", "stray")]
 
 
-def run_frames(cycles, run=None):
-    """Applies the frame rules to a list of Cycle. run, if given, holds the core's run bit per cycle."""
+def run_frames(cycles, run=None, mask=None):
+    """Applies the frame rules to a list of Cycle. run and mask, if given, hold the core's run bit and the
+    STATION_MASK value per cycle."""
     counters = Counters()
     events = []
     current = None
     last_start = None
     for c, port in enumerate(cycles):
         run_set = True if run is None else bool(run[c])
+        masked = [bool((0 if mask is None else mask[c]) >> n & 1) for n in range(STATIONS)]
 
         # start acceptance
         accepted = False
@@ -356,12 +360,12 @@ def run_frames(cycles, run=None):
             events.append(current)
             last_start = c
             for n, (_, sof, _) in enumerate(port.stubs):
-                current.stations[n] = bool(sof)
-                if not sof:
+                current.stations[n] = bool(sof) and not masked[n]
+                if not sof and not masked[n]:
                     counters.count("sof_errors")
         elif not port.trk_sof:
-            for _, sof, _ in port.stubs:
-                if sof:
+            for n, (_, sof, _) in enumerate(port.stubs):
+                if sof and not masked[n]:
                     counters.count("sof_errors")
 
         # windows
@@ -373,7 +377,7 @@ def run_frames(cycles, run=None):
             else:
                 counters.count("stray")
         for n, (valid, _, data) in enumerate(port.stubs):
-            if not valid:
+            if not valid or masked[n]:
                 continue
             if open_event and open_event.stations[n] and frame_cycle < STUBS:
                 open_event.stubs[n][frame_cycle] = data
@@ -382,11 +386,32 @@ def run_frames(cycles, run=None):
     return events, counters
 
 
-def run_model(cycles, config, run=None):
-    events, counters = run_frames(cycles, run)
+def run_model(cycles, config, run=None, mask=None):
+    events, counters = run_frames(cycles, run, mask)
     for event in events:
         event.result = score_event(event.tracks, event.stubs, config)
     return events, counters
+
+
+# CORE REGISTERS
+
+class StationMask:
+    """STATION_MASK: bit s takes station s out of every event. It changes only between events."""
+
+    def __init__(self):
+        self.value = 0
+
+    def write(self, data, run_core, in_flight):
+        if run_core or in_flight:
+            return ERROR
+        self.value = data & 0xF
+        return OKAY
+
+    def read(self):
+        return OKAY, self.value
+
+    def core_reset(self):
+        self.value = 0
 
 
 # SELF-TEST
@@ -525,6 +550,46 @@ def self_test(inject_fault=False):
     check("counters", counters.as_list(), [3, 2, 4, 2 + 3 * 5 + 4 + 1])
     events, counters = run_frames(cycles, [0 if c == 152 else 1 for c in range(len(cycles))])
     check("start refused while run is clear", ([event.start for event in events], counters.as_list()[:3]), ([2, 301], [2, 2, 4]))
+
+    # station mask register
+    register = StationMask()
+    check("mask reset value", register.read(), (OKAY, 0))
+    check("mask write", (register.write(0xFFFFFFF5, False, False), register.read()), (OKAY, (OKAY, 0x5)))
+    check("mask write while run is set", (register.write(0x3, True, False), register.read()), (ERROR, (OKAY, 0x5)))
+    check("mask write in flight", (register.write(0x3, False, True), register.read()), (ERROR, (OKAY, 0x5)))
+    register.core_reset()
+    check("mask after a core reset", register.read(), (OKAY, 0))
+
+    # a masked station: no words stored, its missing and misaligned starts and strays not counted
+    cycles = [Cycle() for _ in range(200)]
+    cycles[0] = Cycle(1, 1, tracks[3], [(1, 1, 10), (1, 0, 11), (1, 1, 12), (1, 1, 13)])
+    cycles[1] = Cycle(0, 0, 0, [(1, 0, 20), (1, 1, 21), (1, 0, 22), (0, 0, 0)])
+    cycles[20] = Cycle(0, 0, 0, [(0, 0, 0), (1, 0, 31), (1, 0, 32), (0, 0, 0)])
+
+    def stored(mask):
+        events, counters = run_frames(cycles, mask=[mask] * len(cycles))
+        slots = [[j for j, word in enumerate(station) if word is not None] for station in events[0].stubs]
+        return slots, counters.as_list()
+
+    # unmasked: station 1 misses its start at 0 and is misaligned at 1; its words at 0, 1, 20 and station 2's at 20 are stray
+    check("no station masked", stored(0x0), ([[0, 1], [], [0, 1], [0]], [1, 0, 2, 4]))
+    check("station 1 masked", stored(0x2), ([[0, 1], [], [0, 1], [0]], [1, 0, 0, 1]))
+    check("stations 0 and 2 masked", stored(0x5), ([[], [], [], [0]], [1, 0, 2, 3]))
+    check("every station masked", stored(0xF), ([[], [], [], []], [1, 0, 0, 0]))
+
+    # the two-station rule counts the stations left in
+    cycles = [Cycle() for _ in range(160)]
+    for t, word in enumerate(tracks):
+        cycles[t].trk_valid, cycles[t].trk_data = (0, 0) if word is None else (1, word)
+    cycles[0].trk_sof = 1
+    for j in range(STUBS):
+        cycles[j].stubs = [(0 if stubs[n][j] is None else 1, 1 if j == 0 else 0, stubs[n][j] or 0) for n in range(STATIONS)]
+    outcome = {}
+    for mask in (0x0, 0x2, 0x4):
+        events, _ = run_model(cycles, config, mask=[mask] * len(cycles))
+        outcome[mask] = (events[0].result.survivors, events[0].result.masks[3], events[0].result.frame)
+    check("survivors by mask", [outcome[mask][:2] for mask in (0x0, 0x2, 0x4)], [([3], 0x3), ([], 0x1), ([3], 0x3)])
+    check("frame with an unused station masked", outcome[0x4][2], outcome[0x0][2])
 
     # stimulus word layout
     port = Cycle(1, 0, 0x2AAAAAAAAAAA, [(1, 1, 0x12345678), (0, 1, 0), (1, 0, 0xFFFFFFFF), (0, 0, 0xDEADBEEF)])
