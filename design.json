@@ -36,7 +36,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random", "+test=errors", "+test=core_reset", "+test=hclk_reset",
-                 "+test=run_control", "+test=ahb", "+test=bridge_reset", "+test=large", "+test=ties"]
+                 "+test=run_control", "+test=ahb", "+test=bridge_reset", "+test=large", "+test=ties",
+                 "+test=station_mask"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tmc_model.py",

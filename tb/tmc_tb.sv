@@ -9,8 +9,11 @@ module tmc_tb;
   localparam logic [15:0] SOF_ERRORS  = 16'h0018;
   localparam logic [15:0] STRAY       = 16'h001C;
   localparam logic [15:0] CORE_STATUS = 16'h0020;
+  localparam logic [15:0] STATION_MASK = 16'h0024;
   localparam logic [15:0] LOOKUP_BASE = 16'h2000;
   localparam logic [15:0] WEIGHT_BASE = 16'h4000;
+
+  localparam logic [7:0] VERSION = 8'd2;
 
 `ifdef TMC_HIDDEN
   localparam int HIDDEN_EXPECTED = `TMC_HIDDEN;
@@ -507,13 +510,29 @@ module tmc_tb;
       return 1'b1;
     if (addr >= WEIGHT_BASE && addr < 16'h6400)
       return int'(addr[13:10]) < HIDDEN_EXPECTED || addr[13:10] == 4'd8;
-    return !write && addr >= EVENTS && addr <= CORE_STATUS;
+    return addr == STATION_MASK || !write && addr >= EVENTS && addr <= CORE_STATUS;
+  endfunction
+
+  // Wait states of lone STATION_MASK transfers: read, write and refused write
+  bit mask_measure = 1'b0;
+  int mask_waits_fewest [3] = '{1000, 1000, 1000};
+  int mask_waits_most [3] = '{0, 0, 0};
+  int mask_waits_seen [3] = '{0, 0, 0};
+
+  function automatic void record_mask_waits(input int kind, input int waits);
+    if (waits < mask_waits_fewest[kind])
+      mask_waits_fewest[kind] = waits;
+    if (waits > mask_waits_most[kind])
+      mask_waits_most[kind] = waits;
+    mask_waits_seen[kind]++;
   endfunction
 
   // Wait states of a transfer that no reset touched
   function automatic void check_waits(input ahb_request_t request, input logic [1:0] status, input int waits);
     bit word;
     word = request.size == 3'd2 && request.addr[1:0] == 2'b00;
+    if (mask_measure && word && request.addr == STATION_MASK)
+      record_mask_waits(request.write ? (status == OKAY ? 1 : 2) : 0, waits);
     if (word && is_local(request.addr)) begin
       if (waits != (status == OKAY ? 0 : 1))
         fail($sformatf("%s of %h with %0d wait states", status_name(status), request.addr, waits));
@@ -695,8 +714,8 @@ module tmc_tb;
   task automatic check_info();
     logic [31:0] info;
     ahb_read(INFO, info);
-    if (info !== {8'd1, 8'd8, 8'd18, 8'(HIDDEN_EXPECTED)})
-      fail($sformatf("INFO reads %h, expected %h", info, {8'd1, 8'd8, 8'd18, 8'(HIDDEN_EXPECTED)}));
+    if (info !== {VERSION, 8'd8, 8'd18, 8'(HIDDEN_EXPECTED)})
+      fail($sformatf("INFO reads %h, expected %h", info, {VERSION, 8'd8, 8'd18, 8'(HIDDEN_EXPECTED)}));
     if (case_name != "" && info[7:0] != 8'(case_hidden))
       fail($sformatf("case %s is built for HIDDEN %0d but the design has HIDDEN %0d", case_name, case_hidden, info[7:0]));
   endtask
@@ -1400,7 +1419,7 @@ module tmc_tb;
     ahb_write(INFO, 32'h0, ERROR);
     for (int i = 0; i < 5; i++)
       ahb_write(EVENTS + 16'(4 * i), 32'hffff, ERROR);
-    ahb_expect(INFO, {8'd1, 8'd8, 8'd18, 8'(hidden)}, " after a refused write");
+    ahb_expect(INFO, {VERSION, 8'd8, 8'd18, 8'(hidden)}, " after a refused write");
     for (int i = 0; i < 5; i++)
       ahb_expect(EVENTS + 16'(4 * i), 32'h0, " after a refused write");
 
@@ -1442,7 +1461,7 @@ module tmc_tb;
     end
 
     // Unmapped addresses, other sizes and unaligned addresses
-    bad = '{16'h000c, 16'h0024, 16'h0040, 16'h0100, 16'h1000, 16'h1ffc, 16'h6400, 16'h8000, 16'hfffc};
+    bad = '{16'h000c, 16'h0028, 16'h003c, 16'h0040, 16'h0100, 16'h1000, 16'h1ffc, 16'h6400, 16'h8000, 16'hfffc};
     for (int column = hidden; column < 8; column++)
       bad.push_back(weight_address(column, 5, 0));
     for (int column = 9; column < 16; column++)
@@ -1545,6 +1564,198 @@ module tmc_tb;
     repeat (3) @(posedge hclk);
     ahb_expect(STATUS, 32'h0, " after test mode");
     ahb_expect(lookup_address(5, 100), 32'h7e57_0001, " after test mode");
+  endtask
+
+  // STATION MASK
+  localparam int SEGMENT_DEPTH = 64;
+
+  // Wait states of a lone STATION_MASK transfer in the interface specification: read, write and refused write
+  localparam int MASK_WAITS_LOW [3] = '{4, 6, 7};
+  localparam int MASK_WAITS_HIGH [3] = '{5, 7, 8};
+
+  logic [95:0] segment_lines [SEGMENT_DEPTH];
+  int segment_count = 0;
+
+  task automatic load_segments();
+    int file;
+    file = $fopen({"tests/cases/", case_name, "/mask.hex"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s has no mask.hex", case_name));
+      finish_run();
+    end
+    $fclose(file);
+    for (int i = 0; i < SEGMENT_DEPTH; i++)
+      segment_lines[i] = '1;
+    $readmemh({"tests/cases/", case_name, "/mask.hex"}, segment_lines);
+    segment_count = 0;
+    while (segment_count < SEGMENT_DEPTH && segment_lines[segment_count] !== '1)
+      segment_count++;
+    if (segment_count < 2 || segment_lines[0][95:80] != 16'd0)
+      fail($sformatf("case %s: mask.hex needs two segments or more, the first at line 0", case_name));
+  endtask
+
+  function automatic int segment_first(input int segment);
+    return segment < segment_count ? int'(segment_lines[segment][95:80]) : stim_count;
+  endfunction
+
+  task automatic expect_mask(input logic [3:0] value, input string when);
+    ahb_expect(STATION_MASK, {28'd0, value}, when);
+  endtask
+
+  task automatic check_segment_counters(input int segment, input string when);
+    logic [31:0] data;
+    string names [4] = '{"EVENTS", "OVERRUNS", "SOF_ERRORS", "STRAY"};
+    logic [15:0] want;
+    for (int i = 0; i < 4; i++) begin
+      want = segment_lines[segment][63 - 16 * i -: 16];
+      ahb_read(EVENTS + 16'(4 * i), data);
+      if (data !== {16'b0, want})
+        fail($sformatf("%s reads %0d %s, expected %0d", names[i], data, when, want));
+    end
+  endtask
+
+  // An access alone on the bus, so that its wait states are those of the interface table. A read must return value.
+  task automatic lone_mask_access(input logic write, input logic [31:0] value, input logic [1:0] want, input string when);
+    logic [1:0] status;
+    logic [31:0] data;
+    repeat (7) @(posedge hclk);
+    mask_measure = 1'b1;
+    ahb_access(write, STATION_MASK, value, status, data);
+    mask_measure = 1'b0;
+    if (status != want)
+      fail($sformatf("STATION_MASK %s of %h %s: %s, expected %s", write ? "write" : "read", value, when, status_name(status),
+                     status_name(want)));
+    else if (!write && data !== value)
+      fail($sformatf("STATION_MASK reads %h %s, expected %h", data, when, value));
+  endtask
+
+  // One segment of the case under its own mask, with refused writes during its first and last events
+  task automatic play_segment(input int segment);
+    int first;
+    int last;
+    int last_start;
+    logic [3:0] mask;
+    first = segment_first(segment);
+    last = segment_first(segment + 1);
+    mask = segment_lines[segment][67:64];
+    last_start = first;
+    for (int i = 0; i < frame_count; i++)
+      if (start_lines[i] >= first && start_lines[i] < last)
+        last_start = start_lines[i];
+
+    ahb_write(STATION_MASK, {28'hfff_fff0 ^ 28'(segment), mask});
+    expect_mask(mask, $sformatf(" in segment %0d", segment));
+    set_run(1'b1);
+    wait_core_status(2'b01, 2'b01, "run in the core");
+    fork
+      play(first, last, 1'b1);
+      begin
+        wait_line(first + 30);
+        ahb_write(STATION_MASK, {28'd0, ~mask}, ERROR);
+        expect_mask(mask, " after a write refused while running");
+
+        // Run clear in the core, the last event still in flight
+        wait_line(last_start + 10);
+        set_run(1'b0);
+        wait_core_status(2'b11, 2'b10, "run clear with an event in flight");
+        ahb_write(STATION_MASK, {28'd0, ~mask}, ERROR);
+        ahb_expect(CORE_STATUS, 32'h2, " after the refused mask write");
+        expect_mask(mask, " after a write refused in flight");
+      end
+    join
+    drain_frames();
+    wait_core_status(2'b11, 2'b00, "run clear and no event in flight");
+    check_segment_counters(segment, $sformatf("after segment %0d (mask %h)", segment, mask));
+    $display("segment %0d, mask %h: %0d frames checked so far", segment, mask, frames_checked);
+  endtask
+
+  task automatic test_station_mask();
+    logic [31:0] data;
+    logic [3:0] value;
+
+    load_case("mask");
+    load_segments();
+    check_info();
+    expect_mask(4'h0, " after reset");
+    load_config(1'b0);
+    expect_mask(4'h0, " after the configuration load");
+
+    // Read back, unused bits and refused transfers
+    ahb_write(STATION_MASK, 32'hffff_ffff);
+    expect_mask(4'hf, " (unused bits)");
+    ahb_write(STATION_MASK, 32'h5a5a_5a50);
+    expect_mask(4'h0, " (unused bits)");
+    post_expect(1'b1, STATION_MASK, 32'h3, ERROR, 1'b0, '0, 3'd0);
+    post_expect(1'b1, STATION_MASK, 32'h3, ERROR, 1'b0, '0, 3'd1);
+    post_expect(1'b1, STATION_MASK + 16'd1, 32'h3, ERROR, 1'b0, '0);
+    post_expect(1'b0, STATION_MASK + 16'd2, '0, ERROR, 1'b0, '0);
+    post_expect(1'b0, STATION_MASK, '0, OKAY, 1'b1, 32'h0);
+    collect_answers("STATION_MASK with another size or alignment");
+
+    // SRAM writes with the register's address bits 5:2 leave it alone
+    ahb_write(STATION_MASK, 32'h6);
+    ahb_write(lookup_address(3, 9), 32'h0000_0009);
+    ahb_write(weight_address(0, 4, 1), 32'h0000_000b);
+    ahb_expect(lookup_address(3, 9), 32'h0000_0009);
+    ahb_expect(weight_address(0, 4, 1), 32'h0000_000b);
+    expect_mask(4'h6, " after SRAM writes at offset 0x24");
+
+    // Lone accesses, while the phase of the two clocks drifts
+    for (int i = 0; i < 40; i++) begin
+      value = 4'(i * 7 + 3);
+      lone_mask_access(1'b1, {28'(i), value}, OKAY, "with run clear");
+      lone_mask_access(1'b0, {28'd0, value}, OKAY, "after a write");
+    end
+    set_run(1'b1);
+    wait_core_status(2'b11, 2'b01, "run and no event in flight");
+    for (int i = 0; i < 40; i++) begin
+      lone_mask_access(1'b1, 32'h0000_000f ^ 32'(i), ERROR, "while running");
+      lone_mask_access(1'b0, {28'd0, value}, OKAY, "after a write refused while running");
+    end
+    stop_and_settle();
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("STATION_MASK %s: %0d to %0d wait states over %0d transfers", kind == 0 ? "read" : kind == 1 ? "write" : "refused write",
+               mask_waits_fewest[kind], mask_waits_most[kind], mask_waits_seen[kind]);
+      if (mask_waits_fewest[kind] < MASK_WAITS_LOW[kind] || mask_waits_most[kind] > MASK_WAITS_HIGH[kind])
+        fail($sformatf("STATION_MASK transfers of kind %0d take %0d to %0d wait states, the interface gives %0d or %0d", kind,
+                       mask_waits_fewest[kind], mask_waits_most[kind], MASK_WAITS_LOW[kind], MASK_WAITS_HIGH[kind]));
+    end
+
+    // Every segment of the case
+    for (int segment = 0; segment < segment_count; segment++)
+      play_segment(segment);
+    if (frames_checked != frame_count)
+      fail($sformatf("%0d of %0d output frames checked", frames_checked, frame_count));
+
+    // An hclk reset leaves the core register alone
+    ahb_write(STATION_MASK, 32'h9);
+    hclk_reset_assert();
+    repeat (5) @(posedge hclk);
+    hclk_reset_release();
+    ahb_expect(CTRL, 32'h0, " after hresetn");
+    expect_mask(4'h9, " after hresetn");
+
+    // A core reset clears it, and every access to it is refused while the reset lasts
+    ahb_write(STATION_MASK, 32'hf);
+    #(0.41);
+    core_rst_n = 1'b0;
+    ahb_read(STATION_MASK, data, ERROR);
+    ahb_write(STATION_MASK, 32'h0, ERROR);
+    ahb_expect(STATUS, 32'h1, " during the core reset");
+    #(0.73);
+    core_rst_n = 1'b1;
+    wait_status_clear();
+    expect_mask(4'h0, " after a core reset");
+
+    // The first segment again with no mask written: its frames and counters as before
+    frames_checked = 0;
+    set_run(1'b1);
+    wait_core_status(2'b01, 2'b01, "run in the core");
+    play(0, segment_first(1), 1'b1);
+    drain_frames();
+    stop_and_settle();
+    check_segment_counters(0, "after the core reset and the first segment again");
+    check_info();
   endtask
 
   // BRIDGE HANDSHAKE AND SHORT CORE RESETS
@@ -1674,6 +1885,7 @@ module tmc_tb;
       "bridge_reset": begin hclk_offset_ns = 0.95; hclk_half_ns = 2.000; end
       "large":        begin hclk_offset_ns = 2.60; hclk_half_ns = 2.002; end
       "ties":         begin hclk_offset_ns = 3.45; hclk_half_ns = 2.001; end
+      "station_mask": begin hclk_offset_ns = 2.35; hclk_half_ns = 2.003; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1716,6 +1928,7 @@ module tmc_tb;
       "run_control":  test_run_control();
       "ahb":          test_ahb();
       "bridge_reset": test_bridge_reset();
+      "station_mask": test_station_mask();
       default: ;
     endcase
 
