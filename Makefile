@@ -669,6 +669,33 @@ bridge-unit-broken:
 	  echo "$$case: $$(tail -n 1 $$log)"; grep -m1 '^seed' $$log; \
 	done
 
+# The station_mask run in the four-state simulator on copies of the RTL with one piece of the station mask
+# broken, each of which must fail with its expected findings
+MASK_MUTANTS := mask_valid_gating mask_sof_error mask_write_on_run mask_write_in_flight mask_address mask_read_bits \
+                mask_no_reset mask_refused_okay mask_version mask_no_hit mask_station_order mask_sram_write mask_read_writes
+MASK_MUTANT_BUILD := build/mask_mutants
+.PHONY: mask-mutants
+mask-mutants:
+	@mkdir -p $(MASK_MUTANT_BUILD)
+	@failed=""; \
+	for case in $(MASK_MUTANTS); do \
+	  folder=$(MASK_MUTANT_BUILD)/$$case; \
+	  rm -rf $$folder; mkdir -p $$folder/copy; cp -r rtl $$folder/copy/; \
+	  for patch in tests/cases/$$case/*.patch; do \
+	    patch -p1 --batch --forward --silent -d $$folder/copy -i $(CURDIR)/$$patch || { echo "$$case: $$patch does not apply"; exit 1; }; \
+	  done; \
+	  sed "s#^rtl/#$$folder/copy/rtl/#" tests/bench.f > $$folder/files.f; \
+	  if BENCH_FILES=$$folder/files.f BENCH_FOLDER=$$folder bash tests/run_bench.sh simulator station_mask > $$folder/summary.log 2>&1; then \
+	    echo "$$case: the bench passed"; failed="$$failed $$case"; continue; fi; \
+	  missed=0; \
+	  while read -r finding; do grep -qF "$$finding" $$folder/run.station_mask.log || { echo "$$case missed: $$finding"; missed=1; }; done \
+	    < tests/cases/$$case/expected.txt; \
+	  if [ $$missed -ne 0 ]; then failed="$$failed $$case"; continue; fi; \
+	  echo "$$case: $$(grep -m1 '^ERROR' $$folder/run.station_mask.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutants not killed as expected:$$failed"; exit 1; fi; \
+	echo "$(words $(MASK_MUTANTS)) of $(words $(MASK_MUTANTS)) mutants killed"
+
 # Proofs that a bridge with one of two changes equals the RTL bridge at every port. The
 # equivalence checker takes every input as free. The model checker holds the inputs to the
 # protocol of the AHB slave and of the load bus units, and its last task must find the

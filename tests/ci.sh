@@ -41,6 +41,7 @@ step bench make bench
 step bench_four_state make bench-four-state
 step bridge_unit make bridge-unit
 step bridge_unit_broken make bridge-unit-broken
+step mask_mutants make mask-mutants
 step hidden make hidden-runs
 step flow make ci-flow
 step flow_bad make check-flow-bad
