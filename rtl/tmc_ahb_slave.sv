@@ -36,7 +36,7 @@ module tmc_ahb_slave #(
   input  logic [31:0] access_rdata
 );
 
-  localparam logic [7:0] VERSION = 8'd1;
+  localparam logic [7:0] VERSION = 8'd2;          // 2 from release 1.2 (STATION_MASK)
   localparam logic [3:0] COLUMNS = 4'(HIDDEN);
   localparam logic [3:0] OUTPUT_COLUMN = 4'd8;
 
@@ -75,6 +75,7 @@ module tmc_ahb_slave #(
   logic word_access;
   logic hit_local;
   logic hit_counter;
+  logic hit_mask;
   logic hit_lookup;
   logic hit_weight;
   logic hit_core;
@@ -86,9 +87,10 @@ module tmc_ahb_slave #(
 
   assign hit_local = (ahb_haddr[15:4] == 12'h000) & (ahb_haddr[3:2] != 2'b11);
   assign hit_counter = (ahb_haddr[15:6] == 10'h000) & ((ahb_haddr[5:4] == 2'b01) | (ahb_haddr[5:2] == 4'b1000));
+  assign hit_mask = (ahb_haddr[15:2] == 14'h0009);
   assign hit_lookup = (ahb_haddr[15:13] == 3'b001);
   assign hit_weight = (ahb_haddr[15:14] == 2'b01) & ((ahb_haddr[13:10] < COLUMNS) | (ahb_haddr[13:10] == OUTPUT_COLUMN));
-  assign hit_core = hit_counter | hit_lookup | hit_weight;
+  assign hit_core = hit_counter | hit_mask | hit_lookup | hit_weight;
 
   assign read_only = hit_counter | (hit_local & (ahb_haddr[3:2] != 2'b00));
 

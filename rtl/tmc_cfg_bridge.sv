@@ -27,6 +27,7 @@ module tmc_cfg_bridge (
   input  logic [15:0] count_overruns,
   input  logic [15:0] count_sof_errors,
   input  logic [15:0] count_stray,
+  output logic [3:0]  station_mask,
 
   output logic        cfg_valid,
   output logic        cfg_write,
@@ -191,6 +192,7 @@ module tmc_cfg_bridge (
       4'h5:    register_rdata = {16'd0, count_overruns};
       4'h6:    register_rdata = {16'd0, count_sof_errors};
       4'h7:    register_rdata = {16'd0, count_stray};
+      4'h9:    register_rdata = {28'd0, station_mask};
       default: register_rdata = {30'd0, in_flight, run_core};
     endcase
   end
@@ -212,6 +214,7 @@ module tmc_cfg_bridge (
       ST_DECODE: begin
         if (!is_sram) begin
           finish = 1'b1;
+          finish_error = core_write & sram_refused;
           response_rdata = register_rdata;
         end else if (sram_refused) begin
           finish = 1'b1;
@@ -315,6 +318,21 @@ module tmc_cfg_bridge (
   always_ff @(posedge response_clk) begin
     ack_error <= response_error;
     ack_rdata <= response_rdata;
+  end
+
+  // STATION MASK
+  // The one core register that takes writes (the slave refuses a write to any
+  // other). A write is refused like an SRAM access, while run is set in the
+  // core or an event is in flight, so the mask never changes inside an event.
+  logic mask_write;
+
+  assign mask_write = (state == ST_DECODE) & !is_sram & (core_addr[5:2] == 4'h9) & core_write & !sram_refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      station_mask <= '0;
+    else if (mask_write)
+      station_mask <= core_wdata[3:0];
   end
 
   // LOAD BUS

@@ -8,6 +8,7 @@ module tmc_event_ctrl (
   input  logic [3:0]  stub_sof_q,
   input  logic        trk_stray,
   input  logic [3:0]  stub_stray,
+  input  logic [3:0]  station_mask,           // a set bit takes the station out
 
   // bridge and candidate stage
   input  logic        run_core,
@@ -76,14 +77,15 @@ module tmc_event_ctrl (
   end
 
   // COUNTER INCREMENTS
-  // Missing station starts with an accepted start, and station starts without a track start.
+  // Missing station starts with an accepted start, and station starts without a
+  // track start, on the stations that are not masked.
   logic [3:0] sof_error;
   logic       step_events;
   logic       step_overruns;
   logic [2:0] step_sof_errors;
   logic [2:0] step_stray;
 
-  assign sof_error = (stub_sof_q & {4{~trk_sof_q}}) | (~stub_sof_q & {4{ev_accept}});
+  assign sof_error = ((stub_sof_q & {4{~trk_sof_q}}) | (~stub_sof_q & {4{ev_accept}})) & ~station_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

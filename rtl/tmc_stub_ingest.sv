@@ -8,6 +8,7 @@ module tmc_stub_ingest (
   input  logic         stub_valid,
   input  logic         stub_sof,
   input  logic [31:0]  stub_data,
+  input  logic         station_off,           // STATION_MASK bit of this station
 
   // event control
   output logic         stub_sof_q,            // station start at the port register
@@ -25,6 +26,8 @@ module tmc_stub_ingest (
   localparam int STUBS = 8;
 
   // PORT REGISTERS
+  // A masked station's words never reach the valid register, so none is
+  // stored or counted as stray.
   logic        valid_q;
   logic [31:0] data_q;
 
@@ -33,7 +36,7 @@ module tmc_stub_ingest (
       valid_q    <= 1'b0;
       stub_sof_q <= 1'b0;
     end else begin
-      valid_q    <= stub_valid;
+      valid_q    <= stub_valid & ~station_off;
       stub_sof_q <= stub_sof;
     end
   end

@@ -117,6 +117,7 @@ module tmc_top #(
   logic [15:0] count_overruns;
   logic [15:0] count_sof_errors;
   logic [15:0] count_stray;
+  logic [3:0]  station_mask;
 
   tmc_event_ctrl u_event_ctrl (
     .clk              (core_clk),
@@ -125,6 +126,7 @@ module tmc_top #(
     .stub_sof_q       (stub_sof_q),
     .trk_stray        (trk_stray),
     .stub_stray       (stub_stray),
+    .station_mask     (station_mask),
     .run_core         (run_core),
     .cfg_busy         (cfg_busy),
     .frame_done       (frame_done),
@@ -169,6 +171,7 @@ module tmc_top #(
       .stub_valid (stub_valid[s]),
       .stub_sof   (stub_sof[s]),
       .stub_data  (stub_data[s]),
+      .station_off (station_mask[s]),
       .stub_sof_q (stub_sof_q[s]),
       .stub_stray (stub_stray[s]),
       .ev_accept  (ev_accept),
@@ -433,6 +436,7 @@ module tmc_top #(
     .count_overruns   (count_overruns),
     .count_sof_errors (count_sof_errors),
     .count_stray      (count_stray),
+    .station_mask     (station_mask),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_sel          (cfg_sel),

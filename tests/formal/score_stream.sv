@@ -78,6 +78,7 @@ module score_stream (
     .stub_sof_q       (stub_sof_q),
     .trk_stray        (trk_stray),
     .stub_stray       (stub_stray),
+    .station_mask     (4'b0000),
     .run_core         (run_core),
     .cfg_busy         (cfg_busy),
     .frame_done       (frame_done),
