@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below comes with the case that fails, and the plan was fixed where a fix is listed.
-A second review of the plan added cases R2-1 to R2-4.
+A second review of the plan added cases R2-1 to R2-4, and a review of the station mask of release 1.2, worked through its RTL at mode changes, added R3-1 to R3-5.
 The last column names the testbench run (``+test=NAME``), the project's own script or the layout run that covers the finding.
 
 =======  ========  ============================================================  ======================================================================  ==================================================================
@@ -47,6 +47,26 @@ R2-3     medium    an overrun start at frame cycle 10 would let its tracks      
                    become slots 10 to 17 of the event in flight                  words are then stray until the next accepted start
 R2-4     medium    supply pins along whole M7 straps hide the drop along the     supply pins only at the north and south ends of the M7 straps, IR       sign-off ``ir``: 2.33% VDD, 1.94% VSS (run ``signoff_final``)
                    straps, which chip integration feeds only at their ends       sources there, stated in the integration notes
+R3-1     low       a station word with valid and start in the cycle in which a   the start is gated with the same bit as the valid at the port           ``mask_landing``, fails on the first RTL of release 1.2 (all 8 mask
+                   STATION_MASK write lands has its valid gated at the port      register, and the event controller masks only the missing-start term,  writes) and passes on the fixed RTL
+                   register with the old bit and its start error masked a cycle  so every word sees one value of the mask; built on the spares like
+                   later with the new one, so it counts in STRAY and not in      the rest of the change
+                   SOF_ERRORS, or the reverse, which neither value gives
+R3-2     medium    a STATION_MASK write posted right behind a CTRL write, for    none needed: RUN reaches the core's synchronizer one hclk cycle ahead   ``mask_review``, holds (12 of each)
+                   which the interface did not say which run the write sees      of the write's request, so a write behind setting RUN is refused and
+                                                                                 one behind clearing it is taken when no event is in flight; now in the
+                                                                                 outcome table
+R3-3     medium    software clears run and writes STATION_MASK at once while a   none needed: a start needs the core's run copy in frame cycle 1 and     ``mask_review``, holds (start accepted 7 and
+                   start arrives, so the mask could change inside an event that  sets in_flight from cycle 2, so a write decoded after run has fallen    ignored 7 times, old mask in every accepted event)
+                   slips in                                                      in the core finds the event in flight
+R3-4     medium    a core reset cuts a STATION_MASK write with RUN set; the      none needed: a request seen in the core half's first cycle out of       ``mask_review``, holds (one-cycle resets 0 to
+                   core's run copy restarts at 0, so a request taken after the   reset gets an error and nothing else, and a later one reaches the       39 ns into the write, RUN set and clear, mask 0
+                   reset would write the mask before run is back                 decode no earlier than the run synchronizer refills, with no cycle to   after each)
+                                                                                 spare
+R3-5     low       hresetn cuts a STATION_MASK write, and the core half may      none needed: the core decodes the request at least two core cycles      ``mask_review``, holds (16 steps each, none
+                   finish a write that it has taken, with no answer, while the   before the fall of RUN reaches it, so a write refused for run never     landed with RUN set, 14 with RUN clear)
+                   reset clears RUN                                              lands and one taken with run clear lands whole; software reads the
+                                                                                 mask back after hresetn
 =======  ========  ============================================================  ======================================================================  ==================================================================
 
 Two of these fixes cannot be shown failing from the ports of the block.
@@ -60,3 +80,10 @@ With a reset of one edge, an acknowledge still inside the core-to-hclk synchroni
 At the block's port the minimum ``hresetn`` pulse of four hclk cycles always gives at least two edges, so the case cannot arise there, and the unit testbench keeps to two edges or more.
 R2-1 is therefore closed by the listed fix together with the minimum pulse, not by the fix alone.
 
+R3-1 was a fault of the first RTL of release 1.2.
+Its port register of a stub stream loaded the valid gated by the mask bit of the cycle in which the word was at the port, while the event controller masked the start error of that word one cycle later, with the bit of the next cycle.
+Only the word in the cycle in which a write lands saw two values.
+``mask_landing`` drives a word with valid and start on every station in every cycle with run clear, writes the mask eight times, and compares the steps of ``STRAY`` and ``SOF_ERRORS``, which are equal when every word sees one value.
+On the first RTL they differed by the number of bits that the write sets, less the number it clears (156 strays against 152 start errors for a write of 0xF after 0).
+The start is now gated at the port register with the valid, and the event controller masks only the missing-start term, since a masked station's start register stays low.
+``mask_landing`` and the other runs pass on this RTL.

@@ -146,6 +146,8 @@ lookup or weight access while run is set in the core                   ERROR, no
 lookup or weight access while an event is in flight                    ERROR, nothing written
 ``STATION_MASK`` write while run is set in the core                    ERROR, mask unchanged
 ``STATION_MASK`` write while an event is in flight                     ERROR, mask unchanged
+``STATION_MASK`` write right behind a ``CTRL`` write setting ``RUN``   ERROR, mask unchanged, because ``RUN`` reaches the core ahead of the write
+``STATION_MASK`` write right behind a ``CTRL`` write clearing ``RUN``  taken unless an event is in flight when the write reaches the core, one accepted before run fell in the core included
 register read (0x0010-0x0024) while run is set or events run           OKAY, current value
 any core access while ``CORE_RESET`` is set                            ERROR, nothing written (``STATION_MASK`` included)
 access to 0x0000-0x0008 during a core reset                            served normally

@@ -1758,6 +1758,264 @@ module tmc_tb;
     check_info();
   endtask
 
+  // STATION MASK AT MODE CHANGES
+  // Mask written with run clear, then run set if asked
+  task automatic mask_from(input logic [3:0] value, input bit run);
+    wait_core_status(2'b11, 2'b00, "run clear and no event in flight");
+    ahb_write(STATION_MASK, {28'd0, value});
+    if (run) begin
+      set_run(1'b1);
+      wait_core_status(2'b11, 2'b01, "run and no event in flight");
+    end
+  endtask
+
+  // A mask write right behind a CTRL write sees the new run, because RUN reaches the core first
+  task automatic mask_behind_ctrl();
+    int run_tag;
+    int mask_tag;
+    int read_tag;
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [3:0] value;
+
+    for (int i = 0; i < 12; i++) begin
+      value = 4'(3 * i + 1);
+      mask_from(~value, 1'b0);
+      #(0.37 * i);
+      run_tag = ahb_post(1'b1, CTRL, 32'h1);
+      mask_tag = ahb_post(1'b1, STATION_MASK, {28'd0, value});
+      ahb_wait(run_tag, status, data);
+      ahb_wait(mask_tag, status, data);
+      if (status != ERROR)
+        fail($sformatf("STATION_MASK write right behind setting RUN: %s, expected ERROR", status_name(status)));
+      expect_mask(~value, " after a write right behind setting RUN");
+
+      wait_core_status(2'b11, 2'b01, "run and no event in flight");
+      #(0.29 * i);
+      run_tag = ahb_post(1'b1, CTRL, 32'h0);
+      mask_tag = ahb_post(1'b1, STATION_MASK, {28'd0, value});
+      read_tag = ahb_post(1'b0, STATION_MASK, '0);
+      ahb_wait(run_tag, status, data);
+      ahb_wait(mask_tag, status, data);
+      if (status != OKAY)
+        fail($sformatf("STATION_MASK write right behind clearing RUN, no event in flight: %s, expected OKAY", status_name(status)));
+      ahb_wait(read_tag, status, data);
+      if (status != OKAY || data !== {28'd0, value})
+        fail($sformatf("STATION_MASK read right behind its write: %s %h, expected OKAY %h", status_name(status), data, value));
+    end
+  endtask
+
+  // Run cleared and the mask written at once around a start, which is accepted at some offsets and ignored at others
+  task automatic mask_around_start();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] events_before;
+    logic [31:0] events_after;
+    int mask_tag;
+    int accepted = 0;
+    int ignored = 0;
+
+    for (int offset = -36; offset <= 4; offset += 3) begin
+      mask_from(4'h0, 1'b1);
+      ahb_read(EVENTS, events_before);
+      fork
+        begin
+          repeat (40) @(negedge core_clk);
+          play(0, 30, 1'b0);
+        end
+        begin
+          repeat (41 + offset) @(negedge core_clk);
+          #(0.13);
+          void'(ahb_post(1'b1, CTRL, 32'h0));
+          mask_tag = ahb_post(1'b1, STATION_MASK, 32'hf);
+        end
+      join
+      ahb_wait(mask_tag, status, data);
+      ahb_read(EVENTS, events_after);
+      if (events_after == events_before + 1) begin
+        accepted++;
+        push_frame(0, stim_base);
+        if (status != ERROR)
+          fail($sformatf("STATION_MASK write during a start that slipped in: %s, expected ERROR", status_name(status)));
+        ahb_expect(CORE_STATUS, 32'h2, " in the event that slipped in");
+        expect_mask(4'h0, " during the event that slipped in");
+        drain_frames();
+      end else if (events_after == events_before) begin
+        ignored++;
+        if (status != OKAY)
+          fail($sformatf("STATION_MASK write with the start ignored: %s, expected OKAY", status_name(status)));
+        expect_mask(4'hf, " after a write taken with the start ignored");
+        repeat (300) @(negedge core_clk);
+      end else
+        fail($sformatf("EVENTS went from %0d to %0d over one start", events_before, events_after));
+    end
+    $display("run cleared with a mask write at once: start accepted %0d times, ignored %0d times", accepted, ignored);
+    if (accepted == 0 || ignored == 0)
+      fail("the race between clearing run and a start did not give both outcomes");
+  endtask
+
+  // One core cycle of reset swept across a mask write; with run set the new value must never appear
+  task automatic mask_core_reset_sweep(input bit run);
+    logic [1:0] status;
+    logic [31:0] data;
+    int tag;
+    int outcomes [3] = '{0, 0, 0};
+
+    for (int delay = 0; delay < 40; delay++) begin
+      mask_from(4'h5, run);
+      @(posedge hclk);
+      tag = ahb_post(1'b1, STATION_MASK, 32'ha);
+      @(posedge hclk);
+      #(delay * 1.0 + 0.31);
+      core_reset_pulse(core_period_ns);
+      ahb_wait(tag, status, data);
+      if (status == ABORTED || status == PENDING)
+        fail($sformatf("mask write cut by a core reset %0d ns in: %s", delay, status_name(status)));
+      wait_status_clear();
+      ahb_read(STATION_MASK, data);
+      if (data === 32'h0)
+        outcomes[status == OKAY ? 0 : 1]++;
+      else if (data === 32'ha && status == ERROR && !run)
+        outcomes[2]++;
+      else
+        fail($sformatf("mask write %s, cut by a core reset %0d ns in with run %0d: mask reads %h", status_name(status), delay,
+                       run, data));
+      if (run)
+        set_run(1'b0);
+    end
+    $display("mask writes cut by a core reset with run %0d: OKAY and cleared %0d, ERROR and cleared %0d, ERROR and landed %0d",
+             run, outcomes[0], outcomes[1], outcomes[2]);
+
+    // A mask write at the third hclk edge after the pin rises
+    for (int step = 0; step < 8; step++) begin
+      mask_from(4'h5, run);
+      #(0.45 * step + 0.11);
+      core_reset_pulse(13.0);
+      @(posedge hclk);
+      @(posedge hclk);
+      ahb_write(STATION_MASK, 32'h6, run ? ERROR : OKAY);
+      expect_mask(run ? 4'h0 : 4'h6, " after the first write behind a core reset");
+      if (run)
+        set_run(1'b0);
+    end
+  endtask
+
+  // hresetn swept across a mask write; the core may finish a write it has taken, but never one refused for run
+  task automatic mask_hclk_reset_sweep(input bit run);
+    logic [1:0] status;
+    logic [31:0] data;
+    int tag;
+    int landed = 0;
+
+    for (int step = 0; step < 16; step++) begin
+      mask_from(4'h3, run);
+      tag = ahb_post(1'b1, STATION_MASK, 32'hc);
+      wait_stalled();
+      #(0.1 + 1.9 * step);
+      hclk_reset_assert();
+      ahb_wait(tag, status, data);
+      repeat (4 + step % 3) @(posedge hclk);
+      hclk_reset_release();
+      tag = ahb_post(1'b0, STATION_MASK, '0);
+      ahb_wait(tag, status, data);
+      if (status != OKAY || !(data === 32'h3 || data === 32'hc && !run))
+        fail($sformatf("mask read in the first cycle after hresetn cut a write with run %0d, step %0d: %s %h", run, step,
+                       status_name(status), data));
+      landed += data === 32'hc;
+      ahb_expect(CTRL, 32'h0, " after hresetn");
+    end
+    $display("mask writes cut by hresetn with run %0d: %0d of 16 landed", run, landed);
+  endtask
+
+  // A weight half write cut by hresetn, then a mask write in the first cycle after the reset
+  task automatic mask_behind_cut_weight_write();
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [15:0] target;
+    logic [31:0] old_value;
+    int tag;
+
+    target = weight_address(8, 2, 1);
+    ahb_write(target, 32'h1234_5678);
+    for (int step = 0; step < 8; step++) begin
+      ahb_read(target, old_value);
+      tag = ahb_post(1'b1, target, ~old_value);
+      wait_stalled();
+      #(0.2 + 1.1 * step);
+      hclk_reset_assert();
+      ahb_wait(tag, status, data);
+      repeat (4) @(posedge hclk);
+      hclk_reset_release();
+      ahb_write(STATION_MASK, {28'd0, 4'(step + 1)});
+      expect_mask(4'(step + 1), " after a weight write cut by hresetn");
+      ahb_read(target, data);
+      if (data !== old_value && data !== ~old_value)
+        fail($sformatf("weight half cut by hresetn: %h, neither %h nor %h", data, old_value, ~old_value));
+    end
+  endtask
+
+  task automatic test_mask_review();
+    load_case("mask");
+    check_info();
+    load_config(1'b0);
+    mask_behind_ctrl();
+    mask_around_start();
+    mask_core_reset_sweep(1'b0);
+    mask_core_reset_sweep(1'b1);
+    mask_hclk_reset_sweep(1'b0);
+    mask_hclk_reset_sweep(1'b1);
+    mask_behind_cut_weight_write();
+  endtask
+
+  // A word with valid and start on every station in every cycle, run clear: each word is a stray and a
+  // misaligned start, so both counters must move alike across each mask write, whichever value a word sees.
+  bit landing_stream = 1'b0;
+
+  task automatic test_mask_landing();
+    logic [183:0] line;
+    logic [31:0] stray [2];
+    logic [31:0] sof_errors [2];
+    logic [3:0] masks [9] = '{4'h0, 4'hf, 4'h0, 4'h1, 4'h3, 4'h7, 4'h6, 4'h4, 4'h0};
+    int split = 0;
+
+    line = '0;
+    for (int station = 0; station < 4; station++) begin
+      line[135 - 34 * station] = 1'b1;
+      line[134 - 34 * station] = 1'b1;
+    end
+    ahb_write(STATION_MASK, 32'h0);
+    for (int i = 1; i < 9; i++) begin
+      ahb_read(STRAY, stray[0]);
+      ahb_read(SOF_ERRORS, sof_errors[0]);
+      landing_stream = 1'b1;
+      fork
+        begin
+          while (landing_stream) begin
+            @(negedge core_clk);
+            drive_line(landing_stream ? line : '0);
+          end
+          drive_line('0);
+        end
+        begin
+          repeat (5) @(posedge hclk);
+          #(0.31 * i);
+          ahb_write(STATION_MASK, {28'd0, masks[i]});
+          repeat (5) @(posedge hclk);
+          landing_stream = 1'b0;
+        end
+      join
+      repeat (10) @(negedge core_clk);
+      ahb_read(STRAY, stray[1]);
+      ahb_read(SOF_ERRORS, sof_errors[1]);
+      if (stray[1] - stray[0] != sof_errors[1] - sof_errors[0]) begin
+        split++;
+        fail($sformatf("mask write from %h to %h with words on every station: STRAY +%0d, SOF_ERRORS +%0d",
+                       masks[i - 1], masks[i], stray[1] - stray[0], sof_errors[1] - sof_errors[0]));
+      end
+    end
+    $display("%0d of 8 mask writes split a word between the old and the new value", split);
+  endtask
+
   // BRIDGE HANDSHAKE AND SHORT CORE RESETS
   task automatic test_bridge_reset();
     logic [1:0] status;
@@ -1886,6 +2144,8 @@ module tmc_tb;
       "large":        begin hclk_offset_ns = 2.60; hclk_half_ns = 2.002; end
       "ties":         begin hclk_offset_ns = 3.45; hclk_half_ns = 2.001; end
       "station_mask": begin hclk_offset_ns = 2.35; hclk_half_ns = 2.003; end
+      "mask_review":  begin hclk_offset_ns = 0.70; hclk_half_ns = 2.002; end
+      "mask_landing": begin hclk_offset_ns = 1.15; hclk_half_ns = 2.001; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1929,6 +2189,8 @@ module tmc_tb;
       "ahb":          test_ahb();
       "bridge_reset": test_bridge_reset();
       "station_mask": test_station_mask();
+      "mask_review":  test_mask_review();
+      "mask_landing": test_mask_landing();
       default: ;
     endcase
 
