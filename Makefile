@@ -672,7 +672,8 @@ bridge-unit-broken:
 # The station_mask run in the four-state simulator on copies of the RTL with one piece of the station mask
 # broken, each of which must fail with its expected findings
 MASK_MUTANTS := mask_valid_gating mask_sof_error mask_write_on_run mask_write_in_flight mask_address mask_read_bits \
-                mask_no_reset mask_refused_okay mask_version mask_no_hit mask_station_order mask_sram_write mask_read_writes
+                mask_no_reset mask_refused_okay mask_version mask_no_hit mask_station_order mask_sram_write mask_read_writes \
+                mask_start_gating
 MASK_MUTANT_BUILD := build/mask_mutants
 .PHONY: mask-mutants
 mask-mutants:

@@ -269,7 +269,7 @@ The core register ``STATION_MASK`` does it instead (see the interface specificat
 The mask is written under the same rule as a lookup or weight word: only while run is clear in the core and no event is in flight, so every event sees one value.
 A refused write gets ERROR and changes nothing, and a read is served at any time.
 The core half of the bridge holds the register, a core reset clears it and an hclk reset leaves it.
-Each stub port gates its valid with the station's bit before the port register, and the event controller removes the station's start errors before they are counted, so no later stage sees the station.
+Each stub port gates its valid and its start with the station's bit before the port registers, so no later stage sees the station, and the event controller counts a missing start only on a station whose bit is clear.
 
 Memories
 --------
@@ -317,8 +317,8 @@ module                count  job
 ====================  =====  =====================================================================================
 ``tmc_top``           1      ports, unit instances, the OR of the configuration read buses
 ``tmc_track_ingest``  1      port registers and track window, track SRAM pair (ping-pong by event parity), valid bits, bypass of slots 0 and 1, the read sequence that puts one slot on the track bus every 8 cycles, read port for the candidate stage
-``tmc_stub_ingest``   4      port registers and window of one station stream, valid gated by the station's mask bit, ping-pong flop banks of 8 x 32 bits with valid bits
-``tmc_event_ctrl``    1      start acceptance and overrun, bank parity, counters (start errors of masked stations removed), events in flight
+``tmc_stub_ingest``   4      port registers and window of one station stream, valid and start gated by the station's mask bit, ping-pong flop banks of 8 x 32 bits with valid bits
+``tmc_event_ctrl``    1      start acceptance and overrun, bank parity, counters (missing starts of masked stations not counted), events in flight
 ``tmc_station``       4      lookup SRAMs A and B, window test of 8 stubs against one track, two nearest, features f0 to f2 of each kept pair
 ``tmc_pair_stream``   1      adds features f3 to f5 and serializes the 8 pairs of each track slot to one pair per cycle, with weight index and tag
 ``tmc_mlp_array``     1      6 x HIDDEN systolic grid of ``tmc_mac_pe``, one weight SRAM per column, skew registers, ReLU and requantization
@@ -893,7 +893,7 @@ Verification
 The testbench ``tb/tmc_tb.sv`` (top ``tmc_tb``) drives the ports of ``tmc_top`` and checks them against the reference model's files in ``tests/cases/`` and against the rules of this specification and of the interface specification.
 It holds the design once, as ``dut``, with its default parameters, and sees only its ports.
 Each run is chosen by ``+test=NAME``, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all eleven runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
+``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all thirteen runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
 
 Stimulus and checks
 ~~~~~~~~~~~~~~~~~~~
@@ -924,6 +924,8 @@ run               case      what it checks
 ``large``         large     pair scores beyond 16 and 17 bits, positive and negative (DR-01)
 ``ties``          ties      64 events of twin tracks, equal but for the rank word, so that every stub is won on an equal score; every stored-score bit of every winner entry decides some output frame
 ``station_mask``  mask      ``INFO`` version 2; ``STATION_MASK`` reads 0 after reset and after the configuration load, keeps bits 3:0 of a write, refuses other sizes and alignments, and is left alone by lookup and weight writes with the same address bits 5:2; 40 lone writes and 80 lone reads, and 40 lone writes refused while run is set, held to the wait states of the interface specification; each segment under its own mask, with a write refused in its first event while running and in its last event with run clear, the mask read back after each, and the frames and the four counters after every segment; ``hresetn`` leaves the mask, a core reset clears it and refuses every access to it while it lasts, and the first segment replayed after that reset, with no mask written, gives its own frames and counters
+``mask_review``   mask      ``STATION_MASK`` written right behind ``CTRL`` writes that set and clear run; run cleared and the mask written at once around a start, swept over 14 offsets, with the old mask and reads of it in every event that slips in; one-cycle core resets swept over a mask write with run set and clear, and a mask write at the third hclk edge after a core reset; ``hresetn`` swept over a mask write with run set and clear, each followed in the first cycle by a read of the mask; a mask write in the first cycle after ``hresetn`` cut a weight half write
+``mask_landing``  none      a word with valid and start on every station in every cycle with run clear, across eight mask writes, after each of which ``STRAY`` and ``SOF_ERRORS`` must have moved alike (design review R3-1)
 ================  ========  =====================================================================================================
 
 ``workload`` prints ``FIGURE event_interval_cycles`` (the largest interval between consecutive ``cand_sof``) and ``FIGURE pairs_per_event`` (the smallest count of valid pairs over the checked events, from ``pairs.hex``).
@@ -974,6 +976,9 @@ total                             11.2
 ================  ==============  =================
 
 The ``station_mask`` run, added in release 1.2, takes 35 us of simulated time and 0.74 s of Verilator CPU, and all eleven runs took 9.3 s together.
+The review of the station mask (design review, R3-1 to R3-5) added ``mask_review`` and ``mask_landing``.
+Both pass in Verilator and in the simulator.
+``mask_landing`` failed on the first RTL of release 1.2, which counted the word in the cycle in which a mask write lands with two values of the mask (R3-1), and passes since the start is gated at the port register with the valid.
 
 Sign-off's run of the same bench (run ``signoff_scan_order``) passed all ten runs.
 Line coverage of the RTL over the ten runs is 99.6% (704 of 707 lines) and branch coverage 98.8% (243 of 246).
@@ -1018,9 +1023,9 @@ Each run fails unless it has seen at least 40 requests of the first kind and 20 
 ``make bridge-unit-broken`` applies four deliberate faults to copies of the bridge (the error answer removed, the suppression removed, and the two bridge survivors of the seed-11 draw), and the testbench fails on every run of each.
 With an internal hclk reset of one edge, an acknowledge still in the core-to-hclk synchronizer answered the next request in 5 of 40 seeds, so R2-1 rests on the minimum ``hresetn`` pulse as well (see the design review).
 
-``make mask-mutants`` runs ``station_mask`` in the simulator on thirteen copies of the RTL, each with one part of the station mask broken, and fails unless every run fails with its expected findings (``tests/cases/mask_*``).
-The faults are the valid gate removed, the start errors of masked stations counted, a write that lands while run is set or while an event is in flight, the write decoded at 0x0020, a read with its bits rotated, a mask that a core reset does not clear, a refused write answered OKAY, ``INFO`` left at version 1, the slave without the register's decode, the mask bits given to the stub ports in reverse order, a lookup or weight write that also writes the mask, and a read that also writes it.
-All thirteen fail, in 12 s.
+``make mask-mutants`` runs ``station_mask`` in the simulator on fourteen copies of the RTL, each with one part of the station mask broken, and fails unless every run fails with its expected findings (``tests/cases/mask_*``).
+The faults are the valid gate removed, the start gate removed, the missing starts of masked stations counted, a write that lands while run is set or while an event is in flight, the write decoded at 0x0020, a read with its bits rotated, a mask that a core reset does not clear, a refused write answered OKAY, ``INFO`` left at version 1, the slave without the register's decode, the mask bits given to the stub ports in reverse order, a lookup or weight write that also writes the mask, and a read that also writes it.
+All fourteen fail, in 13 s.
 One change cannot be seen at the ports: the core half's mask write without its address compare.
 The slave refuses every write to the other core registers at its decode, so the only register write that reaches the core half is one to ``STATION_MASK``, and the station_mask run passes on that copy.
 

@@ -77,15 +77,16 @@ module tmc_event_ctrl (
   end
 
   // COUNTER INCREMENTS
-  // Missing station starts with an accepted start, and station starts without a
-  // track start, on the stations that are not masked.
+  // Missing station starts with an accepted start on the stations that are not
+  // masked, and station starts without a track start. A masked station's starts
+  // are dropped at its port register.
   logic [3:0] sof_error;
   logic       step_events;
   logic       step_overruns;
   logic [2:0] step_sof_errors;
   logic [2:0] step_stray;
 
-  assign sof_error = ((stub_sof_q & {4{~trk_sof_q}}) | (~stub_sof_q & {4{ev_accept}})) & ~station_mask;
+  assign sof_error = (stub_sof_q & {4{~trk_sof_q}}) | (~stub_sof_q & {4{ev_accept}} & ~station_mask);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -26,8 +26,8 @@ module tmc_stub_ingest (
   localparam int STUBS = 8;
 
   // PORT REGISTERS
-  // A masked station's words never reach the valid register, so none is
-  // stored or counted as stray.
+  // A masked station's words and starts never reach the port registers, so
+  // none is stored or counted, and both see the same mask value.
   logic        valid_q;
   logic [31:0] data_q;
 
@@ -37,7 +37,7 @@ module tmc_stub_ingest (
       stub_sof_q <= 1'b0;
     end else begin
       valid_q    <= stub_valid & ~station_off;
-      stub_sof_q <= stub_sof;
+      stub_sof_q <= stub_sof & ~station_off;
     end
   end
 
