@@ -13,3 +13,24 @@ proc repair_on_routed_wires {rules setup_margin top_layer} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 }
+
+# METAL-ONLY CHANGE
+# Sourced by flow/eco_route.tcl and flow/eco_layout.tcl. The router routes
+# anew every net that has wire above its top layer (DRT-9675), so the patch's
+# nets are routed on M2 to M4 in a scratch session in which every other wire
+# is held. Neither its antenna cure nor its timing may add a cell there.
+proc route_patch_nets {report top_layer} {
+  detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer \
+    -skip_antennas -no_timing -verbose 1
+}
+
+# The same router on the whole spliced layout mends what the held wires hid
+# from it, and then counts what is left without routing.
+proc repair_spliced_layout {report top_layer} {
+  route_patch_nets $report $top_layer
+}
+
+proc count_route_violations {report top_layer} {
+  detailed_route -check_only -output_drc $report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+  return [drt::detailed_route_num_drvs]
+}
