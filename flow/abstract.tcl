@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::flow_stage handoff
 read_libraries
-read_db $build/6_1_eco.odb
-read_spef $build/6_1_eco.spef
+read_db $::env(FLOW_FINAL).odb
+read_spef $::env(FLOW_FINAL).spef
 
 # LEF ABSTRACT
 # Every layer that the block uses is blocked over its whole area, and the

@@ -8,8 +8,8 @@ set corner $::env(MODEL_CORNER)
 foreach lib $::env([dict get {slow FLOW_LIBS typical FLOW_LIBS_TYPICAL fast FLOW_LIBS_FAST} $corner]) {
   read_liberty $lib
 }
-read_db $build/6_1_eco.odb
-read_spef $build/6_1_eco.spef
+read_db $::env(FLOW_FINAL).odb
+read_spef $::env(FLOW_FINAL).spef
 
 # The constraints come without set_driving_cell, whose cell delay the model
 # would otherwise count into every input arc.
