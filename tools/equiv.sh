@@ -18,11 +18,20 @@ gatesyn ref --top "$EQ_TOP" "${params[@]}" "${libs[@]}" "${removes[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQ_SOURCES > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
-# Netlist copy with the same ports removed: they become plain wires
-python3 - "$EQ_NETLIST" "$work/in/net.v" $EQ_REMOVE <<'PY'
+# Netlist copy with the same ports removed: they become plain wires. Spare
+# flops that a metal-only change made into registers take the names of the
+# registers that they hold (EQ_RENAME: spare, register), so that eqcheck
+# pairs them as it pairs the others.
+python3 - "$EQ_NETLIST" "$work/in/net.v" "${EQ_RENAME:-}" $EQ_REMOVE <<'PY'
 import re, sys
-source, target, *ports = sys.argv[1:]
+source, target, renames, *ports = sys.argv[1:]
 text = open(source).read()
+if renames:
+    for line in open(renames):
+        spare, register = line.split()
+        text, count = re.subn(r'(\s)' + re.escape(spare) + r'(\s*\()', lambda m: m.group(1) + '\\' + register + ' ' + m.group(2), text)
+        if count != 1:
+            sys.exit(f'equiv: {spare} found {count} times in the netlist')
 for port in ports:
     head = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
     names = [n.strip() for n in head.group(1).split(',') if n.strip() != port]
