@@ -37,7 +37,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random", "+test=errors", "+test=core_reset", "+test=hclk_reset",
                  "+test=run_control", "+test=ahb", "+test=bridge_reset", "+test=large", "+test=ties",
-                 "+test=station_mask", "+test=mask_review", "+test=mask_landing"]
+                 "+test=station_mask", "+test=mask_review"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tmc_model.py",

@@ -47,7 +47,7 @@ R2-3     medium    an overrun start at frame cycle 10 would let its tracks      
                    become slots 10 to 17 of the event in flight                  words are then stray until the next accepted start
 R2-4     medium    supply pins along whole M7 straps hide the drop along the     supply pins only at the north and south ends of the M7 straps, IR       sign-off ``ir``: 2.33% VDD, 1.94% VSS (run ``signoff_final``)
                    straps, which chip integration feeds only at their ends       sources there, stated in the integration notes
-R3-1     low       a station word with valid and start in the cycle in which a   the start is gated with the same bit as the valid at the port           ``mask_landing``, fails on the first RTL of release 1.2 (all 8 mask
+R3-1     low       a station word with valid and start in the cycle in which a   the start is gated with the same bit as the valid at the port           ``mask_review`` (landing part), fails on the first RTL of release 1.2 (all 8 mask
                    STATION_MASK write lands has its valid gated at the port      register, and the event controller masks only the missing-start term,  writes) and passes on the fixed RTL
                    register with the old bit and its start error masked a cycle  so every word sees one value of the mask; built on the spares like
                    later with the new one, so it counts in STRAY and not in      the rest of the change
@@ -83,7 +83,7 @@ R2-1 is therefore closed by the listed fix together with the minimum pulse, not 
 R3-1 was a fault of the first RTL of release 1.2.
 Its port register of a stub stream loaded the valid gated by the mask bit of the cycle in which the word was at the port, while the event controller masked the start error of that word one cycle later, with the bit of the next cycle.
 Only the word in the cycle in which a write lands saw two values.
-``mask_landing`` drives a word with valid and start on every station in every cycle with run clear, writes the mask eight times, and compares the steps of ``STRAY`` and ``SOF_ERRORS``, which are equal when every word sees one value.
+The landing part of ``mask_review`` drives a word with valid and start on every station in every cycle with run clear, writes the mask eight times, and compares the steps of ``STRAY`` and ``SOF_ERRORS``, which are equal when every word sees one value.
 On the first RTL they differed by the number of bits that the write sets, less the number it clears (156 strays against 152 start errors for a write of 0xF after 0).
 The start is now gated at the port register with the valid, and the event controller masks only the missing-start term, since a masked station's start register stays low.
-``mask_landing`` and the other runs pass on this RTL.
+``mask_review`` and the other runs pass on this RTL.

@@ -1965,13 +1965,14 @@ module tmc_tb;
     mask_hclk_reset_sweep(1'b0);
     mask_hclk_reset_sweep(1'b1);
     mask_behind_cut_weight_write();
+    mask_landing();
   endtask
 
   // A word with valid and start on every station in every cycle, run clear: each word is a stray and a
   // misaligned start, so both counters must move alike across each mask write, whichever value a word sees.
   bit landing_stream = 1'b0;
 
-  task automatic test_mask_landing();
+  task automatic mask_landing();
     logic [183:0] line;
     logic [31:0] stray [2];
     logic [31:0] sof_errors [2];
@@ -2145,7 +2146,6 @@ module tmc_tb;
       "ties":         begin hclk_offset_ns = 3.45; hclk_half_ns = 2.001; end
       "station_mask": begin hclk_offset_ns = 2.35; hclk_half_ns = 2.003; end
       "mask_review":  begin hclk_offset_ns = 0.70; hclk_half_ns = 2.002; end
-      "mask_landing": begin hclk_offset_ns = 1.15; hclk_half_ns = 2.001; end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2190,7 +2190,6 @@ module tmc_tb;
       "bridge_reset": test_bridge_reset();
       "station_mask": test_station_mask();
       "mask_review":  test_mask_review();
-      "mask_landing": test_mask_landing();
       default: ;
     endcase
 

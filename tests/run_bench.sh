@@ -12,8 +12,7 @@ simulator=${1:-verilator}
 shift || true
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload random errors core_reset hclk_reset run_control ahb bridge_reset large ties station_mask mask_review
-         mask_landing)
+  tests=(workload random errors core_reset hclk_reset run_control ahb bridge_reset large ties station_mask mask_review)
 fi
 files=${BENCH_FILES:-tests/bench.f}
 folder=${BENCH_FOLDER:-build/bench/$simulator}
