@@ -476,11 +476,16 @@ def main():
         fail(f"no placed spare cells in {args.layout}")
     counts = collections.Counter()
     locations = collections.defaultdict(list)
-    for name in spares:
+    locations_left = collections.defaultdict(list)
+    for name in components:
+        if not (spare(name) and components[name]["place"] and components[name]["master"] in cells):
+            continue
         kind = kind_of(components[name]["master"]) + (" hclk" if "_hclk_" in name else "")
         x, y = centre(name)
-        counts[(kind, zone_of(x, zones))] += 1
         locations[kind].append((x, y))
+        if name not in used:
+            counts[(kind, zone_of(x, zones))] += 1
+            locations_left[kind].append((x, y))
     planned_counts = collections.Counter(kind_of(master) + (" hclk" if clock == "hclk" else "")
                                          for _, master, clock in planned.values())
     zone_names = [zone for zone, _, _ in zones]
@@ -516,80 +521,92 @@ def main():
     if not logic:
         fail(f"no placed standard cells other than spares in {args.layout}")
     centres = [centre(name) for name in logic]
-    worst = [0.0] * len(logic)
-    worst_kind = [""] * len(logic)
-    type_worst = {}
     # The hclk flops serve the AHB slave, so they are measured from the cells of their zone alone
     measured = [(kind, range(len(logic))) for kind in types]
     if hclk_flops:
         measured.append((kind_of(flop_master) + " hclk",
                          [index for index, (x, _) in enumerate(centres) if zone_of(x, zones) == hclk_zone]))
-    for kind, members in measured:
-        points = sorted(locations.get(kind, []))
-        if not points:
-            fail(f"no {kind} spare in the layout, so no cell has one within {bound:.1f} um")
-            type_worst[kind] = (math.inf, "")
-            for index in members:
-                worst[index] = math.inf
-                worst_kind[index] = kind
-            continue
-        xs = [point[0] for point in points]
-        largest = (-1.0, "")
-        over = 0
-        for index in members:
-            x, y = centres[index]
-            right = bisect.bisect_left(xs, x)
-            left = right - 1
-            best = math.inf
-            while right < len(points) or left >= 0:
-                if right < len(points):
-                    gap = points[right][0] - x
-                    if gap >= best:
-                        right = len(points)
-                    else:
-                        best = min(best, gap + abs(points[right][1] - y))
-                        right += 1
-                if left >= 0:
-                    gap = x - points[left][0]
-                    if gap >= best:
-                        left = -1
-                    else:
-                        best = min(best, gap + abs(points[left][1] - y))
-                        left -= 1
-            if best > worst[index]:
-                worst[index] = best
-                worst_kind[index] = kind
-            if best > largest[0]:
-                largest = (best, logic[index])
-            if best > bound:
-                over += 1
-        type_worst[kind] = largest
-        if over:
-            fail(f"{over} cells have no {kind} spare within {bound:.1f} um, "
-                 f"worst {largest[0]:.2f} um at {plain(largest[1])}")
 
+    def measure(spare_locations, enforce):
+        worst = [0.0] * len(logic)
+        worst_kind = [""] * len(logic)
+        type_worst = {}
+        for kind, members in measured:
+            points = sorted(spare_locations.get(kind, []))
+            if not points:
+                if enforce:
+                    fail(f"no {kind} spare in the layout, so no cell has one within {bound:.1f} um")
+                type_worst[kind] = (math.inf, "")
+                for index in members:
+                    worst[index] = math.inf
+                    worst_kind[index] = kind
+                continue
+            xs = [point[0] for point in points]
+            largest = (-1.0, "")
+            over = 0
+            for index in members:
+                x, y = centres[index]
+                right = bisect.bisect_left(xs, x)
+                left = right - 1
+                best = math.inf
+                while right < len(points) or left >= 0:
+                    if right < len(points):
+                        gap = points[right][0] - x
+                        if gap >= best:
+                            right = len(points)
+                        else:
+                            best = min(best, gap + abs(points[right][1] - y))
+                            right += 1
+                    if left >= 0:
+                        gap = x - points[left][0]
+                        if gap >= best:
+                            left = -1
+                        else:
+                            best = min(best, gap + abs(points[left][1] - y))
+                            left -= 1
+                if best > worst[index]:
+                    worst[index] = best
+                    worst_kind[index] = kind
+                if best > largest[0]:
+                    largest = (best, logic[index])
+                if best > bound:
+                    over += 1
+            type_worst[kind] = largest
+            if over and enforce:
+                fail(f"{over} cells have no {kind} spare within {bound:.1f} um, "
+                     f"worst {largest[0]:.2f} um at {plain(largest[1])}")
+        return worst, worst_kind, type_worst
+
+    def show(worst, worst_kind, type_worst):
+        print(f"spares: {'zone':<10}{'cells':>8}{'worst':>9}{'p95':>9}  type of the worst")
+        by_zone = collections.defaultdict(list)
+        for index, (x, _) in enumerate(centres):
+            by_zone[zone_of(x, zones)].append(index)
+        for zone in zone_names + ["block"]:
+            members = by_zone[zone] if zone != "block" else range(len(logic))
+            values = sorted(worst[index] for index in members)
+            if not values:
+                print(f"spares: {zone:<10}{0:>8}")
+                continue
+            top = max(members, key=lambda index: worst[index])
+            p95 = values[max(0, math.ceil(0.95 * len(values)) - 1)]
+            print(f"spares: {zone:<10}{len(values):>8}{values[-1]:>9.2f}{p95:>9.2f}  {worst_kind[top]}")
+        print(f"spares: {'type':<12}{'worst':>9}  cell at its centre (um)")
+        for kind, _ in measured:
+            value, inst = type_worst[kind]
+            if inst:
+                x, y = centre(inst)
+                print(f"spares: {kind:<12}{value:>9.2f}  {plain(inst)} ({x:.2f}, {y:.2f})")
+            else:
+                print(f"spares: {kind:<12}{'none':>9}")
+
+    # The bound holds for the spares of the base layers, used or not
     print(f"spares: distance from each cell to the nearest spare of each type (um), bound {bound:.1f}")
-    print(f"spares: {'zone':<10}{'cells':>8}{'worst':>9}{'p95':>9}  type of the worst")
-    by_zone = collections.defaultdict(list)
-    for index, (x, _) in enumerate(centres):
-        by_zone[zone_of(x, zones)].append(index)
-    for zone in zone_names + ["block"]:
-        members = by_zone[zone] if zone != "block" else range(len(logic))
-        values = sorted(worst[index] for index in members)
-        if not values:
-            print(f"spares: {zone:<10}{0:>8}")
-            continue
-        top = max(members, key=lambda index: worst[index])
-        p95 = values[max(0, math.ceil(0.95 * len(values)) - 1)]
-        print(f"spares: {zone:<10}{len(values):>8}{values[-1]:>9.2f}{p95:>9.2f}  {worst_kind[top]}")
-    print(f"spares: {'type':<12}{'worst':>9}  cell at its centre (um)")
-    for kind, _ in measured:
-        value, inst = type_worst[kind]
-        if inst:
-            x, y = centre(inst)
-            print(f"spares: {kind:<12}{value:>9.2f}  {plain(inst)} ({x:.2f}, {y:.2f})")
-        else:
-            print(f"spares: {kind:<12}{'none':>9}")
+    show(*measure(locations, True))
+    # After a change, the spares that are left are measured and reported
+    if used:
+        print("spares: distance from each cell to the nearest spare of each type left after the change (um)")
+        show(*measure(locations_left, False))
 
     # RESULT
     if findings:

@@ -8,7 +8,11 @@ window of each from the centre of its cell-level shapes, and prints how
 many distinct windows each folder and all of them together covered. It judges
 no rule: the verdict of each run is sign-off's own.
 
-Usage: python flow/drc_windows.py --def LAYOUT.def FOLDER...
+With --changed BASE.def it also lists the windows that hold a wire or via
+of LAYOUT.def that BASE.def lacks or the other way round, and which of them
+the draws checked.
+
+Usage: python flow/drc_windows.py --def LAYOUT.def [--changed BASE.def] FOLDER...
 """
 
 import argparse
@@ -60,9 +64,49 @@ def die_size(def_path):
     raise SystemExit(f"drc windows: FAIL no UNITS and DIEAREA in {def_path}")
 
 
+def routing(def_path):
+    """Routing statements of each net of a DEF's NETS section."""
+    text = open(def_path).read()
+    start = text.index("\nNETS ")
+    section = text[start:text.index("\nEND NETS", start)]
+    nets = {}
+    for match in re.finditer(r"\n\s*- (\S+)(.*?);", section, re.S):
+        name, body = match.groups()
+        nets[name] = set(part.strip() for part in re.split(r"(?:\+ ROUTED|NEW)\s+", body)[1:])
+    return nets
+
+
+def statement_points(statement, units):
+    """Points of a routing statement in um, '*' taken from the point before."""
+    points = []
+    for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)[^)]*\)", statement.split("RECT")[0]):
+        last_x, last_y = points[-1] if points else (None, None)
+        points.append((last_x if x == "*" else int(x) / units, last_y if y == "*" else int(y) / units))
+    return points
+
+
+def changed_windows(base_path, def_path, pitch_x, pitch_y):
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+                break
+    base = routing(base_path)
+    final = routing(def_path)
+    windows = set()
+    for name in set(base) | set(final):
+        for statement in base.get(name, set()) ^ final.get(name, set()):
+            for x, y in statement_points(statement, units):
+                windows.add((int(x // pitch_x), int(y // pitch_y)))
+    return windows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--changed", dest="base_path")
     parser.add_argument("folders", nargs="+")
     args = parser.parse_args()
 
@@ -103,6 +147,16 @@ def main():
         corners = [f"{column * pitch_x:.1f}" for column, window_row in unchecked if window_row == row]
         if corners:
             print(f"drc windows: unchecked in row {row} (y from {row * pitch_y:.1f} um), x from: {' '.join(corners)}")
+
+    if args.base_path:
+        changed = changed_windows(args.base_path, args.def_path, pitch_x, pitch_y)
+        checked = sorted(changed & union, key=lambda window: (window[1], window[0]))
+        missed = sorted(changed - union, key=lambda window: (window[1], window[0]))
+        print(f"drc windows: {len(changed)} windows hold changed wires, {len(checked)} of them checked")
+        for label, windows in (("checked", checked), ("unchecked", missed)):
+            for column, row in windows:
+                print(f"drc windows: changed wires, {label}: x {column * pitch_x:.1f} to {(column + 1) * pitch_x:.1f} um, "
+                      f"y {row * pitch_y:.1f} to {(row + 1) * pitch_y:.1f} um")
     return status
 
 
