@@ -123,43 +123,68 @@ eco_connect spare_g31_OR2x2_0   B  mask_read3
 eco_connect spare_g31_OR2x2_0   Y  response_rdata3
 eco_connect {u_cfg_bridge.ack_rdata[3]$_DFF_P_} D response_rdata3
 
+# MASK BIT REPEATERS
+# Each bit's QN reaches the stations' gates 140 to 240 um to the west, which
+# the flop alone drove with 0.9 ns of slew. A spare buffer beside the flop and
+# one half way take that branch.
+eco_connect spare_g33_BUFx4_0   A  scan_spare_g33_SDFHx1_0_QN
+eco_connect spare_g33_BUFx4_0   Y  mask_qn0_east
+eco_connect spare_g18_BUFx4_0   A  mask_qn0_east
+eco_connect spare_g18_BUFx4_0   Y  mask_qn0_west
+
+eco_connect spare_g30_BUFx4_0   A  scan_spare_g30_SDFHx1_0_QN
+eco_connect spare_g30_BUFx4_0   Y  mask_qn1_east
+eco_connect spare_g21_BUFx4_0   A  mask_qn1_east
+eco_connect spare_g21_BUFx4_0   Y  mask_qn1_west
+
+eco_connect spare_g34_BUFx4_0   A  scan_spare_g34_SDFHx1_0_QN
+eco_connect spare_g34_BUFx4_0   Y  mask_qn2_east
+eco_connect spare_g22_BUFx4_0   A  mask_qn2_east
+eco_connect spare_g22_BUFx4_0   Y  mask_qn2_west
+
+eco_connect spare_g31_BUFx4_0   A  scan_spare_g31_SDFHx1_0_QN
+eco_connect spare_g31_BUFx4_0   Y  mask_qn3_east
+eco_connect spare_g25_BUFx4_0   A  mask_qn3_east
+eco_connect spare_g25_BUFx4_0   Y  mask_qn3_west
+
 # STUB PORTS
 # The valid and start registers of station N take the port valid and start
-# ANDed with the mask bit's QN, ahead of the registers' hold buffers. An AO21
+# ANDed with the mask bit's QN (its western branch), ahead of the registers'
+# hold buffers. An AO21
 # with its B input left on the tie cell is an AND.
 eco_connect spare_g07_AND2x2_0  A  {_39222_}
-eco_connect spare_g07_AND2x2_0  B  scan_spare_g33_SDFHx1_0_QN
+eco_connect spare_g07_AND2x2_0  B  mask_qn0_west
 eco_connect spare_g07_AND2x2_0  Y  stub_valid_open0
 eco_connect hold4687            A  stub_valid_open0
 eco_connect spare_g07_AO21x1_0  A1 {_39225_}
-eco_connect spare_g07_AO21x1_0  A2 scan_spare_g33_SDFHx1_0_QN
+eco_connect spare_g07_AO21x1_0  A2 mask_qn0_west
 eco_connect spare_g07_AO21x1_0  Y  stub_sof_open0
 eco_connect hold4686            A  stub_sof_open0
 
 eco_connect spare_g10_AND2x2_0  A  {_39226_}
-eco_connect spare_g10_AND2x2_0  B  scan_spare_g30_SDFHx1_0_QN
+eco_connect spare_g10_AND2x2_0  B  mask_qn1_west
 eco_connect spare_g10_AND2x2_0  Y  stub_valid_open1
 eco_connect hold4722            A  stub_valid_open1
 eco_connect spare_g10_AO21x1_0  A1 {_39229_}
-eco_connect spare_g10_AO21x1_0  A2 scan_spare_g30_SDFHx1_0_QN
+eco_connect spare_g10_AO21x1_0  A2 mask_qn1_west
 eco_connect spare_g10_AO21x1_0  Y  stub_sof_open1
 eco_connect hold4721            A  stub_sof_open1
 
 eco_connect spare_g13_AND2x2_0  A  {_39230_}
-eco_connect spare_g13_AND2x2_0  B  scan_spare_g34_SDFHx1_0_QN
+eco_connect spare_g13_AND2x2_0  B  mask_qn2_west
 eco_connect spare_g13_AND2x2_0  Y  stub_valid_open2
 eco_connect hold4691            A  stub_valid_open2
 eco_connect spare_g16_AND2x2_0  A  {_39234_}
-eco_connect spare_g16_AND2x2_0  B  scan_spare_g34_SDFHx1_0_QN
+eco_connect spare_g16_AND2x2_0  B  mask_qn2_west
 eco_connect spare_g16_AND2x2_0  Y  stub_sof_open2
 eco_connect hold4690            A  stub_sof_open2
 
 eco_connect spare_g13_AO21x1_0  A1 {_39212_}
-eco_connect spare_g13_AO21x1_0  A2 scan_spare_g31_SDFHx1_0_QN
+eco_connect spare_g13_AO21x1_0  A2 mask_qn3_west
 eco_connect spare_g13_AO21x1_0  Y  stub_valid_open3
 eco_connect hold4689            A  stub_valid_open3
 eco_connect spare_g16_AO21x1_0  A1 {_39217_}
-eco_connect spare_g16_AO21x1_0  A2 scan_spare_g31_SDFHx1_0_QN
+eco_connect spare_g16_AO21x1_0  A2 mask_qn3_west
 eco_connect spare_g16_AO21x1_0  Y  stub_sof_open3
 eco_connect hold4688            A  stub_sof_open3
 
@@ -171,26 +196,26 @@ eco_connect hold4688            A  stub_sof_open3
 # the place of the second copy of the inverted start. For the others, whose
 # start nets run above M4, the output is ANDed with (start or not masked),
 # where _14776_, _14778_ and _14783_ are the registered starts.
-eco_connect _44493_             A3 scan_spare_g33_SDFHx1_0_QN
+eco_connect _44493_             A3 mask_qn0_west
 
 eco_connect spare_g15_AO22x1_0  A1 {_14777_}
 eco_connect spare_g15_AO22x1_0  A2 {_14776_}
 eco_connect spare_g15_AO22x1_0  B1 {_14777_}
-eco_connect spare_g15_AO22x1_0  B2 scan_spare_g30_SDFHx1_0_QN
+eco_connect spare_g15_AO22x1_0  B2 mask_qn1_west
 eco_connect spare_g15_AO22x1_0  Y  sof_error_open1
 eco_connect _44498_             B  sof_error_open1
 
 eco_connect spare_g12_AO22x1_0  A1 {_14779_}
 eco_connect spare_g12_AO22x1_0  A2 {_14778_}
 eco_connect spare_g12_AO22x1_0  B1 {_14779_}
-eco_connect spare_g12_AO22x1_0  B2 scan_spare_g34_SDFHx1_0_QN
+eco_connect spare_g12_AO22x1_0  B2 mask_qn2_west
 eco_connect spare_g12_AO22x1_0  Y  sof_error_open2
 eco_connect _44498_             CI sof_error_open2
 
 eco_connect spare_g13_AO22x1_0  A1 {_14784_}
 eco_connect spare_g13_AO22x1_0  A2 {_14783_}
 eco_connect spare_g13_AO22x1_0  B1 {_14784_}
-eco_connect spare_g13_AO22x1_0  B2 scan_spare_g31_SDFHx1_0_QN
+eco_connect spare_g13_AO22x1_0  B2 mask_qn3_west
 eco_connect spare_g13_AO22x1_0  Y  sof_error_open3
 eco_connect _44502_             A  sof_error_open3
 eco_connect _44504_             A2 sof_error_open3
@@ -202,8 +227,11 @@ eco_connect _44504_             A2 sof_error_open3
 # through its inputs A and D, and the ERROR response is dropped. net1752 to
 # net1755 are ahb_haddr[2] to [5] at the input buffers, _13962_ a high
 # address bit, _13978_ no word access, _13713_ the core reset seen from hclk,
-# _13986_ the transfer and _13991_ the slave idle.
+# _13986_ the transfer and _13991_ the slave idle. The new branch of _13978_
+# starts at its driver, since joined to its wires near its load it came too
+# close to a line end there.
 eco_branch_from _13978_ _43702_/Y
+
 eco_connect spare_g32_AND2x2_0  A  net1755
 eco_connect spare_g32_AND2x2_0  B  net1752
 eco_connect spare_g32_AND2x2_0  Y  mask_haddr_52

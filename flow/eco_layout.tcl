@@ -29,6 +29,15 @@ puts "flow: eco_layout router violations $violations"
 set antennas [check_antennas]
 puts "flow: eco_layout antenna violations $antennas"
 
+set wire_after 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr wire_after [$wire getLength]
+  }
+}
+puts [format "flow: eco_layout wire of the changed layout %.3f um" [micron $wire_after]]
+
 write_verilog -remove_cells {TAPCELL* FILLER*} $out/$stage.v
 write_db $out/$stage.odb
 

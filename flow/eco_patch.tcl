@@ -59,10 +59,9 @@ proc eco_connect {inst_name pin_name net_name} {
   set new [patch_net $net_name]
   with_keep_lifted [list $inst $old $new] {
     if {$old ne "NULL"} {
-      set box [$iterm getBBox]
       $iterm disconnect
       dict set ::touched [$old getName] $old
-      lappend ::removed [list [$old getName] $inst_name $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend ::removed [list [$old getName] $inst_name $pin_name]
     }
     $iterm connect $new
   }
@@ -73,23 +72,11 @@ proc eco_connect {inst_name pin_name net_name} {
   }
 }
 
-# A net that runs above M4 gains its branch from the old pin named here, or
-# else from the old pin nearest to its new pins.
+# A net that runs above M4 gains its branch where the router joins it to its
+# held wires, or from the old pin named here.
 set ::anchors [dict create]
 proc eco_branch_from {net_name pin} {
   dict set ::anchors $net_name $pin
-}
-
-proc eco_disconnect {inst_name pin_name} {
-  set inst [$::block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set old [$iterm getNet]
-  set box [$iterm getBBox]
-  with_keep_lifted [list $inst $old] {
-    $iterm disconnect
-  }
-  dict set ::touched [$old getName] $old
-  lappend ::removed [list [$old getName] $inst_name $pin_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # ROUTED LAYERS OF A NET
@@ -114,6 +101,16 @@ proc upper_layers {net} {
   return 0
 }
 
+# WIRE OF THE BASE LAYOUT
+set wire_before 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr wire_before [$wire getLength]
+  }
+}
+puts [format "flow: eco_patch wire of the base layout %.3f um" [micron $wire_before]]
+
 # THE PATCH
 foreach patch $::env(ECO_PATCHES) {
   puts "flow: eco_patch patch [file tail $patch]"
@@ -123,20 +120,22 @@ foreach patch $::env(ECO_PATCHES) {
 # NETS TO ROUTE
 # A changed net that runs on M2 to M4 alone loses its wires and is routed
 # again. A net that reaches M5 or above keeps its wires, so that the masks
-# above M4 stay: it gains a branch to each new pin, and where it loses a pin,
-# the wires that land on that pin are cut back (trim, with the pin's box).
+# above M4 stay, and gains a branch to each new pin. It must lose no pin,
+# since its old wires would still reach that pin.
 set channel [open $out/${stage}_route.tsv w]
+set failed 0
 foreach {name net} $::touched {
   set added_pins [lmap entry $::added {expr {[lindex $entry 0] eq $name ? [join [lrange $entry 1 2] /] : [continue]}}]
   if {[upper_layers $net]} {
+    foreach entry $::removed {
+      if {[lindex $entry 0] eq $name} {
+        puts "flow: ERROR eco_patch $name runs above M4 and loses [join [lrange $entry 1 2] /]"
+        set failed 1
+      }
+    }
     puts $channel [join [list $name branch {*}$added_pins] "\t"]
     if {[dict exists $::anchors $name]} {
       puts $channel [join [list $name anchor [dict get $::anchors $name]] "\t"]
-    }
-    foreach entry $::removed {
-      if {[lindex $entry 0] eq $name} {
-        puts $channel [join [list $name trim [join [lrange $entry 1 2] /] {*}[lrange $entry 3 6]] "\t"]
-      }
     }
   } else {
     set wire [$net getWire]
@@ -147,6 +146,9 @@ foreach {name net} $::touched {
   }
 }
 close $channel
+if {$failed} {
+  exit 1
+}
 write_def $out/${stage}_patched.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $out/${stage}_patched.v
 

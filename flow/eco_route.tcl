@@ -17,7 +17,6 @@ set block [ord::get_db_block]
 
 set full {}
 set branch [dict create]
-set trims [dict create]
 set anchors [dict create]
 set channel [open $out/${stage}_route.tsv]
 while {[gets $channel line] >= 0} {
@@ -29,38 +28,13 @@ while {[gets $channel line] >= 0} {
     dict set branch $name [lrange $fields 2 end]
   } elseif {$kind eq "anchor"} {
     dict set anchors $name [lindex $fields 2]
-  } elseif {$kind eq "trim"} {
-    dict lappend trims $name [lrange $fields 3 6]
   }
 }
 close $channel
 
 # HELD WIRES
 # Vias of the signal nets are the technology's own, whose shapes are centred
-# on the via's origin. Where a net that runs above M4 has lost a pin, its vias
-# centred on the pin and its M1 wires over the pin are cut away, here and in
-# the splice alike.
-proc trimmed {net shape} {
-  set name [$net getName]
-  if {![dict exists $::trims $name]} {
-    return 0
-  }
-  foreach box [dict get $::trims $name] {
-    lassign $box x1 y1 x2 y2
-    if {[$shape isVia]} {
-      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-        return 1
-      }
-    } elseif {[[$shape getTechLayer] getName] eq "M1" && [$shape xMin] < $x2 && [$shape xMax] > $x1 \
-      && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# on the via's origin.
 proc hold_wires {net {owner ""}} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -75,9 +49,6 @@ proc hold_wires {net {owner ""}} {
   set count 0
   $iterator begin $wire
   while {[$iterator next $shape]} {
-    if {[trimmed $net $shape]} {
-      continue
-    }
     if {[$shape isVia]} {
       set via [$shape getTechVia]
       if {$via eq "NULL"} {

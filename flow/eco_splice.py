@@ -1,8 +1,7 @@
 """Splices the wires routed in the scratch session into the patched DEF.
 
 Nets routed in full take the new wires. Nets that run above M4 keep their
-wires, lose the vias and M1 wires over a pin they no longer have, and gain
-the new branch. Any new wire above M4 fails the splice.
+wires and gain the new branch. Any new wire above M4 fails the splice.
 """
 import argparse
 import re
@@ -44,31 +43,6 @@ def statement_layers(statement):
     return layers
 
 
-def trimmed(statement, boxes):
-    tokens = statement.split()
-    coordinates = re.findall(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)', statement)
-    if not coordinates:
-        return False
-    x, y = coordinates[0]
-    if x == '*' or y == '*':
-        return False
-    x, y = int(x), int(y)
-    via = [token for token in tokens if token.startswith('VIA')]
-    for x1, y1, x2, y2 in boxes:
-        if via and len(coordinates) == 1 and 'RECT' not in tokens:
-            if x1 <= x <= x2 and y1 <= y <= y2:
-                return True
-        if tokens[0] == 'M1':
-            xs = [x]
-            ys = [y]
-            for cx, cy in coordinates[1:]:
-                xs.append(xs[-1] if cx == '*' else int(cx))
-                ys.append(ys[-1] if cy == '*' else int(cy))
-            if min(xs) <= x2 and max(xs) >= x1 and min(ys) <= y2 and max(ys) >= y1:
-                return True
-    return False
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('patched')
@@ -79,7 +53,6 @@ def main():
 
     full = []
     branch = []
-    trims = {}
     with open(args.plan) as plan:
         for line in plan:
             fields = line.rstrip('\n').split('\t')
@@ -87,8 +60,6 @@ def main():
                 full.append(fields[0])
             elif fields[1] == 'branch' and len(fields) > 2:
                 branch.append(fields[0])
-            elif fields[1] == 'trim':
-                trims.setdefault(fields[0], []).append(tuple(int(value) for value in fields[3:7]))
 
     routes_text = open(args.routes).read()
     start, end = nets_section(routes_text)
@@ -102,36 +73,28 @@ def main():
 
     failed = False
     replacements = []
-    counts = {'full': 0, 'branch': 0, 'trimmed': 0}
-    for name in full + branch + [net for net in trims if net not in branch]:
+    counts = {'full': 0, 'branch': 0}
+    for name in full + branch:
         if name not in found:
             print(f'splice: FAIL {name} is not in the patched DEF')
             failed = True
             continue
         begin, finish = found[name]
-        head, statements = split_routing(section[begin:finish - 1])
-        kept = []
-        for statement in statements:
-            if name in trims and trimmed(statement, trims[name]):
-                counts['trimmed'] += 1
-                continue
-            kept.append(statement)
-        new = []
-        if name in full or name in branch:
-            if name not in routes:
-                print(f'splice: FAIL {name} has no route in the scratch session')
+        head, kept = split_routing(section[begin:finish - 1])
+        if name not in routes:
+            print(f'splice: FAIL {name} has no route in the scratch session')
+            failed = True
+            continue
+        route_begin, route_end = routes[name]
+        _, new = split_routing(routes_section[route_begin:route_end - 1])
+        if not new:
+            print(f'splice: FAIL {name} was not routed')
+            failed = True
+        for statement in new:
+            if any(UPPER.match(layer) for layer in statement_layers(statement)):
+                print(f'splice: FAIL {name} has a new wire above M4: {statement}')
                 failed = True
-                continue
-            route_begin, route_end = routes[name]
-            _, new = split_routing(routes_section[route_begin:route_end - 1])
-            if not new:
-                print(f'splice: FAIL {name} was not routed')
-                failed = True
-            for statement in new:
-                if any(UPPER.match(layer) for layer in statement_layers(statement)):
-                    print(f'splice: FAIL {name} has a new wire above M4: {statement}')
-                    failed = True
-            counts['full' if name in full else 'branch'] += 1
+        counts['full' if name in full else 'branch'] += 1
         if name in full and kept:
             print(f'splice: FAIL {name} still has old wires')
             failed = True
@@ -145,8 +108,7 @@ def main():
         section = section[:begin] + body + section[finish:]
     with open(args.output, 'w') as output:
         output.write(patched_text[:start] + section + patched_text[end:])
-    print(f"splice: {counts['full']} nets routed in full, {counts['branch']} branches, "
-          f"{counts['trimmed']} wire statements cut at lost pins")
+    print(f"splice: {counts['full']} nets routed in full, {counts['branch']} branches")
     if failed:
         sys.exit(1)
 
