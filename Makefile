@@ -486,10 +486,11 @@ EQ_NETLIST   ?= $(BUILD)/3_1_gpl.v
 EQ_SYNTH     ?= $(BUILD)
 EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_WORK      ?= $(dir $(EQ_NETLIST))equiv
+EQ_RENAME    ?=
 equiv: $(BUILD)/3_1_gpl.odb
 	EQ_WORK=$(EQ_WORK) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(EQ_SYNTH)/1_synth.stages EQ_TOP=$(DESIGN) \
 	EQ_PARAMETERS="HIDDEN=$(HIDDEN)" EQ_SOURCES="$(EQ_RTL_FILES)" EQ_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
-	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" \
+	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" EQ_RENAME=$(EQ_RENAME) \
 	EQ_BUDGET=900 EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
 
 # SIGN-OFF
@@ -516,15 +517,17 @@ signoff-checks:
 # these draws and by the full sign-off run's draw, where that run has been made.
 DRC_SEEDS ?= 1 2 3 4 5 6
 DRC_JOBS  ?= 3
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+DRC_CHANGED ?=
 drc-seeds: $(FINAL).gds
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/$(DESIGN).toml --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff_drc/seed$$seed \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff_drc/seed$$seed \
 	    > build/signoff_drc_seed$$seed.log 2>&1 || status=1; \
 	  grep -h "^SIGNOFF\|drc " build/signoff_drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
 	  grep -q "^PASS  drc" build/signoff_drc_seed$$seed.log || status=1; \
 	done; \
-	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL).def $(wildcard build/signoff/$(DESIGN)/drc) \
+	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL).def $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(wildcard build/signoff/$(DESIGN)/drc) \
 	  $(foreach seed,$(DRC_SEEDS),build/signoff_drc/seed$(seed)/drc) || status=1; \
 	exit $$status
 
@@ -744,7 +747,7 @@ survivor-proofs:
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
 BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
-BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)"
+BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco
 ECO_BUILD   := build/$(DESIGN)_eco
 ECO_STAGE   := 7_1_metal
 ECO_PATCHES := eco/station_mask.tcl
@@ -753,7 +756,7 @@ ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_ENV      = ECO_BASE=$(BASE_BUILD)/6_1_eco ECO_STAGE=$(ECO_STAGE) ECO_BUILD=$(ECO_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
                BUILD=$(BASE_BUILD)
 RELEASE      = $(BASE_MAKE) FINAL=$(ECO_FINAL) SPARES_USED="--used $(ECO_FINAL)_spares_used.txt" \
-               EQ_SYNTH=$(BUILD) EQ_RTL_FILES="$(RTL_FILES)"
+               EQ_SYNTH=$(BUILD) EQ_RTL_FILES="$(RTL_FILES)" EQ_RENAME=eco/station_mask_registers.tsv
 FINAL_LAYOUT_RELEASE = EQ_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(BASE_BUILD)/scan_chains_tree.tsv \
                XCHECK_NETLIST=$(ECO_FINAL).v VT_LAYOUT=$(ECO_FINAL).def GDS_LAYOUT=$(ECO_FINAL).gds
 .PHONY: base eco-metal release-handoff signoff-checks
@@ -792,6 +795,33 @@ eco-metal: $(ECO_FINAL).odb
 
 release-handoff: eco-metal synth
 	$(RELEASE) $(ECO_FINAL).gds handoff
+
+# Timing of the base and the changed layout, at each corner and in each mode
+# in a session of its own, with the worst slack through the patch's spares
+ECO_TIMING := $(ECO_BUILD)/timing
+.PHONY: eco-timing
+eco-timing: THREADS = 2
+eco-timing: eco-metal
+	@mkdir -p $(ECO_TIMING)
+	@for layout in base eco; do for corner in slow typical fast; do for mode in func shift; do \
+	  echo "$$layout $$corner $$mode"; done; done; done | xargs -P 6 -L 1 sh -c ' \
+	  database=$(BASE_BUILD)/6_1_eco; spares=; if [ $$0 = eco ]; then database=$(ECO_FINAL); spares=$(ECO_FINAL)_spares_used.txt; fi; \
+	  sdc=$(SDC_FUNC); if [ $$2 = shift ]; then sdc=$(SDC_SHIFT); fi; \
+	  BUILD=$(BASE_BUILD) TIMING_LABEL=$$0 TIMING_CORNER=$$1 TIMING_MODE=$$2 TIMING_OUT=$(ECO_TIMING) TIMING_DB=$$database \
+	  TIMING_SPARES=$$spares TIMING_SDC=$$sdc $(PNR_RUN) -log $(ECO_TIMING)/$$0_$$1_$$2.log flow/eco_timing.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(ECO_TIMING)/$$0_$$1_$$2.log; exit 1; }'
+	@grep -h "^flow: eco_timing" $(ECO_TIMING)/*.log | sort
+
+# The delivered views of the changed layout, into views/
+.PHONY: release-views
+release-views: release-handoff
+	$(RELEASE) views
+
+# Sign-off's DRC on more draws of windows of the changed layout, and the
+# windows that hold its changed wires
+.PHONY: release-drc-seeds
+release-drc-seeds: eco-metal synth
+	$(RELEASE) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml DRC_CHANGED=$(BASE_BUILD)/6_1_eco.def drc-seeds
 
 # One own check on the changed layout, as make signoff runs it (release-own-equiv)
 release-own-%: eco-metal synth
