@@ -500,7 +500,8 @@ equiv: $(BUILD)/3_1_gpl.odb
 SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
-                check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad
+                check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
+                check-open-points check-open-points-bad
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
                 GDS_LAYOUT=$(FINAL).gds
 
@@ -605,6 +606,26 @@ check-spares-bad: $(FINAL).odb
 	@grep "^spares: FAIL" $(OWN_CHECKS)/spares_bad.log
 	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/spares_bad.log || { echo "missed: $$finding"; exit 1; }; done \
 	  < tests/cases/spares_bad/expected.txt
+
+# Registers that sign-off's equivalence check left undecided, each proved on
+# every value of its cone's leaves against the synthesized netlist, and a
+# damaged copy of the final netlist that must fail
+OPEN_POINTS ?= build/signoff/$(DESIGN)/equiv/points.txt
+OPEN_POINTS_CHECK = python3 flow/check_open_points.py --points $(OPEN_POINTS) --libs $(LVT_LIBS) $(SLVT_LIBS) \
+                    $(if $(EQ_RENAME),--rename $(EQ_RENAME))
+.PHONY: check-open-points check-open-points-bad
+check-open-points:
+	$(OPEN_POINTS_CHECK) $(FINAL).v $(EQ_SYNTH)/1_synth.v
+
+check-open-points-bad:
+	@mkdir -p $(OWN_CHECKS)/open_points_bad
+	@test -s $(OPEN_POINTS) || { echo "check-open-points-bad: no undecided register in $(OPEN_POINTS)"; exit 1; }
+	echo $(LVT_LIBS) $(SLVT_LIBS) > $(OWN_CHECKS)/open_points_bad/libraries.txt
+	python3 tests/cases/open_points_bad/damage.py $(FINAL).v $(OWN_CHECKS)/open_points_bad/libraries.txt $(OPEN_POINTS) \
+	  $(OWN_CHECKS)/open_points_bad/final.v
+	! $(OPEN_POINTS_CHECK) $(OWN_CHECKS)/open_points_bad/final.v $(EQ_SYNTH)/1_synth.v > $(OWN_CHECKS)/open_points_bad/check.log
+	@grep -m3 "FAIL" $(OWN_CHECKS)/open_points_bad/check.log
+	@grep -q "points: FAIL .* differs" $(OWN_CHECKS)/open_points_bad/check.log
 
 # SPARE CELL ECO TRIAL
 # A functionally neutral metal-only change on a copy of the final layout: two
