@@ -7,13 +7,13 @@ tmc_top,bench_traffic_start_ns,13676
 tmc_top,cell_area_um2,7981.09
 tmc_top,core_area_um2,24520.9
 tmc_top,die_area_um2,25376.5
-tmc_top,excepted_endpoints,2138
+tmc_top,excepted_endpoints,2146
 tmc_top,exceptions,16
-tmc_top,hold_slack_ns,0.007502
+tmc_top,hold_slack_ns,0.007363
 tmc_top,max_delays_ns,1
 tmc_top,period_ns,1
-tmc_top,power_mw,74.7791
-tmc_top,setup_slack_ns,0.049274
-tmc_top,synth_cells,38764
-tmc_top,timed_endpoints,50524
-tmc_top,wire_length_um,344562
+tmc_top,power_mw,74.7819
+tmc_top,setup_slack_ns,0.04931
+tmc_top,synth_cells,39169
+tmc_top,timed_endpoints,50532
+tmc_top,wire_length_um,347210
