@@ -181,6 +181,44 @@ Every standard cell has a spare of each type within 30 um, and every cell of the
 - Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
 - The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``STATION_MASK`` at 0x0024 (core domain, read and write, reset 0), whose bit s takes muon station s out of the correlation; a write is refused with ERROR while run is set in the core or an event is in flight (interface specification, section Register map).
+``INFO`` reads version 2 in bits 31:24 (0x02081206 at ``HIDDEN`` 6, against 0x01081206 in release 1.1), so software can tell the parts apart.
+Nothing else at the ports changes: the same pins, the same port timing budgets and the same abstract.
+
+The change is built in metal alone on the spare cells of release 1.1, so the two parts share every cell, filler, tap and clock tree, and the masks from the substrate up to V0 and M1.
+The masks that differ are V1, M2, V2, M3, V3 and M4; V4, M5, V5, M6, V6 and M7, the supply straps among them, are those of release 1.1, and sign-off's frozen check holds them.
+
+=============  ==================================  ===============================================
+layer          release 1.2 against release 1.1      shapes removed, added (run ``release_1_2``)
+=============  ==================================  ===============================================
+M1             same                                 0, 0
+V1 to M4       changed on 122 nets                  see the record of the change
+V4 to M7       same                                 0, 0
+=============  ==================================  ===============================================
+
+The change takes 55 of the 856 spares, in 16 groups (the specification lists them, section Changes after RTL freeze), and 801 are left.
+The spares that are left no longer meet the bound of 30 um in every place, because the change took the nearest gates of their kinds around the configuration bridge, the AHB slave, the event control and the stub ports:
+
+===========  ======  ===========================  ===========  ======  ===========================
+type         left    worst distance (um)          type         left    worst distance (um)
+===========  ======  ===========================  ===========  ======  ===========================
+SDFHx1       76      26.8                         AO21x1       34      51.1
+INVx1        80      27.4                         AO22x1       33      45.9
+INVx2        40      29.0                         AND2x2       32      51.3
+NAND2x1      76      43.9                         OR2x2        36      44.5
+NOR2x1       75      44.1                         XOR2x2       39      27.6
+AOI21x1      38      44.0                         XNOR2x2      40      26.8
+OAI21x1      38      43.9                         BUFx4        32      46.6
+AOI22x1      40      27.1                         SDFHx1 hclk  16      20.0 (east zone)
+OAI22x1      36      36.5                         TIELOx1      40
+===========  ======  ===========================  ===========  ======  ===========================
+
+``tmc_top_spares.tsv`` of the release 1.2 hand-off lists only the spares that are left.
+A further change on release 1.2 starts from its own layout, with the spares in use named in ``build/tmc_top_eco/7_1_metal_spares_used.txt``.
+
 SRAMs
 -----
 

@@ -785,34 +785,37 @@ Names, clocks and scan
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-A later functional change is an ECO on the routed database of this release, with the RTL change as a patch that make applies to a copy.
+A later functional change is an ECO on the routed database of this release.
+The masks are a large share of a part's cost, so the change keeps to the fewest layers it can: its wires and vias lie on M4 and below, and V4 to M7 (the grid straps among them) stay as they are.
 
-1. The patched RTL is synthesized, and the changed cones are mapped by hand onto spare types of the groups nearest to the logic they join. No tool computes the patch.
-2. For each spare that is used, its inputs are disconnected from the tie net and connected to the patch's nets, and its output to its new net. A pin of existing logic that the patch drives anew is disconnected from its old net. A spare flop keeps its clock leaf and its place in its chain, and only its ``D`` and its output change. The keep (``dont_touch``) of each used spare and of its group's tie net is lifted for the edit and set again afterwards, because the database refuses any change of a kept cell's or net's pins.
-3. No cell is added, removed, moved or resized. Hold misses of the patch are mended with spare buffers and inverter pairs, and never with new cells.
-4. Every instance is locked while the routers run, and the nets whose pins changed (the tie nets that lost loads included) lose their wiring (``odb::dbWire_destroy``) between an incremental global route (``global_route -start_incremental`` and ``-end_incremental``) and a detailed route. The router may move other wires too, so every layer from V1 up can change. Each instance then gets back its placement status of the release, so that the layout's components equal the release's.
-5. The database is extracted, and each corner is timed on the written parasitics in a session of its own. The block's views are written again.
-6. The spare census runs with the list of spares that the patch took (``flow/check_spares.py --used``). They keep their places and sizes, and a flop its clock leaf and chain, but they leave the tie and output rules and the distance bound, which is measured on the spares that are left.
+1. The changed RTL is synthesized, and the changed cones are mapped by hand onto spare types of the groups nearest to the logic they join, in a patch script that names each spare and each pin it moves (``eco/``). No tool computes the patch. A random-pattern comparison of the patched netlist with the synthesized one is a quick check while the patch is written, and the proof comes later.
+2. For each spare that is used, its inputs leave the tie net for the patch's nets, and its output gets its new net. A spare flop keeps its clock leaf and its place in its chain, and only its ``D`` and the loads of its output change. The keep (``dont_touch``) of each used spare and net is lifted for the edit and set again afterwards, because the database refuses any change of a kept cell's or net's pins.
+3. A gate is inserted where the nets it joins run on M4 and below. A net of the release that reaches M5 or above may gain pins but lose none, because its old wires would still reach a pin that it lost. The patch stage fails on such a net.
+4. No cell is added, removed, moved or resized. Hold misses of the patch are mended with spare buffers and inverter pairs, and never with new cells.
+5. The patched layout is written as DEF and read into a scratch session, in which every net that the patch leaves alone is held: its wires become special wires, which the routers keep. Nets of the patch that ran on M4 and below lose their wires and are routed again in full. A net that runs above M4 keeps its wires as held wires of its own, and the router adds a branch from them (or from an old pin that the patch names) to each new pin. Global and detailed route run on M2 to M4 alone.
+6. The new wires are spliced into the patched DEF, and the spliced layout is read whole. Where a new wire came too close to a held one that the scratch session saw only as a special wire, the router mends it with every wire loaded. It then counts the violations that are left (none may be), and ``check_antennas`` runs. ``flow/check_upper_layers.py`` compares every wire and via above M4, and the special nets, with the release, and fails on any difference.
+7. The layout is extracted, and each corner and mode is timed on its own parasitics in a session of its own, with the worst slack through the outputs of the spares in use (``make eco-timing``). The block's views are written again.
+8. The spare census runs with the list of spares that the patch took (``flow/check_spares.py --used``). They keep their places and sizes, and a flop its clock leaf and chain, but they leave the tie and output rules. The distance bound is held by the spares of the base layers, used or not, and the distances to the spares that are left are reported beside it.
 
-The ECO gets a sign-off configuration of its own, with the same limits, its own targets and a frozen table that compares its layout with this release (``signoff help logic``, section frozen):
+The ECO gets a sign-off configuration of its own, with the same limits (``signoff/tmc_top.common.toml`` holds what both configurations share), its own targets and a frozen table that compares its layout with this release (``signoff help logic``, section frozen):
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/tmc_top/6_1_eco.def"   # release 1.1, rebuilt from its commit
+   start = "build/tmc_top_1_1/6_1_eco.def"   # release 1.1, rebuilt from its RTL
    keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-   reason = "metal-only change on the spare cells of release 1.1"
+   layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
 
 ``base_layers`` holds every cell and filler at its place and size, so that only the metal may change, and ``clock_tree`` holds the trees' cells, places and sinks, which the spare flops already are.
-``logic`` and ``netlist`` are not kept, because the function changes, and ``files.synth`` is the netlist of the patched RTL, against which the ECO's layout is proved.
+``layers`` holds the masks above M4.
+``logic`` and ``netlist`` are not kept, because the function changes, and ``files.synth`` is the netlist of the changed RTL, against which the ECO's layout is proved.
 No ``except`` entry is needed, since no cell is added, removed, resized or moved.
 A patch that needs one is not a metal-only change.
 
-The method was tried on a copy of this release with a change that keeps the function, so that it is proved against the release's own netlist (``make spare-eco-trial``, run ``spare_eco_trial``).
-Two spare inverters of group 33 were put ahead of one load of a winner register's output, 6.9 um away.
-The router changed the four nets whose pins changed and nothing else, on V1 to M4, with no violation and 3.6 um more wire.
-The spare census with the two in use, and sign-off's frozen table above, its equivalence and its routing check passed, and the frozen check failed on a copy with one spare moved by a site.
-No spare flop was used in the trial.
+The method was first tried on a copy of this release with a change that keeps the function, so that it is proved against the release's own netlist (``make spare-eco-trial``, run ``spare_eco_trial``).
+Two spare inverters of group 33 were put ahead of one load of a winner register's output, 6.9 um away, and routed by the incremental global and detailed route of the whole database.
+That route changed the four nets whose pins changed and nothing else, on V1 to M4, with no violation and 3.6 um more wire.
+On the larger change of release 1.2 the same route gave the new nets wires on M5 to M7 and moved wires of 52 nets above M4, which is why a change is routed in a scratch session with every other wire held.
 
 Changes after RTL freeze
 ------------------------
@@ -821,6 +824,24 @@ Release 1.2 adds ``STATION_MASK`` (see Station mask) after the RTL freeze.
 The specification changed because the operators must be able to take a station out of the correlation while the trigger runs, and the RTL change follows from it.
 It is built in metal only, on the spare cells of release 1.1, by the method of section Metal-only change.
 ``INFO`` reads version 2 in a part of release 1.2, so that software can tell it from a part of release 1.1.
+
+The base layers are those of release 1.1, rebuilt by ``make base`` from the RTL of release 1.1, whose five changed files are kept in ``eco/rtl_1_1``, so the base needs no history of the repository.
+``eco/station_mask.tcl`` then takes 55 spares of 16 groups (4 SDFHx1, 8 BUFx4, 8 AND2x2, 7 AO22x1, 6 AO21x1, 5 NOR2x1, 4 NAND2x1, 4 OAI22x1, 4 OR2x2, 2 AOI21x1, 2 OAI21x1 and 1 XOR2x2):
+
+==========================  ==============================  =============================================================
+part                        groups                          function
+==========================  ==============================  =============================================================
+mask register               30, 31, 33, 34 (one flop each)  bit N of ``STATION_MASK``: the write data or the held bit, cleared by a core reset
+decode and write            29                              a core register access at 0x24 in ``ST_DECODE``, the write taken with run clear and no event in flight, and the error of a refused write
+register read               30, 31, 33, 34                  the mask bits into ``ack_rdata[3:0]`` in a mask read
+repeaters                   18, 21, 22, 25, 30, 31, 33, 34  a BUFx4 beside each mask flop and one half way, for the 140 to 240 um to the stations
+stub ports                  7, 10, 13, 16                   valid and start of each station ANDed with its bit's inverse ahead of the port registers
+start errors                12, 13, 15 and one pin moved    the missing start of a masked station not counted
+AHB slave                   32, 33                          a word transfer to 0x0024 taken as a core access, not refused
+``INFO``                    34                              version 2 in bits 31:24
+==========================  ==============================  =============================================================
+
+The registers that the four spare flops now hold are listed in ``eco/station_mask_registers.tsv``, so that the proof of the final netlist pairs them with the registers of the RTL.
 
 Trimmed stack
 -------------
@@ -893,7 +914,7 @@ Verification
 The testbench ``tb/tmc_tb.sv`` (top ``tmc_tb``) drives the ports of ``tmc_top`` and checks them against the reference model's files in ``tests/cases/`` and against the rules of this specification and of the interface specification.
 It holds the design once, as ``dut``, with its default parameters, and sees only its ports.
 Each run is chosen by ``+test=NAME``, and every run ends with ``BENCH PASS`` or ``BENCH FAIL``.
-``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all thirteen runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
+``tests/bench.f`` lists the files for both Verilator and the simulator, and ``tests/run_bench.sh [verilator|simulator]`` builds the bench and runs all twelve runs, taking the simulator's command from ``SIMULATOR_COMMAND`` (see ``tools/``).
 
 Stimulus and checks
 ~~~~~~~~~~~~~~~~~~~
@@ -924,8 +945,7 @@ run               case      what it checks
 ``large``         large     pair scores beyond 16 and 17 bits, positive and negative (DR-01)
 ``ties``          ties      64 events of twin tracks, equal but for the rank word, so that every stub is won on an equal score; every stored-score bit of every winner entry decides some output frame
 ``station_mask``  mask      ``INFO`` version 2; ``STATION_MASK`` reads 0 after reset and after the configuration load, keeps bits 3:0 of a write, refuses other sizes and alignments, and is left alone by lookup and weight writes with the same address bits 5:2; 40 lone writes and 80 lone reads, and 40 lone writes refused while run is set, held to the wait states of the interface specification; each segment under its own mask, with a write refused in its first event while running and in its last event with run clear, the mask read back after each, and the frames and the four counters after every segment; ``hresetn`` leaves the mask, a core reset clears it and refuses every access to it while it lasts, and the first segment replayed after that reset, with no mask written, gives its own frames and counters
-``mask_review``   mask      ``STATION_MASK`` written right behind ``CTRL`` writes that set and clear run; run cleared and the mask written at once around a start, swept over 14 offsets, with the old mask and reads of it in every event that slips in; one-cycle core resets swept over a mask write with run set and clear, and a mask write at the third hclk edge after a core reset; ``hresetn`` swept over a mask write with run set and clear, each followed in the first cycle by a read of the mask; a mask write in the first cycle after ``hresetn`` cut a weight half write
-``mask_landing``  none      a word with valid and start on every station in every cycle with run clear, across eight mask writes, after each of which ``STRAY`` and ``SOF_ERRORS`` must have moved alike (design review R3-1)
+``mask_review``   mask      ``STATION_MASK`` written right behind ``CTRL`` writes that set and clear run; run cleared and the mask written at once around a start, swept over 14 offsets, with the old mask and reads of it in every event that slips in; one-cycle core resets swept over a mask write with run set and clear, and a mask write at the third hclk edge after a core reset; ``hresetn`` swept over a mask write with run set and clear, each followed in the first cycle by a read of the mask; a mask write in the first cycle after ``hresetn`` cut a weight half write; then a word with valid and start on every station in every cycle with run clear, across eight mask writes, after each of which ``STRAY`` and ``SOF_ERRORS`` must have moved alike (design review R3-1)
 ================  ========  =====================================================================================================
 
 ``workload`` prints ``FIGURE event_interval_cycles`` (the largest interval between consecutive ``cand_sof``) and ``FIGURE pairs_per_event`` (the smallest count of valid pairs over the checked events, from ``pairs.hex``).
@@ -976,9 +996,9 @@ total                             11.2
 ================  ==============  =================
 
 The ``station_mask`` run, added in release 1.2, takes 35 us of simulated time and 0.74 s of Verilator CPU, and all eleven runs took 9.3 s together.
-The review of the station mask (design review, R3-1 to R3-5) added ``mask_review`` and ``mask_landing``.
+The review of the station mask (design review, R3-1 to R3-5) added ``mask_review``, whose last part is the landing test of R3-1 (sign-off takes at most twelve runs, so the two parts are one run).
 Both pass in Verilator and in the simulator.
-``mask_landing`` failed on the first RTL of release 1.2, which counted the word in the cycle in which a mask write lands with two values of the mask (R3-1), and passes since the start is gated at the port register with the valid.
+The landing test failed on the first RTL of release 1.2, which counted the word in the cycle in which a mask write lands with two values of the mask (R3-1), and passes since the start is gated at the port register with the valid.
 
 Sign-off's run of the same bench (run ``signoff_scan_order``) passed all ten runs.
 Line coverage of the RTL over the ten runs is 99.6% (704 of 707 lines) and branch coverage 98.8% (243 of 246).
