@@ -208,7 +208,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--tech", required=True)
     parser.add_argument("--tracks", required=True)
-    parser.add_argument("--signoff", default="signoff/tmc_top.toml")
+    parser.add_argument("--signoff", default="signoff/tmc_top.common.toml")
     arguments = parser.parse_args()
 
     # INPUTS

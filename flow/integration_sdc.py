@@ -16,16 +16,15 @@ OCV = 0.05                           # early and late, on cells and nets
 
 
 def load_limits(path):
-    # The configuration's own entries follow those of the file that it includes.
+    # The entries of an included file, and of the files it includes, come
+    # ahead of the configuration's own.
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
     entries = {"clock": [], "port": []}
     included = config.get("include")
     if included:
-        with open(included, "rb") as handle:
-            limits = tomllib.load(handle)
-        for kind in entries:
-            entries[kind] += limits.get("timing", {}).get(kind, [])
+        for kind, values in load_limits(included).items():
+            entries[kind] += values
     for kind in entries:
         entries[kind] += config.get("timing", {}).get(kind, [])
     return entries
@@ -45,7 +44,7 @@ def port_clock(port):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", default="signoff/tmc_top.toml")
+    parser.add_argument("--signoff", default="signoff/tmc_top.common.toml")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--design", default="tmc_top")
     parser.add_argument("--clocks", required=True)
