@@ -132,3 +132,49 @@ together                    167
 It judges no rule; each verdict above is sign-off's own.
 Given a folder without clips it printed ``drc windows: FAIL no window clips in /tmp/nonexist`` and exited 1.
 The other 89 windows of that layout were not checked by the deck. That layout was replaced by the release layout, whose draws are above.
+
+Release 1.2
+-----------
+
+On the layout of release 1.2 (run ``release_1_2``, the same layout as ``eco_station_mask``) the default draw of a sign-off run and draws with ``--seed`` 1 and 2 (``make release-drc-seeds``, each about 25 minutes beside other runs) found no violation, and together checked 118 of the 256 windows.
+``flow/drc_windows.py --changed`` lists the windows that hold a wire or via that differs from release 1.1: 90 windows, of which these draws checked 55.
+A third draw was stopped unfinished and is not counted.
+The 35 windows with changed wires that no draw checked:
+
+::
+
+   x 258.9 to 268.8 um, y 0.0 to 10.0 um
+   x 268.8 to 278.8 um, y 0.0 to 10.0 um
+   x 288.7 to 298.7 um, y 0.0 to 10.0 um
+   x 308.6 to 318.6 um, y 0.0 to 10.0 um
+   x 258.9 to 268.8 um, y 10.0 to 19.9 um
+   x 308.6 to 318.6 um, y 10.0 to 19.9 um
+   x 219.0 to 229.0 um, y 19.9 to 29.9 um
+   x 229.0 to 239.0 um, y 19.9 to 29.9 um
+   x 268.8 to 278.8 um, y 19.9 to 29.9 um
+   x 99.6 to 109.5 um, y 29.9 to 39.8 um
+   x 159.3 to 169.3 um, y 29.9 to 39.8 um
+   x 219.0 to 229.0 um, y 29.9 to 39.8 um
+   x 229.0 to 239.0 um, y 29.9 to 39.8 um
+   x 268.8 to 278.8 um, y 29.9 to 39.8 um
+   x 79.7 to 89.6 um, y 39.8 to 49.8 um
+   x 119.5 to 129.4 um, y 39.8 to 49.8 um
+   x 139.4 to 149.3 um, y 39.8 to 49.8 um
+   x 159.3 to 169.3 um, y 39.8 to 49.8 um
+   x 229.0 to 239.0 um, y 39.8 to 49.8 um
+   x 239.0 to 248.9 um, y 39.8 to 49.8 um
+   x 159.3 to 169.3 um, y 49.8 to 59.7 um
+   x 169.3 to 179.2 um, y 49.8 to 59.7 um
+   x 229.0 to 239.0 um, y 49.8 to 59.7 um
+   x 258.9 to 268.8 um, y 49.8 to 59.7 um
+   x 268.8 to 278.8 um, y 49.8 to 59.7 um
+   x 59.7 to 69.7 um, y 59.7 to 69.7 um
+   x 119.5 to 129.4 um, y 59.7 to 69.7 um
+   x 139.4 to 149.3 um, y 59.7 to 69.7 um
+   x 159.3 to 169.3 um, y 59.7 to 69.7 um
+   x 169.3 to 179.2 um, y 59.7 to 69.7 um
+   x 199.1 to 209.1 um, y 59.7 to 69.7 um
+   x 209.1 to 219.0 um, y 59.7 to 69.7 um
+   x 258.9 to 268.8 um, y 59.7 to 69.7 um
+   x 109.5 to 119.5 um, y 69.7 to 79.7 um
+   x 119.5 to 129.4 um, y 69.7 to 79.7 um

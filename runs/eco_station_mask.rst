@@ -84,3 +84,10 @@ All figures in ps.
 At SS the worst functional path of the block now runs through the patch: the start error of station 2 through ``spare_g12_AO22x1_0`` into the start-error adder, 31 um from its gate.
 No path of the patch misses hold, so no spare buffer or inverter pair was spent on hold.
 Sign-off times the layout with its own derates and constraints: setup +49.3 ps at SS and hold +7.4 ps at FF, as in release 1.1 (its slack check, 42 of 42 items), so the patch's paths are not the worst there.
+
+Not checked
+-----------
+
+- The equivalence checker's own proof of the changed netlist against the RTL gives no answer; sign-off's equivalence check leaves 104 unchanged registers undecided, which ``make check-open-points`` proves (record ``release_1_2``).
+- 35 of the 90 DRC windows that hold changed wires were not drawn by any DRC run (``runs/drc_windows.rst``).
+- No hold repair was needed, so no spare buffer or inverter pair was tried for hold.

@@ -26,3 +26,7 @@ release_1_1,6_1_eco,+49.3,0,+7.5,0,0,7981.1,45966,sign-off --release all checks,
 ci_release_1_1,3_2_place,,,,,,,,CI .ci/run,release_1_1.rst,"clean clone of 8126b2a, bare environment and empty HOME: 19 passed, 0 failed, 12.8 min, with three DRC draws running beside it"
 release_1_0_rebuild,6_1_eco,+53.0,0,+2.4,0,0,7821.1,44264,sign-off --release all checks,release_1_0.rst,"make signoff on a clean clone checked out at d1cc753, bare environment, after release 1.1: SIGNOFF PASS 30 passed with --release, record 20 of 20; every own check passes; final DEF identical to that of release_1_0; 27.9 min"
 drc_seeds_release_1_1,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"26 more draws of windows on the release 1.1 layout (seeds 1-26): 0 violations in each; 207 of the 256 windows checked together with the default draw; 49 listed as unchecked"
+eco_station_mask,7_1_metal,+49.3,0,+7.4,,0,7981.1,45966,sign-off frozen electrical slack,eco_station_mask.rst,"STATION_MASK in metal only on 55 spares of release 1.1: 119 nets with new pins, 122 with changed wires on V1-M4, V4-M7 unchanged, +2648.9 um wire, 0 router violations, 0 cells added, removed, moved or resized"
+release_1_2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 966cc87, bare environment: SIGNOFF FAIL 30 passed, failed equiv (104 registers undecided, tool: row open, check-open-points proves them); record 20 of 20; base identical to release_1_1; own checks pass but eqcheck (no answer) and the integration trial at SS (0.2 ps over); 38.8 min"
+ci_release_1_2,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of 966cc87, bare environment and empty HOME: 20 passed, 0 failed, 20.7 min beside the release run"
+drc_seeds_release_1_2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw and seeds 1-2 on the release 1.2 layout: 0 violations; 118 of 256 windows; 55 of the 90 windows with changed wires checked, 35 listed unchecked"

@@ -1,0 +1,112 @@
+Release 1.2
+===========
+
+Release 1.2 of ``tmc_top`` adds ``STATION_MASK`` in metal alone, on the spare cells of release 1.1 (specification, section Changes after RTL freeze).
+Run ``release_1_2`` made it from a clean clone of commit ``966cc87``, with ``build`` linked to an empty folder under ``/var/cache`` and a bare environment (empty ``HOME``):
+
+::
+
+   git clone <repository> main && cd main && ln -sfn /var/cache/rel12b_build build
+   make THREADS=8 signoff
+
+``make signoff`` rebuilt the base layers of release 1.1 from ``eco/rtl_1_1`` and the unchanged RTL, applied ``eco/station_mask.tcl``, synthesized the RTL of release 1.2, built the hand-off views of the changed layout, ran ``signoff run signoff/tmc_top_eco.toml --release`` and then every own check on the changed layout.
+The whole target took 38.8 minutes, with a CI run and a DRC draw beside it.
+
+- The base layout's DEF and GDS came out identical, byte for byte, to those of run ``release_1_1``.
+- The changed layout's DEF, netlist and GDS came out identical to those of run ``eco_station_mask``, and the four delivered views to the committed ``views/``.
+
+A first run of the same kind at commit ``9076cc8`` gave the same layout and sign-off result, but its abstract check and integration trial failed, because the supply feed points and port budgets had moved to ``signoff/tmc_top.common.toml`` and the two scripts still read ``signoff/tmc_top.toml``; commit ``966cc87`` points them to the shared file.
+
+Sign-off
+--------
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 95 s
+   PASS  placement    4 of 4 items passed, 101 s
+   PASS  structure    7 of 7 items passed, 117 s
+   PASS  design       14 of 14 items passed, 156 s
+   PASS  bench        16 of 16 items passed, 179 s
+   PASS  grid         7 of 7 items passed, 211 s
+   PASS  coverage     3 of 3 items passed, 241 s
+   PASS  macros       15 of 15 items passed, 255 s
+   PASS  crossings    10 of 10 items passed, 351 s
+   PASS  parasitics   3 of 3 items passed, 360 s
+   PASS  electrical   13 of 13 items passed, 363 s
+   PASS  slack        42 of 42 items passed, 388 s
+   PASS  corners      11 of 11 items passed, 392 s
+   PASS  frozen       12 of 12 items passed, 480 s
+   PASS  lvs          7 of 7 items passed, 799 s
+   PASS  gatesim      24 of 24 items passed, 822 s
+   PASS  routing      6 of 6 items passed, 890 s
+   PASS  exceptions   3 of 3 items passed, 1077 s
+   PASS  constrained  19 of 19 items passed, 1077 s
+   PASS  clocks       16 of 16 items passed, 1077 s
+   PASS  sdc          21 of 21 items passed, 1079 s
+   ERROR equiv        5 of 6 items passed, 1122 s
+   PASS  power        4 of 4 items passed, 1193 s
+   PASS  drc          3 of 3 items passed, 1217 s
+   PASS  mutants      2 of 2 items passed, 1246 s
+   PASS  rtl          7 of 7 items passed, 1363 s
+   PASS  ir           2 of 2 items passed, 1385 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL tmc_top (not signed off): 30 passed; failed: equiv; not applicable: antenna, levels, faults
+
+The record check found all 20 figures within 2% of ``runs/signoff.csv``, which a ``--record`` run on the same layout had written.
+The equivalence check of the final netlist against the synthesized RTL of release 1.2 leaves 104 registers undecided: the products of nine multiply-accumulate cells and the window features of stations 0 and 3.
+That logic is unchanged, but synthesis of the new RTL built it with other gates than the netlist of release 1.1, which the change keeps, and the prover does not decide the two forms of an 8 x 8 product (a run with ``patience = 4`` took 42 minutes and left the same 104).
+``signoff/pending`` lists the item with a ``tool:`` reason; the run without ``--release`` shows it open (SIGNOFF OPEN, 29 passed), and ``--release`` admits no open item and ends SIGNOFF FAIL, so release 1.2 is not signed off by the sign-off command.
+Standing in, ``make check-open-points`` proves each of the 104 equal in both netlists on every value of its cone's leaves (12 to 17 leaves), and a copy with one AND2 of such a cone swapped for an OR2 fails it.
+Sign-off's ``rtl`` check of the final netlist against the RTL passes (642 of 36,991 compare points on 20,000 random cycles), and so does its gate-level simulation of every test on the final netlist, ``station_mask`` and ``mask_review`` among them.
+
+========================  ===================  ===================
+figure                    release 1.1          release 1.2
+========================  ===================  ===================
+setup slack, SS           +49.3 ps             +49.3 ps
+setup slack, TT and FF    +310.3, +350.4 ps    +311.6, +351.4 ps
+hold slack, FF            +7.5 ps              +7.4 ps
+hold slack, TT and SS     +14.4, +25.1 ps      +13.4, +27.0 ps
+shift setup, SS           +506.7 ps            +429.9 ps
+wire                      344,562 um           347,210 um
+power                     74.78 mW             74.78 mW
+static drop, VDD and VSS  2.34%, 1.94%         2.34%, 1.94%
+placed cells, area        45,966, 7,981.1 um2  45,966, 7,981.1 um2
+coverage, lines           99.6%, 98.8%         99.6%, 98.8%
+mutants                   28 of 30, 20 of 20   28 of 30, 20 of 20
+========================  ===================  ===================
+
+Own checks
+----------
+
+==========================  ===================================================  ===============================================================
+check                       input                                                result
+==========================  ===================================================  ===============================================================
+equivalence                 final netlist against the RTL (eqcheck)              fail, no answer in 15 minutes (INCONCLUSIVE, no relation found between the registers)
+open points                 the 104 undecided registers, final against synth     pass, each equal on every value of its leaves
+open points                 one AND2 of such a cone made an OR2                  fail, the changed cones differ
+floorplan                   floorplan and placed DEF of the base                 pass
+scan shift                  final netlist, ``scan_chains_tree.tsv``              pass, 16 chains, the four mask flops among them shifting
+scan shift                  final netlist with one chain broken                  fail
+four-state reset            RTL and final netlist                                pass, 946 core and 234 hclk samples
+four-state reset            RTL without the frame-issue reset                    fail
+SLVT share                  final DEF                                            pass, 2.67%
+GDS layers                  final GDS                                            pass, no shape above M7 in 171 cells
+abstract                    hand-off LEF                                         pass, 362 signal and 352 supply pins, 176 feed points a rail
+integration trial           hand-off views at SS, TT and FF                      fail at SS: ``ahb_out`` hold of the model 125.0 ps (``ahb_hresp``) against 136.1 ps flat, 11.0 ps with 7.8 ps of flat credit, 0.2 ps beyond the 3 ps tolerance; TT and FF pass all 28 group checks
+spare census                final DEF with the 55 spares in use                  pass, 856 spares of the base within 29.4 um; 801 left
+spare census                damaged copy                                         fail, every expected finding
+==========================  ===================================================  ===============================================================
+
+Each bad input failed as it must (floorplan, scan, reset, SLVT, GDS layers, abstract, integration trial, spares and open points).
+
+Two own checks fail and stay listed.
+The equivalence checker finds no relation between the registers of the changed netlist and the RTL, while it proves the netlist that the flow builds from the same RTL (CI).
+In the integration trial the slow model is pessimistic on the hold of ``ahb_hresp`` by 16.5 ps against flat timing (125.1 against 141.6 ps), so the group's worst differs by 3.2 ps after the credit; the model errs on the safe side, and its cause was not found in this run.
+
+CI (``.ci/run``) on a clean clone of ``966cc87`` with a bare environment passed 20 of 20 steps in 20.7 minutes beside this run (run ``ci_release_1_2``), the mask mutants among them (14 of 14 killed). Later commits change documents and run records only.

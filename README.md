@@ -2,7 +2,7 @@
 
 `tmc_top` is one sector correlator of a level-1 trigger ASIC.
 It takes the tracks and muon stubs of one 60-degree phi sector, scores all 144 track-stub pairs of an event with an INT8 network at one pair per cycle, gives each stub to its best track and sends up to 18 candidates out.
-The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 45,966 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
+The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 45,966 standard cells, 856 of them spare cells for metal-only changes (55 taken by release 1.2), and 17 SRAM macros at `HIDDEN` = 6.
 It is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff`.
 
 ![Routed layout of tmc_top](runs/tmc_top_final.png)
@@ -11,47 +11,52 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is commit `1a0f74c`, and the block is signed off.
-From a clean checkout of that commit, with `build` linked to an empty folder, `make signoff` rebuilt every stage to GDS and the hand-off views, and `signoff run signoff/tmc_top.toml --release` ended with `SIGNOFF PASS tmc_top: 30 passed` (its record check finding all 20 figures within 2% of `runs/signoff.csv`); every own check on the final layout passed as well, the spare census among them (run `release_1_1`, record `runs/release_1_1.rst`).
-The figures below are those of that run.
+Release 1.2 adds the register `STATION_MASK` (0x0024), which takes a muon station out of the correlation while the trigger runs, and reports version 2 in `INFO`; it is built in metal alone on the spare cells of release 1.1 (specification, section Changes after RTL freeze; integration notes, section Release 1.2).
+Release 1.2 is commit `966cc87` (run `release_1_2`, record `runs/release_1_2.rst`).
+From a clean checkout of that commit, with `build` linked to an empty folder, `make signoff` rebuilt the base layers of release 1.1 from their RTL (identical to those of run `release_1_1`), applied the patch, handed off the views and ran `signoff run signoff/tmc_top_eco.toml --release`: `SIGNOFF FAIL tmc_top: 30 passed; failed: equiv` (record 20 of 20 within 2%), in 38.8 minutes. The base layers came out identical to release 1.1 and the changed layout and views identical to the committed ones; every own check passed but the equivalence proof and the integration trial at SS (see Open points).
+Sign-off's equivalence check of the final netlist against the resynthesized RTL leaves 104 registers undecided (the products of nine multipliers and the window features of two stations, logic that the change does not touch but that synthesis of the new RTL built with other gates), so it stands open with a `tool:` row in `signoff/pending`, and release 1.2 is not signed off by the sign-off command. Standing in, `make check-open-points` proves each of those registers equal on every value of its cone's leaves, sign-off's check of the netlist against the RTL passes, and the simulation of every sign-off test on the final netlist passes.
 
-Release 1.1 adds spare cells to the base layers, so that a functional fix found after they are made can be built in metal alone (specification, section Spare cells):
+The change in metal (record `runs/eco_station_mask.rst`):
 
-- A stage after global placement puts down 40 groups of 21 cells (two scan flops, 18 gates of the kinds the control logic uses and a tie cell), weighted to the east zone, and 16 hclk flops beside the AHB slave: 856 cells, 1.9% of the block. Every standard cell has a spare of each type within 29.4 um, against a bound of 30 um set by the control logic's slack.
-- Gates and ties are kept from repair, the spare flops are sinks of the clock trees and links of the scan chains, and no stage after placement moves a spare. `make check-spares` counts them on the final layout and fails on a spare that is missing, resized, moved, driving logic or floating; `make handoff` lists them in `tmc_top_spares.tsv`.
-- The specification gives the metal-only method and the frozen-layout table of the sign-off configuration that a later change will use.
-- Against release 1.0 (run `release_1_0`), setup slack at SS went from +53.0 to +49.3 ps, hold at FF from +2.4 to +7.5 ps, the placed cells from 44,264 to 45,966 and the hold buffers from 3,695 to 4,200; wire length, drop and power hardly moved (record `runs/spares_release.rst`).
+- 55 of the 856 spares in 16 groups: 4 spare flops hold the mask, 43 gates decode, write, read and apply it, and 8 spare buffers drive the mask bits to the stations. No cell is added, removed, moved or resized, and the clock trees and scan chains are those of release 1.1 (sign-off's frozen check, 12 of 12 items).
+- Only V1, M2, V2, M3, V3 and M4 change (122 nets, 2,649 um more wire); V4 to M7, the supply straps among them, are those of release 1.1, which `flow/check_upper_layers.py` and sign-off's frozen check both hold. No path of the patch needed a layer above M4.
+- Against release 1.1, setup slack at SS stays +49.3 ps and hold at FF goes from +7.5 to +7.4 ps; the worst path through the patch has +35.4 ps at SS in the flow's own timing, and no hold repair was needed.
+- The LEF abstract has the same 364 pins, shapes and obstructions as release 1.1's, because the change touches no port and the abstract blocks every layer over the block; only its first line and the order of the supply pins differ. The timing models change on the stub, AHB and mask paths.
 
-Release 1.0 is commit `d1cc753` (record `runs/release_1_0.rst`), and it stays buildable from that commit, which holds its own flow, views and sign-off record; rebuilt so after release 1.1, it passed sign-off and every own check again with an identical layout (run `release_1_0_rebuild`):
+Release 1.1 is commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 is commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
 
-    git clone <repository> tmc-1.0 && cd tmc-1.0 && git checkout d1cc753
-    ln -sfn /var/cache/tmc-1.0 build && make signoff
+    git clone <repository> tmc-1.1 && cd tmc-1.1 && git checkout 1a0f74c
+    ln -sfn /var/cache/tmc-1.1 build && make signoff
+
+(and the same with `d1cc753` for release 1.0). The base layers of release 1.1 are also rebuilt by `make base` in this commit, from `eco/rtl_1_1` and the unchanged RTL, into `build/tmc_top_1_1`.
 
 RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization (52.4% at the floorplan with the spare cells).
 The block lies 8% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test; that of release 1.2 is a change of the specification.
 Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +49.3 ps at SS | `release_1_1` |
-| hold | met at every corner, 8 ps uncertainty | +7.5 ps at FF, +14.4 ps at TT, +25.1 ps at SS | `release_1_1` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_1` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +506.7 ps; every chain shifts in simulation, spare flops included | `release_1_1`, `make scan-sim` |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_1` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_1`, `tests/run_hidden.sh` |
-| size | about 50,000 instances, 17 SRAM macros | 45,966 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_1_1` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 52.4% at the floorplan, 55.4% routed | `make check-floorplan`, `release_1_1` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +49.3 ps at SS (+311.6 TT, +351.4 FF) | `release_1_2` |
+| hold | met at every corner, 8 ps uncertainty | +7.4 ps at FF, +13.4 ps at TT, +27.0 ps at SS | `release_1_2` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_2` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +429.9 ps; every chain shifts in simulation, the four mask flops included | `release_1_2`, `make scan-sim` on the final netlist |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_2` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_2`, `tests/run_hidden.sh` |
+| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist; 14 of 14 mask mutants killed | `release_1_2`, `make mask-mutants` |
+| metal-only change | no cell added, removed, moved or resized; no layer above M4 | 0, 0, 0, 0; V1 to M4 changed, V4 to M7 identical to release 1.1 | `eco_station_mask`, sign-off `frozen` |
+| size | about 50,000 instances, 17 SRAM macros | 45,966 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_1_2` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 52.4% at the floorplan, 55.4% routed | `make check-floorplan`, `release_1_2` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_1`, `make check-gds-layers` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_2`, `make check-gds-layers` |
 | Vt mix | SLVT at most 25% of instances | 2.7% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.34% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_1` |
-| power | | 74.8 mW on the workload (68.4 mW in the SRAMs) | `release_1_1` |
-| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 40 groups, 856 cells; every cell within 29.4 um of a spare of each type (bound 30 um), east zone within 20.0 um of an hclk spare flop | `release_1_1`, `make check-spares` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_1` |
-| hand-off views | usable without the database | every port group of the models within 1.6 ps of flat timing at SS, TT and FF | `make integration-trial` on the views of `spares_release` (record `runs/integration_trial.rst`) |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.34% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_2` |
+| power | | 74.8 mW on the workload (68.4 mW in the SRAMs) | `release_1_2` |
+| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 55 spares used by release 1.2 (4 flops, 43 gates, 8 buffers); 801 left, whose nearest of a kind is at most 51.3 um away (29.4 um for the 856 of release 1.1) | `eco_station_mask`, `make check-spares` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_2` |
+| hand-off views | usable without the database | every port group within 3 ps of flat timing at TT and FF; at SS the model is 0.2 ps beyond that on AHB output hold, on the safe side | `make integration-trial` in `release_1_2` |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -63,10 +68,12 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the unit testbench of the configuration bridge and its broken copies, the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, and `signoff run --only lock,design,bench,coverage,mutants`.
 
-- `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`. A stage reruns when the content of its inputs changes.
+- `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`, from the RTL of this commit. A stage reruns when the content of its inputs changes.
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
-- `make signoff`: rebuilds the block from RTL to GDS and the hand-off views, runs the sign-off command with its release bars (`SIGNOFF_FLAGS`, default `--release`) and every own check on the final layout.
+- `make signoff`: the release. It rebuilds the base layers of release 1.1 (`make base`, in `build/tmc_top_1_1`), makes the metal-only change (`make eco-metal`, in `build/tmc_top_eco`), synthesizes the RTL against which it is proved, builds the hand-off views of the changed layout (in `build/tmc_top_eco/handoff`), runs the sign-off command with `signoff/tmc_top_eco.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
+- `make eco-timing`: the base and the changed layout timed at each corner and in each mode, with the worst slack through the patch. `make release-views`, `make release-drc-seeds`, `make release-own-CHECK` (for example `release-own-check-spares`): views, DRC draws and one own check of the changed layout.
+- `make check-open-points`: each register that sign-off's equivalence check left undecided, proved on every value of its cone's leaves (`check-open-points-bad` must see a damaged copy fail).
 - `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
 - `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, about 35 minutes).
 - `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top` counts buffers by the step that added them.
@@ -87,12 +94,15 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.1 layout, with 26 further draws (`make drc-seeds`, seeds 1 to 26), all clean, 207 windows have been checked; the 49 others, 40 of them in the rows along the north and south edges, have not been checked by the deck (record `runs/drc_windows.rst`, which lists them).
+- Release 1.2 is not signed off by the sign-off command: its equivalence check stays open on 104 undecided registers (`signoff/pending`, a `tool:` row), with `make check-open-points` standing in (see Status).
+- The project's own equivalence proof of the final netlist against the RTL of release 1.2 (`make release-own-equiv`, the equivalence checker with the spare flops named as their registers) ends without an answer: it finds no relation between the registers, with hints of either synthesis and with the resets named, in 15 minutes. It passes on the netlist that the flow builds from the same RTL (CI), and sign-off's rtl check of the final netlist passes.
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.2 layout the default draw and two further draws (`make release-drc-seeds`, seeds 1 and 2) were clean and checked 118 windows; of the 90 windows that hold changed wires, 55 were checked and 35 were not (record `runs/drc_windows.rst`, which lists them).
+- The integration trial of the release 1.2 views fails at SS by 0.2 ps: the slow model reads the hold of `ahb_hresp` 16.5 ps below flat timing, so the AHB output group differs by 11.0 ps with 7.8 ps of credit, against a tolerance of 3 ps. The model errs on the safe side; the cause was not found.
 - Hold buffers of functional paths remain (3,269 on 2,104 chains ending at `D` pins in release 1.1, 2,547 on 1,666 in release 1.0): every such path crosses between two clock gate branches, whose clock paths part at the root and carry the 5% derate apart, and their number follows the leaves that the tree builder forms. A tighter skew bound and a common driver for the stage gates were tried and made it worse (records `runs/hold_scan_order.rst` and `runs/spares_release.rst`).
-- No functional change has been made with the spare cells yet. The metal-only method was tried on a copy of the release with a change that keeps the function (two spare inverters ahead of one load, `make spare-eco-trial`, record `runs/spare_eco_trial.rst`); no spare flop was taken in the trial, and the trial layout's DRC, LVS and simulations were not run.
+- The spares left after release 1.2 no longer meet the bound of 30 um everywhere: around the configuration bridge, the AHB slave and the event control the nearest AND2, AO21, AO22, OR2, NAND2, NOR2, AOI21 and OAI21 are now 43 to 51 um away (integration notes, section Release 1.2).
 - Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
 - Of the `--seed 11` probe, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour).
 - The bridge's protection against an old acknowledge after an hclk reset (R2-1) needs the internal hclk reset to last two hclk edges; the minimum `hresetn` pulse of four cycles gives that at the block's port, and the design review says so.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them. Paths through the SRAMs, power and drop rest on their typical views.
 - The timing models hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode.
-- Sign-off's RTL-to-netlist check notes that 640 of its 36,940 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only; the project's own equivalence proof of the final netlist (`make equiv`) holds `scan_en` at 0 as well, and scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
+- Sign-off's RTL-to-netlist check notes that 642 of its 36,991 compare points rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
