@@ -47,10 +47,10 @@ R2-3     medium    an overrun start at frame cycle 10 would let its tracks      
                    become slots 10 to 17 of the event in flight                  words are then stray until the next accepted start
 R2-4     medium    supply pins along whole M7 straps hide the drop along the     supply pins only at the north and south ends of the M7 straps, IR       sign-off ``ir``: 2.33% VDD, 1.94% VSS (run ``signoff_final``)
                    straps, which chip integration feeds only at their ends       sources there, stated in the integration notes
-R3-1     low       a station word with valid and start in the cycle in which a   the start is gated with the same bit as the valid at the port           ``mask_review`` (landing part), fails on the first RTL of release 1.2 (all 8 mask
-                   STATION_MASK write lands has its valid gated at the port      register, and the event controller masks only the missing-start term,  writes) and passes on the fixed RTL
-                   register with the old bit and its start error masked a cycle  so every word sees one value of the mask; built on the spares like
-                   later with the new one, so it counts in STRAY and not in      the rest of the change
+R3-1     low       a station word with valid and start in the cycle in which a   the start is gated with the same bit as the valid at the port           ``mask_review`` (landing part), fails on the first RTL
+                   STATION_MASK write lands has its valid gated at the port      register, and the event controller masks only the missing               of release 1.2 (all 8 mask writes) and passes on the
+                   register with the old bit and its start error masked a cycle  start, so every word sees one value of the mask; built on the           fixed RTL
+                   later with the new one, so it counts in STRAY and not in      spares like the rest of the change
                    SOF_ERRORS, or the reverse, which neither value gives
 R3-2     medium    a STATION_MASK write posted right behind a CTRL write, for    none needed: RUN reaches the core's synchronizer one hclk cycle ahead   ``mask_review``, holds (12 of each)
                    which the interface did not say which run the write sees      of the write's request, so a write behind setting RUN is refused and
