@@ -19,12 +19,15 @@ def read_slacks(path):
     return table
 
 
-def worst(ports):
-    timed = [(slack, crpr, port) for port, (slack, crpr) in ports.items() if slack is not None]
+def worst(ports, less_credit=False):
+    # The port of least slack; with less_credit, of least slack once its own
+    # clock reconvergence credit is taken off, since the model at the top
+    # cannot take that credit on any port.
+    timed = [(slack, crpr or 0.0, port) for port, (slack, crpr) in ports.items() if slack is not None]
     if not timed:
         return None, 0.0, None
-    slack, crpr, port = min(timed, key=lambda entry: entry[0])
-    return slack, crpr or 0.0, port
+    slack, crpr, port = min(timed, key=lambda entry: entry[0] - entry[1] if less_credit else entry[0])
+    return slack, crpr, port
 
 
 def main():
@@ -51,7 +54,9 @@ def main():
     # The worst port of each group in both views. The flat path may take a
     # clock reconvergence credit between its register and the reference
     # register of the port budget, which the model at the top cannot take,
-    # so the flat figure less that credit is the one the model must meet.
+    # so the flat figure less that credit is the one the model must meet,
+    # and the group's flat port is the one whose slack less its own credit
+    # is least (the credit differs from port to port).
     failures = []
     rows = []
     keys = sorted(views["flat"], key=lambda key: (MODES.index(key[0]), list(views["flat"]).index(key)))
@@ -59,7 +64,7 @@ def main():
         mode, group, check = key
         flat_ports = views["flat"][key]
         model_ports = views["model"].get(key, {})
-        flat_slack, credit, flat_port = worst(flat_ports)
+        flat_slack, credit, flat_port = worst(flat_ports, less_credit=True)
         model_slack, _, model_port = worst(model_ports)
         only_flat = sorted(p for p, (s, _) in flat_ports.items() if s is not None and model_ports.get(p, (None,))[0] is None)
         only_model = sorted(p for p, (s, _) in model_ports.items() if s is not None and flat_ports.get(p, (None,))[0] is None)
