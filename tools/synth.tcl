@@ -40,7 +40,17 @@ if {[llength $clock_gates] > 0} {
 }
 
 # BUILD
-synthesize -effort [setting SYNTH_EFFORT] -stages [setting SYNTH_STAGES]
+# SYNTH_LIKE names the choices of an earlier run, whose operators and
+# register polarities this run then follows where the text is the same, so
+# that the new netlist is easier to prove against that run's layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort [setting SYNTH_EFFORT] -stages [setting SYNTH_STAGES] {*}$like
+
+# The choices of this run, for a later run after a small change of the text
+report_choices > [setting SYNTH_CHOICES]
 
 # REPORTS
 report_results > $reports/synth_results.rpt

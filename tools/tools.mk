@@ -9,6 +9,10 @@ EQUIV_CMD   = eqcheck
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN    = $(SYNTH_CMD) $(SYNTH_SCRIPT)
 
+# Summary lines of a synthesis log: the size and timing estimate, and how
+# many operators followed the choices of an earlier run
+SYNTH_SUMMARY = FLOW-040\|FLOW-063
+
 # Place and route: one batch session a stage
 PNR_RUN      = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
 
