@@ -85,7 +85,9 @@ platform:
 	@tclsh flow/trim_stack.tcl $(KIT) $(PLATFORM) M7
 
 # SYNTHESIS
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SDC_HELPERS)/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk
+# SYNTH_LIKE: the choices of an earlier synthesis, which this one follows
+SYNTH_LIKE ?=
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FUNC) $(SDC_HELPERS)/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIKE)
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(HIDDEN) $(DONT_USE) $(LVT_LIBS) $(SLVT_LIBS) $(MACRO_LIBS),))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
@@ -95,10 +97,10 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sum
 	SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SDC_HELPERS) SYNTH_CELL_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
 	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=2 SYNTH_STAGES=$(BUILD)/1_synth.stages \
-	SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@.tmp \
+	SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@.tmp SYNTH_CHOICES=$(BUILD)/1_synth.choices SYNTH_LIKE=$(SYNTH_LIKE) \
 	$(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	mv $@.tmp $@
-	@grep -h "FLOW-040" $(LOGS)/1_synth.log || true
+	@grep -h "$(SYNTH_SUMMARY)" $(LOGS)/1_synth.log || true
 
 synth: $(BUILD)/1_synth.v
 
@@ -764,12 +766,15 @@ survivor-proofs:
 # The patch is then applied on the spare cells of that routed layout. Its
 # nets are routed on M2 to M4 in a scratch session that holds every other
 # wire, and spliced into the layout, which is checked whole. Synthesis of
-# the RTL of release 1.2 gives the netlist that the layout is proved against.
+# the RTL of release 1.2, following the choices of the synthesis of release
+# 1.1 where the text is the same, gives the netlist that the layout is
+# proved against (build/tmc_top_like).
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
 BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
 BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco
 ECO_BUILD   := build/$(DESIGN)_eco
+LIKE_BUILD  := build/$(DESIGN)_like
 ECO_STAGE   := 7_1_metal
 ECO_PATCHES := eco/station_mask.tcl
 ECO_FINAL   := $(ECO_BUILD)/$(ECO_STAGE)
@@ -777,7 +782,7 @@ ECO_STAMPS  := $(ECO_BUILD)/stamps
 ECO_ENV      = ECO_BASE=$(BASE_BUILD)/6_1_eco ECO_STAGE=$(ECO_STAGE) ECO_BUILD=$(ECO_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
                BUILD=$(BASE_BUILD)
 RELEASE      = $(BASE_MAKE) FINAL=$(ECO_FINAL) SPARES_USED="--used $(ECO_FINAL)_spares_used.txt" \
-               EQ_SYNTH=$(BUILD) EQ_RTL_FILES="$(RTL_FILES)" EQ_RENAME=eco/station_mask_registers.tsv
+               EQ_SYNTH=$(LIKE_BUILD) EQ_RTL_FILES="$(RTL_FILES)" EQ_RENAME=eco/station_mask_registers.tsv
 FINAL_LAYOUT_RELEASE = EQ_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(BASE_BUILD)/scan_chains_tree.tsv \
                XCHECK_NETLIST=$(ECO_FINAL).v VT_LAYOUT=$(ECO_FINAL).def GDS_LAYOUT=$(ECO_FINAL).gds
 .PHONY: base eco-metal release-handoff signoff-checks
@@ -814,7 +819,12 @@ $(ECO_FINAL).odb: $(ECO_STAMPS)/eco_metal.sum
 
 eco-metal: $(ECO_FINAL).odb
 
-release-handoff: eco-metal synth
+# The RTL of release 1.2, synthesized like release 1.1
+.PHONY: like-synth
+like-synth: base
+	$(MAKE) --no-print-directory BUILD=$(LIKE_BUILD) SYNTH_LIKE=$(BASE_BUILD)/1_synth.choices synth
+
+release-handoff: eco-metal like-synth
 	$(RELEASE) $(ECO_FINAL).gds handoff
 
 # Timing of the base and the changed layout, at each corner and in each mode
@@ -841,11 +851,11 @@ release-views: release-handoff
 # Sign-off's DRC on more draws of windows of the changed layout, and the
 # windows that hold its changed wires
 .PHONY: release-drc-seeds
-release-drc-seeds: eco-metal synth
+release-drc-seeds: eco-metal like-synth
 	$(RELEASE) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml DRC_CHANGED=$(BASE_BUILD)/6_1_eco.def drc-seeds
 
 # One own check on the changed layout, as make signoff runs it (release-own-equiv)
-release-own-%: eco-metal synth
+release-own-%: eco-metal like-synth
 	$(RELEASE) $(FINAL_LAYOUT_RELEASE) $*
 
 # The release: the base, the patch, the hand-off views, the sign-off run with

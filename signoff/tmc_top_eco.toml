@@ -4,7 +4,7 @@ include = "signoff/tmc_top.common.toml"
 name = "tmc_top"
 
 [files]
-synth = "build/tmc_top/1_synth.v"
+synth = "build/tmc_top_like/1_synth.v"
 def = "build/tmc_top_eco/7_1_metal.def"
 gds = "build/tmc_top_eco/7_1_metal.gds"
 
