@@ -3,6 +3,13 @@
 include = "signoff/tmc_top.common.toml"
 name = "tmc_top"
 
+# The equivalence check compares the routed netlist, whose unchanged logic
+# keeps the gates of release 1.1, with the new RTL synthesized like release
+# 1.1; its prover needs longer on the products of the multiply-accumulate
+# cells than the default time-outs allow (85 registers undecided at 1, 2 at
+# 16), so every tool's time-out is multiplied by 48.
+patience = 48
+
 [files]
 synth = "build/tmc_top_like/1_synth.v"
 def = "build/tmc_top_eco/7_1_metal.def"
