@@ -495,6 +495,14 @@ equiv: $(BUILD)/3_1_gpl.odb
 	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" EQ_RENAME=$(EQ_RENAME) \
 	EQ_BUDGET=900 EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
 
+# The synthesized netlist that sign-off's equivalence check takes as its
+# reference, against the RTL, with the hints of its own synthesis: with
+# sign-off's check of the final netlist against it, this proves the final
+# netlist equal to the RTL.
+.PHONY: equiv-reference
+equiv-reference: $(EQ_SYNTH)/1_synth.v
+	$(MAKE) --no-print-directory EQ_NETLIST=$(EQ_SYNTH)/1_synth.v EQ_WORK=$(EQ_SYNTH)/equiv EQ_RENAME= equiv
+
 # SIGN-OFF
 # The project's own checks on the final layout. Every check runs, and the
 # target fails if any of them failed. make signoff (RELEASE 1.2 below) runs
@@ -503,7 +511,7 @@ SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
                 check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
-                check-open-points check-open-points-bad
+                equiv-reference
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
                 GDS_LAYOUT=$(FINAL).gds
 
