@@ -788,7 +788,7 @@ Metal-only change
 A later functional change is an ECO on the routed database of this release.
 The masks are a large share of a part's cost, so the change keeps to the fewest layers it can: its wires and vias lie on M4 and below, and V4 to M7 (the grid straps among them) stay as they are.
 
-1. The changed RTL is synthesized, and the changed cones are mapped by hand onto spare types of the groups nearest to the logic they join, in a patch script that names each spare and each pin it moves (``eco/``). No tool computes the patch. A random-pattern comparison of the patched netlist with the synthesized one is a quick check while the patch is written, and the proof comes later.
+1. The changed RTL is synthesized, following the choices that the synthesis of the release wrote wherever the text is the same, so that its unchanged operators are built as in the release's netlist (``make like-synth``). The changed cones are mapped by hand onto spare types of the groups nearest to the logic they join, in a patch script that names each spare and each pin it moves (``eco/``). No tool computes the patch. A random-pattern comparison of the patched netlist with the synthesized one is a quick check while the patch is written, and the proof comes later.
 2. For each spare that is used, its inputs leave the tie net for the patch's nets, and its output gets its new net. A spare flop keeps its clock leaf and its place in its chain, and only its ``D`` and the loads of its output change. The keep (``dont_touch``) of each used spare and net is lifted for the edit and set again afterwards, because the database refuses any change of a kept cell's or net's pins.
 3. A gate is inserted where the nets it joins run on M4 and below. A net of the release that reaches M5 or above may gain pins but lose none, because its old wires would still reach a pin that it lost. The patch stage fails on such a net.
 4. No cell is added, removed, moved or resized. Hold misses of the patch are mended with spare buffers and inverter pairs, and never with new cells.
@@ -809,6 +809,8 @@ The ECO gets a sign-off configuration of its own, with the same limits (``signof
 ``base_layers`` holds every cell and filler at its place and size, so that only the metal may change, and ``clock_tree`` holds the trees' cells, places and sinks, which the spare flops already are.
 ``layers`` holds the masks above M4.
 ``logic`` and ``netlist`` are not kept, because the function changes, and ``files.synth`` is the netlist of the changed RTL, against which the ECO's layout is proved.
+That netlist is proved against the changed RTL in turn (``make equiv-reference``), so that the two proofs together tie the ECO's layout to its RTL.
+The equivalence check compares the unchanged multiply-accumulate products of the two netlists gate form against gate form, which takes its prover longer than the default time-outs, so the ECO's configuration multiplies them (``patience``).
 No ``except`` entry is needed, since no cell is added, removed, resized or moved.
 A patch that needs one is not a metal-only change.
 

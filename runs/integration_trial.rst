@@ -56,6 +56,7 @@ Comparison with flat timing
 
 The flat figure of an output group takes a clock reconvergence credit between the launching register and the reference register of the budget (4 to 8 ps on the layout of ``signoff_final``, 4 to 21 ps on this one, where the worst AHB-Lite output register shares more of its clock path with the reference register).
 At the top the reference lies outside the block, so the model cannot take it, and the comparison allows the model to fall short of flat timing by exactly that credit.
+The credit differs from port to port with the register behind it, so the flat figure of a group is taken from the port whose slack less its own credit is least (since release 1.2; before, every port of a group was charged the credit of the group's worst flat port, which at SS on the release 1.2 layout compared ``ahb_hresp`` in the model, whose own flat credit is 16.0 ps, with the 7.8 ps of ``ahb_hrdata[1]`` and failed by 0.2 ps beyond the tolerance).
 Inputs take no such credit.
 What remains is at most 1.8 ps on the layout of ``signoff_final`` and at most 2.3 ps on this one (AHB-Lite outputs, setup at SS), from the budgets' single reference register against the means of all registers and from the driver, which at the top sees the model's lumped pin load.
 

@@ -12,9 +12,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Release 1.2 adds the register `STATION_MASK` (0x0024), which takes a muon station out of the correlation while the trigger runs, and reports version 2 in `INFO`; it is built in metal alone on the spare cells of release 1.1 (specification, section Changes after RTL freeze; integration notes, section Release 1.2).
-Release 1.2 is commit `966cc87` (run `release_1_2`, record `runs/release_1_2.rst`).
-From a clean checkout of that commit, with `build` linked to an empty folder, `make signoff` rebuilt the base layers of release 1.1 from their RTL (identical to those of run `release_1_1`), applied the patch, handed off the views and ran `signoff run signoff/tmc_top_eco.toml --release`: `SIGNOFF FAIL tmc_top: 30 passed; failed: equiv` (record 20 of 20 within 2%), in 38.8 minutes. The base layers came out identical to release 1.1 and the changed layout and views identical to the committed ones; every own check passed but the equivalence proof and the integration trial at SS (see Open points).
-Sign-off's equivalence check of the final netlist against the resynthesized RTL leaves 104 registers undecided (the products of nine multipliers and the window features of two stations, logic that the change does not touch but that synthesis of the new RTL built with other gates), so it stands open with a `tool:` row in `signoff/pending`, and release 1.2 is not signed off by the sign-off command. Standing in, `make check-open-points` proves each of those registers equal on every value of its cone's leaves, sign-off's check of the netlist against the RTL passes, and the simulation of every sign-off test on the final netlist passes.
+Release 1.2 is run `release_1_2_r2` at commit `0d24129` (record `runs/release_1_2.rst`); commit `f39c9d4` then listed the sign-off item left open (below) and put `make check-open-points` back among the own checks, which ran on that run's build.
+From a clean checkout of `0d24129`, with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the base layers of release 1.1 from their RTL, applied the patch, synthesized the RTL of release 1.2 like release 1.1 (`make like-synth`), handed off the views and ran `signoff run signoff/tmc_top_eco.toml --release`: `SIGNOFF FAIL tmc_top: 30 passed; failed: equiv` (record 20 of 20 within 2%, `frozen` passing with no cell added, removed, resized or moved), in 58.7 minutes. The base layers came out identical to release 1.1, and the changed layout, its GDS and the four views identical to the committed ones; every own check passed but the equivalence checker's proof of the final netlist against the RTL (see Open points).
+Sign-off's equivalence check of the final netlist against the RTL of release 1.2 synthesized like release 1.1 leaves 2 of 12,005 registers undecided (`g_station[0].u_station.near_feature[8]` and one product bit of a multiply-accumulate cell), with every tool's time-out multiplied by 48 (`patience`), so it stands open with a `tool:` row in `signoff/pending`, and release 1.2 is not signed off by the sign-off command. Standing in, `make check-open-points` proves both equal on every value of their cones' leaves (17 and 16 leaves), `make equiv-reference` proves the reference netlist equal to the RTL, and sign-off's checks of the final netlist against the RTL (`rtl`) and its simulation of every test on it (`gatesim`) pass.
 
 The change in metal (record `runs/eco_station_mask.rst`):
 
@@ -39,24 +39,24 @@ Figures on paths through the SRAMs, power and IR drop are estimates, because the
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +49.3 ps at SS (+311.6 TT, +351.4 FF) | `release_1_2` |
-| hold | met at every corner, 8 ps uncertainty | +7.4 ps at FF, +13.4 ps at TT, +27.0 ps at SS | `release_1_2` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_2` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +429.9 ps; every chain shifts in simulation, the four mask flops included | `release_1_2`, `make scan-sim` on the final netlist |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_2` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_2`, `tests/run_hidden.sh` |
-| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist; 14 of 14 mask mutants killed | `release_1_2`, `make mask-mutants` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +49.3 ps at SS (+311.6 TT, +351.4 FF) | `release_1_2_r2` |
+| hold | met at every corner, 8 ps uncertainty | +7.4 ps at FF, +13.4 ps at TT, +27.0 ps at SS | `release_1_2_r2` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_2_r2` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +429.9 ps; every chain shifts in simulation, the four mask flops included | `release_1_2_r2`, `make scan-sim` on the final netlist |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_2_r2` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_2_r2`, `tests/run_hidden.sh` |
+| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist; 14 of 14 mask mutants killed | `release_1_2_r2`, `make mask-mutants` |
 | metal-only change | no cell added, removed, moved or resized; no layer above M4 | 0, 0, 0, 0; V1 to M4 changed, V4 to M7 identical to release 1.1 | `eco_station_mask`, sign-off `frozen` |
-| size | about 50,000 instances, 17 SRAM macros | 45,966 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_1_2` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 52.4% at the floorplan, 55.4% routed | `make check-floorplan`, `release_1_2` |
+| size | about 50,000 instances, 17 SRAM macros | 45,966 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_1_2_r2` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 52.4% at the floorplan, 55.4% routed | `make check-floorplan`, `release_1_2_r2` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_2`, `make check-gds-layers` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_2_r2`, `make check-gds-layers` |
 | Vt mix | SLVT at most 25% of instances | 2.7% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.34% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_2` |
-| power | | 74.8 mW on the workload (68.4 mW in the SRAMs) | `release_1_2` |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.34% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_2_r2` |
+| power | | 74.8 mW on the workload (68.4 mW in the SRAMs) | `release_1_2_r2` |
 | spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 55 spares used by release 1.2 (4 flops, 43 gates, 8 buffers); 801 left, whose nearest of a kind is at most 51.3 um away (29.4 um for the 856 of release 1.1) | `eco_station_mask`, `make check-spares` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_2` |
-| hand-off views | usable without the database | every port group within 3 ps of flat timing at TT and FF; at SS the model is 0.2 ps beyond that on AHB output hold, on the safe side | `make integration-trial` in `release_1_2` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_2_r2` |
+| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_1_2_r2` |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -73,6 +73,7 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
 - `make signoff`: the release. It rebuilds the base layers of release 1.1 (`make base`, in `build/tmc_top_1_1`), makes the metal-only change (`make eco-metal`, in `build/tmc_top_eco`), synthesizes the RTL against which it is proved, builds the hand-off views of the changed layout (in `build/tmc_top_eco/handoff`), runs the sign-off command with `signoff/tmc_top_eco.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
 - `make eco-timing`: the base and the changed layout timed at each corner and in each mode, with the worst slack through the patch. `make release-views`, `make release-drc-seeds`, `make release-own-CHECK` (for example `release-own-check-spares`): views, DRC draws and one own check of the changed layout.
+- `make like-synth`: the RTL of release 1.2 synthesized like release 1.1, the reference of the release's equivalence check; `make equiv-reference` proves it against the RTL.
 - `make check-open-points`: each register that sign-off's equivalence check left undecided, proved on every value of its cone's leaves (`check-open-points-bad` must see a damaged copy fail).
 - `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
 - `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, about 35 minutes).
@@ -94,10 +95,9 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- Release 1.2 is not signed off by the sign-off command: its equivalence check stays open on 104 undecided registers (`signoff/pending`, a `tool:` row), with `make check-open-points` standing in (see Status).
-- The project's own equivalence proof of the final netlist against the RTL of release 1.2 (`make release-own-equiv`, the equivalence checker with the spare flops named as their registers) ends without an answer: it finds no relation between the registers, with hints of either synthesis and with the resets named, in 15 minutes. It passes on the netlist that the flow builds from the same RTL (CI), and sign-off's rtl check of the final netlist passes.
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.2 layout the default draw and two further draws (`make release-drc-seeds`, seeds 1 and 2) were clean and checked 118 windows; of the 90 windows that hold changed wires, 55 were checked and 35 were not (record `runs/drc_windows.rst`, which lists them).
-- The integration trial of the release 1.2 views fails at SS by 0.2 ps: the slow model reads the hold of `ahb_hresp` 16.5 ps below flat timing, so the AHB output group differs by 11.0 ps with 7.8 ps of credit, against a tolerance of 3 ps. The model errs on the safe side; the cause was not found.
+- Release 1.2 is not signed off by the sign-off command: its equivalence check stays open on 2 undecided registers (`signoff/pending`, a `tool:` row; 104 with a plain synthesis of the new RTL as reference, 85 with the synthesis like release 1.1 at the default time-outs, 2 at 16 and at 48 times them), with `make check-open-points` and `make equiv-reference` standing in (see Status).
+- The equivalence checker's own proof of the final netlist against the RTL of release 1.2 (`make release-own-equiv`, with the spare flops named as their registers) ends without an answer: it finds no relation between the registers in 15 minutes (run `release_1_2_r2`), and with registers paired one to one it refuses the unused spare flops. It proves the reference netlist against the same RTL in under a minute (`equiv-reference`).
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.2 layout the default draw and eight further draws (`--seed` 1 to 8) were clean and together checked 175 windows; of the 90 windows that hold changed wires, 77 were checked and 13 were not (record `runs/drc_windows.rst`, which lists them).
 - Hold buffers of functional paths remain (3,269 on 2,104 chains ending at `D` pins in release 1.1, 2,547 on 1,666 in release 1.0): every such path crosses between two clock gate branches, whose clock paths part at the root and carry the 5% derate apart, and their number follows the leaves that the tree builder forms. A tighter skew bound and a common driver for the stage gates were tried and made it worse (records `runs/hold_scan_order.rst` and `runs/spares_release.rst`).
 - The spares left after release 1.2 no longer meet the bound of 30 um everywhere: around the configuration bridge, the AHB slave and the event control the nearest AND2, AO21, AO22, OR2, NAND2, NOR2, AOI21 and OAI21 are now 43 to 51 um away (integration notes, section Release 1.2).
 - Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
