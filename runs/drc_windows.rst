@@ -178,3 +178,23 @@ The 35 windows with changed wires that no draw checked:
    x 258.9 to 268.8 um, y 59.7 to 69.7 um
    x 109.5 to 119.5 um, y 69.7 to 79.7 um
    x 119.5 to 129.4 um, y 69.7 to 79.7 um
+
+Later draws on the same layout (run ``drc_seeds_release_1_2_r2``): the default draw and ``--seed`` 1 to 8 (``make release-drc-seeds``, seeds 1 and 2 again with ``signoff run signoff/tmc_top_eco.toml --only drc --seed N -j 3``), 20 to 26 minutes a draw, each passed with no violation.
+``flow/drc_windows.py --changed`` over the nine draws printed ``together 175 of the die's 256 windows`` and ``90 windows hold changed wires, 77 of them checked``.
+The 13 windows with changed wires that no draw checked:
+
+::
+
+   x 258.9 to 268.8 um, y 0.0 to 10.0 um
+   x 268.8 to 278.8 um, y 0.0 to 10.0 um
+   x 288.7 to 298.7 um, y 0.0 to 10.0 um
+   x 308.6 to 318.6 um, y 0.0 to 10.0 um
+   x 308.6 to 318.6 um, y 10.0 to 19.9 um
+   x 268.8 to 278.8 um, y 29.9 to 39.8 um
+   x 79.7 to 89.6 um, y 39.8 to 49.8 um
+   x 229.0 to 239.0 um, y 49.8 to 59.7 um
+   x 139.4 to 149.3 um, y 59.7 to 69.7 um
+   x 159.3 to 169.3 um, y 59.7 to 69.7 um
+   x 169.3 to 179.2 um, y 59.7 to 69.7 um
+   x 199.1 to 209.1 um, y 59.7 to 69.7 um
+   x 258.9 to 268.8 um, y 59.7 to 69.7 um

@@ -1,6 +1,23 @@
 Release 1.2
 ===========
 
+Run ``release_1_2_r2``
+----------------------
+
+Run ``release_1_2_r2`` made release 1.2 again from a clean clone of commit ``0d24129`` (``build`` linked to an empty folder under ``/var/cache``, bare environment, ``make THREADS=8 signoff``), 58.7 minutes, with signoff 1.6d.
+Against run ``release_1_2`` below it adds three changes: the reference netlist is the RTL of release 1.2 synthesized like release 1.1 (``make like-synth``, 424 of 435 operators built as in release 1.1), the ECO's configuration multiplies every tool's time-out by 48 (``patience``), and the integration trial takes each port's own reconvergence credit.
+
+- The base layers, the changed layout's DEF and GDS and the four views came out identical to those of the earlier run and to ``views/``.
+- Sign-off: ``SIGNOFF FAIL tmc_top (not signed off): 30 passed; failed: equiv``; ``frozen`` 12 of 12 with cells added, removed, resized and moved all 0, nets rerouted 122; record 20 of 20 within 2%.
+- ``equiv`` (2,744 s): ``2 of 12005 registers' next states are undecided: g_station[0].u_station.near_feature[8], u_mlp_array.g_grid_column[2].g_cell[4].g_inner.u_pe.product[9]``. A separate ``--only equiv`` run at 16 times the time-outs (2,409 s) left the same two; at the default time-outs the same reference left 85, and the plain synthesis 104.
+- Figures: setup +49.3 ps SS (+311.6 TT, +351.4 FF), hold +7.4 ps FF (+13.4 TT, +27.0 SS), shift setup +429.9 ps SS, wire 347,210 um, power 74.78 mW, drop 2.34%, 45,966 placed cells, coverage 99.6% lines and 98.8% branches.
+- Own checks: all pass but ``equiv`` (the equivalence checker on the final netlist against the RTL, INCONCLUSIVE, no relation between the registers found); ``equiv-reference`` (reference netlist against the RTL) EQUIVALENT; integration trial passes all 28 group checks at SS, TT and FF (AHB outputs at SS: model hold 125.0 ps on ``ahb_hresp``, flat 141.6 ps with its own credit of 16.0 ps).
+- Commit ``f39c9d4`` then added the ``tool:`` row for the two registers and put ``check-open-points`` back among the own checks; run on this run's build, it printed ``near_feature[8] equal on all 131072 values of its 17 leaves``, ``product[9] equal on all 65536 values of its 16 leaves``, and its damaged copy (one AND2 of the first cone made an OR2) failed.
+- CI (``.ci/run``) on a clean clone of ``f39c9d4``, bare environment: 20 passed, 0 failed, 15.5 minutes (run ``ci_release_1_2_r2``).
+
+Run ``release_1_2``
+-------------------
+
 Release 1.2 of ``tmc_top`` adds ``STATION_MASK`` in metal alone, on the spare cells of release 1.1 (specification, section Changes after RTL freeze).
 Run ``release_1_2`` made it from a clean clone of commit ``966cc87``, with ``build`` linked to an empty folder under ``/var/cache`` and a bare environment (empty ``HOME``):
 

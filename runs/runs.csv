@@ -30,3 +30,6 @@ eco_station_mask,7_1_metal,+49.3,0,+7.4,,0,7981.1,45966,sign-off frozen electric
 release_1_2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 966cc87, bare environment: SIGNOFF FAIL 30 passed, failed equiv (104 registers undecided, tool: row open, check-open-points proves them); record 20 of 20; base identical to release_1_1; own checks pass but eqcheck (no answer) and the integration trial at SS (0.2 ps over); 38.8 min"
 ci_release_1_2,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of 966cc87, bare environment and empty HOME: 20 passed, 0 failed, 20.7 min beside the release run"
 drc_seeds_release_1_2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw and seeds 1-2 on the release 1.2 layout: 0 violations; 118 of 256 windows; 55 of the 90 windows with changed wires checked, 35 listed unchecked"
+release_1_2_r2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 0d24129: reference synthesized like release 1.1, patience 48: SIGNOFF FAIL 30 passed, failed equiv (2 registers undecided, tool: row added in f39c9d4, check-open-points proves both); record 20 of 20; own checks pass but eqcheck of the final netlist (no answer); integration trial passes; 58.7 min"
+ci_release_1_2_r2,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of f39c9d4, bare environment and empty HOME: 20 passed, 0 failed, 15.5 min"
+drc_seeds_release_1_2_r2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw and seeds 1-8 on the release 1.2 layout: 0 violations in each; 175 of 256 windows; 77 of the 90 windows with changed wires checked, 13 listed unchecked"
