@@ -45,3 +45,7 @@ PNR_UNMATCHED_SDC = \[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
 # Scan shift simulation of the placed netlist
 SIM_CMD  = poppy
 SCAN_SIM = $(SIM_CMD) sim -nospecify --top tmc_scan_tb --threads $(THREADS)
+
+# Choices of a second synthesis run like release 1.1, from those of release
+# 1.1 and of a first run of the changed RTL
+LIKE_CHOICES = python3 tools/like_choices.py
