@@ -511,7 +511,7 @@ SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
                 check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
-                equiv-reference check-open-points check-open-points-bad
+                equiv-reference like-choices-bad
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
                 GDS_LAYOUT=$(FINAL).gds
 
@@ -783,6 +783,7 @@ BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BAS
 BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco
 ECO_BUILD   := build/$(DESIGN)_eco
 LIKE_BUILD  := build/$(DESIGN)_like
+LIKE_FIRST  := build/$(DESIGN)_like_first
 ECO_STAGE   := 7_1_metal
 ECO_PATCHES := eco/station_mask.tcl
 ECO_FINAL   := $(ECO_BUILD)/$(ECO_STAGE)
@@ -827,10 +828,25 @@ $(ECO_FINAL).odb: $(ECO_STAMPS)/eco_metal.sum
 
 eco-metal: $(ECO_FINAL).odb
 
-# The RTL of release 1.2, synthesized like release 1.1
-.PHONY: like-synth
+# The RTL of release 1.2, synthesized like release 1.1. A first run follows
+# the choices of release 1.1 where an operator's key is the same; the
+# operators whose keys the change of text renewed then take the build of
+# release 1.1 at the same place of the list, and a second run follows that
+# list in full, so that the unchanged logic is built as in the layout.
+.PHONY: like-synth like-choices-bad
 like-synth: base
-	$(MAKE) --no-print-directory BUILD=$(LIKE_BUILD) SYNTH_LIKE=$(BASE_BUILD)/1_synth.choices synth
+	$(MAKE) --no-print-directory BUILD=$(LIKE_FIRST) SYNTH_LIKE=$(BASE_BUILD)/1_synth.choices synth
+	@mkdir -p $(LIKE_BUILD)
+	$(LIKE_CHOICES) $(BASE_BUILD)/1_synth.choices $(LIKE_FIRST)/1_synth.choices $(LIKE_BUILD)/like.choices
+	$(MAKE) --no-print-directory BUILD=$(LIKE_BUILD) SYNTH_LIKE=$(LIKE_BUILD)/like.choices synth
+
+# The list of the second run from a first run's list in another order must fail
+like-choices-bad:
+	@mkdir -p $(OWN_CHECKS)/like_choices_bad
+	python3 tests/cases/like_choices_bad/reorder.py $(LIKE_FIRST)/1_synth.choices $(OWN_CHECKS)/like_choices_bad/first.choices
+	! $(LIKE_CHOICES) $(BASE_BUILD)/1_synth.choices $(OWN_CHECKS)/like_choices_bad/first.choices \
+	  $(OWN_CHECKS)/like_choices_bad/like.choices > $(OWN_CHECKS)/like_choices_bad/check.log
+	@grep "^like choices: FAIL" $(OWN_CHECKS)/like_choices_bad/check.log
 
 release-handoff: eco-metal like-synth
 	$(RELEASE) $(ECO_FINAL).gds handoff

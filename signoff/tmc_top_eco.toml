@@ -5,9 +5,11 @@ name = "tmc_top"
 
 # The equivalence check compares the routed netlist, whose unchanged logic
 # keeps the gates of release 1.1, with the new RTL synthesized like release
-# 1.1; its prover needs longer on the products of the multiply-accumulate
-# cells than the default time-outs allow (85 registers undecided at 1, 2 at
-# 16), so every tool's time-out is multiplied by 48.
+# 1.1 (make like-synth, every operator built as in release 1.1). Its prover
+# needs longer than the default time-outs on the products of the
+# multiply-accumulate cells (82 registers undecided at 1, all proved in
+# 17 minutes at 16), so every tool's time-out is multiplied by 48, which
+# leaves room for a loaded machine.
 patience = 48
 
 [files]
