@@ -23,7 +23,7 @@ gatesyn ref --top "$EQ_TOP" "${params[@]}" "${libs[@]}" "${removes[@]}" \
 # registers that they hold (EQ_RENAME: spare, register), so that eqcheck
 # pairs them as it pairs the others.
 python3 - "$EQ_NETLIST" "$work/in/net.v" "${EQ_RENAME:-}" $EQ_REMOVE <<'PY'
-import re, sys
+import os, re, sys
 source, target, renames, *ports = sys.argv[1:]
 text = open(source).read()
 if renames:
@@ -32,6 +32,49 @@ if renames:
         text, count = re.subn(r'(\s)' + re.escape(spare) + r'(\s*\()', lambda m: m.group(1) + '\\' + register + ' ' + m.group(2), text)
         if count != 1:
             sys.exit(f'equiv: {spare} found {count} times in the netlist')
+# EQ_DROP: instances of unused spare flops, left out of the copy. Each must
+# have its data pin on a spare tie net and its output read by scan inputs
+# alone: scan_en, held at 0, selects no scan input, so
+# the copy joins the chain past the flop and computes what the netlist does.
+drop = os.environ.get('EQ_DROP', '')
+if drop:
+    instance = re.compile(r'\n\s*(\w+)\s+(\\\S+ |\S+)\s*\((?P<pins>[^;]*?)\);')
+    pin = re.compile(r'\.(\w+)\s*\(\s*(\\\S+ |[^()\s]*)\s*\)')
+    readers, outputs = {}, {}
+    for match in instance.finditer(text):
+        cell, name = match.group(1), match.group(2).strip()
+        for key, net in pin.findall(match.group('pins')):
+            readers.setdefault(net.strip(), []).append((name, key, cell))
+            if key == 'Y':
+                outputs[name] = net.strip()
+    def scan_only(net, seen):
+        """The net reaches scan inputs alone, through buffers of the chain's hold repair."""
+        for name, key, cell in readers.get(net, []):
+            if name in seen or key == 'SI':
+                continue
+            if key == 'A' and re.match(r'(BUF|HB)', cell) and name in outputs:
+                seen.add(name)
+                if not scan_only(outputs[name], seen):
+                    return False
+                continue
+            if key not in ('Y',):
+                return False
+        return True
+    bridges = []
+    def bypass(match):
+        name = match.group(2).strip()
+        pins = {key: net.strip() for key, net in pin.findall(match.group('pins'))}
+        if not re.fullmatch(r'spare_g\d+_tielo', pins.get('D', '')):
+            sys.exit(f'equiv: FAIL {name} matches EQ_DROP, but its data pin is on {pins.get("D")}, not a spare tie net')
+        if 'SI' not in pins or 'QN' not in pins or not scan_only(pins['QN'], {name}):
+            sys.exit(f'equiv: FAIL {name} matches EQ_DROP, but its output {pins.get("QN")} reaches more than scan inputs')
+        bridges.append(f'  assign {pins["QN"]} = {pins["SI"]};')
+        return '\n'
+    text = instance.sub(lambda m: bypass(m) if re.fullmatch(drop, m.group(2).strip()) else m.group(0), text)
+    if not bridges:
+        sys.exit(f'equiv: FAIL no instance matches EQ_DROP {drop}')
+    text = re.sub(r'\nendmodule', '\n' + '\n'.join(bridges) + '\nendmodule', text, count=1)
+    print(f'equiv: {len(bridges)} unused spare flops left out of the netlist copy, their chains joined past them')
 for port in ports:
     head = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
     names = [n.strip() for n in head.group(1).split(',') if n.strip() != port]
@@ -39,7 +82,14 @@ for port in ports:
     text = re.sub(r'\boutput(\s+\[[^\]]+\])?\s+' + re.escape(port) + r'\s*;', r'wire\1 ' + port + ';', text)
 open(target, 'w').write(text)
 PY
-cp -r "$EQ_STAGES" "$work/in/stages"
+# EQ_STAGES: one or more folders of synthesis stages, the hints of the search
+hints=()
+n=0
+for stages in $EQ_STAGES; do
+  n=$((n + 1))
+  cp -r "$stages" "$work/in/stages$n"
+  hints+=("in/stages$n")
+done
 
 # An x of the reference must be matched exactly. The reference writer still
 # lists two open values in the top, and the proof holds without treating them
@@ -63,12 +113,19 @@ coarse_cells: true
 clock: $(list $EQ_CLOCKS)
 control_rule: off
 constants: {$constants}
-hints: ['in/stages']
+hints: $(list "${hints[@]}")
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 budget_wall_s: $EQ_BUDGET
 threads: ${EQ_THREADS:-4}
 YAML
+# EQ_RESET: the resets (PORT=VALUE), held for EQ_RESET_CYCLES ticks at the
+# start; the claim is then that the netlist acts as the RTL from a reset.
+if [ -n "${EQ_RESET:-}" ]; then
+  resets=""
+  for r in $EQ_RESET; do resets+="${resets:+, }${r%=*}: ${r#*=}"; done
+  printf 'reset: {%s}\nreset_cycles: %s\n' "$resets" "${EQ_RESET_CYCLES:-4}" >> "$work/job.yaml"
+fi
 
 cd "$work"
 status=0
