@@ -489,11 +489,15 @@ EQ_SYNTH     ?= $(BUILD)
 EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_WORK      ?= $(dir $(EQ_NETLIST))equiv
 EQ_RENAME    ?=
+EQ_HINTS     ?= $(EQ_SYNTH)/1_synth.stages
+EQ_DROP      ?=
+EQ_RESET     ?=
+EQ_BUDGET    ?= 900
 equiv: $(BUILD)/3_1_gpl.odb
-	EQ_WORK=$(EQ_WORK) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(EQ_SYNTH)/1_synth.stages EQ_TOP=$(DESIGN) \
+	EQ_WORK=$(EQ_WORK) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES="$(EQ_HINTS)" EQ_TOP=$(DESIGN) \
 	EQ_PARAMETERS="HIDDEN=$(HIDDEN)" EQ_SOURCES="$(EQ_RTL_FILES)" EQ_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
 	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" EQ_RENAME=$(EQ_RENAME) \
-	EQ_BUDGET=900 EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
+	EQ_DROP='$(EQ_DROP)' EQ_RESET="$(EQ_RESET)" EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
 
 # The synthesized netlist that sign-off's equivalence check takes as its
 # reference, against the RTL, with the hints of its own synthesis: with
@@ -501,7 +505,18 @@ equiv: $(BUILD)/3_1_gpl.odb
 # netlist equal to the RTL.
 .PHONY: equiv-reference
 equiv-reference: $(EQ_SYNTH)/1_synth.v
-	$(MAKE) --no-print-directory EQ_NETLIST=$(EQ_SYNTH)/1_synth.v EQ_WORK=$(EQ_SYNTH)/equiv EQ_RENAME= equiv
+	$(MAKE) --no-print-directory EQ_NETLIST=$(EQ_SYNTH)/1_synth.v EQ_WORK=$(EQ_SYNTH)/equiv EQ_RENAME= \
+	  EQ_HINTS=$(EQ_SYNTH)/1_synth.stages EQ_DROP= EQ_RESET= equiv
+
+# The netlist copy of the equivalence check must refuse to leave out a spare
+# flop whose output reaches logic (a damaged copy of the final netlist)
+.PHONY: equiv-drop-bad
+equiv-drop-bad:
+	@mkdir -p $(OWN_CHECKS)/equiv_drop_bad
+	python3 tests/cases/equiv_drop_bad/damage.py $(FINAL).v $(OWN_CHECKS)/equiv_drop_bad/final.v
+	! $(MAKE) --no-print-directory EQ_NETLIST=$(OWN_CHECKS)/equiv_drop_bad/final.v EQ_WORK=$(OWN_CHECKS)/equiv_drop_bad/equiv \
+	  equiv > $(OWN_CHECKS)/equiv_drop_bad/check.log 2>&1
+	@grep "^equiv: FAIL .* reaches more than scan inputs" $(OWN_CHECKS)/equiv_drop_bad/check.log
 
 # SIGN-OFF
 # The project's own checks on the final layout. Every check runs, and the
@@ -511,7 +526,7 @@ SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
                 check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
-                equiv-reference like-choices-bad
+                equiv-reference like-choices-bad equiv-drop-bad
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
                 GDS_LAYOUT=$(FINAL).gds
 
@@ -788,10 +803,15 @@ ECO_STAGE   := 7_1_metal
 ECO_PATCHES := eco/station_mask.tcl
 ECO_FINAL   := $(ECO_BUILD)/$(ECO_STAGE)
 ECO_STAMPS  := $(ECO_BUILD)/stamps
+# Unused spare flops, which the release's own equivalence check leaves out of
+# its copy of the final netlist (tools/equiv.sh checks that each is unread)
+EQ_SPARE_FLOPS := spare_g\d+_SDFHx1(_hclk)?_\d+
 ECO_ENV      = ECO_BASE=$(BASE_BUILD)/6_1_eco ECO_STAGE=$(ECO_STAGE) ECO_BUILD=$(ECO_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
                BUILD=$(BASE_BUILD)
 RELEASE      = $(BASE_MAKE) FINAL=$(ECO_FINAL) SPARES_USED="--used $(ECO_FINAL)_spares_used.txt" \
-               EQ_SYNTH=$(LIKE_BUILD) EQ_RTL_FILES="$(RTL_FILES)" EQ_RENAME=eco/station_mask_registers.tsv
+               EQ_SYNTH=$(LIKE_BUILD) EQ_RTL_FILES="$(RTL_FILES)" EQ_RENAME=eco/station_mask_registers.tsv \
+               EQ_HINTS="$(BASE_BUILD)/1_synth.stages $(LIKE_BUILD)/1_synth.stages" EQ_DROP='$(EQ_SPARE_FLOPS)' \
+               EQ_RESET="core_rst_n=0 hresetn=0" EQ_BUDGET=1800
 FINAL_LAYOUT_RELEASE = EQ_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(BASE_BUILD)/scan_chains_tree.tsv \
                XCHECK_NETLIST=$(ECO_FINAL).v VT_LAYOUT=$(ECO_FINAL).def GDS_LAYOUT=$(ECO_FINAL).gds
 .PHONY: base eco-metal release-handoff signoff-checks

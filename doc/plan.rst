@@ -788,7 +788,7 @@ Metal-only change
 A later functional change is an ECO on the routed database of this release.
 The masks are a large share of a part's cost, so the change keeps to the fewest layers it can: its wires and vias lie on M4 and below, and V4 to M7 (the grid straps among them) stay as they are.
 
-1. The changed RTL is synthesized, following the choices that the synthesis of the release wrote wherever the text is the same, so that its unchanged operators are built as in the release's netlist (``make like-synth``). The changed cones are mapped by hand onto spare types of the groups nearest to the logic they join, in a patch script that names each spare and each pin it moves (``eco/``). No tool computes the patch. A random-pattern comparison of the patched netlist with the synthesized one is a quick check while the patch is written, and the proof comes later.
+1. The changed RTL is synthesized, following the choices that the synthesis of the release wrote wherever the text is the same, so that its unchanged operators are built as in the release's netlist (``make like-synth``). A change of the text gives some unchanged operators new keys, which such a run builds anew; a second run gives each of these the build that the release's list holds at the same place, so that every operator is built as in the release and the prover of the equivalence check relates like forms of each product. That netlist is the reference of the check, and it is proved against the RTL on its own. The changed cones are mapped by hand onto spare types of the groups nearest to the logic they join, in a patch script that names each spare and each pin it moves (``eco/``). No tool computes the patch. A random-pattern comparison of the patched netlist with the synthesized one is a quick check while the patch is written, and the proof comes later.
 2. For each spare that is used, its inputs leave the tie net for the patch's nets, and its output gets its new net. A spare flop keeps its clock leaf and its place in its chain, and only its ``D`` and the loads of its output change. The keep (``dont_touch``) of each used spare and net is lifted for the edit and set again afterwards, because the database refuses any change of a kept cell's or net's pins.
 3. A gate is inserted where the nets it joins run on M4 and below. A net of the release that reaches M5 or above may gain pins but lose none, because its old wires would still reach a pin that it lost. The patch stage fails on such a net.
 4. No cell is added, removed, moved or resized. Hold misses of the patch are mended with spare buffers and inverter pairs, and never with new cells.
