@@ -88,6 +88,6 @@ Sign-off times the layout with its own derates and constraints: setup +49.3 ps a
 Not checked
 -----------
 
-- The equivalence checker's own proof of the changed netlist against the RTL gives no answer; sign-off's equivalence check leaves 104 unchanged registers undecided, which ``make check-open-points`` proves (record ``release_1_2``).
-- 35 of the 90 DRC windows that hold changed wires were not drawn by any DRC run (``runs/drc_windows.rst``).
+- When this record was made, the equivalence checker's own proof of the changed netlist against the RTL gave no answer, and sign-off's equivalence check left 104 unchanged registers undecided (record ``release_1_2``). Both proofs of this layout were completed later, with a reference synthesized in two runs and unused spare flops left out of the own check's copy (record ``release_1_2``, run ``release_1_2_r3``); the layout did not change.
+- 35 of the 90 DRC windows that hold changed wires were not drawn by any DRC run at the time; later draws are in ``runs/drc_windows.rst``.
 - No hold repair was needed, so no spare buffer or inverter pair was tried for hold.

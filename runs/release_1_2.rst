@@ -1,6 +1,76 @@
 Release 1.2
 ===========
 
+Run ``release_1_2_r3``
+----------------------
+
+Run ``release_1_2_r3`` made release 1.2 from a clean clone of commit ``827cb14`` (``build`` linked to an empty folder under ``/var/cache``, bare environment with an empty ``HOME``, ``make THREADS=8 signoff``), 31.5 minutes, with signoff 1.6d, beside three DRC draws at a time:
+
+::
+
+   git clone <repository> main && cd main && ln -sfn /var/cache/rel3_build build
+   make THREADS=8 signoff
+
+Against run ``release_1_2_r2`` below it changes two things, and neither touches the layout.
+The reference netlist of sign-off's equivalence check is synthesized in two runs (``make like-synth``): the first follows the choices of release 1.1 for 424 of 435 operators, and the second, given the build of release 1.1 for the 14 operators whose keys the change renewed, for all 435.
+The own check of the final netlist against the RTL leaves the 92 unused spare flops out of its copy, under a check that each is unread, and takes both resets and the hints of both syntheses.
+``signoff/pending`` is empty, and ``make check-open-points`` is no longer among the own checks.
+
+- ``SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults``, with ``--release``.
+- ``frozen`` 12 of 12 items: ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the layers V4, M5, V5, M6, V6 and M7 with 0 changes; cells added, removed, resized and moved 0; nets rerouted 122.
+- ``equiv`` (1,488 s): 12,005 of 12,005 registers' next states, 84 of 84 outputs, 11,966 registers' clocks and resets and 970 macro inputs proved equal to the synthesized netlist. ``rtl``: 445 of 36,991 compare points rest on 20,000 random cycles.
+- ``record`` 20 of 20 within 2%; ``rebuilt`` 4 of 4 (the delivered views equal those just built).
+- Figures: setup +49.3 ps SS (+311.6 TT, +351.4 FF), hold +7.4 ps FF (+13.4 TT, +27.0 SS), shift setup +429.9 ps SS, wire 347,210 um, power 74.78 mW, drop 2.34% VDD and 1.94% VSS, cell area 7,981.1 um2, 38,607 cells in the reference netlist.
+- The base layout (``6_1_eco.def`` and ``.gds``), the changed layout (``7_1_metal.def``, ``.gds`` and netlist) and the reference netlist came out identical, byte for byte, to those built in the working tree on this machine, and the four views to ``views/``; the changed layout is the one of runs ``release_1_2`` and ``release_1_2_r2``.
+- Own checks, all pass: ``equiv`` (the equivalence checker on the final netlist against the RTL of release 1.2: EQUIVALENT), ``check-floorplan``, ``scan-sim``, ``xcheck``, ``check-slvt``, ``check-gds-layers``, ``check-abstract``, ``integration-trial``, ``check-spares`` and each one's bad copy, ``equiv-reference``, ``like-choices-bad`` and ``equiv-drop-bad``.
+
+Sign-off's verdict lines (notes left out):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  placement    4 of 4 items passed, 67 s
+   PASS  structure    7 of 7 items passed, 78 s
+   PASS  grid         7 of 7 items passed, 122 s
+   PASS  design       14 of 14 items passed, 149 s
+   PASS  crossings    10 of 10 items passed, 164 s
+   PASS  bench        16 of 16 items passed, 177 s
+   PASS  coverage     3 of 3 items passed, 184 s
+   PASS  electrical   13 of 13 items passed, 252 s
+   PASS  parasitics   3 of 3 items passed, 253 s
+   PASS  corners      11 of 11 items passed, 255 s
+   PASS  macros       15 of 15 items passed, 257 s
+   PASS  slack        42 of 42 items passed, 258 s
+   PASS  frozen       12 of 12 items passed, 264 s
+   PASS  lvs          7 of 7 items passed, 445 s
+   PASS  routing      6 of 6 items passed, 616 s
+   PASS  exceptions   3 of 3 items passed, 650 s
+   PASS  constrained  19 of 19 items passed, 650 s
+   PASS  clocks       16 of 16 items passed, 650 s
+   PASS  sdc          21 of 21 items passed, 650 s
+   PASS  gatesim      24 of 24 items passed, 660 s
+   PASS  power        4 of 4 items passed, 718 s
+   PASS  drc          3 of 3 items passed, 754 s
+   PASS  mutants      2 of 2 items passed, 832 s
+   PASS  ir           2 of 2 items passed, 839 s
+   PASS  rtl          7 of 7 items passed, 1056 s
+   PASS  equiv        6 of 6 items passed, 1488 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults
+
+Runs that led to it, on the same layout in the working tree:
+
+- ``equiv_like_full_p1`` and ``equiv_like_full_p16``: ``signoff run --only equiv`` with copies of the ECO's configuration at 1 and 16 times the time-outs, against the two-run reference: 82 registers undecided (654 s: products of eight multiply-accumulate cells and window features of stations 0 and 3), and every register proved (1,013 s).
+- ``equiv_like_full``: the same with the committed configuration (48 times): every register proved, 1,025 s.
+- ``own_equiv_release_1_2``: the own equivalence check of the final netlist with the unused spare flops left out: with the hints of the first reference alone and no reset, INCONCLUSIVE (no relation between the registers, 745 s); with the hints of the two-run reference alone and both resets at 1,800 s, INCONCLUSIVE (1,215 s); with both hint folders (release 1.1's and the reference's) and both resets at a budget of 900 s on a loaded machine, INCONCLUSIVE (the search for a relation stopped at its share, 638 s); the same at 1,800 s, EQUIVALENT in 60 s in two runs side by side.
+- Earlier tries that did not serve: ``registers: paired`` with the spare flops left out stops on 7 registers of the reference that nothing reads (``unmatched-registers``), and ``unread: spare`` needs a reset on every register (``candidate-lacks-reset`` on 12,054 of 12,255).
+
 Run ``release_1_2_r2``
 ----------------------
 

@@ -33,3 +33,8 @@ drc_seeds_release_1_2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"defaul
 release_1_2_r2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 0d24129: reference synthesized like release 1.1, patience 48: SIGNOFF FAIL 30 passed, failed equiv (2 registers undecided, tool: row added in f39c9d4, check-open-points proves both); record 20 of 20; own checks pass but eqcheck of the final netlist (no answer); integration trial passes; 58.7 min"
 ci_release_1_2_r2,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of f39c9d4, bare environment and empty HOME: 20 passed, 0 failed, 15.5 min"
 drc_seeds_release_1_2_r2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw and seeds 1-8 on the release 1.2 layout: 0 violations in each; 175 of 256 windows; 77 of the 90 windows with changed wires checked, 13 listed unchecked"
+equiv_like_full_p1,7_1_metal,,,,,,,,sign-off equiv only,release_1_2.rst,"--only equiv with a copy of the ECO's configuration at patience 1, reference synthesized in two runs (435 of 435 operators as in release 1.1): 82 registers undecided, 654 s"
+equiv_like_full_p16,7_1_metal,,,,,,,,sign-off equiv only,release_1_2.rst,"the same at patience 16: PASS, 12005 of 12005 registers proved, 1013 s"
+equiv_like_full,7_1_metal,,,,,,,,sign-off equiv only,release_1_2.rst,"--only equiv with signoff/tmc_top_eco.toml (patience 48) on the two-run reference: PASS, 1025 s"
+own_equiv_release_1_2,7_1_metal,,,,,,,,equivalence checker,release_1_2.rst,"final netlist against the release 1.2 RTL, 92 unused spare flops left out: INCONCLUSIVE with one hint folder (745 s, 1215 s) and with both at a 900 s budget (638 s); EQUIVALENT with both hint folders, both resets and 1800 s, 60 s, twice"
+release_1_2_r3,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 827cb14: reference synthesized in two runs, no pending row: SIGNOFF PASS 31 passed; frozen 12 of 12, cells added/removed/resized/moved 0; equiv 12005 of 12005 registers; record 20 of 20; every own check passes; 31.5 min"

@@ -12,9 +12,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 Release 1.2 adds the register `STATION_MASK` (0x0024), which takes a muon station out of the correlation while the trigger runs, and reports version 2 in `INFO`; it is built in metal alone on the spare cells of release 1.1 (specification, section Changes after RTL freeze; integration notes, section Release 1.2).
-Release 1.2 is run `release_1_2_r2` at commit `0d24129` (record `runs/release_1_2.rst`); commit `f39c9d4` then listed the sign-off item left open (below) and put `make check-open-points` back among the own checks, which ran on that run's build.
-From a clean checkout of `0d24129`, with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the base layers of release 1.1 from their RTL, applied the patch, synthesized the RTL of release 1.2 like release 1.1 (`make like-synth`), handed off the views and ran `signoff run signoff/tmc_top_eco.toml --release`: `SIGNOFF FAIL tmc_top: 30 passed; failed: equiv` (record 20 of 20 within 2%, `frozen` passing with no cell added, removed, resized or moved), in 58.7 minutes. The base layers came out identical to release 1.1, and the changed layout, its GDS and the four views identical to the committed ones; every own check passed but the equivalence checker's proof of the final netlist against the RTL (see Open points).
-Sign-off's equivalence check of the final netlist against the RTL of release 1.2 synthesized like release 1.1 leaves 2 of 12,005 registers undecided (`g_station[0].u_station.near_feature[8]` and one product bit of a multiply-accumulate cell), with every tool's time-out multiplied by 48 (`patience`), so it stands open with a `tool:` row in `signoff/pending`, and release 1.2 is not signed off by the sign-off command. Standing in, `make check-open-points` proves both equal on every value of their cones' leaves (17 and 16 leaves), `make equiv-reference` proves the reference netlist equal to the RTL, and sign-off's checks of the final netlist against the RTL (`rtl`) and its simulation of every test on it (`gatesim`) pass.
+Release 1.2 is run `release_1_2_r3` at commit `827cb14` (record `runs/release_1_2.rst`), and it is signed off: `SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, with the release bars.
+From a clean checkout of `827cb14`, with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the base layers of release 1.1 from their RTL, applied the patch, synthesized the RTL of release 1.2 like release 1.1 (`make like-synth`), handed off the views, ran `signoff run signoff/tmc_top_eco.toml --release` and every own check, in 31.5 minutes: `frozen` 12 of 12 with no cell added, removed, resized or moved and V4 to M7 unchanged, `equiv` proving all 12,005 registers against the reference, record 20 of 20 within 2%, and every own check passing, the equivalence checker's proof of the final netlist against the RTL of release 1.2 among them. The base layers came out identical to release 1.1, and the changed layout, its GDS and the four views identical to the committed ones; signoff/pending is empty.
+Earlier runs of the same layout (`release_1_2`, `release_1_2_r2`) failed sign-off's equivalence check on registers its prover left undecided, because the reference netlist built some unchanged products in other forms than the netlist of release 1.1; the reference is now synthesized in two runs so that every operator is built as in release 1.1 (`tools/README.rst`, section Synthesis).
 
 The change in metal (record `runs/eco_station_mask.rst`):
 
@@ -39,24 +39,24 @@ Figures on paths through the SRAMs, power and IR drop are estimates, because the
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +49.3 ps at SS (+311.6 TT, +351.4 FF) | `release_1_2_r2` |
-| hold | met at every corner, 8 ps uncertainty | +7.4 ps at FF, +13.4 ps at TT, +27.0 ps at SS | `release_1_2_r2` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_2_r2` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +429.9 ps; every chain shifts in simulation, the four mask flops included | `release_1_2_r2`, `make scan-sim` on the final netlist |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_2_r2` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_2_r2`, `tests/run_hidden.sh` |
-| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist; 14 of 14 mask mutants killed | `release_1_2_r2`, `make mask-mutants` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +49.3 ps at SS (+311.6 TT, +351.4 FF) | `release_1_2_r3` |
+| hold | met at every corner, 8 ps uncertainty | +7.4 ps at FF, +13.4 ps at TT, +27.0 ps at SS | `release_1_2_r3` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_1_2_r3` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +429.9 ps; every chain shifts in simulation, the four mask flops included | `release_1_2_r3`, `make scan-sim` on the final netlist |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_1_2_r3` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_1_2_r3`, `tests/run_hidden.sh` |
+| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist; 14 of 14 mask mutants killed | `release_1_2_r3`, `make mask-mutants` |
 | metal-only change | no cell added, removed, moved or resized; no layer above M4 | 0, 0, 0, 0; V1 to M4 changed, V4 to M7 identical to release 1.1 | `eco_station_mask`, sign-off `frozen` |
-| size | about 50,000 instances, 17 SRAM macros | 45,966 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_1_2_r2` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 52.4% at the floorplan, 55.4% routed | `make check-floorplan`, `release_1_2_r2` |
+| size | about 50,000 instances, 17 SRAM macros | 45,966 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_1_2_r3` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 52.4% at the floorplan, 55.4% routed | `make check-floorplan`, `release_1_2_r3` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_2_r2`, `make check-gds-layers` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_1_2_r3`, `make check-gds-layers` |
 | Vt mix | SLVT at most 25% of instances | 2.7% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.34% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_2_r2` |
-| power | | 74.8 mW on the workload (68.4 mW in the SRAMs) | `release_1_2_r2` |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.34% VDD, 1.94% VSS, fed at the M7 strap ends | `release_1_2_r3` |
+| power | | 74.8 mW on the workload (68.4 mW in the SRAMs) | `release_1_2_r3` |
 | spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 55 spares used by release 1.2 (4 flops, 43 gates, 8 buffers); 801 left, whose nearest of a kind is at most 51.3 um away (29.4 um for the 856 of release 1.1) | `eco_station_mask`, `make check-spares` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_2_r2` |
-| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_1_2_r2` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_1_2_r3` |
+| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_1_2_r3` |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -73,8 +73,9 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
 - `make signoff`: the release. It rebuilds the base layers of release 1.1 (`make base`, in `build/tmc_top_1_1`), makes the metal-only change (`make eco-metal`, in `build/tmc_top_eco`), synthesizes the RTL against which it is proved, builds the hand-off views of the changed layout (in `build/tmc_top_eco/handoff`), runs the sign-off command with `signoff/tmc_top_eco.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
 - `make eco-timing`: the base and the changed layout timed at each corner and in each mode, with the worst slack through the patch. `make release-views`, `make release-drc-seeds`, `make release-own-CHECK` (for example `release-own-check-spares`): views, DRC draws and one own check of the changed layout.
-- `make like-synth`: the RTL of release 1.2 synthesized like release 1.1, the reference of the release's equivalence check; `make equiv-reference` proves it against the RTL.
-- `make check-open-points`: each register that sign-off's equivalence check left undecided, proved on every value of its cone's leaves (`check-open-points-bad` must see a damaged copy fail).
+- `make like-synth`: the RTL of release 1.2 synthesized like release 1.1, in two runs so that every operator is built as in release 1.1 (`tools/README.rst`, section Synthesis), the reference of the release's equivalence check; `make equiv-reference` proves it against the RTL, and `make like-choices-bad` sees the choices list builder refuse a list out of order.
+- `make release-own-equiv`: the equivalence checker's proof of the final netlist of release 1.2 against its RTL, with the unused spare flops left out of the netlist copy under a check (`make release-own-equiv-drop-bad` must see it refuse a spare whose output reaches logic).
+- `make check-open-points`: each register that an equivalence check of sign-off left undecided (`OPEN_POINTS`, its `points.txt`), proved on every value of its cone's leaves (`check-open-points-bad` must see a damaged copy fail). Since sign-off's check proves every register of release 1.2, it is no longer among the own checks of `make signoff`.
 - `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
 - `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, about 35 minutes).
 - `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top` counts buffers by the step that added them.
@@ -95,8 +96,6 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- Release 1.2 is not signed off by the sign-off command: its equivalence check stays open on 2 undecided registers (`signoff/pending`, a `tool:` row; 104 with a plain synthesis of the new RTL as reference, 85 with the synthesis like release 1.1 at the default time-outs, 2 at 16 and at 48 times them), with `make check-open-points` and `make equiv-reference` standing in (see Status).
-- The equivalence checker's own proof of the final netlist against the RTL of release 1.2 (`make release-own-equiv`, with the spare flops named as their registers) ends without an answer: it finds no relation between the registers in 15 minutes (run `release_1_2_r2`), and with registers paired one to one it refuses the unused spare flops. It proves the reference netlist against the same RTL in under a minute (`equiv-reference`).
 - The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.2 layout the default draw and eight further draws (`--seed` 1 to 8) were clean and together checked 175 windows; of the 90 windows that hold changed wires, 77 were checked and 13 were not (record `runs/drc_windows.rst`, which lists them).
 - Hold buffers of functional paths remain (3,269 on 2,104 chains ending at `D` pins in release 1.1, 2,547 on 1,666 in release 1.0): every such path crosses between two clock gate branches, whose clock paths part at the root and carry the 5% derate apart, and their number follows the leaves that the tree builder forms. A tighter skew bound and a common driver for the stage gates were tried and made it worse (records `runs/hold_scan_order.rst` and `runs/spares_release.rst`).
 - The spares left after release 1.2 no longer meet the bound of 30 um everywhere: around the configuration bridge, the AHB slave and the event control the nearest AND2, AO21, AO22, OR2, NAND2, NOR2, AOI21 and OAI21 are now 43 to 51 um away (integration notes, section Release 1.2).
