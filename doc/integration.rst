@@ -187,6 +187,7 @@ Release 1.2
 Release 1.2 adds the register ``STATION_MASK`` at 0x0024 (core domain, read and write, reset 0), whose bit s takes muon station s out of the correlation; a write is refused with ERROR while run is set in the core or an event is in flight (interface specification, section Register map).
 ``INFO`` reads version 2 in bits 31:24 (0x02081206 at ``HIDDEN`` 6, against 0x01081206 in release 1.1), so software can tell the parts apart.
 Nothing else at the ports changes: the same pins, the same port timing budgets and the same abstract.
+Release 1.2 is commit ``827cb14``, signed off from a clean checkout in run ``release_1_2_r3`` (``SIGNOFF PASS tmc_top``, with the release bars).
 
 The change is built in metal alone on the spare cells of release 1.1, so the two parts share every cell, filler, tap and clock tree, and the masks from the substrate up to V0 and M1.
 The masks that differ are V1, M2, V2, M3, V3 and M4; V4, M5, V5, M6, V6 and M7, the supply straps among them, are those of release 1.1, and sign-off's frozen check holds them.
