@@ -24,6 +24,8 @@ The own check of the final netlist against the RTL leaves the 92 unused spare fl
 - The base layout (``6_1_eco.def`` and ``.gds``), the changed layout (``7_1_metal.def``, ``.gds`` and netlist) and the reference netlist came out identical, byte for byte, to those built in the working tree on this machine, and the four views to ``views/``; the changed layout is the one of runs ``release_1_2`` and ``release_1_2_r2``.
 - Own checks, all pass: ``equiv`` (the equivalence checker on the final netlist against the RTL of release 1.2: EQUIVALENT), ``check-floorplan``, ``scan-sim``, ``xcheck``, ``check-slvt``, ``check-gds-layers``, ``check-abstract``, ``integration-trial``, ``check-spares`` and each one's bad copy, ``equiv-reference``, ``like-choices-bad`` and ``equiv-drop-bad``.
 
+CI (``.ci/run``) on a clean clone of ``07f00c4`` (this commit and the tools README), bare environment: 20 passed, 0 failed, 8.3 minutes, beside three DRC draws (run ``ci_release_1_2_r3``); its sign-off step reported the lock check as not applicable in that run.
+
 Sign-off's verdict lines (notes left out):
 
 ::
