@@ -198,3 +198,63 @@ The 13 windows with changed wires that no draw checked:
    x 169.3 to 179.2 um, y 59.7 to 69.7 um
    x 199.1 to 209.1 um, y 59.7 to 69.7 um
    x 258.9 to 268.8 um, y 59.7 to 69.7 um
+
+Release 1.2, draws of run ``drc_seeds_release_1_2_r3``
+------------------------------------------------------
+
+On the same layout (``7_1_metal.gds`` of run ``release_1_2_r3``, identical to that of the runs above), sign-off's DRC alone was run again on this machine with seeds 1 to 32 (``signoff run signoff/tmc_top_eco.toml --only drc --seed N -j 3 --out build/signoff_drc/seedN``), in two or three chains of draws side by side, beside the release and CI runs, 560 to 876 s a draw.
+Every draw passed with no violation.
+
+==========================================  =======  ===========  ================================================
+draw                                        windows  drc verdict  markers in rules that stock blocks break too
+==========================================  =======  ===========  ================================================
+default draw of run ``release_1_2_r3``      52       PASS, 0      138,346 in 13 rules
+seed 1                                      52       PASS, 0      133,014 in 12 rules
+seed 2                                      52       PASS, 0      133,475 in 13 rules
+seed 3                                      52       PASS, 0      136,865 in 15 rules
+seed 4                                      52       PASS, 0      130,727 in 12 rules
+seed 5                                      52       PASS, 0      129,133 in 12 rules
+seed 6                                      52       PASS, 0      135,606 in 15 rules
+seed 7                                      52       PASS, 0      134,865 in 15 rules
+seed 8                                      52       PASS, 0      132,972 in 15 rules
+seed 9                                      52       PASS, 0      135,962 in 13 rules
+seed 10                                     52       PASS, 0      132,961 in 12 rules
+seed 11                                     52       PASS, 0      132,167 in 13 rules
+seed 12                                     52       PASS, 0      137,440 in 13 rules
+seed 13                                     52       PASS, 0      132,694 in 13 rules
+seed 14                                     52       PASS, 0      134,827 in 13 rules
+seed 15                                     52       PASS, 0      135,300 in 13 rules
+seed 16                                     52       PASS, 0      134,704 in 14 rules
+seed 17                                     52       PASS, 0      128,170 in 13 rules
+seed 18                                     52       PASS, 0      132,214 in 13 rules
+seed 19                                     52       PASS, 0      138,160 in 13 rules
+seed 20                                     52       PASS, 0      128,332 in 13 rules
+seed 21                                     52       PASS, 0      131,069 in 13 rules
+seed 22                                     52       PASS, 0      135,901 in 13 rules
+seed 23                                     52       PASS, 0      131,676 in 12 rules
+seed 24                                     52       PASS, 0      128,588 in 14 rules
+seed 25                                     52       PASS, 0      134,381 in 12 rules
+seed 26                                     52       PASS, 0      136,589 in 12 rules
+seed 27                                     52       PASS, 0      130,235 in 13 rules
+seed 28                                     52       PASS, 0      133,060 in 12 rules
+seed 29                                     52       PASS, 0      129,656 in 13 rules
+seed 30                                     52       PASS, 0      128,378 in 13 rules
+seed 31                                     52       PASS, 0      127,993 in 15 rules
+seed 32                                     52       PASS, 0      132,079 in 12 rules
+together                                    212
+==========================================  =======  ===========  ================================================
+
+``flow/drc_windows.py --def build/tmc_top_eco/7_1_metal.def --changed build/tmc_top_1_1/6_1_eco.def`` over the default draw of run ``release_1_2_r3`` and the 32 seeds printed ``drc windows: together 212 of the die's 256 windows`` and ``drc windows: 90 windows hold changed wires, 85 of them checked``.
+Seeds 1 to 8 checked the same windows as in run ``drc_seeds_release_1_2_r2``; seeds 9 to 14 added 7 windows with changed wires, seeds 15 to 23 one more, and seeds 24 to 32 none.
+The 5 windows with changed wires that no draw checked:
+
+::
+
+   x 308.6 to 318.6 um, y 0.0 to 10.0 um
+   x 308.6 to 318.6 um, y 10.0 to 19.9 um
+   x 169.3 to 179.2 um, y 59.7 to 69.7 um
+   x 199.1 to 209.1 um, y 59.7 to 69.7 um
+   x 258.9 to 268.8 um, y 59.7 to 69.7 um
+
+The first two lie in the east column along the south edge; the other three are in row 6, which the draws on release 1.1 also left unchecked at those places after 26 seeds.
+These five windows have not been checked by the deck on the release 1.2 layout.

@@ -96,7 +96,7 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.2 layout the default draw and eight further draws (`--seed` 1 to 8) were clean and together checked 175 windows; of the 90 windows that hold changed wires, 77 were checked and 13 were not (record `runs/drc_windows.rst`, which lists them).
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 1.2 layout the default draw of run `release_1_2_r3` and 32 further draws (`--seed` 1 to 32, run `drc_seeds_release_1_2_r3`) were clean and together checked 212 windows; of the 90 windows that hold changed wires, 85 were checked and 5 were not (record `runs/drc_windows.rst`, which lists them).
 - Hold buffers of functional paths remain (3,269 on 2,104 chains ending at `D` pins in release 1.1, 2,547 on 1,666 in release 1.0): every such path crosses between two clock gate branches, whose clock paths part at the root and carry the 5% derate apart, and their number follows the leaves that the tree builder forms. A tighter skew bound and a common driver for the stage gates were tried and made it worse (records `runs/hold_scan_order.rst` and `runs/spares_release.rst`).
 - The spares left after release 1.2 no longer meet the bound of 30 um everywhere: around the configuration bridge, the AHB slave and the event control the nearest AND2, AO21, AO22, OR2, NAND2, NOR2, AOI21 and OAI21 are now 43 to 51 um away (integration notes, section Release 1.2).
 - Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
