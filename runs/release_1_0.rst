@@ -59,7 +59,7 @@ Own checks
 =========================  ==========================================================================
 check                      result
 =========================  ==========================================================================
-``equiv``                  EQUIVALENT (exit 0), final netlist against the RTL, ``scan_en`` at 0
+``equiv``                  proved equal, final netlist against the RTL, ``scan_en`` at 0
 ``check-floorplan``        pass, outline as frozen, utilization 51.93% at the floorplan
 ``check-floorplan-bad``    fails as it must, the frozen-outline finding among the expected ones
 ``scan-sim``               SCAN PASS, 16 chains of the final netlist in the order of ``scan_chains_tree.tsv``

@@ -62,7 +62,7 @@ Own checks
 =========================  ==========================================================================
 check                      result
 =========================  ==========================================================================
-``equiv``                  EQUIVALENT (exit 0), final netlist ``6_1_eco.v`` against the RTL, ``scan_en`` at 0
+``equiv``                  proved equal, final netlist ``6_1_eco.v`` against the RTL, ``scan_en`` at 0
 ``check-floorplan``        pass, outline as frozen, utilization 51.93% at the floorplan, 96 spare flops waiting for the chains of the tree stage
 ``check-floorplan-bad``    fails as it must, the frozen-outline finding among the expected ones
 ``scan-sim``               SCAN PASS, 16 chains of the final netlist in the order of ``scan_chains_tree.tsv``, chain 15 with 128 flops

@@ -22,7 +22,7 @@ The own check of the final netlist against the RTL leaves the 92 unused spare fl
 - ``record`` 20 of 20 within 2%; ``rebuilt`` 4 of 4 (the delivered views equal those just built).
 - Figures: setup +49.3 ps SS (+311.6 TT, +351.4 FF), hold +7.4 ps FF (+13.4 TT, +27.0 SS), shift setup +429.9 ps SS, wire 347,210 um, power 74.78 mW, drop 2.34% VDD and 1.94% VSS, cell area 7,981.1 um2, 38,607 cells in the reference netlist.
 - The base layout (``6_1_eco.def`` and ``.gds``), the changed layout (``7_1_metal.def``, ``.gds`` and netlist) and the reference netlist came out identical, byte for byte, to those built in the working tree on this machine, and the four views to ``views/``; the changed layout is the one of runs ``release_1_2`` and ``release_1_2_r2``.
-- Own checks, all pass: ``equiv`` (the equivalence checker on the final netlist against the RTL of release 1.2: EQUIVALENT), ``check-floorplan``, ``scan-sim``, ``xcheck``, ``check-slvt``, ``check-gds-layers``, ``check-abstract``, ``integration-trial``, ``check-spares`` and each one's bad copy, ``equiv-reference``, ``like-choices-bad`` and ``equiv-drop-bad``.
+- Own checks, all pass: ``equiv`` (the equivalence checker on the final netlist against the RTL of release 1.2: proved equal), ``check-floorplan``, ``scan-sim``, ``xcheck``, ``check-slvt``, ``check-gds-layers``, ``check-abstract``, ``integration-trial``, ``check-spares`` and each one's bad copy, ``equiv-reference``, ``like-choices-bad`` and ``equiv-drop-bad``.
 
 CI (``.ci/run``) on a clean clone of ``07f00c4`` (this commit and the tools README), bare environment: 20 passed, 0 failed, 8.3 minutes, beside three DRC draws (run ``ci_release_1_2_r3``); its sign-off step reported the lock check as not applicable in that run.
 
@@ -70,8 +70,8 @@ Runs that led to it, on the same layout in the working tree:
 
 - ``equiv_like_full_p1`` and ``equiv_like_full_p16``: ``signoff run --only equiv`` with copies of the ECO's configuration at 1 and 16 times the time-outs, against the two-run reference: 82 registers undecided (654 s: products of eight multiply-accumulate cells and window features of stations 0 and 3), and every register proved (1,013 s).
 - ``equiv_like_full``: the same with the committed configuration (48 times): every register proved, 1,025 s.
-- ``own_equiv_release_1_2``: the own equivalence check of the final netlist with the unused spare flops left out: with the hints of the first reference alone and no reset, INCONCLUSIVE (no relation between the registers, 745 s); with the hints of the two-run reference alone and both resets at 1,800 s, INCONCLUSIVE (1,215 s); with both hint folders (release 1.1's and the reference's) and both resets at a budget of 900 s on a loaded machine, INCONCLUSIVE (the search for a relation stopped at its share, 638 s); the same at 1,800 s, EQUIVALENT in 60 s in two runs side by side.
-- Earlier tries that did not serve: ``registers: paired`` with the spare flops left out stops on 7 registers of the reference that nothing reads (``unmatched-registers``), and ``unread: spare`` needs a reset on every register (``candidate-lacks-reset`` on 12,054 of 12,255).
+- ``own_equiv_release_1_2``: the own equivalence check of the final netlist with the unused spare flops left out: with the hints of the first reference alone and no reset, no answer (no relation between the registers, 745 s); with the hints of the two-run reference alone and both resets at a budget of 1,800 s, no answer (1,215 s); with both hint folders (release 1.1's and the reference's) and both resets at 900 s on a loaded machine, no answer (the search for a relation stopped at its share, 638 s); the same at 1,800 s, proved equal in 60 s in two runs side by side.
+- Earlier tries that did not serve: pairing the registers one to one, with the spare flops left out, stops on 7 registers of the reference that nothing reads, and letting unread registers go needs a reset on every register, which the data registers lack (``tools/README.rst``, section Metal-only change).
 
 Run ``release_1_2_r2``
 ----------------------
@@ -83,7 +83,7 @@ Against run ``release_1_2`` below it adds three changes: the reference netlist i
 - Sign-off: ``SIGNOFF FAIL tmc_top (not signed off): 30 passed; failed: equiv``; ``frozen`` 12 of 12 with cells added, removed, resized and moved all 0, nets rerouted 122; record 20 of 20 within 2%.
 - ``equiv`` (2,744 s): ``2 of 12005 registers' next states are undecided: g_station[0].u_station.near_feature[8], u_mlp_array.g_grid_column[2].g_cell[4].g_inner.u_pe.product[9]``. A separate ``--only equiv`` run at 16 times the time-outs (2,409 s) left the same two; at the default time-outs the same reference left 85, and the plain synthesis 104.
 - Figures: setup +49.3 ps SS (+311.6 TT, +351.4 FF), hold +7.4 ps FF (+13.4 TT, +27.0 SS), shift setup +429.9 ps SS, wire 347,210 um, power 74.78 mW, drop 2.34%, 45,966 placed cells, coverage 99.6% lines and 98.8% branches.
-- Own checks: all pass but ``equiv`` (the equivalence checker on the final netlist against the RTL, INCONCLUSIVE, no relation between the registers found); ``equiv-reference`` (reference netlist against the RTL) EQUIVALENT; integration trial passes all 28 group checks at SS, TT and FF (AHB outputs at SS: model hold 125.0 ps on ``ahb_hresp``, flat 141.6 ps with its own credit of 16.0 ps).
+- Own checks: all pass but ``equiv`` (the equivalence checker on the final netlist against the RTL: no answer, no relation between the registers found); ``equiv-reference`` (reference netlist against the RTL) proved equal; integration trial passes all 28 group checks at SS, TT and FF (AHB outputs at SS: model hold 125.0 ps on ``ahb_hresp``, flat 141.6 ps with its own credit of 16.0 ps).
 - Commit ``f39c9d4`` then added the ``tool:`` row for the two registers and put ``check-open-points`` back among the own checks; run on this run's build, it printed ``near_feature[8] equal on all 131072 values of its 17 leaves``, ``product[9] equal on all 65536 values of its 16 leaves``, and its damaged copy (one AND2 of the first cone made an OR2) failed.
 - CI (``.ci/run``) on a clean clone of ``f39c9d4``, bare environment: 20 passed, 0 failed, 15.5 minutes (run ``ci_release_1_2_r2``).
 
@@ -176,7 +176,7 @@ Own checks
 ==========================  ===================================================  ===============================================================
 check                       input                                                result
 ==========================  ===================================================  ===============================================================
-equivalence                 final netlist against the RTL (eqcheck)              fail, no answer in 15 minutes (INCONCLUSIVE, no relation found between the registers)
+equivalence                 final netlist against the RTL (equivalence checker)              fail, no answer in 15 minutes (no relation found between the registers)
 open points                 the 104 undecided registers, final against synth     pass, each equal on every value of its leaves
 open points                 one AND2 of such a cone made an OR2                  fail, the changed cones differ
 floorplan                   floorplan and placed DEF of the base                 pass

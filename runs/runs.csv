@@ -27,16 +27,16 @@ ci_release_1_1,3_2_place,,,,,,,,CI .ci/run,release_1_1.rst,"clean clone of 8126b
 release_1_0_rebuild,6_1_eco,+53.0,0,+2.4,0,0,7821.1,44264,sign-off --release all checks,release_1_0.rst,"make signoff on a clean clone checked out at d1cc753, bare environment, after release 1.1: SIGNOFF PASS 30 passed with --release, record 20 of 20; every own check passes; final DEF identical to that of release_1_0; 27.9 min"
 drc_seeds_release_1_1,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"26 more draws of windows on the release 1.1 layout (seeds 1-26): 0 violations in each; 207 of the 256 windows checked together with the default draw; 49 listed as unchecked"
 eco_station_mask,7_1_metal,+49.3,0,+7.4,,0,7981.1,45966,sign-off frozen electrical slack,eco_station_mask.rst,"STATION_MASK in metal only on 55 spares of release 1.1: 119 nets with new pins, 122 with changed wires on V1-M4, V4-M7 unchanged, +2648.9 um wire, 0 router violations, 0 cells added, removed, moved or resized"
-release_1_2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 966cc87, bare environment: SIGNOFF FAIL 30 passed, failed equiv (104 registers undecided, tool: row open, check-open-points proves them); record 20 of 20; base identical to release_1_1; own checks pass but eqcheck (no answer) and the integration trial at SS (0.2 ps over); 38.8 min"
+release_1_2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 966cc87, bare environment: SIGNOFF FAIL 30 passed, failed equiv (104 registers undecided, tool: row open, check-open-points proves them); record 20 of 20; base identical to release_1_1; own checks pass but the equivalence checker (no answer) and the integration trial at SS (0.2 ps over); 38.8 min"
 ci_release_1_2,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of 966cc87, bare environment and empty HOME: 20 passed, 0 failed, 20.7 min beside the release run"
 drc_seeds_release_1_2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw and seeds 1-2 on the release 1.2 layout: 0 violations; 118 of 256 windows; 55 of the 90 windows with changed wires checked, 35 listed unchecked"
-release_1_2_r2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 0d24129: reference synthesized like release 1.1, patience 48: SIGNOFF FAIL 30 passed, failed equiv (2 registers undecided, tool: row added in f39c9d4, check-open-points proves both); record 20 of 20; own checks pass but eqcheck of the final netlist (no answer); integration trial passes; 58.7 min"
+release_1_2_r2,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 0d24129: reference synthesized like release 1.1, patience 48: SIGNOFF FAIL 30 passed, failed equiv (2 registers undecided, tool: row added in f39c9d4, check-open-points proves both); record 20 of 20; own checks pass but the equivalence checker on the final netlist (no answer); integration trial passes; 58.7 min"
 ci_release_1_2_r2,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of f39c9d4, bare environment and empty HOME: 20 passed, 0 failed, 15.5 min"
 drc_seeds_release_1_2_r2,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw and seeds 1-8 on the release 1.2 layout: 0 violations in each; 175 of 256 windows; 77 of the 90 windows with changed wires checked, 13 listed unchecked"
 equiv_like_full_p1,7_1_metal,,,,,,,,sign-off equiv only,release_1_2.rst,"--only equiv with a copy of the ECO's configuration at patience 1, reference synthesized in two runs (435 of 435 operators as in release 1.1): 82 registers undecided, 654 s"
 equiv_like_full_p16,7_1_metal,,,,,,,,sign-off equiv only,release_1_2.rst,"the same at patience 16: PASS, 12005 of 12005 registers proved, 1013 s"
 equiv_like_full,7_1_metal,,,,,,,,sign-off equiv only,release_1_2.rst,"--only equiv with signoff/tmc_top_eco.toml (patience 48) on the two-run reference: PASS, 1025 s"
-own_equiv_release_1_2,7_1_metal,,,,,,,,equivalence checker,release_1_2.rst,"final netlist against the release 1.2 RTL, 92 unused spare flops left out: INCONCLUSIVE with one hint folder (745 s, 1215 s) and with both at a 900 s budget (638 s); EQUIVALENT with both hint folders, both resets and 1800 s, 60 s, twice"
+own_equiv_release_1_2,7_1_metal,,,,,,,,equivalence checker,release_1_2.rst,"final netlist against the release 1.2 RTL, 92 unused spare flops left out: no answer with one hint folder (745 s, 1215 s) and with both at a 900 s budget (638 s); proved equal with both hint folders, both resets and 1800 s, 60 s, twice"
 release_1_2_r3,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 827cb14: reference synthesized in two runs, no pending row: SIGNOFF PASS 31 passed; frozen 12 of 12, cells added/removed/resized/moved 0; equiv 12005 of 12005 registers; record 20 of 20; every own check passes; 31.5 min"
 ci_release_1_2_r3,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of 07f00c4, bare environment and empty HOME: 20 passed, 0 failed, 8.3 min beside three DRC draws; sign-off's lock check not applicable in that run"
 drc_seeds_release_1_2_r3,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_1_2_r3 and seeds 1-32 on the release 1.2 layout: 0 violations in each; 212 of 256 windows; 85 of the 90 windows with changed wires checked, 5 listed unchecked"
