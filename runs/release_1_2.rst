@@ -25,6 +25,7 @@ The own check of the final netlist against the RTL leaves the 92 unused spare fl
 - Own checks, all pass: ``equiv`` (the equivalence checker on the final netlist against the RTL of release 1.2: proved equal), ``check-floorplan``, ``scan-sim``, ``xcheck``, ``check-slvt``, ``check-gds-layers``, ``check-abstract``, ``integration-trial``, ``check-spares`` and each one's bad copy, ``equiv-reference``, ``like-choices-bad`` and ``equiv-drop-bad``.
 
 CI (``.ci/run``) on a clean clone of ``07f00c4`` (this commit and the tools README), bare environment: 20 passed, 0 failed, 8.3 minutes, beside three DRC draws (run ``ci_release_1_2_r3``); its sign-off step reported the lock check as not applicable in that run.
+Again on a clean clone of ``fc456ea``, after the records and documents of this run: 20 passed, 0 failed, 8.1 minutes, the lock check passing (run ``ci_release_1_2_r3_head``).
 
 Sign-off's verdict lines (notes left out):
 

@@ -40,3 +40,4 @@ own_equiv_release_1_2,7_1_metal,,,,,,,,equivalence checker,release_1_2.rst,"fina
 release_1_2_r3,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all checks,release_1_2.rst,"make signoff on a clean clone of 827cb14: reference synthesized in two runs, no pending row: SIGNOFF PASS 31 passed; frozen 12 of 12, cells added/removed/resized/moved 0; equiv 12005 of 12005 registers; record 20 of 20; every own check passes; 31.5 min"
 ci_release_1_2_r3,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of 07f00c4, bare environment and empty HOME: 20 passed, 0 failed, 8.3 min beside three DRC draws; sign-off's lock check not applicable in that run"
 drc_seeds_release_1_2_r3,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_1_2_r3 and seeds 1-32 on the release 1.2 layout: 0 violations in each; 212 of 256 windows; 85 of the 90 windows with changed wires checked, 5 listed unchecked"
+ci_release_1_2_r3_head,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of fc456ea, bare environment and empty HOME: 20 passed, 0 failed, 8.1 min; sign-off step 5 passed, the lock among them"
