@@ -14,6 +14,15 @@ proc repair_on_routed_wires {rules setup_margin top_layer} {
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 }
 
+# The routed clock trees evened out against a skew bound: cells of the tree
+# are resized or moved, their nets routed again and extracted, and a round
+# stands only if the skew falls and the checks that were met stay met.
+proc even_routed_clock_tree {rules max_skew top_layer} {
+  repair_clock_tree -max_skew $max_skew -judge_by skew -rounds 4 -more_rounds \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
+
 # METAL-ONLY CHANGE
 # Sourced by flow/eco_route.tcl and flow/eco_layout.tcl. The router routes
 # anew every net that has wire above its top layer (DRT-9675), so the patch's
