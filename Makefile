@@ -415,6 +415,41 @@ hold-paths:
 	  $(PNR_RUN) -log $(LOGS)/hold_paths.log flow/report_hold_paths.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/hold_paths.log; exit 1; }
 	@grep -h "^flow:" $(LOGS)/hold_paths.log
 
+# CLOCK STUDY
+# The hold endpoints of the tree before any repair, in both modes at each
+# corner, classed by where their launch and capture clock paths part; the
+# endpoints that the layout's hold repair buffered, classed the same way on
+# the final layout at the fast corner; and the core_clk skew and mean
+# register insertion delay of the final layout at each corner on its
+# extracted parasitics (flow/clock_report.tcl, flow/clock_study.py).
+# CLOCK_FINAL names the final layout, CLOCK_LABEL the layout in the tables.
+CLOCK_FINAL ?= $(FINAL)
+CLOCK_STUDY ?= $(BUILD)/clock_study
+CLOCK_LABEL ?= $(notdir $(BUILD))
+.PHONY: clock-study
+clock-study: THREADS = 2
+clock-study:
+	@mkdir -p $(CLOCK_STUDY)
+	@for corner in slow typical fast; do for mode in func shift; do echo "tree $$corner $$mode"; done; \
+	  echo "final $$corner func"; done | xargs -P 6 -L 1 sh -c ' \
+	  sdc=$(SDC_FUNC); if [ $$2 = shift ]; then sdc=$(SDC_SHIFT); fi; \
+	  if [ $$0 = tree ]; then database=$(BUILD)/4_1_tree; spef=; hold=0; else database=$(CLOCK_FINAL); spef=$(CLOCK_FINAL).spef; hold=; fi; \
+	  CLOCK_DB=$$database CLOCK_CORNER=$$1 CLOCK_SDC=$$sdc CLOCK_SPEF=$$spef CLOCK_HOLD=$$hold CLOCK_OUT=$(CLOCK_STUDY)/$$0_$$1_$$2 \
+	    $(PNR_RUN) -log $(CLOCK_STUDY)/$$0_$$1_$$2.log flow/clock_report.tcl > /dev/null 2>&1 || { tail -5 $(CLOCK_STUDY)/$$0_$$1_$$2.log; exit 1; }'
+	python3 flow/buffer_census.py $(BUILD) --stage $(notdir $(CLOCK_FINAL)) --hold-ends $(CLOCK_STUDY)/hold_ends.tsv \
+	  > $(CLOCK_STUDY)/census.txt || { cat $(CLOCK_STUDY)/census.txt; exit 1; }
+	CLOCK_DB=$(CLOCK_FINAL) CLOCK_CORNER=fast CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(CLOCK_FINAL).spef CLOCK_ENDS=$(CLOCK_STUDY)/hold_ends.tsv \
+	CLOCK_OUT=$(CLOCK_STUDY)/buffered_fast_func $(PNR_RUN) -log $(CLOCK_STUDY)/buffered.log flow/clock_report.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(CLOCK_STUDY)/buffered.log; exit 1; }
+	python3 flow/clock_study.py $(foreach c,slow typical fast,$(foreach m,func shift,$(CLOCK_STUDY)/tree_$(c)_$(m))) \
+	  --label $(CLOCK_LABEL) --tsv $(CLOCK_STUDY)/tree.tsv > $(CLOCK_STUDY)/tree.txt
+	python3 flow/clock_study.py $(foreach c,slow typical fast,$(CLOCK_STUDY)/final_$(c)_func) \
+	  --label $(CLOCK_LABEL) --tsv $(CLOCK_STUDY)/final.tsv > $(CLOCK_STUDY)/final.txt
+	python3 flow/clock_study.py $(CLOCK_STUDY)/buffered_fast_func --margin 1e9 --buffers $(CLOCK_STUDY)/hold_ends.tsv \
+	  --label $(CLOCK_LABEL) --tsv $(CLOCK_STUDY)/buffered.tsv > $(CLOCK_STUDY)/buffered.txt
+	@grep -h "hold buffers" $(CLOCK_STUDY)/census.txt
+	@cat $(CLOCK_STUDY)/final.txt $(CLOCK_STUDY)/buffered.txt
+
 # Worst setup slack of each unit's registers on the final layout, which bounds
 # what a later change in that unit may add
 .PHONY: unit-slack

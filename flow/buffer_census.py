@@ -1,6 +1,6 @@
 """Buffers of a layout by the step that added them, hold buffers by endpoint, and scan neighbours by clock leaf.
 
-Usage: buffer_census.py BUILD [--stage 6_1_eco] [--chains FILE] [--tsv OUT]
+Usage: buffer_census.py BUILD [--stage 6_1_eco] [--chains FILE] [--tsv OUT] [--hold-ends OUT]
 """
 import argparse
 import collections
@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--stage", default="6_1_eco")
     parser.add_argument("--chains")
     parser.add_argument("--tsv")
+    parser.add_argument("--hold-ends", help="write each hold chain's endpoint pin and its buffers")
     args = parser.parse_args()
     build = Path(args.build)
 
@@ -124,6 +125,7 @@ def main():
 
     chains = collections.Counter()
     chain_buffers = collections.Counter()
+    chain_ends = []
     for net, sinks in loads.items():
         for name, pin in sinks:
             if is_hold(name) and BUFFER.match(cells[name]):
@@ -142,6 +144,12 @@ def main():
                 kind = "logic input"
             chains[kind] += 1
             chain_buffers[kind] += depth
+            chain_ends.append((name, pin, kind, depth))
+    if args.hold_ends:
+        with open(args.hold_ends, "w") as out:
+            out.write("instance\tpin\tendpoint\thold_buffers\n")
+            for name, pin, kind, depth in sorted(chain_ends):
+                out.write(f"{name}\t{pin}\t{kind}\t{depth}\n")
     hold_total = sum(1 for name in counted if is_hold(name))
     print(f"census: hold buffers {hold_total}, chains by endpoint (chains, buffers on them):")
     for kind, count in chains.most_common():
