@@ -106,9 +106,13 @@ synth: $(BUILD)/1_synth.v
 
 # FLOORPLAN: outline, macros, pins, scan swap, taps, power grid
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(TECH_LEF) $(PLATFORM)/setRC.tcl $(SDC_FUNC) $(SDC_HELPERS)/sdc.tcl
+# PIN_TABLE: the pins of release 1.2, which release 2.0 keeps (flow/pin_table.py
+# wrote it from the final layout of release 1.2); empty for the base of release 1.2
+PIN_TABLE ?= flow/pins_1_2.tsv
+export FLOW_PIN_TABLE := $(PIN_TABLE)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOW_COMMON) $(PLATFORM)/make_tracks.tcl flow/floorplan.tcl \
-                    flow/zones.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP)
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE),$(BUILD)/1_synth.v))
+                    flow/zones.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP) $(PIN_TABLE)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE) $(PIN_TABLE),$(BUILD)/1_synth.v))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call pnr_stage,2_floorplan,flow/floorplan.tcl)
@@ -830,7 +834,7 @@ survivor-proofs:
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
 BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
-BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco
+BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco PIN_TABLE=
 ECO_BUILD   := build/$(DESIGN)_eco
 LIKE_BUILD  := build/$(DESIGN)_like
 LIKE_FIRST  := build/$(DESIGN)_like_first

@@ -1,4 +1,28 @@
 # PIN PLACEMENT
+# Release 2.0 keeps the pins of release 1.2: each signal pin is placed with
+# the layer, centre and size that the table written from that layout gives
+# (flow/pin_table.py). Without a table the pins are placed by the rules below.
+if {$pins(table) ne ""} {
+  set channel [open $pins(table)]
+  set placed 0
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+      continue
+    }
+    lassign [split $line "\t"] pin_name pin_layer pin_x pin_y pin_width pin_height
+    place_pin -pin_name $pin_name -layer $pin_layer -location [list $pin_x $pin_y] -pin_size [list $pin_width $pin_height]
+    incr placed
+  }
+  close $channel
+  set ports [llength [get_ports *]]
+  set supplies 2
+  if {$placed != $ports - $supplies && $placed != $ports} {
+    puts "flow: ERROR the pin table places $placed pins, the design has $ports ports"
+    exit 1
+  }
+  puts "flow: $placed pins placed from [file tail $pins(table)]"
+  return
+}
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {

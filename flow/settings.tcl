@@ -26,6 +26,9 @@ set macro(pin_rows)      3.24             ;# free rows at each pin edge, for hol
 set macro(channel)       10.0             ;# narrower gaps between macros get a soft blockage
 
 # PINS
+# A table of pins to keep (FLOW_PIN_TABLE: release 2.0 keeps those of release
+# 1.2); without one the pins are placed by the rules below
+set pins(table) [expr {[info exists ::env(FLOW_PIN_TABLE)] ? $::env(FLOW_PIN_TABLE) : ""}]
 set pins(hor_layer) M4
 set pins(ver_layer) M5
 set pins(north) {stub*}

@@ -1,9 +1,20 @@
+# Release 2.0: the RTL of release 1.2 laid out anew with the clock tree of
+# the specification's Clocking section, on the floorplan of release 1.2
 include = "signoff/tmc_top.common.toml"
 
 [files]
 synth = "build/tmc_top/1_synth.v"
 def = "build/tmc_top/6_1_eco.def"
 gds = "build/tmc_top/6_1_eco.gds"
+
+# FLOORPLAN OF RELEASE 1.2
+# The chip keeps the outline, the ports, their pin shapes and their order of
+# release 1.2, whose final layout make signoff rebuilds from its files (the
+# base of release 1.1 from its RTL, and the metal-only change on it).
+[frozen]
+start = "build/tmc_top_eco/7_1_metal.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is a new full-mask layout of the release 1.2 RTL on the floorplan of release 1.2"
 
 # DELIVERED VIEWS
 # The abstract and timing models in views/ must equal those that make handoff
