@@ -23,12 +23,110 @@ foreach inst [$block getInsts] {
 }
 puts "flow: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 
+# CLUSTER DRIVERS
+# Each clock gate is copied for each compact cluster of its registers, placed
+# among them and sized by them (flow/gate_clones.tcl, flow/clock_trunk.tcl),
+# so that the builder hangs it among the registers of the neighbouring
+# gates and a short data path between two gates parts late in the tree.
+# The trials of the run record clock_tree_2_0 also gave the registers on no
+# gate buffers of their own and joined the drivers through a trunk of our
+# own to one tap for each region of equal register count, with the builder
+# below the taps alone; both are off in the release. FLOW_CLONE_SINKS,
+# FLOW_CLONE_SPAN, FLOW_TRUNK_LEVELS and FLOW_GATE_NETS override the settings
+# for such trials.
+foreach {key variable} {clone_sinks FLOW_CLONE_SINKS clone_span FLOW_CLONE_SPAN trunk_levels FLOW_TRUNK_LEVELS \
+                        gate_nets FLOW_GATE_NETS} {
+  if {[info exists ::env($variable)]} {
+    set cts($key) $::env($variable)
+  }
+}
+set tree_nets {}
+if {$cts(clone_sinks) > 0} {
+  source [file join [file dirname [info script]] clock_trunk.tcl]
+  clone_clock_gates core_clk $cts(clone_sinks) $cts(clone_span)
+  if {[llength $cts(gate_sizes)] > 0} {
+    trunk_size_gates core_clk $cts(gate_sizes)
+  }
+}
+if {$cts(trunk_levels) > 0 || $cts(leaf_clusters)} {
+  trunk_leaf_buffers core_clk $cts(clone_sinks) $cts(clone_span) $cts(leaf_sizes)
+}
+if {$cts(trunk_levels) > 0 || $cts(drivers_only)} {
+  if {$cts(trunk_levels) > 0} {
+    set tree_nets [clock_trunk core_clk $cts(trunk_levels) $cts(trunk_masters)]
+  } else {
+    set tree_nets [list [[[$block findBTerm core_clk] getNet] getName]]
+  }
+  # The gated nets behind the copies, for the builder to mend where a copy
+  # alone would leave the slew too slow
+  if {$cts(gate_nets)} {
+    foreach inst [$block getInsts] {
+      if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+        set clock_pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+        if {[lsearch [get_name [get_property $clock_pin clocks]] core_clk] >= 0} {
+          lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+      }
+    }
+  }
+  # hclk keeps a tree of the builder's own, with its gated nets
+  set hclk_net [[$block findBTerm hclk] getNet]
+  lappend tree_nets [$hclk_net getName]
+  foreach iterm [$hclk_net getITerms] {
+    if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+}
+if {$cts(clone_sinks) > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TREES
 # The trunk gets no non-default rule: sign-off reads the DEF with the kit's
 # nine-metal technology, in which a rule that stops at M7 is an error. The
-# bounds on skew and slew are the tool's own options.
+# bounds on skew and slew are the tool's own options. With a trunk of our
+# own, the builder works on the tap nets (and hclk) alone.
+set tree_args {}
+if {[llength $tree_nets] > 0} {
+  set tree_args [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) -apply_ndr none \
-  {*}$::env(FLOW_CTS_ARGS)
+  {*}$::env(FLOW_CTS_ARGS) {*}$tree_args
+
+# MAIN ROOTS
+# The builder takes one root cell for every tree it builds, those behind the
+# clock gates among them, and a small one serves these. The root of each
+# clock's main tree, which all its registers share, then takes the larger
+# cell: that moves every register of the clock alike.
+if {$cts(main_root) ne "none"} {
+  foreach name {clkbuf_0_core_clk clkbuf_0_hclk} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $cts(main_root)]
+      puts "flow: $name takes $cts(main_root)"
+    }
+  }
+}
+
+# ROOTS BEHIND CLOCK GATES
+# The builder starts the tree behind each clock gate with its root cell, the
+# strongest buffer, which the few registers behind a copy do not need. These
+# roots take a smaller cell: on the trial layouts this saved about 35 um2 of
+# cells and 0.3 to 0.5 mW of clock power, for a few picoseconds of skew.
+if {$cts(gated_root) ne "none"} {
+  set gated_roots 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_0_* $name] && $name ni {clkbuf_0_core_clk clkbuf_0_hclk}
+        && [[$inst getMaster] getName] eq $cts(root_buffer)} {
+      $inst swapMaster [[ord::get_db] findMaster $cts(gated_root)]
+      incr gated_roots
+    }
+  }
+  puts "flow: $gated_roots roots of trees behind clock gates take $cts(gated_root)"
+}
 
 # Nets of a clock's register tree, reached from its root through buffers and
 # inverters alone, so that no gated branch is taken
@@ -140,6 +238,30 @@ foreach clock [all_clocks] {
   }
 }
 
+# SKEW TRIM
+# Leaf drivers resized one step at a time towards the median arrival
+# (flow/clock_trim.tcl).
+if {$cts(trim_rounds) > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  trim_clock_leaves core_clk $cts(trim_families) $cts(trim_tolerance) $cts(trim_rounds)
+}
+
+# INPUT PORT REGISTERS
+# Registers that take an input port and miss hold at the fast corner by the
+# placement estimate take their clock one level up the tree
+# (flow/port_registers.tcl).
+if {$cts(port_hold) ne "none"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set port_inputs [get_ports -quiet {stub*_valid stub*_sof stub*_data[*] trk_valid trk_sof trk_data[*] ahb_* scan_in[*]}]
+  raise_port_registers core_clk fast $cts(port_hold) $port_inputs
+}
+
 # SCAN ORDER BY LEAF
 run_hook $::env(FLOW_SCAN_RESTITCH)
 
@@ -179,12 +301,16 @@ report_sram_clocks 4_1_tree
 save_stage 4_1_tree
 
 # TIMING REPAIR
-# Setup at the slow corner, hold at every corner. The hold delay cells are
-# free for this step alone, since the SRAM inputs need about 50 ps each.
+# Setup at the slow corner. Hold is left to the ECO on extracted wires at the
+# fast corner (cts(hold_margin) none): the placement estimate here and the
+# global route's later padded ends that met hold by 20 ps once extracted.
+# With a margin, the hold delay cells are free for this step alone.
 repair_timing -setup
-unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $cts(hold_margin)
-set_dont_use $cts(hold_cells)
+if {$cts(hold_margin) ne "none"} {
+  unset_dont_use $cts(hold_cells)
+  repair_timing -hold -hold_margin $cts(hold_margin)
+  set_dont_use $cts(hold_cells)
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

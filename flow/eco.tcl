@@ -14,6 +14,15 @@ read_sdc $::env(FLOW_SDC)
 source [file join [file dirname [info script]] report_timing.tcl]
 report_stage 6_1_start
 
+# CLOCK SKEW ON EXTRACTED WIRES
+# The routed trees are evened out towards the skew bound of the
+# specification's Clocking section before any data path is repaired.
+if {$eco(clock_skew) ne "none"} {
+  even_routed_clock_tree $rules $eco(clock_skew) $routing(top)
+  read_sdc $::env(FLOW_SDC)
+  report_stage 6_1_clock
+}
+
 # SETUP AND LIMITS ON EXTRACTED WIRES
 # Each round repairs, routes the touched nets again and extracts them. Hold
 # follows at the fast corner alone.

@@ -18,9 +18,11 @@ report_stage 5_1_routed
 global_route -start_incremental
 repair_design
 repair_timing -setup
-unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $grt(hold_margin)
-set_dont_use $cts(hold_cells)
+if {$grt(hold_margin) ne "none"} {
+  unset_dont_use $cts(hold_cells)
+  repair_timing -hold -hold_margin $grt(hold_margin)
+  set_dont_use $cts(hold_cells)
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -3,9 +3,9 @@
 # two flops on one leaf net has no skew to cover and meets hold at every
 # corner with no buffer, while one between leaves far apart in the tree needs
 # hold buffers at the fast corner. Flops are therefore ordered leaf by leaf,
-# the leaves in nearest-neighbour order of their centres, which keeps
-# neighbouring leaves on common branches of the tree, and the flops of a leaf
-# in nearest-neighbour order. The core_clk sequence is then cut into 15 chains
+# the leaves in the order of a walk of the tree, so that consecutive leaves
+# share the clock path as far down as the tree allows, and the flops of a
+# leaf in nearest-neighbour order. The core_clk sequence is then cut into 15 chains
 # of equal length, and chain 15 keeps every hclk flop.
 set block [ord::get_db_block]
 set core_chains 15
@@ -160,25 +160,102 @@ proc centre_of {members} {
   list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-# Leaves from the west edge in nearest-neighbour order of their centres, and
-# the flops of a leaf in nearest-neighbour order from where the last leaf ended
+# The cells of the clock tree above a leaf net, from the clock port down to
+# the leaf's driver: buffers, inverters and clock gates
+proc leaf_ancestors {leaf_name} {
+  set chain {}
+  set net [[ord::get_db_block] findNet $leaf_name]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set chain [linsert $chain 0 [$inst getName]]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Leaves in the order of a walk of the clock tree from the west edge: at each
+# cell its branches in nearest-neighbour order of their centres, so that
+# consecutive leaves share the clock path as far down as the tree allows and
+# a shift path between leaves parts late. The flops of a leaf follow in
+# nearest-neighbour order from where the last leaf ended.
 proc leaf_sequence {leaf_names} {
   upvar scan_members scan_members
-  set centres {}
+  # children of each tree cell, and the leaves each cell drives
+  set children [dict create]
+  set driven [dict create]
+  set weight [dict create]
+  set sum_x [dict create]
+  set sum_y [dict create]
   foreach leaf $leaf_names {
-    lappend centres [list $leaf {*}[centre_of $scan_members($leaf)]]
+    set chain [concat [list ""] [leaf_ancestors $leaf]]
+    lassign [centre_of $scan_members($leaf)] cx cy
+    set count [llength $scan_members($leaf)]
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set node [lindex $chain $index]
+      dict incr weight $node $count
+      dict set sum_x $node [expr {[dict exists $sum_x $node] ? [dict get $sum_x $node] + $cx * $count : $cx * $count}]
+      dict set sum_y $node [expr {[dict exists $sum_y $node] ? [dict get $sum_y $node] + $cy * $count : $cy * $count}]
+      if {$index + 1 < [llength $chain]} {
+        set child [lindex $chain [expr {$index + 1}]]
+        if {![dict exists $children $node] || $child ni [dict get $children $node]} {
+          dict lappend children $node $child
+        }
+      }
+    }
+    dict lappend driven [lindex $chain end] $leaf
   }
   set die [[ord::get_db_block] getDieArea]
-  set x [$die xMin]
-  set y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set ::walk_x [$die xMin]
+  set ::walk_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set ::walk_order {}
+  leaf_walk "" $children $driven $weight $sum_x $sum_y
   set sequence {}
-  foreach entry [nearest_order $centres $x $y] {
-    foreach member [nearest_order $scan_members([lindex $entry 0]) $x $y] {
+  foreach leaf $::walk_order {
+    foreach member [nearest_order $scan_members($leaf) $::walk_x $::walk_y] {
       lassign $member name x y
       lappend sequence $name
+      set ::walk_x $x
+      set ::walk_y $y
     }
   }
   return $sequence
+}
+
+proc leaf_walk {node children driven weight sum_x sum_y} {
+  upvar scan_members scan_members
+  # the node's own leaves and its branches, each with the centre of its flops
+  set entries {}
+  if {[dict exists $driven $node]} {
+    foreach leaf [dict get $driven $node] {
+      lappend entries [list [list leaf $leaf] {*}[centre_of $scan_members($leaf)]]
+    }
+  }
+  if {[dict exists $children $node]} {
+    foreach child [dict get $children $node] {
+      set w [dict get $weight $child]
+      lappend entries [list [list node $child] [expr {[dict get $sum_x $child] / $w}] [expr {[dict get $sum_y $child] / $w}]]
+    }
+  }
+  foreach entry [nearest_order $entries $::walk_x $::walk_y] {
+    lassign [lindex $entry 0] kind name
+    if {$kind eq "leaf"} {
+      lappend ::walk_order $name
+      lassign [centre_of $scan_members($name)] ::walk_x ::walk_y
+    } else {
+      leaf_walk $name $children $driven $weight $sum_x $sum_y
+    }
+  }
 }
 
 set core_sequence [leaf_sequence $scan_leaves(core_clk)]

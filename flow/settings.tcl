@@ -96,18 +96,51 @@ set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(wire_layer)  M5
 set cts(sram_clock)  clk
 set cts(sram_buffer) BUFx12_ASAP7_75t_L   ;# one for each SRAM clock pin (25 fF)
-set cts(hold_margin) 10.0           ;# ps, on top of the SRAMs' own 50 ps
+set cts(hold_margin) none           ;# no hold repair on the tree's estimate: hold is repaired on extracted wires (eco)
 set cts(hold_cells)  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Cluster drivers (specification, Clocking): each clock gate is copied for
+# each cluster of its registers, at most clone_sinks registers and clone_span
+# um a side, and sized by the registers it drives (gate_sizes: most registers
+# and cell). The builder's root cell of the tree behind each gate is then
+# replaced by gated_root.
+set cts(clone_sinks) 48             ;# 0: no copies
+set cts(clone_span)  32.0
+set cts(gate_sizes)  {{8 ICGx1_ASAP7_75t_L} {16 ICGx2_ASAP7_75t_L} {24 ICGx3_ASAP7_75t_L} {32 ICGx4_ASAP7_75t_L}}
+set cts(gated_root)  BUFx12_ASAP7_75t_L   ;# none: the builder's root cell
+
+# Trials recorded in the run record clock_tree_2_0, off in the release:
+# a trunk of our own to 2^trunk_levels taps with the builder below them
+# (trunk_levels, trunk_masters, gate_nets), buffers for clusters of ungated
+# registers (leaf_clusters, leaf_sizes), the builder on the clock net alone
+# down to the cluster drivers (drivers_only), leaf driver sizing towards the
+# median arrival (trim_*), the main roots resized after the build
+# (main_root), and input port registers one level up the tree (port_hold).
+set cts(trunk_levels) 0
+set cts(trunk_masters) {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(gate_nets)   0
+set cts(leaf_clusters) 0
+set cts(leaf_sizes)  {{8 BUFx4_ASAP7_75t_L} {16 BUFx6f_ASAP7_75t_L} {24 BUFx8_ASAP7_75t_L} {32 BUFx12_ASAP7_75t_L}}
+set cts(drivers_only) 0
+set cts(trim_rounds) 0
+set cts(trim_tolerance) 2.0         ;# ps
+set cts(trim_families) {
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+}
+set cts(main_root)   none
+set cts(port_hold)   none           ;# ps
 
 # GLOBAL ROUTE
 # Capacity held back per layer for the detailed router. None is needed: the
 # global route ends without overflow and the detailed route without violations.
 set grt(adjustments) {}
-set grt(hold_margin) 5.0            ;# ps, repairs on routed wires
+set grt(hold_margin) none           ;# no hold repair on the global route's estimate (see cts(hold_margin))
 
 # ECO ON THE ROUTED DESIGN
 set eco(setup_margin) 0.0           ;# ps
-set eco(hold_margin)  1.0           ;# ps, extracted wires at the fast corner alone
+set eco(clock_skew)   none          ;# trial: ps, evening out the routed trees; none: left as routed
+set eco(hold_margin)  0.5           ;# ps, extracted wires at the fast corner alone; sign-off read 0.3 ps less on release 1.2
 
 # FILL
 # Filler cells alone: the decap cells carry M1 obstructions that can meet
