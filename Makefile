@@ -187,14 +187,20 @@ final: $(BUILD)/6_final.odb
 # Extracted timing, repair, incremental global route and detailed route of
 # the touched nets. Its result is the layout that is signed off and handed on.
 # Hold at the fast corner is repaired once more in a session of that corner
-# alone, and the last session writes the parasitics and the reports.
-ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl flow/eco_report.tcl $(PNR_ECO_HOOK) \
+# alone, then slew and capacitance in one of the slow corner alone, then hold
+# again where that left a miss, and the last session writes the parasitics
+# and the reports.
+ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl flow/eco_limits.tcl flow/eco_report.tcl $(PNR_ECO_HOOK) \
               flow/report_timing.tcl $(PLATFORM)/rcx_patterns.rules
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_LIBS_FAST),$(BUILD)/6_final.odb))
 
 $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sum
 	$(call pnr_stage,6_1_repair,flow/eco.tcl)
 	$(call pnr_stage,6_1_eco_hold,flow/eco_hold.tcl)
+	$(call pnr_stage,6_1_eco_limits,flow/eco_limits.tcl)
+	ECO_HOLD_FROM=6_1_eco $(PNR_RUN) -log $(LOGS)/6_1_eco_hold_again.log flow/eco_hold.tcl > /dev/null 2>&1 \
+	  || { tail -40 $(LOGS)/6_1_eco_hold_again.log; exit 1; }
+	@grep -h "^flow:" $(LOGS)/6_1_eco_hold_again.log || true
 	$(call pnr_stage,6_1_eco,flow/eco_report.tcl)
 
 eco: $(BUILD)/6_1_eco.odb

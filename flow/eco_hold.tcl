@@ -13,7 +13,13 @@ set rules $platform/rcx_patterns.rules
 foreach lib $::env(FLOW_LIBS_FAST) {
   read_liberty $lib
 }
-read_db $build/6_1_repair.odb
+# The first pass starts from the repaired layout, the pass after the slow
+# corner's limit repair (flow/eco_limits.tcl) from the layout of the ECO.
+set start [expr {[info exists ::env(ECO_HOLD_FROM)] ? $::env(ECO_HOLD_FROM) : "6_1_repair"}]
+read_db $build/$start.odb
+if {$start ne "6_1_repair"} {
+  remove_fillers
+}
 read_constraints
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 extract_for_timing $rules
@@ -23,11 +29,18 @@ puts [format "flow: 6_1_eco fast corner alone, hold WNS %.1f ps before repair" [
 # Only new and resized cells move, and only their nets are routed again. The
 # repair runs only for a miss: once started, it also pads every end that
 # meets hold narrowly, which cost about 400 buffers where one end missed.
+# The pass after the limit repair mends real misses alone (eco(hold_again)).
+set margin [expr {$start eq "6_1_repair" ? $eco(hold_margin) : $eco(hold_again)}]
 set hold_before [sta::worst_slack -min]
-if {$hold_before < $eco(hold_margin)} {
+if {$hold_before < $margin} {
   global_route -start_incremental
   unset_dont_use $cts(hold_cells)
-  repair_timing -hold -hold_margin $eco(hold_margin)
+  # A hold buffer that drives a long net or several loads meets the slew
+  # limit here and misses it at the slow corner. The repair therefore keeps
+  # the slews of the cells that it adds within the share of the limit that
+  # the fast corner reaches when the slow one is at it (eco(fast_slew)).
+  set_max_transition $eco(fast_slew) [current_design]
+  repair_timing -hold -hold_margin $margin
   set_dont_use $cts(hold_cells)
   detailed_placement
   check_placement -verbose
@@ -36,7 +49,7 @@ if {$hold_before < $eco(hold_margin)} {
     -top_routing_layer $routing(top) -verbose 1
   puts "flow: 6_1_eco router violations [drt::detailed_route_num_drvs]"
 } else {
-  puts [format "flow: 6_1_eco no hold repair, %.1f ps against a margin of %.1f ps" $hold_before $eco(hold_margin)]
+  puts [format "flow: 6_1_eco no hold repair, %.1f ps against a margin of %.1f ps" $hold_before $margin]
 }
 
 # FILL

@@ -140,7 +140,10 @@ set grt(hold_margin) none           ;# no hold repair on the global route's esti
 # ECO ON THE ROUTED DESIGN
 set eco(setup_margin) 0.0           ;# ps
 set eco(clock_skew)   none          ;# trial: ps, evening out the routed trees; none: left as routed
-set eco(hold_margin)  0.5           ;# ps, extracted wires at the fast corner alone; sign-off read 0.3 ps less on release 1.2
+set eco(hold_margin)  0.5           ;# ps, extracted wires at the fast corner alone; sign-off read 0.3 to 0.5 ps less
+set eco(hold_again)   0.0           ;# ps, the pass after the slow corner's limit repair: real misses alone
+set eco(fast_slew)    140.0         ;# ps, slew bound of the fast hold session: 0.46 of the 320 ps limit, the
+                                    ;# ratio of fast to slow slew on the hold buffers that missed it (169 / 366 ps)
 
 # FILL
 # Filler cells alone: the decap cells carry M1 obstructions that can meet
