@@ -75,6 +75,79 @@ if drop:
         sys.exit(f'equiv: FAIL no instance matches EQ_DROP {drop}')
     text = re.sub(r'\nendmodule', '\n' + '\n'.join(bridges) + '\nendmodule', text, count=1)
     print(f'equiv: {len(bridges)} unused spare flops left out of the netlist copy, their chains joined past them')
+# EQ_MERGE: copies of clock gates (instances NAME_cN of a gate NAME, the
+# cluster copies of the tree), each merged into its gate in the copy: the
+# registers behind a copy are clocked from the gate's output instead. A copy
+# is merged only if both are clock gate cells whose enable and test enable
+# come from the same nets through buffers (or pairs of inverters) alone and
+# whose clocks reach the
+# same clock port through buffers alone, so that both give the same gated
+# clock; otherwise the check fails.
+merge = os.environ.get('EQ_MERGE', '')
+if merge:
+    instance = re.compile(r'\n\s*(\w+)\s+(\\\S+ |\S+)\s*\((?P<pins>[^;]*?)\);')
+    pin = re.compile(r'\.(\w+)\s*\(\s*(\\\S+ |[^()\s]*)\s*\)')
+    cells, connections, drivers = {}, {}, {}
+    for match in instance.finditer(text):
+        cell, name = match.group(1), match.group(2).strip()
+        if cell in ('module', 'input', 'output', 'wire', 'inout', 'assign'):
+            continue
+        pins = {key: net.strip() for key, net in pin.findall(match.group('pins'))}
+        cells[name], connections[name] = cell, pins
+        for key in ('Y', 'GCLK'):
+            if key in pins:
+                drivers[pins[key]] = name
+    def source(net):
+        """The net that a net comes from through buffers and pairs of inverters alone."""
+        for _ in range(256):
+            name = drivers.get(net)
+            if name is not None and re.match(r'BUF', cells[name]):
+                net = connections[name]['A']
+                continue
+            if name is not None and re.match(r'INV', cells[name]):
+                first = drivers.get(connections[name]['A'])
+                if first is not None and re.match(r'INV', cells[first]):
+                    net = connections[first]['A']
+                    continue
+            return net
+        return None
+    def clock_root(net):
+        """The port that a clock net reaches through buffers alone, or None."""
+        net = source(net)
+        return net if net is not None and net not in drivers else None
+    renamed = {}
+    copies = []
+    for name, cell in cells.items():
+        found = re.fullmatch(merge, name.lstrip('\\'))
+        if not found or not cell.startswith('ICG'):
+            continue
+        gate = name[:name.rindex('_c')]
+        if gate not in cells:
+            gate_escaped = gate + ' ' if name.startswith('\\') else gate
+            gate = gate_escaped if gate_escaped in cells else gate
+        if gate not in cells or not cells[gate].startswith('ICG'):
+            sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but no clock gate {gate} is in the netlist')
+        mine, theirs = connections[name], connections[gate]
+        for key in ('ENA', 'SE'):
+            if source(mine.get(key)) != source(theirs.get(key)):
+                sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but its {key} comes from {source(mine.get(key))}, '
+                         f'that of {gate} from {source(theirs.get(key))}')
+        roots = {clock_root(mine.get('CLK', '')), clock_root(theirs.get('CLK', ''))}
+        if len(roots) != 1 or None in roots:
+            sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but its clock and that of {gate} reach {sorted(map(str, roots))}')
+        renamed[mine['GCLK']] = theirs['GCLK']
+        copies.append(name)
+    if not copies:
+        sys.exit(f'equiv: FAIL no clock gate copy matches EQ_MERGE {merge}')
+    def rewrite(match):
+        name = match.group(2).strip()
+        if name in copies:
+            return '\n'
+        body = pin.sub(lambda p: f'.{p.group(1)}({renamed.get(p.group(2).strip(), p.group(2).strip())} )'
+                       if p.group(2).strip() in renamed else p.group(0), match.group('pins'))
+        return match.group(0).replace(match.group('pins'), body)
+    text = instance.sub(rewrite, text)
+    print(f'equiv: {len(copies)} clock gate copies merged into their gates in the netlist copy')
 for port in ports:
     head = re.search(r'module\s+\w+\s*\((.*?)\);', text, re.S)
     names = [n.strip() for n in head.group(1).split(',') if n.strip() != port]
@@ -119,6 +192,12 @@ log_file: 'eqcheck.log'
 budget_wall_s: $EQ_BUDGET
 threads: ${EQ_THREADS:-4}
 YAML
+# EQ_CLONED_GATES=allow: registers may be clocked through copies of the
+# reference's clock gates (the cluster copies of the tree, specification
+# Clocking); the pass line names the key.
+if [ -n "${EQ_CLONED_GATES:-}" ]; then
+  printf 'cloned_gates: %s\n' "$EQ_CLONED_GATES" >> "$work/job.yaml"
+fi
 # EQ_RESET: the resets (PORT=VALUE), held for EQ_RESET_CYCLES ticks at the
 # start; the claim is then that the netlist acts as the RTL from a reset.
 if [ -n "${EQ_RESET:-}" ]; then
