@@ -538,11 +538,14 @@ EQ_HINTS     ?= $(EQ_SYNTH)/1_synth.stages
 EQ_DROP      ?=
 EQ_RESET     ?=
 EQ_BUDGET    ?= 900
+EQ_MERGE     ?=
+EQ_CLONED_GATES ?=
 equiv: $(BUILD)/3_1_gpl.odb
 	EQ_WORK=$(EQ_WORK) EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES="$(EQ_HINTS)" EQ_TOP=$(DESIGN) \
 	EQ_PARAMETERS="HIDDEN=$(HIDDEN)" EQ_SOURCES="$(EQ_RTL_FILES)" EQ_LIBS="$(LVT_LIBS) $(SLVT_LIBS)" \
 	EQ_MACRO_LIBS="$(MACRO_LIBS)" EQ_CLOCKS="core_clk hclk" EQ_REMOVE="scan_out" EQ_CONSTANTS="scan_en=0" EQ_RENAME=$(EQ_RENAME) \
-	EQ_DROP='$(EQ_DROP)' EQ_RESET="$(EQ_RESET)" EQ_BUDGET=$(EQ_BUDGET) EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
+	EQ_DROP='$(EQ_DROP)' EQ_MERGE='$(EQ_MERGE)' EQ_CLONED_GATES=$(EQ_CLONED_GATES) EQ_RESET="$(EQ_RESET)" EQ_BUDGET=$(EQ_BUDGET) \
+	EQ_THREADS=$(THREADS) $(EQUIV_SCRIPT)
 
 # The synthesized netlist that sign-off's equivalence check takes as its
 # reference, against the RTL, with the hints of its own synthesis: with
@@ -563,17 +566,29 @@ equiv-drop-bad:
 	  equiv > $(OWN_CHECKS)/equiv_drop_bad/check.log 2>&1
 	@grep "^equiv: FAIL .* reaches more than scan inputs" $(OWN_CHECKS)/equiv_drop_bad/check.log
 
+# The netlist copy of the equivalence check must refuse to merge a clock gate
+# copy whose enable is not that of its gate (a damaged copy of the final netlist)
+.PHONY: equiv-merge-bad
+equiv-merge-bad:
+	@mkdir -p $(OWN_CHECKS)/equiv_merge_bad
+	python3 tests/cases/equiv_merge_bad/damage.py $(FINAL).v $(OWN_CHECKS)/equiv_merge_bad/final.v
+	! $(MAKE) --no-print-directory EQ_NETLIST=$(OWN_CHECKS)/equiv_merge_bad/final.v EQ_WORK=$(OWN_CHECKS)/equiv_merge_bad/equiv \
+	  equiv > $(OWN_CHECKS)/equiv_merge_bad/check.log 2>&1
+	@grep "^equiv: FAIL .* matches EQ_MERGE, but its ENA comes from" $(OWN_CHECKS)/equiv_merge_bad/check.log
+
 # SIGN-OFF
 # The project's own checks on the final layout. Every check runs, and the
-# target fails if any of them failed. make signoff (RELEASE 1.2 below) runs
-# them after sign-off itself.
+# target fails if any of them failed. make signoff (RELEASE 2.0 below) runs
+# them after sign-off itself. The equivalence check of the final netlist
+# merges the clock gate copies of the tree into their gates in its copy of
+# the netlist (EQ_MERGE), and names both resets.
 SIGNOFF_FLAGS ?= --release
-FINAL_CHECKS := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
+FINAL_CHECKS := equiv equiv-merge-bad check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
-                check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
-                equiv-reference like-choices-bad equiv-drop-bad
+                check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad
+EQ_COPIES    := .*_icg_c[0-9]+
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
-                GDS_LAYOUT=$(FINAL).gds
+                GDS_LAYOUT=$(FINAL).gds EQ_MERGE='$(EQ_COPIES)' EQ_RESET="core_rst_n=0 hresetn=0" EQ_BUDGET=1800
 
 signoff-checks:
 	@status=0; \
@@ -829,6 +844,8 @@ survivor-proofs:
 	  MUT_PATCH=tests/cases/reset_bypass_inverter_high/tmc_reset_sync.patch bash $(MUTANT_EQUIV_SCRIPT)
 
 # RELEASE 1.2: STATION_MASK IN METAL ONLY
+# Release 1.2 is signed off at its own commit. Here its final layout is
+# rebuilt as the start of release 2.0's [frozen] table (make eco-metal).
 # The base layers are those of release 1.1, rebuilt here by the flow above
 # from the RTL of release 1.1, whose changed files are kept in eco/rtl_1_1.
 # The patch is then applied on the spare cells of that routed layout. Its
@@ -947,12 +964,29 @@ release-drc-seeds: eco-metal like-synth
 release-own-%: eco-metal like-synth
 	$(RELEASE) $(FINAL_LAYOUT_RELEASE) $*
 
-# The release: the base, the patch, the hand-off views, the sign-off run with
-# the release bars and the project's own checks on the changed layout.
-signoff: release-handoff
+# The checks of release 1.2 on its changed layout, as its commit ran them
+.PHONY: signoff-1.2
+signoff-1.2: release-handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(RELEASE) $(FINAL_LAYOUT_RELEASE) signoff-checks || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1_2 || status=1; \
+	$(RELEASE) $(FINAL_LAYOUT_RELEASE) EQ_COPIES= FINAL_CHECKS="$(FINAL_CHECKS_1_2)" signoff-checks || status=1; \
+	exit $$status
+FINAL_CHECKS_1_2 := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
+                    check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
+                    check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
+                    equiv-reference like-choices-bad equiv-drop-bad
+
+# RELEASE 2.0
+# The RTL of release 1.2 laid out anew by the flow above with the clock tree
+# of the specification's Clocking section, on the pins of release 1.2. make
+# signoff builds the final layout of release 1.2 (the start of the [frozen]
+# table, which keeps its floorplan), the layout of release 2.0 and its
+# hand-off views, runs sign-off with the release bars and the project's own
+# checks on the final layout.
+signoff: eco-metal handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
