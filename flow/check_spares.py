@@ -434,7 +434,9 @@ def main():
                             reached.append(sink)
                         elif inst != "PIN" and sink == "SI" and SCAN_FLOP.match(master_of(inst)):
                             reached.append(inst)
-                        elif inst != "PIN" and sink == "A" and BUFFER.match(master_of(inst)):
+                        # Buffers and inverters pass the chain on: the repair
+                        # drives a long scan wire through pairs of inverters.
+                        elif inst != "PIN" and sink == "A" and (BUFFER.match(master_of(inst)) or master_of(inst).startswith("INV")):
                             queue.append((pin_net.get((inst, "Y")), (inst, "Y")))
                         else:
                             bad.append(f"{plain(inst)} {sink}")
