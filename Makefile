@@ -110,9 +110,12 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(TECH_LEF) $(PLATFORM)/setRC.tc
 # wrote it from the final layout of release 1.2); empty for the base of release 1.2
 PIN_TABLE ?= flow/pins_1_2.tsv
 export FLOW_PIN_TABLE := $(PIN_TABLE)
+# FLOW_RELEASE 1.1: the settings of release 1.1, for the base of release 1.2 (flow/settings.tcl)
+FLOW_RELEASE ?=
+export FLOW_RELEASE
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(FLOW_COMMON) $(PLATFORM)/make_tracks.tcl flow/floorplan.tcl \
                     flow/zones.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(SCAN_SWAP) $(PIN_TABLE)
-$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE) $(PIN_TABLE),$(BUILD)/1_synth.v))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(DONT_USE) $(PIN_TABLE) $(FLOW_RELEASE),$(BUILD)/1_synth.v))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call pnr_stage,2_floorplan,flow/floorplan.tcl)
@@ -857,7 +860,8 @@ survivor-proofs:
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
 BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
-BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco PIN_TABLE=
+BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco PIN_TABLE= \
+               FLOW_RELEASE=1.1
 ECO_BUILD   := build/$(DESIGN)_eco
 LIKE_BUILD  := build/$(DESIGN)_like
 LIKE_FIRST  := build/$(DESIGN)_like_first

@@ -29,9 +29,14 @@ puts [format "flow: 6_1_eco fast corner alone, hold WNS %.1f ps before repair" [
 # Only new and resized cells move, and only their nets are routed again. The
 # repair runs only for a miss: once started, it also pads every end that
 # meets hold narrowly, which cost about 400 buffers where one end missed.
-# The pass after the limit repair mends real misses alone (eco(hold_again)).
+# The pass after the limit repair mends real misses alone (eco(hold_again)),
+# and leaves the layout as it is where there are none.
 set margin [expr {$start eq "6_1_repair" ? $eco(hold_margin) : $eco(hold_again)}]
 set hold_before [sta::worst_slack -min]
+if {$start ne "6_1_repair" && $hold_before >= $margin} {
+  puts [format "flow: 6_1_eco no hold repair, %.1f ps against a margin of %.1f ps" $hold_before $margin]
+  exit 0
+}
 if {$hold_before < $margin} {
   global_route -start_incremental
   unset_dont_use $cts(hold_cells)
@@ -39,7 +44,9 @@ if {$hold_before < $margin} {
   # limit here and misses it at the slow corner. The repair therefore keeps
   # the slews of the cells that it adds within the share of the limit that
   # the fast corner reaches when the slow one is at it (eco(fast_slew)).
-  set_max_transition $eco(fast_slew) [current_design]
+  if {$eco(fast_slew) ne "none"} {
+    set_max_transition $eco(fast_slew) [current_design]
+  }
   repair_timing -hold -hold_margin $margin
   set_dont_use $cts(hold_cells)
   detailed_placement

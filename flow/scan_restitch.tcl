@@ -258,6 +258,32 @@ proc leaf_walk {node children driven weight sum_x sum_y} {
   }
 }
 
+# The order of release 1.1 (cts(scan_order) nearest): leaves from the west
+# edge in nearest-neighbour order of their centres, the flops of a leaf in
+# nearest-neighbour order from where the last leaf ended
+proc leaf_sequence_nearest {leaf_names} {
+  upvar scan_members scan_members
+  set centres {}
+  foreach leaf $leaf_names {
+    lappend centres [list $leaf {*}[centre_of $scan_members($leaf)]]
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set x [$die xMin]
+  set y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set sequence {}
+  foreach entry [nearest_order $centres $x $y] {
+    foreach member [nearest_order $scan_members([lindex $entry 0]) $x $y] {
+      lassign $member name x y
+      lappend sequence $name
+    }
+  }
+  return $sequence
+}
+if {$cts(scan_order) eq "nearest"} {
+  rename leaf_sequence {}
+  rename leaf_sequence_nearest leaf_sequence
+}
+
 set core_sequence [leaf_sequence $scan_leaves(core_clk)]
 set total [llength $core_sequence]
 set start 0

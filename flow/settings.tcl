@@ -130,6 +130,7 @@ set cts(trim_families) {
 }
 set cts(main_root)   none
 set cts(port_hold)   none           ;# ps
+set cts(scan_order)  walk           ;# scan chains by a walk of the tree; nearest: by the leaf centres
 
 # GLOBAL ROUTE
 # Capacity held back per layer for the detailed router. None is needed: the
@@ -149,3 +150,17 @@ set eco(fast_slew)    140.0         ;# ps, slew bound of the fast hold session: 
 # Filler cells alone: the decap cells carry M1 obstructions that can meet
 # wires already routed.
 set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# BASE OF RELEASE 1.2
+# The base layers of release 1.2 are those of release 1.1, which make signoff
+# rebuilds as the start of release 2.0's [frozen] table. FLOW_RELEASE 1.1
+# gives that build the tree and repairs of release 1.1.
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.1"} {
+  set cts(clone_sinks) 0
+  set cts(gated_root)  none
+  set cts(hold_margin) 10.0
+  set cts(scan_order)  nearest
+  set grt(hold_margin) 5.0
+  set eco(hold_margin) 1.0
+  set eco(fast_slew)   none
+}
