@@ -663,27 +663,59 @@ With 1.2 mW on each SRAM and nothing else, the chosen grid drops 0.95% on VDD an
 Clocking
 --------
 
-- ``core_clk`` enters at the south pin in the middle of the strip, and one tree serves every core register, clock gate and SRAM.
-  The tree builder balances it from a root buffer at the pin with a trunk to both halves (552 buffers, 6 to 7 levels, 481 leaf buffers for 11,848 sinks).
-  It uses LVT buffers from BUFx4 to BUFx16f, and BUFx24 at the root, and its wires are estimated on M5 (``set_wire_rc -clock -layer M5``) rather than with the platform's figure.
-- Skew is bounded at 40 ps, because sign-off holds the registers on port paths within 50 ps (5% of the period) of the mean clock arrival at every corner.
-  The builder reports 249.7 to 270.4 ps of latency on its estimate, with a largest register clock slew of 47 ps at the slow corner.
-- The SRAM clock pins are taken off the clock net before the tree is built, because the builder would give them a macro tree of their own that clocks them early.
-  After the tree, each SRAM is driven by a BUFx12 of its own, placed just outside its pin edge and fed from the net that drives the leaf buffer nearest to it.
-  An SRAM clock pin loads 25 fF, as much as fifty register clock pins, and hung on a leaf net it made that leaf's registers 130 ps late.
-  The SRAM clocks then arrive 10 to 20 ps after the mean of the register clocks.
-- ``hclk`` gets its own tree in the east zone, for the AHB slave and the hclk half of the bridge (18 buffers, 4.8 ps of skew).
+Release 2.0 lays the RTL of release 1.2 out anew with the clock tree below.
+Each choice rests on the cause study of the release 1.2 layout (run record ``clock_study``, made by ``make clock-study``), whose figures are quoted here.
+
+Cause
+~~~~~
+
+- On release 1.2, 2,104 of the hold chains ended at ``D`` pins (3,269 of its 4,200 hold buffers).
+  Traced on the final layout at FF, 1,417 of the 2,434 endpoints that hold repair buffered parted from their launch clock path at the root buffer, with a median of 129 ps of clock path after the parting point, and 608 at the first trunk level (90 ps).
+  The two registers of such a path lay 3 to 4 um apart (median).
+  982 of them ran from one stage gate of the multiply-accumulate array to another: each of its 14 stage gates clocks a diagonal of the array, up to 433 registers over 144 um, and the tree builder hangs a gate with so wide a tree near the root, so that two neighbouring registers of successive stages share only the root buffer.
+  The 5% derate then acts apart on both clock paths after it, about 13 ps at FF, which with the 8 ps hold uncertainty outweighs a short data path.
+- On the tree before any repair, the placement estimate found far fewer ends short of hold (618 at FF) than the repairs then buffered: the repair on the tree's estimate (10 ps margin) and on the global route's (5 ps) padded ends that met hold by 20 to 26 ps (median) once the wires were extracted.
+- Scan shift paths between leaves parted where the nearest-neighbour order of the leaf centres led them (323 ``SI`` chains).
+
+The tree
+~~~~~~~~
+
+- ``core_clk`` enters at the south pin of release 1.2, and the tree builder builds one tree for every core register, clock gate copy and SRAM driver, from a BUFx24 root; its bounds stay ``-max_skew 40 -max_slew 45``, and its wires are estimated on M5.
+- Cluster copies of the clock gates (``flow/gate_clones.tcl``): before the tree, every ``core_clk`` clock gate whose registers number more than 48 or span more than 32 um is copied once for each cluster of its registers, found by halving them at the median of the longer side until each cluster fits both bounds.
+  Each copy has the gate's cell, clock, enable and test enable, drives its cluster alone, stands at the cluster's centre and is named after the gate with ``_cN`` (its gated net likewise).
+  Gates and copies are then sized by the registers they drive: ICGx1 up to 8, ICGx2 to 16, ICGx3 to 24, ICGx4 above.
+  On the release layout 117 of the 196 gates have 275 copies, 471 gates in all.
+  A gate then drives a compact group, and the builder hangs it among the registers of the neighbouring gates, so that successive stages of a pipeline share their clock path down to a buffer near them.
+- The root cell that the builder puts behind each gate is a BUFx12 instead of its BUFx24 (cell area and clock power; the copies' groups are small).
+- Hold is repaired once, on extracted wires at the fast corner alone, in the ECO, with a margin of 0.5 ps (sign-off read 0.3 to 0.5 ps less than the flow): neither the tree's estimate nor the global route's repairs hold.
+  The other repairs of those stages still insert a few buffers named ``hold`` (142 and 166 on the release layout), which the buffer census counts with the rest.
+  While it repairs, the fast session bounds slew at 140 ps, the share of the 320 ps limit that the fast corner reaches when the slow one is at it (169 against 366 ps on the buffers that missed it); a session at the slow corner alone then repairs any limit still missed, and a last pass at the fast corner mends real hold misses only.
+- Once the tree is built, the scan chains are stitched again by leaf, the leaves in the order of a walk of the tree (at each cell its branches in nearest-neighbour order of their centres), so that consecutive leaves share the clock path as far down as the tree allows, and the flops of a leaf in nearest-neighbour order.
+  The chains stay 15 of 795 or 796 ``core_clk`` flops and one of 128 ``hclk`` flops, spare flops among them; the order is written to ``scan_chains_tree.tsv``.
+- The SRAM clock pins come off the clock net before the tree, as before: the builder would give them a macro tree of their own that clocks them early.
+  After the tree each SRAM is driven by a BUFx12 of its own, beside its pin edge, fed from the net that drives the leaf nearest to it.
+- The spare flops hang on the tree as sinks of ``core_clk`` (hclk spares of ``hclk``), and the scan walk stitches them with their leaves.
+- ``hclk`` gets its own tree from the builder in the east zone, for the AHB slave and the hclk half of the bridge.
 - The tree's nets carry no non-default rule: sign-off reads the DEF with the kit's nine-metal technology, in which a rule that stops at M7 is an error.
-- Once the tree is built, the scan chains are stitched again in the order of the leaf nets that clock the flops: leaf by leaf, the leaves in nearest-neighbour order of their centres, and the flops of each leaf in nearest-neighbour order.
-  A shift path within one leaf meets hold with no buffer, because the derates on the two clock paths cancel up to the leaf buffer, while one between leaves parted at the root needed about one hold buffer at the fast corner.
-  11,557 of the 12,038 shift paths lie within a leaf. The chains stay 15 of 795 or 796 core_clk flops and one of 128 hclk flops, the spare flops among them, and the order is written to ``scan_chains_tree.tsv``.
-- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival.
-  Setup is then repaired at the slow corner, and hold at all three corners with 10 ps in hand, with the HB delay cells allowed for this step alone.
-  The flow loads the slow, typical and fast libraries together from the clock tree on, and the SRAMs' typical views serve all three.
-- On extracted wires the mean register arrival is 243.6 ps at the slow corner (182.5 ps typical, 148.3 ps fast), below the placement estimate of 272 ps, and the skew over all registers is 28.9 ps.
-  The repair on global routes (5 ps of hold in hand) follows the routed tree.
-  The ECO repairs setup and limits on extracted wires, and checks hold at the fast corner in a session of that corner alone, as sign-off times it, repairing only a miss under 1 ps.
-- In shift mode both clock ports carry the 100 MHz tester clock through the same trees.
+- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival; setup is repaired at the slow corner, and the ECO repairs setup and limits on extracted wires before hold.
+- In shift mode both clock ports carry the 100 MHz tester clock through the same trees; a copy's test enable is the gate's (``scan_en``), so shift clocks every register behind every copy.
+
+Results against release 1.2 (``make clock-study`` on both layouts, run ``release_2_0``; the sign-off figures are in the README):
+
+===============================================================  ===============  ===============
+figure                                                           release 1.2      release 2.0
+===============================================================  ===============  ===============
+hold buffers (buffer census, every step)                         4,200            2,061
+hold chains at ``D`` pins (chains, buffers)                      2,104, 3,269     627, 1,000
+buffered ends parted at the root (ends, buffers)                 1,417, 2,122     161, 211
+buffered ends parted at trunk level 1 (ends, buffers)            608, 619         274, 301
+hold chains at ``SI`` pins (chains, buffers)                     323, 369         70, 84
+core_clk skew, SS, extracted (late arrivals)                     33.9 ps          44.7 ps
+mean core register insertion delay, SS, extracted (late)         264.2 ps         241.7 ps
+===============================================================  ===============  ===============
+
+The skew bound of 25 ps is missed (see the README's open points): the three attempts at it and at the other figures are in the run record ``clock_tree_2_0``.
+The copies also cost clock power, since every copy's clock pin switches in every cycle (see the README).
 
 Spare cells
 -----------
