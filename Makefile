@@ -449,7 +449,8 @@ clock-study:
 	  if [ $$0 = tree ]; then database=$(BUILD)/4_1_tree; spef=; hold=0; else database=$(CLOCK_FINAL); spef=$(CLOCK_FINAL).spef; hold=; fi; \
 	  CLOCK_DB=$$database CLOCK_CORNER=$$1 CLOCK_SDC=$$sdc CLOCK_SPEF=$$spef CLOCK_HOLD=$$hold CLOCK_OUT=$(CLOCK_STUDY)/$$0_$$1_$$2 \
 	    $(PNR_RUN) -log $(CLOCK_STUDY)/$$0_$$1_$$2.log flow/clock_report.tcl > /dev/null 2>&1 || { tail -5 $(CLOCK_STUDY)/$$0_$$1_$$2.log; exit 1; }'
-	python3 flow/buffer_census.py $(BUILD) --stage $(notdir $(CLOCK_FINAL)) --hold-ends $(CLOCK_STUDY)/hold_ends.tsv \
+	python3 flow/buffer_census.py $(BUILD) --stage $(notdir $(CLOCK_FINAL)) --chains $(BUILD)/scan_chains_tree.tsv \
+	  --hold-ends $(CLOCK_STUDY)/hold_ends.tsv \
 	  > $(CLOCK_STUDY)/census.txt || { cat $(CLOCK_STUDY)/census.txt; exit 1; }
 	CLOCK_DB=$(CLOCK_FINAL) CLOCK_CORNER=fast CLOCK_SDC=$(SDC_FUNC) CLOCK_SPEF=$(CLOCK_FINAL).spef CLOCK_ENDS=$(CLOCK_STUDY)/hold_ends.tsv \
 	CLOCK_OUT=$(CLOCK_STUDY)/buffered_fast_func $(PNR_RUN) -log $(CLOCK_STUDY)/buffered.log flow/clock_report.tcl > /dev/null 2>&1 \
@@ -462,6 +463,43 @@ clock-study:
 	  --label $(CLOCK_LABEL) --tsv $(CLOCK_STUDY)/buffered.tsv > $(CLOCK_STUDY)/buffered.txt
 	@grep -h "hold buffers" $(CLOCK_STUDY)/census.txt
 	@cat $(CLOCK_STUDY)/final.txt $(CLOCK_STUDY)/buffered.txt
+
+# CLOCK REVIEW
+# The review of the clock tree of release 2.0 (design review R4-1 to R4-10):
+# clock gates and copies, the scan chains, and timing at each corner in both
+# modes on the final layout's extracted wires, one corner to a session
+# (tests/review). It reads the network table of make clock-study.
+REVIEW ?= build/review
+.PHONY: clock-review
+clock-review: THREADS = 2
+clock-review:
+	@mkdir -p $(REVIEW)
+	@for database in 4_1_tree $(notdir $(FINAL)); do \
+	  REVIEW_DB=$(BUILD)/$$database REVIEW_OUT=$(REVIEW)/gates_$$database.tsv \
+	    $(PNR_RUN) -log $(REVIEW)/gates_$$database.log tests/review/gates_netlist.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(REVIEW)/gates_$$database.log; exit 1; }; done
+	REVIEW_DB=$(FINAL) REVIEW_CHAINS=$(BUILD)/scan_chains_tree.tsv $(PNR_RUN) -log $(REVIEW)/chains.log \
+	  tests/review/chains.tcl > /dev/null 2>&1 || { tail -5 $(REVIEW)/chains.log; exit 1; }
+	@for corner in slow typical fast; do for mode in func shift; do echo "$$corner $$mode"; done; done | xargs -P 6 -L 1 sh -c ' \
+	  name=final_$$0_$$1; \
+	  for script in timing port_registers paths; do \
+	    REVIEW_DB=$(FINAL) REVIEW_SPEF=$(FINAL).spef REVIEW_CORNER=$$0 REVIEW_MODE=$$1 REVIEW_OUT=$(REVIEW)/$$name \
+	      $(PNR_RUN) -log $(REVIEW)/$${name}_$$script.log tests/review/$$script.tcl > /dev/null 2>&1 \
+	      || { tail -5 $(REVIEW)/$${name}_$$script.log; exit 1; }; done; \
+	  if [ $$1 = shift ]; then REVIEW_DB=$(FINAL) REVIEW_SPEF=$(FINAL).spef REVIEW_CORNER=$$0 REVIEW_MODE=shift \
+	    $(PNR_RUN) -log $(REVIEW)/scan_enable_$$0.log tests/review/scan_enable.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(REVIEW)/scan_enable_$$0.log; exit 1; }; fi'
+	grep -h "^review" $(REVIEW)/*.log | sort > $(REVIEW)/summary.txt
+	cd $(REVIEW) && { python3 $(CURDIR)/tests/review/compare_gates.py gates_4_1_tree.tsv; \
+	  python3 $(CURDIR)/tests/review/compare_gates.py gates_$(notdir $(FINAL)).tsv; \
+	  REVIEW_CHAINS=$(CURDIR)/$(BUILD)/scan_chains_tree.tsv python3 $(CURDIR)/tests/review/scan_pairs.py final_fast_shift \
+	    $(CURDIR)/$(CLOCK_STUDY)/final_fast_func.nodes.tsv; \
+	  python3 $(CURDIR)/tests/review/sram_table.py final_fast_func final_slow_func; \
+	  python3 $(CURDIR)/tests/review/port_offsets.py final_fast_func final_typical_func final_slow_func; \
+	  python3 $(CURDIR)/tests/review/slews.py final_fast_func final_typical_func final_slow_func; \
+	  REVIEW_NODES=$(CURDIR)/$(CLOCK_STUDY)/final_fast_func.nodes.tsv python3 $(CURDIR)/tests/review/clock_means.py \
+	    final_slow_func final_typical_func final_fast_func; } > tables.txt
+	@cat $(REVIEW)/summary.txt $(REVIEW)/tables.txt
 
 # Worst setup slack of each unit's registers on the final layout, which bounds
 # what a later change in that unit may add

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below comes with the case that fails, and the plan was fixed where a fix is listed.
-A second review of the plan added cases R2-1 to R2-4, and a review of the station mask of release 1.2, worked through its RTL at mode changes, added R3-1 to R3-5.
+A second review of the plan added cases R2-1 to R2-4, a review of the station mask of release 1.2, worked through its RTL at mode changes, added R3-1 to R3-5, and a review of the clock tree of release 2.0, worked through the layout at mode changes and limits, added R4-1 to R4-10.
 The last column names the testbench run (``+test=NAME``), the project's own script or the layout run that covers the finding.
 
 =======  ========  ============================================================  ======================================================================  ==================================================================
@@ -67,6 +67,63 @@ R3-5     low       hresetn cuts a STATION_MASK write, and the core half may     
                    finish a write that it has taken, with no answer, while the   before the fall of RUN reaches it, so a write refused for run never     landed with RUN set, 14 with RUN clear)
                    reset clears RUN                                              lands and one taken with run clear lands whole; software reads the
                                                                                  mask back after hresetn
+R4-1     high      a clock gate copy whose test enable or enable is not its      none needed: in the final layout the 196 gates of core_clk, their 275   review sessions gates_netlist.tcl and chains.tcl in tests/review,
+                   gate's stays closed in shift mode or opens on another         copies and the hclk gate all take SE from scan_en through buffers       on 4_1_tree and 6_1_eco
+                   condition, so the registers behind it do not shift, and the   alone and CLK from the tree of their own clock, and each copy's enable
+                   equivalence check, which merges the copies into their gates   traces to its gate's driver (19 copies through repair buffers or
+                   at scan_en 0, cannot see it                                   inverter pairs of even count). Every gate drives 1 to 48 registers,
+                                                                                 and the 16 chains hold all 12,058 scan flops in the order of
+                                                                                 scan_chains_tree.tsv
+R4-2     high      after the stitching by tree walk, a shift path between scan   none needed: 561 of the 12,042 shift paths join two leaves, and the     timing.tcl (FF, shift) and scan_pairs.py in tests/review, and
+                   neighbours on different leaves parts high in the tree and     rest share one. At FF in shift mode on the extracted wires the worst    flow/buffer_census.py with the tree order
+                   misses hold at FF, which the hold repair of the functional    scan input holds by 7.17 ps (between leaves, 54 paths under 10 ps) and
+                   mode alone would not see                                      the worst within a leaf by 12.37 ps. No path within a leaf has a hold
+                                                                                 buffer, and 63 between leaves have 73. Both modes list the same hold
+                                                                                 ends under 10 ps at every corner, so the repair in functional mode
+                                                                                 covers shift
+R4-3     medium    an SRAM clock driver that arrives late against the registers  none needed: the 17 SRAM clocks arrive 4.3 to 21.2 ps after the mean    timing.tcl, paths.tcl and sram_table.py in tests/review, FF, TT
+                   that write the SRAM loses hold at its inputs at FF, and one   register arrival at FF and 10.6 to 32.5 ps after it at SS. SRAM inputs  and SS
+                   that arrives early loses setup on its read paths              hold by at least 11.43 ps at FF (a configuration word register of the
+                                                                                 array into column 0) and meet setup by 135.9 ps at SS. Read paths meet
+                                                                                 setup by 411.2 ps at SS and hold by at least 161.4 ps. These rest on
+                                                                                 the typical SRAM views and are estimates
+R4-4     medium    a reset path slows with the new tree, or a register behind a  none needed: no register behind a clock gate has a reset in the RTL     paths.tcl and timing.tcl in tests/review, both modes at SS, TT and
+                   gate whose enable is low during a core reset keeps a stale    (they hold data words), and the valid, owned and count bits that a      FF, and the gated processes of the RTL read by hand
+                   value                                                         reset clears and the four flops of the reset synchronizers are on
+                                                                                 ungated leaves. The synchronized core reset meets setup by 261.3 ps at
+                                                                                 SS and hold by 39.1 ps at FF (an SRAM enable). core_rst_n keeps 794.3
+                                                                                 ps of its 1 ns bound in functional mode and 519.4 ps in shift mode,
+                                                                                 where the bypass takes it to every flop. hresetn holds by 12.6 ps at
+                                                                                 FF
+R4-5     medium    the hclk tree or a crossing between core_clk and hclk         none needed: hclk has its own tree of 20 buffers for its 130 registers  paths.tcl, clock_means.py and chains.tcl in tests/review, SS, TT
+                   depends on the two trees' insertion delays                    (47 behind its one gate), which arrive within 3.1 ps of each other at   and FF
+                                                                                 SS, 78 ps before the core_clk mean. The crossings are bounded at 1 ns
+                                                                                 without clock latency and keep 842.6 ps (hclk to core_clk) and 795.4
+                                                                                 ps (core_clk to hclk) at SS. No chain mixes the two clocks
+R4-6     high      with the faster tree a port register stands far from the new  none needed: the core_clk mean is 223.05 ps at SS, 167.13 ps at TT and  port_registers.tcl and port_offsets.py in tests/review, functional
+                   mean register arrival, against which the port budgets are     135.65 ps at FF. The port registers of core_clk lie 6.9 ps before to    mode at SS, TT and FF
+                   counted, and misses the sign-off bound of 50 ps               22.7 ps after it (g_station[2].u_stub_ingest.data_q[10] at SS), and
+                                                                                 those of hclk within 1.8 ps of its mean. The reference pin of the
+                                                                                 hand-off SDC is within 2.5 ps of the mean at every corner
+R4-7     medium    the integration notes (section Clocks) still give the         measure the Clocks and Port timing tables again on the views of         clock_means.py on timing.tcl in tests/review, SS, TT and FF, and
+                   arrivals of the earlier tree (run spares_release), by which   release 2.0 (make integration-trial) and replace them before the        make integration-trial once the notes are updated
+                   the chip moves every port budget. Release 2.0 has early and   hand-off, with the clock tree paths quoted for ideal clocks
+                   late means of 204.4 and 241.7 ps at SS against 222.7 and
+                   264.2 ps there (124.8 and 146.4 ps at FF against 136.9 and
+                   160.5 ps), so each moved budget is 12 to 22 ps off
+R4-8     low       the clock study's buffer census counts scan neighbours in     make clock-study now passes --chains with scan_chains_tree.tsv to       census.txt of make clock-study on the release 2.0 layout
+                   the placement order of scan_chains.tsv, which is no longer    flow/buffer_census.py, whose default is the placement order. The
+                   in the layout: 5,595 on one leaf and 6,351 on two, where the  figures of the specification come from the hold chains and stand
+                   layout's chains have 11,481 and 561
+R4-9     low       scan_en is held constant by both modes, so no timing check    none needed: with the constant lifted, scan_en reaches the last SE pin  scan_enable.tcl in tests/review, SS, TT and FF
+                   covers its net, and a slow scan enable would still be moving  782 ps after the port at SS with at most 216 ps of slew (limit 320
+                   at the capture edge after the last shift                      ps), under a tenth of the 10 ns shift period, and no slew limit is
+                                                                                 missed
+R4-10    medium    a copy placed among its registers far from its enable logic   none needed: gate and copy enables meet setup by 168.4 ps at SS and     paths.tcl, timing.tcl, slews.py and gates_netlist.tcl in
+                   misses the gating check at its clock pin, or a gated net      hold by 66.7 ps at FF. Register clock pins see at most 48.4 ps of slew  tests/review
+                   left without a tree gives slow clock edges behind a copy      at SS and 39.1 ps at TT (sign-off limit 60 ps at TT), and gate clock
+                                                                                 pins 56.2 ps at SS. Every gated net reaches its registers, 458 through
+                                                                                 a tree of the builder and 14 gates with 1 to 11 registers directly
 =======  ========  ============================================================  ======================================================================  ==================================================================
 
 Two of these fixes cannot be shown failing from the ports of the block.
@@ -87,3 +144,25 @@ The landing part of ``mask_review`` drives a word with valid and start on every 
 On the first RTL they differed by the number of bits that the write sets, less the number it clears (156 strays against 152 start errors for a write of 0xF after 0).
 The start is now gated at the port register with the valid, and the event controller masks only the missing-start term, since a masked station's start register stays low.
 ``mask_review`` and the other runs pass on this RTL.
+
+The R4 rows were measured on the final layout of release 2.0 (``6_1_eco`` with its SPEF, and ``4_1_tree`` for the copies before any repair), with the committed constraints of each mode and one corner to a session of the place-and-route tool's timer, as sign-off times them.
+``make clock-review`` repeats the sessions (scripts in ``tests/review``) in about a minute, after ``make clock-study``, whose network table it reads.
+Eight rows are hazards of the new tree that hold on this layout, and two are faults of a document and a report.
+
+R4-7 concerns the hand-off, not the layout.
+The views in ``views/`` are those of release 2.0, but the integration notes still tabulate the clock arrivals and port slacks of run ``spares_release``, and the new tree is faster by 12 to 22 ps:
+
+======  ==========================  ===========================
+corner  notes, early and late mean  release 2.0, early and late
+======  ==========================  ===========================
+SS      222.7, 264.2                204.4, 241.7
+TT      167.9, 197.8                153.5, 180.7
+FF      136.9, 160.5                124.8, 146.4
+======  ==========================  ===========================
+
+The figures are in ps, for the 11,932 registers of ``core_clk``, with the specification's driver at the clock pin, the SPEF of the layout and the 5% derates.
+The budgets of the block itself are counted against its own mean and hold (R4-6), so only the chip's use of the notes is wrong.
+
+R4-8 concerned the clock study.
+``make clock-study`` called ``flow/buffer_census.py`` without ``--chains``, so the census read ``scan_chains.tsv``, the order stitched after global placement, and reported its neighbours as if they were the layout's.
+Given ``scan_chains_tree.tsv``, as the target now does, the census finds 11,481 shift paths within a leaf with no hold buffer, and 561 between leaves, 63 of them with 73 hold buffers, which agrees with the restitch's own count and with R4-2.
