@@ -161,7 +161,8 @@ FF      136.9, 160.5                124.8, 146.4
 ======  ==========================  ===========================
 
 The figures are in ps, for the 11,932 registers of ``core_clk``, with the specification's driver at the clock pin, the SPEF of the layout and the 5% derates.
-The budgets of the block itself are counted against its own mean and hold (R4-6), so only the chip's use of the notes is wrong.
+The budgets of the block itself are counted against its own mean and hold (R4-6), so only the chip's use of the notes was wrong.
+The Clocks and Port timing tables of the notes now come from the integration trial of run ``release_2_0``; the model's clock tree path that they quote for ideal clocks is still that of run ``signoff_final``.
 
 R4-8 concerned the clock study.
 ``make clock-study`` called ``flow/buffer_census.py`` without ``--chains``, so the census read ``scan_chains.tsv``, the order stitched after global placement, and reported its neighbours as if they were the layout's.

@@ -79,25 +79,25 @@ Clocks
 ``core_clk`` enters at the middle of the south edge and ``hclk`` at the east edge.
 Each has its own tree inside the block, and the SRAM clock pins hang on the register tree of ``core_clk`` (see the specification, section Clocking).
 The arrivals below count from the clock source with the specification's ``BUFx2_ASAP7_75t_L`` driving the pin, and the "pin" column gives the arrival at the first cell inside the block, which that driver and the pin's wire make up.
-They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (run ``integration_trial`` on the views of run ``spares_release``).
+They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (run ``integration_trial`` on the views of run ``release_2_0``).
 
 ======  ============  ====  =============================  ==============================  ========================
 corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
 ======  ============  ====  =============================  ==============================  ========================
-SS      ``core_clk``  16.0  243.4 (232.2 to 265.9)         222.7, 264.2                    260.3 (252.8 to 269.3)
-TT      ``core_clk``  11.6  182.8 (174.1 to 200.1)         167.9, 197.8                    195.6 (190.2 to 203.6)
-FF      ``core_clk``  9.0   148.7 (139.0 to 162.8)         136.9, 160.5                    159.0 (154.1 to 166.5)
-SS      ``hclk``      18.0  142.4 (139.7 to 145.2)         131.4, 153.3
-TT      ``hclk``      12.9  103.9 (100.3 to 105.5)         96.1, 111.7
-FF      ``hclk``      9.8   82.1 (77.6 to 84.1)            76.1, 88.0
+SS      ``core_clk``  17.8  223.0 (207.6 to 248.8)         204.4, 241.7                    244.4 (233.7 to 255.6)
+TT      ``core_clk``  12.7  167.1 (154.2 to 185.7)         153.5, 180.7                    182.4 (175.3 to 191.2)
+FF      ``core_clk``  9.8   135.6 (123.7 to 152.0)         124.8, 146.4                    147.3 (140.0 to 156.9)
+SS      ``hclk``      24.0  145.1 (143.8 to 146.9)         134.4, 155.9
+TT      ``hclk``      17.0  104.9 (104.2 to 106.1)         97.3, 112.5
+FF      ``hclk``      13.0  81.5 (80.4 to 82.4)            75.8, 87.3
 ======  ============  ====  =============================  ==============================  ========================
 
-All figures are in ps, over 11,928 registers and 17 SRAMs of ``core_clk`` and 130 registers of ``hclk``, the spare flops among them.
-Sign-off's own mean for ``core_clk`` at SS is 242.3 ps on the same layout (run ``spares_release``), from its own extraction.
+All figures are in ps, over 11,932 registers and 17 SRAMs of ``core_clk`` and 130 registers of ``hclk``, the spare flops among them.
+Sign-off's own mean for ``core_clk`` at SS is 223.2 ps on the same layout (run ``release_2_0``), from its own extraction; release 1.2 had 243.4 ps here and 242.3 ps at sign-off.
 ``make integration-trial`` measures the table again (``build/integration/<corner>_clocks.tsv``).
 
 The timing models hold the insertion delay in every port arc, so the chip must propagate its clocks when it times the block, also before its own tree exists.
-With ideal clocks the timer moves the edge by the model's clock tree path instead, 199 ps at the capture side and 244 ps at the launch side at SS on the views of run ``signoff_final``.
+With ideal clocks the timer moves the edge by the model's clock tree path instead (199 ps at the capture side and 244 ps at the launch side at SS on the views of run ``signoff_final``; the views of release 2.0 carry their own).
 The chip balances its tree so that the flops at the block's ports are clocked at the block's mean register arrival.
 
 Port timing
@@ -107,22 +107,22 @@ The budgets of every interface and mode are those of the interface specification
 To apply them at the chip, each budget is moved by the block's mean register arrival of its clock at the corner: an input delay is the budget plus the late mean for setup and plus the early mean for hold, and an output delay is the budget less the early mean for setup and less the late mean for hold.
 The drive and load of every port are those of the same section.
 
-Worst port slack with the models at a top that does so (run ``integration_trial`` on the views of run ``spares_release``, ps, setup / hold):
+Worst port slack with the models at a top that does so (run ``integration_trial`` on the views of run ``release_2_0``, ps, setup / hold):
 
 ==========================  =====  ===============  ===============  ===============
 interface                   mode   SS               TT               FF
 ==========================  =====  ===============  ===============  ===============
-stubs                       func   373.4 / 61.2     454.5 / 34.0     495.5 / 19.6
-tracks                      func   227.8 / 50.9     307.7 / 30.1     348.8 / 19.0
-candidates                  func   391.0 / 56.1     444.9 / 37.4     476.2 / 25.3
-AHB-Lite inputs, hresetn    func   1445.3 / 25.8    1640.2 / 13.6    1747.5 / 6.7
-AHB-Lite outputs            func   1834.1 / 123.7   1913.4 / 82.9    1959.1 / 57.5
-``scan_in``                 shift  5582.4 / 38.6    5698.6 / 23.6    5768.6 / 15.5
-``scan_out``                shift  5496.8 / 85.3    5642.0 / 56.8    5727.7 / 39.3
+stubs                       func   415.2 / 40.4     483.9 / 24.7     517.1 / 13.5
+tracks                      func   277.1 / 43.0     342.9 / 25.7     376.7 / 9.8
+candidates                  func   370.0 / 68.4     429.6 / 47.1     462.4 / 34.2
+AHB-Lite inputs, hresetn    func   1488.6 / 24.0    1665.3 / 14.4    1763.2 / 6.3
+AHB-Lite outputs            func   1847.3 / 113.4   1919.7 / 78.4    1962.2 / 57.1
+``scan_in``                 shift  5548.8 / 39.4    5674.4 / 28.8    5750.6 / 20.5
+``scan_out``                shift  5506.3 / 94.1    5652.9 / 63.1    5737.6 / 44.9
 ==========================  =====  ===============  ===============  ===============
 
 The functional interfaces keep the same hold slack in shift mode.
-Every group agrees with flat timing of the routed block within 1.6 ps, once the flat figure of an output group loses its clock reconvergence credit of 4 to 13 ps, which a model cannot carry.
+Every group agrees with flat timing of the routed block within 1.7 ps, once the flat figure of an output group loses its clock reconvergence credit of 4 to 30 ps, which a model cannot carry.
 The comparison, corner by corner, is in the run record ``integration_trial``.
 
 ``core_rst_n`` is asynchronous and takes no budget from the chip. The models hold its recovery checks at the clears of the two reset synchronizers.
@@ -180,6 +180,34 @@ Every standard cell has a spare of each type within 30 um, and every cell of the
 - The instances are named ``spare_gNN_CELL_I`` (``spare_gNN_SDFHx1_hclk_I`` on hclk), and the tie nets ``spare_gNN_tielo``. ``tmc_top_spares.tsv`` in the hand-off lists every spare with its cell, clock, group, zone and centre, and ``runs/tmc_top_spares.png`` shows the groups.
 - Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
 - The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
+
+Release 2.0
+-----------
+
+Release 2.0 is the RTL of release 1.2 laid out anew with the clock tree of the specification's section Clocking (run ``release_2_0``, ``SIGNOFF PASS tmc_top`` with the release bars).
+For the chip, a part of release 2.0:
+
+- changes every mask, from the substrate up: cells, placement, clock tree, hold buffers, spare cells and every wire are new;
+- keeps the outline of 318.60 x 79.65 um, the 362 signal pins with their layers, shapes and positions, their order along each edge, and the supply pins at the M7 strap ends of release 1.2, which sign-off's frozen check holds against the final layout of release 1.2 (ports, pins, pin order and outline, 0 changes);
+- keeps the register map and ``INFO`` of release 1.2 (version 2, 0x02081206 at ``HIDDEN`` 6), so software cannot tell the two parts apart, and a chip that holds release 1.2 takes release 2.0 with the same floorplan, top routing and software;
+- needs the views of release 2.0 (``views/``), whose clock arrivals and port timing are above: the ``core_clk`` mean at SS falls from 243.4 to 223.0 ps, so the chip's port budgets move by the new means.
+
+The timing models by port group, model slack at SS in ps (setup / hold), against those of release 1.2 (run ``integration_trial`` on the views of run ``spares_release``, whose port timing release 1.2 kept except on its own stub, AHB and mask paths):
+
+==========================  =====  ===============  ===============
+interface                   mode   release 1.2      release 2.0
+==========================  =====  ===============  ===============
+stubs                       func   373.4 / 61.2     415.2 / 40.4
+tracks                      func   227.8 / 50.9     277.1 / 43.0
+candidates                  func   391.0 / 56.1     370.0 / 68.4
+AHB-Lite inputs, hresetn    func   1445.3 / 25.8    1488.6 / 24.0
+AHB-Lite outputs            func   1834.1 / 123.7   1847.3 / 113.4
+``scan_in``                 shift  5582.4 / 38.6    5548.8 / 39.4
+``scan_out``                shift  5496.8 / 85.3    5506.3 / 94.1
+==========================  =====  ===============  ===============
+
+Power on the workload at TT is 75.29 mW against 74.78 mW, of which the clock network takes 3.07 mW against 2.54 mW (the clock gate copies switch in every cycle) and the SRAMs 68.38 mW as before; the static drop is 2.29% on VDD and 1.94% on VSS against 2.34% and 1.94%.
+A metal-only change on release 2.0 uses its own spare map: the 856 spares of the same mix are placed anew (``tmc_top_spares.tsv`` of the release 2.0 hand-off, every cell within 29.2 um of a spare of each type), and the spares in use and the spare census of release 1.2 do not apply to it.
 
 Release 1.2
 -----------
