@@ -55,7 +55,7 @@ The launch and capture gates of the most frequent pairs::
    80  u_output_layer.g_stage_gate[].u_gate.u_icg -> u_output_layer.g_stage_gate[].u_gate.u_icg (root)
 
 On a trial layout of the same flow (run ``c32`` in the record ``clock_tree_2_0``) the two registers of a buffered path lay 3 to 4 um apart (median) whatever the class, so the parting point, not the distance, sets the pessimism.
-Each of the array's 14 stage gates clocks a diagonal of the array, up to 433 registers over 144 um, and the builder hangs a gate with so wide a tree near the root (``CTS-0927``: core_clk reaches a clock gate 143.6 ps before its last register).
+Each of the array's 14 stage gates clocks a diagonal of the array, up to 433 registers over 144 um, and the builder hangs a gate with so wide a tree near the root (its log: core_clk reaches a clock gate 143.6 ps before its last register).
 Two neighbouring registers of successive stages then share only the root buffer, and the 5% derates act apart on about 130 ps of clock path at FF, some 13 ps, which with the 8 ps of uncertainty outweighs a short data path.
 
 Skew, insertion delay and clock power

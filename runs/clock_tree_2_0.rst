@@ -21,7 +21,7 @@ Attempt 1: clock gate copies by register cluster
 
 Cause addressed: the stage gates' trees span the array, so neighbouring registers of successive stages part at the root.
 ``flow/gate_clones.tcl`` copies each gate once for each cluster of its registers (halving at the median of the longer side) and places the copy at the cluster's centre; the builder builds the whole tree.
-The laypnr option for copying clock gates changed nothing on this design (197 gates before and after, run ``t1``).
+The tree builder's own option for copying clock gates changed nothing on this design (197 gates before and after, run ``t1``; ``tools/README.rst``, section Clock gate copies).
 
 ==========================================================  =======  =========  ==========  ========  =======  ======
 trial (pins before 1.2's unless said)                       hold     D chains   area um2    setup SS  skew SS  mean
@@ -75,7 +75,7 @@ On ``s1`` with an ECO margin of 0.5 ps sign-off's electrical check failed on nin
 Skew
 ----
 
-Three further attempts at the 25 ps bound, on top of the above:
+Further attempts at the 25 ps bound, on top of the above:
 
 ==================================================================  ================================================
 trial                                                               skew SS (own script)

@@ -55,7 +55,7 @@ Later commits change the records, the documents, the review scripts and ``make c
 
 The frozen check held ports, pins, pin order and outline against the final layout of release 1.2 with 0 changes each.
 ``record`` compared the run with the figures of release 1.2 in ``runs/signoff.csv`` (setup 0.056 against 0.049 ns, power 75.29 against 74.78 mW, cell area 7,962.3 against 7,981.1 um2, all within the bars); the file now holds the figures of this run.
-The own checks of ``make signoff`` all passed: the proof of the final netlist against the RTL (the 275 clock gate copies merged into their gates after the check of their inputs, both resets named, ``EQUIVALENT``) and its failing copy ``equiv-merge-bad``, the floorplan, scan shift of all 16 chains (0 mismatches), the four-state reset check, SLVT share (2.31%), GDS layers, the abstract, the integration trial (28 group checks within 3 ps of flat timing at each corner) and the spare census (worst distance 29.16 um, AO21x1), each beside the input that must fail.
+The own checks of ``make signoff`` all passed: the proof of the final netlist against the RTL (the 275 clock gate copies merged into their gates after the check of their inputs, both resets named, proved equal) and its failing copy ``equiv-merge-bad``, the floorplan, scan shift of all 16 chains (0 mismatches), the four-state reset check, SLVT share (2.31%), GDS layers, the abstract, the integration trial (28 group checks within 3 ps of flat timing at each corner) and the spare census (worst distance 29.16 um, AO21x1), each beside the input that must fail.
 
 Figures
 -------

@@ -41,3 +41,11 @@ release_1_2_r3,7_1_metal,+49.3,0,+7.4,0,0,7981.1,45966,sign-off --release all ch
 ci_release_1_2_r3,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of 07f00c4, bare environment and empty HOME: 20 passed, 0 failed, 8.3 min beside three DRC draws; sign-off's lock check not applicable in that run"
 drc_seeds_release_1_2_r3,7_1_metal,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_1_2_r3 and seeds 1-32 on the release 1.2 layout: 0 violations in each; 212 of 256 windows; 85 of the 90 windows with changed wires checked, 5 listed unchecked"
 ci_release_1_2_r3_head,3_2_place,,,,,,,,CI .ci/run,release_1_2.rst,"clean clone of fc456ea, bare environment and empty HOME: 20 passed, 0 failed, 8.1 min; sign-off step 5 passed, the lock among them"
+clock_study,6_1_eco,+49.3,0,+7.4,,,7981.1,45966,own clock study (flow/clock_study.py) and sign-off power and clocks,clock_study.rst,"release 1.2 base rebuilt at abcf350: of 2434 buffered hold ends 1417 part at the root (129 ps of clock path after it) and 608 at trunk 1; 982 between the array's stage gates; skew 33.9 ps SS (own) / 34.7 ps (sign-off); mean arrival 264.2 / 242.3 ps; clock power 2.544 mW"
+base20,6_1_eco,+42.8,0,+7.7,0,0,8002.7,,flow timer per corner,clock_tree_2_0.rst,"RTL of release 1.2 with the tree of release 1.2 on new pins: 3722 hold buffers, D chains 1804; skew 25.9 ps, mean 287.3 ps (own script, SS)"
+c32,6_1_eco,+31.5,0,+10.2,0,0,8230.6,,flow timer per corner,clock_tree_2_0.rst,"attempt 1: 489 clock gate copies by cluster (32 registers, 25 um): 3191 hold buffers, D chains 939, root class 1417 to 260 ends; skew 58.1 ps SS"
+t4,6_1_eco,+43.2,0,+8.1,0,0,8116.4,,flow timer per corner,clock_tree_2_0.rst,"attempt 2: own trunk to 16 taps, builder below the taps: 3576 hold buffers, skew 73.0 ps, mean 333.1 ps, slew at a register 180.8 ps; dropped"
+k48c,6_1_eco,+60.2,0,-0.5,0,0,8028.2,,flow timer per corner,clock_tree_2_0.rst,"attempt 3: copies (48 registers, 32 um, sized), hold repaired only on extracted wires: 1903 hold buffers, D chains 608; skew 33.1 ps, mean 258.4 ps"
+s1,6_1_eco,+51.8,0,+3.7,0,0,7964.4,,flow timer per corner,clock_tree_2_0.rst,"release configuration on the pins of release 1.2 with scan order by tree walk, ECO margin 1 ps: 2102 hold buffers, SI chains 76; skew 44.7 ps"
+release_2_0,6_1_eco,+56.0,0,+6.8,0,0,7962.3,44559,sign-off --release all checks,release_2_0.rst,"make signoff on a clean clone of c923b8c, bare environment: SIGNOFF PASS 31 passed; frozen 4 of 4 against release 1.2; record 20 of 20; every own check passes; hold buffers 2061; skew 40.8 ps and clock power 3.066 mW miss their targets; 17.6 min"
+ci_release_2_0,3_2_place,,,,,,,,CI .ci/run,release_2_0.rst,"clean clone of c923b8c, bare environment and empty HOME: 20 passed, 0 failed, 8.7 min beside the release run"
