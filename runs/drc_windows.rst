@@ -3,6 +3,44 @@ DRC on further draws of windows
 
 Sign-off runs the DRC deck on a draw of 52 of the die's 256 windows (the die cut into 32 x 8 equal windows of 9.96 x 9.96 um), and ``--seed`` draws others.
 
+Release 2.0 layout
+------------------
+
+Release 2.0 is a new layout, so the count started again on it (run ``release_2_0``, whose DRC draw is the default one).
+Sign-off's DRC alone ran with seeds 1 to 6 (``make drc-seeds DRC_SEEDS="1 2 3 4 5 6" DRC_JOBS=4``) and, beside it, seeds 7 to 12 with the same command line as the target (``signoff run signoff/tmc_top.toml --only drc --seed N -j 4``), 7 to 8.5 minutes a draw.
+Every draw passed with no violation, and ``flow/drc_windows.py`` counted the windows over all thirteen draws.
+
+==========================================  =======  ===========  ================================================
+draw                                        windows  drc verdict  markers in rules that stock blocks break too
+==========================================  =======  ===========  ================================================
+default draw of run ``release_2_0``         52       PASS, 0      138,758 in 13 rules
+seed 1                                      52       PASS, 0      132,903 in 14 rules
+seed 2                                      52       PASS, 0      134,745 in 13 rules
+seed 3                                      52       PASS, 0      136,681 in 13 rules
+seed 4                                      52       PASS, 0      132,355 in 13 rules
+seed 5                                      52       PASS, 0      128,064 in 13 rules
+seed 6                                      52       PASS, 0      134,767 in 12 rules
+seed 7                                      52       PASS, 0      136,162 in 13 rules
+seed 8                                      52       PASS, 0      132,270 in 13 rules
+seed 9                                      52       PASS, 0      133,217 in 15 rules
+seed 10                                     52       PASS, 0      130,282 in 13 rules
+seed 11                                     52       PASS, 0      132,433 in 13 rules
+seed 12                                     52       PASS, 0      136,371 in 13 rules
+==========================================  =======  ===========  ================================================
+
+Together the thirteen draws checked 186 of the 256 windows.
+The 70 windows never drawn, by row of 9.96 um from the south edge and the west edge of each window in um::
+
+  row 0 (y from 0.0):   19.9 39.8 49.8 79.7 109.5 139.4 189.2 199.1 239.0 248.9 258.9 298.7 308.6
+  row 1 (y from 10.0):  10.0 19.9 29.9 39.8 49.8 69.7 79.7 89.6 99.6 109.5 119.5 129.4 139.4 169.3 209.1 248.9 258.9 308.6
+  row 2 (y from 19.9):  39.8 49.8 79.7 109.5 119.5 149.3 308.6
+  row 3 (y from 29.9):  10.0 39.8 49.8 79.7 109.5 119.5
+  row 5 (y from 49.8):  0.0 79.7
+  row 6 (y from 59.7):  0.0 159.3 169.3 189.2 199.1 229.0 248.9 258.9 298.7 308.6
+  row 7 (y from 69.7):  10.0 79.7 159.3 169.3 179.2 199.1 209.1 229.0 258.9 268.8 278.8 288.7 298.7 308.6
+
+Most of them lie over the station SRAMs and the south weight SRAMs (rows 0 to 3) and over the north weight SRAMs and along the north edge (rows 6 and 7), where the draws seldom fall.
+
 Release 1.1 layout
 ------------------
 
