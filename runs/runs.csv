@@ -50,3 +50,4 @@ s1,6_1_eco,+51.8,0,+3.7,0,0,7964.4,,flow timer per corner,clock_tree_2_0.rst,"re
 release_2_0,6_1_eco,+56.0,0,+6.8,0,0,7962.3,44559,sign-off --release all checks,release_2_0.rst,"make signoff on a clean clone of c923b8c, bare environment: SIGNOFF PASS 31 passed; frozen 4 of 4 against release 1.2; record 20 of 20; every own check passes; hold buffers 2061; skew 40.8 ps and clock power 3.066 mW miss their targets; 17.6 min"
 ci_release_2_0,3_2_place,,,,,,,,CI .ci/run,release_2_0.rst,"clean clone of c923b8c, bare environment and empty HOME: 20 passed, 0 failed, 8.7 min beside the release run"
 drc_seeds_release_2_0,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_2_0 and seeds 1-12 on the release 2.0 layout: 0 violations in each; 186 of 256 windows checked, 70 listed as never drawn"
+ci_release_2_0_head,3_2_place,,,,,,,,CI .ci/run,release_2_0.rst,"clean clone of 0c557c6 (records and docs after c923b8c), bare environment and empty HOME: 20 passed, 0 failed, 7.4 min"

@@ -14,7 +14,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Release 2.0 is the RTL of release 1.2 (`STATION_MASK` as ordinary logic, `INFO` version 2, the same register map) laid out anew with the clock tree of the specification's section Clocking, on the outline, pins and pin order of release 1.2.
 Every clock gate whose registers are many or spread is copied once for each cluster of its registers and placed among them, so that neighbouring registers of successive pipeline stages share their clock path down to a buffer near them; hold is repaired once, on extracted wires; and the scan chains follow a walk of the tree.
 Release 2.0 is run `release_2_0` at commit `c923b8c` (record `runs/release_2_0.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2 (the start of the frozen check), laid out release 2.0, built its views, ran `signoff run signoff/tmc_top.toml --release` and every own check in 17.6 minutes: `SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `frozen` (ports, pins, pin order and outline of release 1.2, 0 changes each) passing, and every own check passing, the equivalence checker's proof of the final netlist against the RTL among them. signoff/pending is empty.
-Later commits change records, documents, the review scripts (`make clock-review`) and the census option of `make clock-study`; none touches the RTL, the constraints or the layout flow. CI (`.ci/run`) on clean clones passed at `c923b8c` (20 passed, 0 failed, 8.7 minutes) and at `26e4655` (20 passed, 8.6 minutes).
+Later commits change records, documents, the review scripts (`make clock-review`) and the census option of `make clock-study`; none touches the RTL, the constraints or the layout flow. CI (`.ci/run`) on clean clones passed at `c923b8c` (20 passed, 0 failed, 8.7 minutes), at `26e4655` (20 passed, 8.6 minutes) and at `0c557c6` (20 passed, 7.4 minutes).
 The cause study of release 1.2 is the record `runs/clock_study.rst`, and the three attempts at the tree, with their figures, the record `runs/clock_tree_2_0.rst`.
 
 Against release 1.2, measured with the same scripts on both layouts (`make clock-study`, `flow/buffer_census.py`) and with sign-off's own figures:
