@@ -464,6 +464,32 @@ clock-study:
 	@grep -h "hold buffers" $(CLOCK_STUDY)/census.txt
 	@cat $(CLOCK_STUDY)/final.txt $(CLOCK_STUDY)/buffered.txt
 
+# GATING STUDY
+# The clock power of every clock gate with its copies on the workload at the
+# typical corner, against the same registers on an ungated branch, and the
+# clock network split by kind of cell (flow/gating_power.tcl,
+# flow/gating_study.py). It reads the activity and parasitics of a run of
+# sign-off's power check on the layout that GATING_CONFIG names, and with
+# GATING_CLOCKS the folder of make clock-study on the same layout, whose
+# arrivals and hold chain ends it gives by kind of gate.
+GATING_CONFIG ?= signoff/$(DESIGN).toml
+GATING_CLOCKS ?=
+GATING_STUDY ?= $(BUILD)/gating_study
+GATING_LABEL ?= $(notdir $(BUILD))
+.PHONY: gating-study
+gating-study:
+	@mkdir -p $(GATING_STUDY)
+	signoff run $(GATING_CONFIG) --only power --out $(GATING_STUDY)/power > $(GATING_STUDY)/power.log 2>&1 \
+	  || { tail -5 $(GATING_STUDY)/power.log; exit 1; }
+	GP_RUN=$(abspath $(GATING_STUDY)/power) GP_OUT=$(abspath $(GATING_STUDY)/cells.tsv) GP_LIBS="$(FLOW_LIBS_TYPICAL)" \
+	  openroad -no_init -no_splash -threads 1 -exit flow/gating_power.tcl > $(GATING_STUDY)/cells.log 2>&1 \
+	  || { tail -5 $(GATING_STUDY)/cells.log; exit 1; }
+	python3 flow/gating_study.py $(GATING_STUDY)/cells.tsv $(GATING_STUDY)/power/activity/activity.tcl \
+	  --power $(GATING_STUDY)/power/report.json --tsv $(GATING_STUDY)/gates.tsv --label $(GATING_LABEL) \
+	  $(if $(GATING_CLOCKS),--nodes $(GATING_CLOCKS)/final_slow_func.nodes.tsv --hold-ends $(GATING_CLOCKS)/hold_ends.tsv) \
+	  > $(GATING_STUDY)/study.txt || { cat $(GATING_STUDY)/study.txt; exit 1; }
+	@cat $(GATING_STUDY)/study.txt
+
 # CLOCK REVIEW
 # The review of the clock tree of release 2.0 (design review R4-1 to R4-10):
 # clock gates and copies, the scan chains, and timing at each corner in both
