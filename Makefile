@@ -650,7 +650,7 @@ equiv-merge-bad:
 # merges the clock gate copies of the tree into their gates in its copy of
 # the netlist (EQ_MERGE), and names both resets.
 SIGNOFF_FLAGS ?= --release
-FINAL_CHECKS := equiv equiv-merge-bad check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken \
+FINAL_CHECKS := equiv equiv-merge-bad check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken xcheck-leak \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
                 check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad
 EQ_COPIES    := .*_icg_c[0-9]+
@@ -695,7 +695,7 @@ tool-versions:
 include tools/xcheck.mk
 OWN_CHECKS := build/own_checks
 PYTHON_EXE ?= python3
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-broken check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-broken xcheck-leak check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
         hidden-runs model-check bench bench-four-state ci
 
 XCHECK_NETLIST ?= $(BUILD)/3_2_place.v
@@ -714,6 +714,14 @@ xcheck-broken:
 	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/xcheck_broken.log || { echo "missed: $$finding"; exit 1; }; done \
 	  < tests/cases/xcheck_unreset/expected.txt
 	@cat $(OWN_CHECKS)/xcheck_broken.log
+
+xcheck-leak:
+	@mkdir -p $(OWN_CHECKS)
+	! XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck_leak broken \
+	  tests/cases/xcheck_empty_slot/tmc_winner.patch > $(OWN_CHECKS)/xcheck_leak.log
+	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/xcheck_leak.log || { echo "missed: $$finding"; exit 1; }; done \
+	  < tests/cases/xcheck_empty_slot/expected.txt
+	@cat $(OWN_CHECKS)/xcheck_leak.log
 
 VT_LAYOUT ?= $(BUILD)/3_2_place.def
 check-slvt: $(BUILD)/3_2_place.odb

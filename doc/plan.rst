@@ -215,6 +215,11 @@ The weight SRAMs are enabled only for valid pairs.
 The hidden values and the score of an empty slot are therefore undefined, and so are bits 17 to 0 of its tag at the winner.
 Its slot, first, valid and parity bits are kept.
 
+The stage registers of the array and of the output row load in every cycle in which a valid pair moves into any stage of their unit, from one clock gate per unit (section Clocking).
+A valid pair moves one stage per cycle, so it always finds its stage loaded from the stage before.
+The stages that an empty slot passes through take whatever the stage before holds, and in simulation that can be an unknown value from an SRAM read data port after a disabled cycle.
+The slot, first, valid and parity bits load in every cycle and clear on a core reset, and only they decide what the winner takes (section Winner reduction), so no such value reaches the winner's state, the candidate port or a counter (section Four-state reset check).
+
 Winner reduction
 ~~~~~~~~~~~~~~~~
 
@@ -877,6 +882,12 @@ AHB slave                   32, 33                          a word transfer to 0
 
 The registers that the four spare flops now hold are listed in ``eco/station_mask_registers.tsv``, so that the proof of the final netlist pairs them with the registers of the RTL.
 
+Release 2.1 changes the clock gating of the array and of the output row after the RTL freeze.
+The run record ``gating_study`` measured what every gate saves and costs on the workload of release 2.0.
+Every gate saves against an ungated branch, but the 14 stage gates of the array and the 9 of the output row save, over one gate for each unit, less than their own cells cost, and they part neighbouring registers of successive stages in the clock tree.
+Each unit now has one gate for all its stage registers (sections Network and Clocking), and every other gate stays.
+The function at the ports, the latency, the register map and ``INFO`` are those of release 1.2, so software can't tell a part of release 2.1 from one of release 1.2 or 2.0, and needs not.
+
 Trimmed stack
 -------------
 
@@ -1094,25 +1105,86 @@ Each of them has been seen to fail on a bad input that the repository keeps or m
 Four-state reset check
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/xcheck/tmc_xcheck_tb.sv`` (top ``tmc_xcheck_tb``) holds every input of ``tmc_top`` at an idle value: functional mode, no stream words, and an AHB-Lite master that offers only IDLE with ``ahb_hready`` high.
-The simulator runs in four states, so every register starts unknown.
-Both resets are low from time 0 for six hclk cycles.
-A core reset of five core cycles and an ``hresetn`` pulse of four hclk cycles follow, each alone, and 300 core cycles follow each release, which is more than the latency of an event.
-Outputs are sampled at the falling edge of their clock and must be known and idle in every cycle of their window, which runs to the end of the run.
+``tests/xcheck/tmc_xcheck_tb.sv`` (top ``tmc_xcheck_tb``) runs ``tmc_top`` in the four-state simulator, so every register and SRAM word starts unknown.
+It shows that no control output is unknown after reset, and that the unknown values that the network carries in empty slots (section Network) never reach the winner's state, the candidate port or a counter.
+Since release 2.1 the stage registers of the array and of the output row load in every cycle in which a valid pair moves into some stage, so the stages of an empty slot take unknown features, weights and scores, and only the valid qualification keeps them out of the winner.
 
-=====================================  ==========  ===========================================================
-outputs                                idle value  window opens at
-=====================================  ==========  ===========================================================
-``cand_valid``, ``cand_sof``           0           the second core edge after ``core_rst_n`` falls
-``cand_data``                          0           the second core edge after ``core_rst_n`` falls
-``ahb_hreadyout``                      1           the third hclk edge after ``hresetn`` falls
-``ahb_hresp``, ``ahb_hrdata``          0           the third hclk edge after ``hresetn`` falls
-=====================================  ==========  ===========================================================
+The bench holds functional mode throughout and runs four phases.
 
-The same bench runs on the RTL, with the models of the SRAMs and of the instantiated cells, and on a netlist with the kit's cell models and no delays.
-A copy of the RTL whose candidate stage loses the reset of its frame-issue state (``tests/cases/xcheck_unreset``) must fail it.
+- Power-on, with both resets low from time 0 for six hclk cycles and every input idle (no stream words, and an AHB-Lite master that offers only IDLE with ``ahb_hready`` high).
+- A core reset of five core cycles alone, followed by 300 core cycles, which is more than the latency of an event.
+- An ``hresetn`` pulse of four hclk cycles alone, followed by 300 core cycles.
+- Traffic, with the six events of the table below.
+
+The traffic phase starts with a backdoor fill of every lookup and weight SRAM with known words, written straight into the arrays of the macro models while run is clear.
+A valid pair then has a known score, and the only sources of unknown values left are empty slots and SRAM read data after a disabled cycle.
+The bench reads five of the words back over AHB-Lite and checks that ``INFO`` gives as many hidden columns as were filled.
+It then sets ``RUN`` with a ``CTRL`` write and reads ``CORE_STATUS`` until the core has it.
+The stream ports are driven as the interface specification gives them, each word after the falling edge before the core edge that samples it.
+
+=====  =======================================================================  ==============================================================================================
+event  start                                                                    words
+=====  =======================================================================  ==============================================================================================
+1      as soon as run is set in the core                                        6 tracks, 3 of them with no stub in any window, and 3, 4, 2 and 1 stubs on the stations
+2      150 cycles after event 1                                                 a start with track slot 0 empty and 9 tracks, and a station 2 that sends its start but no stub
+3      150 cycles after event 2                                                 18 tracks and 8 stubs on every station
+4      600 idle cycles after the last word of event 3                           5 tracks, 1 of them with no stub in any window, and no start on station 3
+5      300 idle cycles and the counter reads after event 4                      10 tracks and 8 stubs on every station, cut by a core reset of five cycles in frame cycle 100
+6      cycle 4 after the release of that reset, the first that accepts a start  6 tracks and 3 stubs on every station
+=====  =======================================================================  ==============================================================================================
+
+Tracks with stubs stand 200 apart in phi and the phi windows reach 150 to each side, so some stubs fall in the windows of two tracks and the winner has to choose.
+The counters are read over AHB-Lite after event 4, where ``EVENTS`` must read 4, ``SOF_ERRORS`` 1 and the others 0, and at the end, where ``EVENTS`` must read 1 and the others 0.
+Events 1 to 4 and 6 must give one output frame each, and the frames must carry at least one candidate.
+
+Outputs are sampled at the falling edge of their clock and must be known in every cycle from the opening of their window to the end of the run.
+They must also be idle where the table says.
+
+=============================  ==========  ===============================================  ====================================================================
+outputs                        idle value  window opens at                                  idle
+=============================  ==========  ===============================================  ====================================================================
+``cand_valid``, ``cand_sof``   0           the second core edge after ``core_rst_n`` falls  before the traffic phase, and in a core reset from its second edge
+``cand_data``                  0           the second core edge after ``core_rst_n`` falls  as ``cand_valid``, and in every cycle in which ``cand_valid`` is low
+``ahb_hreadyout``              1           the third hclk edge after ``hresetn`` falls      outside the data phase of a transfer
+``ahb_hresp``, ``ahb_hrdata``  0           the third hclk edge after ``hresetn`` falls      outside the data phase of a transfer
+=============================  ==========  ===============================================  ====================================================================
+
+From the power-on release to the end, the bench also probes the registers behind the candidate port at every falling core edge.
+The score, rank and owner stored for a stub have no reset, because the owned flags clear the state, so they are unknown until the first write of their entry.
+The update registers load only with a valid pair and the result registers only with a result, so they too are unknown until their first load.
+
+========================================================================================================  ============  ====================================
+registers                                                                                                 runs          must be known
+========================================================================================================  ============  ====================================
+``u_winner`` owned flags of both parities, ``update_live_q``, event end, resolution and ``result_valid``  RTL, netlist  in every cycle
+``u_winner`` score, rank and owner of each stub entry of both parities                                    RTL, netlist  from the first write of the entry
+``u_winner`` update registers and ``current_owned_q``                                                     RTL, netlist  from the first valid pair
+``u_winner`` ``current_score_q`` and ``current_rank_q``                                                   RTL, netlist  while an owned entry is under update
+``u_winner`` ``result_bank``, ``result_survive`` and ``result_mask``                                      RTL, netlist  from the first result
+``u_event_ctrl`` counters                                                                                 RTL, netlist  in every cycle
+``u_event_ctrl`` start age, parity, events in flight and counter steps                                    RTL           in every cycle
+``u_cand_out`` frame issue, track read requests and frame pipeline                                        RTL           in every cycle
+``u_cand_out`` ``bank_q``, ``mask_q`` and ``track_q``                                                     RTL           from their first load
+========================================================================================================  ============  ====================================
+
+The same bench runs on the RTL, with the models of the SRAMs and of the instantiated cells (``make xcheck-rtl``), and on a netlist with the kit's cell models and no delays (``make xcheck-netlist``).
+The RTL run names the registers through the hierarchy.
+For the netlist run the script writes the inside view from the netlist itself, which keeps the register names of the RTL.
+It fills the SRAM macros by their instance names and probes every flop whose instance name starts with ``u_winner.`` or ``u_event_ctrl.count``, under the rules of the table.
+It fails when the netlist lacks one of the SRAM macros or the flops that the rules depend on.
 Note that the RTL simulation takes an unknown ``if`` condition as false, so a register without reset whose unknown value only reaches such a condition can pass there.
 The netlist run, in which unknown values pass through every gate, is the stronger of the two.
+
+Two copies of the RTL must fail the check, each with every finding that its ``expected.txt`` lists.
+
+=================================  ============================================================  =================  =========================================================================================================================
+case                               fault                                                         target             expected findings
+=================================  ============================================================  =================  =========================================================================================================================
+``tests/cases/xcheck_unreset``     the candidate stage loses the reset of its frame-issue state  ``xcheck-broken``  ``cand_valid`` and ``cand_data`` unknown from 30 ns on
+``tests/cases/xcheck_empty_slot``  the winner takes every slot, without the valid qualification  ``xcheck-leak``    ``update_score_q``, ``current_score_q`` and stored scores of the winner unknown from the first event of the traffic phase
+=================================  ============================================================  =================  =========================================================================================================================
+
+In the second case the ports stay known in the RTL run, so only the probes of the winner find the fault.
 
 SLVT share
 ~~~~~~~~~~

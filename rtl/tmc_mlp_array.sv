@@ -65,17 +65,23 @@ module tmc_mlp_array #(
     end
   end
 
-  // STAGE CLOCKS
-  // The registers of stage n load only when a valid pair moves into that stage.
+  // STAGE CLOCK
+  // One gate clocks the registers of every stage, open in each cycle in which a valid pair moves
+  // into some stage. A valid pair moves one stage per cycle, so it finds the registers of its
+  // stage loaded from the stage before; the registers of a stage that no valid pair enters take
+  // whatever the stage before holds, which is undefined for an empty slot (specification, Network).
+  logic stage_gclk;
   logic stage_clk [1:LAST_STAGE];
 
-  for (genvar n = 1; n <= LAST_STAGE; n++) begin : g_stage_gate
-    tmc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (live[n-1]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[n])
-    );
+  tmc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (|live),
+    .test_enable (scan_en),
+    .gated_clk   (stage_gclk)
+  );
+
+  for (genvar n = 1; n <= LAST_STAGE; n++) begin : g_stage_clk
+    assign stage_clk[n] = stage_gclk;
   end
 
   // TAG AND ADDRESS LINES

@@ -60,16 +60,21 @@ module tmc_output_layer #(
     end
   end
 
-  // STAGE CLOCKS
+  // STAGE CLOCK
+  // One gate clocks the registers of every stage, open in each cycle in which a valid pair moves
+  // into some stage, as in the array (specification, Network).
+  logic stage_gclk;
   logic stage_clk [FIRST_STAGE+1:LAST_STAGE];
 
-  for (genvar n = FIRST_STAGE + 1; n <= LAST_STAGE; n++) begin : g_stage_gate
-    tmc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (live[n-1]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[n])
-    );
+  tmc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (|live),
+    .test_enable (scan_en),
+    .gated_clk   (stage_gclk)
+  );
+
+  for (genvar n = FIRST_STAGE + 1; n <= LAST_STAGE; n++) begin : g_stage_clk
+    assign stage_clk[n] = stage_gclk;
   end
 
   // TAG LINE

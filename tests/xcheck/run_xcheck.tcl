@@ -84,7 +84,131 @@ switch $mode {
     set sources [concat $models $macros [list $input]]
   }
 }
-lappend sources $root/tests/xcheck/tmc_xcheck_tb.sv
+
+# INSIDE VIEW
+# The RTL runs name the registers through the hierarchy. For the netlist the
+# view is written from the netlist itself: its SRAM macros by instance name,
+# and every flop whose name starts with u_winner. or u_event_ctrl.count.
+proc netlist_view {netlist path} {
+  set lookups {}
+  set weights {}
+  set flops {}
+  foreach statement [split [read_text $netlist] ";"] {
+    if {![regexp {^\s*(\w+)\s+\\(\S+)\s+\((.*)\)\s*$} $statement -> cell name pins]} {
+      continue
+    }
+    if {[regexp {^u_mlp_array\.g_column\[(\d+)\]\.u_sram\.u_macro$} $name -> column]} {
+      lappend weights $column $name
+    } elseif {$name eq "u_output_layer.u_sram.u_macro"} {
+      lappend weights 8 $name
+    } elseif {[regexp {^g_station\[(\d)\]\.u_station\.u_lut_(a|b)\.u_macro$} $name -> station side]} {
+      lappend lookups $station [expr {$side eq "b"}] $name
+    } elseif {[regexp {^(u_winner\.|u_event_ctrl\.count)} $name] && [regexp {^(DFF|SDF)} $cell]} {
+      if {[regexp {\.QN\(} $pins]} {
+        set value "~tmc_xcheck_tb.dut.\\$name .QN"
+      } elseif {[regexp {\.Q\(} $pins]} {
+        set value "tmc_xcheck_tb.dut.\\$name .Q"
+      } else {
+        error "flop $name of $cell has no Q or QN pin"
+      }
+      lappend flops [regsub {\$.*$} $name ""] $value
+    }
+  }
+  if {[llength $lookups] != 24 || [llength $weights] < 10 || [llength $flops] == 0} {
+    error "[expr {[llength $lookups] / 3}] lookup and [expr {[llength $weights] / 2}] weight SRAMs,\
+      [expr {[llength $flops] / 2}] flops of u_winner and u_event_ctrl.count found"
+  }
+
+  # The kind of each flop says from when it must be known (ALWAYS, from the
+  # first write of its stub entry, from the first update or result load, or
+  # while the owned entry under update is read).
+  set kinds {}
+  set entries {}
+  set special {}
+  set index 0
+  foreach {name value} $flops {
+    set entry 0
+    if {[regexp {^u_winner\.g_entry\[(\d+)\]\.} $name -> entry]} {
+      set kind ENTRY
+    } elseif {[regexp {^u_winner\.(update_(entry|score|rank|slot)_q|current_owned_q)} $name]} {
+      set kind UPDATE
+    } elseif {[regexp {^u_winner\.current_(score|rank)_q} $name]} {
+      set kind CURRENT
+    } elseif {[regexp {^u_winner\.result_(bank|survive|mask)} $name]} {
+      set kind RESULT
+    } else {
+      set kind ALWAYS
+    }
+    lappend kinds $kind
+    lappend entries $entry
+    foreach {pattern key} {{^u_winner\.owned_q\[(\d+)\]$} owned {^u_winner\.update_live_q$} update_live
+                           {^u_winner\.current_owned_q$} current_owned {^u_winner\.result_valid$} result_valid} {
+      if {[regexp $pattern $name -> bit]} {
+        dict set special [expr {$key eq "owned" ? "owned\[$bit\]" : $key}] $index
+      }
+    }
+    incr index
+  }
+  if {[dict size $special] != 67} {
+    error "the netlist lacks some of owned_q, update_live_q, current_owned_q and result_valid of u_winner"
+  }
+
+  set count [expr {[llength $flops] / 2}]
+  set text "module tmc_xcheck_inside (\n"
+  append text "  input  logic clk,\n  input  logic check,\n  input  logic fill,\n"
+  append text "  output int   columns,\n  output int   words,\n  output int   probes,\n  output int   findings\n);\n\n"
+  append text "  import tmc_xcheck_pkg::*;\n\n"
+  append text "  typedef enum byte {ALWAYS, ENTRY, UPDATE, CURRENT, RESULT} kind_e;\n\n"
+  append text "  localparam int FLOPS = $count;\n  localparam int REPORTED = 40;\n\n"
+  append text "  assign columns = [expr {[llength $weights] / 2 - 1}];\n\n"
+
+  append text "  // SRAM FILL\n  // A backdoor fill of the macro models, as in the RTL view.\n  initial words = 0;\n\n  always @(posedge fill) begin\n"
+  append text "    for (int index = 0; index < LOOKUP_WORDS; index++) begin\n"
+  foreach {station side name} $lookups {
+    append text "      tmc_xcheck_tb.dut.\\$name .memory\[index\] = lookup_word($station, $side, index);\n"
+  }
+  append text "    end\n    for (int row = 0; row < WEIGHT_WORDS; row++) begin\n"
+  foreach {column name} $weights {
+    append text "      tmc_xcheck_tb.dut.\\$name .mem\[row\] = weight_word($column, row);\n"
+  }
+  append text "    end\n"
+  append text "    words = 8 * LOOKUP_WORDS + [expr {[llength $weights] / 2}] * WEIGHT_WORDS;\n  end\n\n"
+
+  append text "  // FLOPS\n  logic \[FLOPS-1:0\] value;\n  string names \[FLOPS\];\n"
+  append text "  kind_e kinds \[FLOPS\];\n  int entries \[FLOPS\];\n\n"
+  set index 0
+  foreach {name value} $flops {
+    append text "  assign value\[$index\] = $value;\n"
+    incr index
+  }
+  append text "\n  initial begin\n"
+  set index 0
+  foreach {name value} $flops kind $kinds entry $entries {
+    append text "    names\[$index\] = \"$name\";\n    kinds\[$index\] = $kind;\n    entries\[$index\] = $entry;\n"
+    incr index
+  }
+  append text "  end\n\n"
+
+  append text "  // CONDITIONS\n  logic \[63:0\] owned;\n  logic update_live;\n  logic current_owned;\n  logic result_valid;\n\n"
+  dict for {key index} $special {
+    append text "  assign $key = value\[$index\];\n"
+  }
+  append text "\n"
+  append text [read_text [file join [file dirname [info script]] tmc_xcheck_flops.svh]]
+  append text "\nendmodule\n"
+  write_text $path $text
+}
+
+if {$mode eq "netlist"} {
+  set view $work/tmc_xcheck_inside.sv
+  if {[catch {netlist_view $input $view} message]} {
+    puts stderr "xcheck: no inside view of [file tail $input]: $message"
+    exit 2
+  }
+} else {
+  set view $root/tests/xcheck/tmc_xcheck_inside.sv
+}
+lappend sources $root/tests/xcheck/tmc_xcheck_pkg.sv $view $root/tests/xcheck/tmc_xcheck_tb.sv
 
 # SIMULATION
 set log $work/xcheck_$mode.log
