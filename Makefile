@@ -527,6 +527,18 @@ clock-review:
 	    final_slow_func final_typical_func final_fast_func; } > tables.txt
 	@cat $(REVIEW)/summary.txt $(REVIEW)/tables.txt
 
+# GATING REVIEW
+# The review of the unit clock gates of release 2.1 (design review R5): the
+# array and the output row against the network and the reference model, with
+# empty slots, core resets, shift and load bus accesses, at HIDDEN 4, 6 and 8,
+# and the copies in tests/cases/gating_*, each of which must fail. Then the
+# register loads of both gatings at lower shares of valid pairs.
+GATING_REVIEW ?= build/review_gating
+.PHONY: gating-review
+gating-review:
+	bash tests/review/gating/run_gating.sh $(GATING_REVIEW)
+	python3 tests/review/gating/activity.py
+
 # Worst setup slack of each unit's registers on the final layout, which bounds
 # what a later change in that unit may add
 .PHONY: unit-slack

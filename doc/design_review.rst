@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and the plan.
 Each finding below comes with the case that fails, and the plan was fixed where a fix is listed.
 A second review of the plan added cases R2-1 to R2-4, a review of the station mask of release 1.2, worked through its RTL at mode changes, added R3-1 to R3-5, and a review of the clock tree of release 2.0, worked through the layout at mode changes and limits, added R4-1 to R4-10.
+A review of the gating change of release 2.1, which clocks the stage registers of the array and of the output row from one gate per unit, worked through its RTL at mode changes and limits and added R5-1 to R5-8.
 The last column names the testbench run (``+test=NAME``), the project's own script or the layout run that covers the finding.
 
 =======  ========  ============================================================  ======================================================================  ==================================================================
@@ -124,6 +125,55 @@ R4-10    medium    a copy placed among its registers far from its enable logic  
                    left without a tree gives slow clock edges behind a copy      at SS and 39.1 ps at TT (sign-off limit 60 ps at TT), and gate clock
                                                                                  pins 56.2 ps at SS. Every gated net reaches its registers, 458 through
                                                                                  a tree of the builder and 14 gates with 1 to 11 registers directly
+R5-1     high      with one gate per unit a stage register loads whenever a      none needed: every stage register of both units is read at the edge     make gating-review, on the RTL and on four copies that must fail.
+                   valid pair moves anywhere in the unit, so a weight, skew,     after its load (skew row i at j+2+i, bias_sum at j+3, the bias slices   Copies with one live bit left out of an enable fail 4 to 8 of the
+                   bias, bias slice, tag or address value of a valid pair could  through stage 10 into output cell 0, h[j] at j+9), and the pair's own   12 testbench runs (+test=random, hclk_reset, run_control and ties
+                   be overwritten from an empty slot between its load and its    live bit holds the gate open at that edge. 16,393 valid pairs at        among them) and pass +test=workload
+                   use. This matters in an event with few valid pairs, one       HIDDEN 4, 6 and 8, alone or among 17,746 empty slots (11,929 with
+                   alone in slot 0 or 143 or none, and in events back to back    unknown scores), match the network and the reference model, and both
+                                                                                 gates open in exactly the cycles that the specification gives
+R5-2     high      a core reset with the unit gates open, in the middle of an    none needed: the live, slot and valid bits clear at the first reset     make gating-review, +test=core_reset, +test=hclk_reset, make
+                   event, leaves stage registers part loaded or lets a pair in   edge, so no score slot follows and both gates close from the second     xcheck-rtl (core reset in frame cycle 100 of an event)
+                   flight out after it, or the first event after the reset (a    edge, and the stage registers need no reset. 45 resets of 1 to 5
+                   start in the first cycle after the release) finds stale       cycles pass, 32 of them at a random slot of an event with the gates
+                   stage registers                                               open, each followed by a start in the first cycle after the release,
+                                                                                 and so does a first event after power-on with one valid pair in slot
+                                                                                 143. hresetn reaches neither unit
+R5-3     medium    a weight read, write or read-modify-write over the load bus   none needed: the gates open on live bits alone, which the load bus      make gating-review, +test=ahb, +test=run_control
+                   now meets stage registers that load in more cycles, so the    never sets, and the bridge serves an SRAM access only with run clear
+                   read data of a configuration cycle could reach a pair's       in the core and no event in flight. A pair takes its weight word at
+                   weights, or the access could open a unit gate                 the edge after its own read. 2,891 accesses between events at three
+                                                                                 widths, read-modify-writes among them, read back the expected words
+                                                                                 with both gates closed in every cycle of them
+R5-4     medium    in shift mode the one gate of each unit must hold its 3,061   none needed at the RTL: the test enable is scan_en as before, and 38    make gating-review, and make scan-sim on the first placed netlist
+                   or 540 registers open in every shift cycle, and the first     shifts of 10 to 40 cycles held both gates open in every cycle, with     of release 2.1
+                   capture after shift must follow the live bits again           the gates back on the live bits in the first cycle after. A copy with
+                                                                                 the array gate's test enable tied low fails. The shift through the
+                                                                                 stitched chains of a 2.1 netlist is not tested, because this review
+                                                                                 builds no layout
+R5-5     medium    unknown SRAM read data after a disabled cycle and the         none needed: make xcheck-rtl passes (3,035 core and 756 hclk samples,   make xcheck-rtl, make xcheck-leak, make gating-review, and make
+                   unknown features of empty slots now reach the weight, skew,   343,162 register samples inside, none unknown) and make xcheck-leak     xcheck-netlist on the first placed netlist of release 2.1
+                   product and sum registers, and could reach the winner's       fails as it must (14,143 unknown). In the unit check the weights of
+                   state, the candidate port or a counter                        column 0 were unknown in 34,391 cycles, and no valid score and no gate
+                                                                                 enable ever was. The netlist run is not tested, because it needs a
+                                                                                 placed netlist of 2.1
+R5-6     medium    each unit gate's enable is now an OR of 14 live bits in the   not tested: this review builds no layout. The constraints of both       make clock-review (paths.tcl, gates_netlist.tcl and
+                   array (16 at HIDDEN 8) and 9 in the output row (11), and it   modes name no clock gate and set no gating check of their own, so none  compare_gates.py in tests/review) and make equiv with EQ_MERGE, on
+                   must reach every copy of the gate across the array zone       of them assumed the stage gates. The first layout of 2.1 must time the  the first layout of release 2.1
+                   (3,061 registers, at least 64 copies of 48), where release    enables of both gates and their copies, and each copy's enable must
+                   2.0 drove each of its 23 stage gates from its own live bit.   come from the gate's driver through buffers alone, or the equivalence
+                   The R4-10 figures do not describe these paths                 check refuses to merge it
+R5-7     medium    the gating study found the stage gates saving 4% on the       open: the requirements make the testbench's sustained workload of full  tests/review/gating/activity.py (in make gating-review); README,
+                   workload, whose 24 events carry 144 valid pairs each. A       events the measure of power, and they give no expected occupancy, so    open points
+                   partly filled event holds a unit gate open for 14 cycles      the release keeps one gate per unit. Scaled from the study's own
+                   after each valid pair, so at a valid share of 0.25 the        figures, events at a valid share of 0.25 would cost about 1.0 mW more
+                   array's stage registers load 4.08 times as often as behind    clock power with unit gates than with stage gates, an estimate that no
+                   stage gates, and 7.86 times at 0.10                           layout run has measured. The README lists it as an open point
+R5-8     low       the specification's Network section and its note on release   section Clocking gets the two unit gates, their copies and their        git grep g_stage_gate, and the specification, section Clocking,
+                   2.1 send the reader to section Clocking for the unit gates,   enables with the tree of release 2.1 and its record. The name           once the tree of release 2.1 is recorded
+                   which still describes only the stage gates of release 2.0     g_stage_gate is left only in records of release 2.0 and in a docstring
+                   and their copies                                              example of flow/gating_study.py, and no script, constraint or check
+                                                                                 looks for it
 =======  ========  ============================================================  ======================================================================  ==================================================================
 
 Two of these fixes cannot be shown failing from the ports of the block.
@@ -167,3 +217,65 @@ The Clocks and Port timing tables of the notes now come from the integration tri
 R4-8 concerned the clock study.
 ``make clock-study`` called ``flow/buffer_census.py`` without ``--chains``, so the census read ``scan_chains.tsv``, the order stitched after global placement, and reported its neighbours as if they were the layout's.
 Given ``scan_chains_tree.tsv``, as the target now does, the census finds 11,481 shift paths within a leaf with no hold buffer, and 561 between leaves, 63 of them with 73 hold buffers, which agrees with the restitch's own count and with R4-2.
+
+The R5 rows were worked through the RTL of release 2.1 with the testbench, the four-state check, the reference model and a unit check of the two changed units (``make gating-review``, scripts in ``tests/review/gating``), which takes about ten seconds.
+``make bench`` passes all 12 runs on this RTL, with a latency of 199 cycles and an event interval of 150.
+The unit check runs the array and the output row alone in the four-state simulator at ``HIDDEN`` 4, 6 and 8.
+It loads every weight word over the load bus, then plays 80 random events after a first one: full and empty events, events with a single valid pair, partly filled events whose empty slots carry unknown features and tags, and short bursts, back to back or apart, with load bus accesses, shifts and core resets between and inside them.
+Every slot that leaves the output row is compared with the network, every valid score also with the reference model, and the state of both unit gates in every cycle with the rule of the specification (section Network).
+Four copies of the RTL must fail it: the array gate with its first or its last live bit left out of the enable, the output gate with its last, and the array gate with its test enable tied low.
+
+========  ===========  ===========  ==================  =================  ===========  ======  ======
+HIDDEN    valid pairs  empty slots  of them unknown     load bus accesses  core resets  shifts  result
+========  ===========  ===========  ==================  =================  ===========  ======  ======
+4         5,785        5,508        3,722               707                12           10      pass
+6         5,584        5,714        3,904               963                14           9       pass
+8         5,024        6,524        4,303               1,221              19           19      pass
+========  ===========  ===========  ==================  =================  ===========  ======  ======
+
+The locked testbench finds a live bit left out of either gate's enable as well:
+
+=========================================  ===============  ================================================================================
+copy of the RTL                            failing runs     runs
+=========================================  ===============  ================================================================================
+array gate without its first live bit      8 of 12          errors, random, hclk_reset, large, run_control, ties, station_mask, mask_review
+array gate without its last live bit       4 of 12          random, hclk_reset, run_control, ties
+output gate without its first live bit     8 of 12          errors, random, hclk_reset, large, run_control, ties, station_mask, mask_review
+output gate without its last live bit      7 of 12          errors, random, hclk_reset, large, run_control, ties, station_mask
+=========================================  ===============  ================================================================================
+
+``+test=workload`` passes with every copy, because its full events back to back never close a gate.
+
+R5-6 is the one row that this review could not close.
+In release 2.0 each stage gate took the live bit of its stage as its enable (a flop, or the AND of the slot and valid flops of its stage), and the worst enable of any gate or copy met setup by 168.4 ps at SS (R4-10).
+In release 2.1 the array gate's enable is an OR of 14 live bits, one of them the slot and valid strobes of the pair stream ANDed together, and the tree's cluster copies of the gate, at least 64 for its 3,061 registers, stand all over the array zone, 121.55 by 77.49 um at ``HIDDEN`` = 6.
+That logic and a buffered net of that span are new delay on a path that had 168.4 ps to spare, and only the first layout of 2.1 can show what is left.
+The equivalence check also merges a copy into its gate only if the copy's enable comes from the gate's driver through buffers or pairs of inverters alone, so a repair that duplicates the OR for its fanout would make ``make equiv`` with ``EQ_MERGE`` fail.
+
+R5-7 concerns the reason for the change, not its function.
+The gating study measured the saving on the workload run, whose 24 events carry 144 valid pairs each (testbench figure ``pairs_per_event``), and there a stage gate is closed only in the 13 cycles after each burst.
+The specification makes empty slots an ordinary case (tracks without a stub in a window, masked stations, empty track slots), and in a partly filled event a unit gate stays open from each valid pair until that pair has left the unit.
+``tests/review/gating/activity.py`` counts the stage register loads per cycle of back-to-back events with independently valid slots, for the registers that the stage gates of release 2.0 held (run record ``gating_study``):
+
+===========  ====================  ==================  =====================  ===================
+valid share  array, stage gates    array, unit gate    output, stage gates    output, unit gate
+===========  ====================  ==================  =====================  ===================
+1.00         2,939                 3,061               518                    540
+0.50         1,468                 3,060               259                    536
+0.25         732                   2,985               129                    490
+0.10         294                   2,313               52                     321
+0.05         148                   1,528               26                     194
+===========  ====================  ==================  =====================  ===================
+
+The study gives 1,275 uW for the buffers and register clock pins behind the array's stage gates and 227 uW behind those of the output row on the workload.
+Scaled by these loads, a valid share of 0.25 costs about 1.14 mW more behind the unit gates, against the 124 uW that the stage gate cells themselves cost, so about 1.0 mW more in all.
+The specification states no occupancy at which the clock power is judged, and the workload is the only run that gives the activity for power.
+
+R5-8 lists the places that still name the per-stage gates.
+No script, constraint, test or check looks for them, because the flow, the review scripts and the equivalence check find clock gates by their cell and copies by the suffix ``_cN``.
+
+- ``g_stage_gate`` in the docstring example of ``family_of`` in ``flow/gating_study.py``, a function that takes any gate name.
+- ``g_stage_gate`` in records of release 2.0 and earlier: ``clock_study`` (3 lines), ``hold_scan_order`` (1 line) and the table by gate of ``gating_study`` (23 rows).
+- The stage gates in words: the specification, section Clocking (the cause study of release 1.2) and section Changes after RTL freeze (the note on release 2.1), the records ``clock_study``, ``clock_tree_2_0``, ``gating_study`` and ``hold_scan_order``, and the clock study's line in the table of runs.
+
+The records describe the layouts that they were made on and stay as they are.
