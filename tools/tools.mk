@@ -18,8 +18,11 @@ PNR_RUN      = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
 
 # The tree builder spends skew on timing unless its skew is bounded. Port
 # registers must stay within 50 ps of the mean arrival, and register clock
-# pins within 60 ps of slew at the typical corner (45 ps aimed at the slow one).
-PNR_CTS_ARGS = -max_skew 40 -max_slew 45
+# pins within 60 ps of slew at the typical corner. The slow corner's 60 ps
+# gave 43.6 ps at the typical one on release 2.1; the base of release 1.2 is
+# built with the 45 ps of release 1.1 (CTS_MAX_SLEW).
+CTS_MAX_SLEW ?= 60
+PNR_CTS_ARGS = -max_skew 40 -max_slew $(CTS_MAX_SLEW)
 
 # Extraction into the timer and repair on routed wires, for the ECO stage
 PNR_ECO_HOOK = tools/pnr_eco.tcl
