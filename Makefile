@@ -945,7 +945,7 @@ BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
 BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
 BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco PIN_TABLE= \
-               FLOW_RELEASE=1.1
+               FLOW_RELEASE=1.1 CTS_MAX_SLEW=45
 ECO_BUILD   := build/$(DESIGN)_eco
 LIKE_BUILD  := build/$(DESIGN)_like
 LIKE_FIRST  := build/$(DESIGN)_like_first

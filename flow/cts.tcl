@@ -43,7 +43,7 @@ foreach {key variable} {clone_sinks FLOW_CLONE_SINKS clone_span FLOW_CLONE_SPAN 
 set tree_nets {}
 if {$cts(clone_sinks) > 0} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
-  clone_clock_gates core_clk $cts(clone_sinks) $cts(clone_span)
+  clone_clock_gates core_clk $cts(clone_sinks) $cts(clone_span) $cts(clone_families) $cts(clone_other_span)
   if {[llength $cts(gate_sizes)] > 0} {
     trunk_size_gates core_clk $cts(gate_sizes)
   }
@@ -126,6 +126,26 @@ if {$cts(gated_root) ne "none"} {
     }
   }
   puts "flow: $gated_roots roots of trees behind clock gates take $cts(gated_root)"
+}
+
+# GATES THAT DRIVE ONE BUFFER
+# Behind most gates the builder puts a root buffer, which alone loads the
+# gate. Such a gate takes the smallest cell, since its clock pin switches in
+# every cycle.
+if {$cts(single_gate) ne "none"} {
+  set single 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]
+        && [[$inst getMaster] getName] ne $cts(single_gate)} {
+      $inst swapMaster [[ord::get_db] findMaster $cts(single_gate)]
+      incr single
+    }
+  }
+  puts "flow: $single clock gates that drive one buffer take $cts(single_gate)"
 }
 
 # Nets of a clock's register tree, reached from its root through buffers and

@@ -32,7 +32,16 @@ proc clone_sink_clusters {sinks limit span} {
                  [clone_sink_clusters [lrange $sorted $half end] $limit $span]]
 }
 
-proc clone_clock_gates {clock limit span} {
+proc clone_family_match {name families} {
+  foreach pattern $families {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clone_clock_gates {clock limit span {families {}} {other_span 0}} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock] getNet]
   set gates {}
@@ -45,6 +54,14 @@ proc clone_clock_gates {clock limit span} {
   set copies 0
   set cloned 0
   foreach gate $gates {
+    set gate_span $span
+    set split 1
+    if {[llength $families] && ![clone_family_match [$gate getName] $families]} {
+      if {$other_span <= 0} {
+        set split 0
+      }
+      set gate_span $other_span
+    }
     set gated [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$gated getITerms] {
@@ -56,7 +73,11 @@ proc clone_clock_gates {clock limit span} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set clusters [clone_sink_clusters $sinks $limit [dbu $span]]
+    if {$split} {
+      set clusters [clone_sink_clusters $sinks $limit [dbu $gate_span]]
+    } else {
+      set clusters [list $sinks]
+    }
     set index 0
     foreach cluster $clusters {
       set xs [lmap sink $cluster {lindex $sink 1}]

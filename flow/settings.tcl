@@ -92,30 +92,37 @@ set spare(bound)  30.0                 ;# um, any cell to the nearest spare of e
 
 # CLOCK TREE
 set cts(buffers)     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(root_buffer) BUFx16f_ASAP7_75t_L  ;# the builder's root of every tree; the main roots take main_root
 set cts(wire_layer)  M5
 set cts(sram_clock)  clk
 set cts(sram_buffer) BUFx12_ASAP7_75t_L   ;# one for each SRAM clock pin (25 fF)
 set cts(hold_margin) none           ;# no hold repair on the tree's estimate: hold is repaired on extracted wires (eco)
 set cts(hold_cells)  {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Cluster drivers (specification, Clocking): each clock gate is copied for
-# each cluster of its registers, at most clone_sinks registers and clone_span
-# um a side, and sized by the registers it drives (gate_sizes: most registers
-# and cell). The builder's root cell of the tree behind each gate is then
-# replaced by gated_root.
+# Cluster drivers (specification, Clocking): the gates that clone_families
+# names are copied for each cluster of their registers, at most clone_sinks
+# registers and clone_span um a side; the other gates are copied only where
+# clone_other_span is set, and every gate stands at the centre of its
+# registers. Gates keep the ICGx1 of the RTL unless gate_sizes sizes them by
+# the registers they drive (most registers and cell). gated_root replaces the
+# builder's root cell behind each gate, and single_gate the cell of a gate that
+# drives one buffer; both were the tree of release 2.0.
 set cts(clone_sinks) 48             ;# 0: no copies
 set cts(clone_span)  32.0
-set cts(gate_sizes)  {{8 ICGx1_ASAP7_75t_L} {16 ICGx2_ASAP7_75t_L} {24 ICGx3_ASAP7_75t_L} {32 ICGx4_ASAP7_75t_L}}
-set cts(gated_root)  BUFx12_ASAP7_75t_L   ;# none: the builder's root cell
+set cts(clone_families) {*u_stage_gate*}
+set cts(clone_other_span) 0         ;# um; 0: no copies of the other gates
+set cts(gate_sizes)  {}
+set cts(gated_root)  none
+set cts(single_gate) none
+set cts(main_root)   BUFx24_ASAP7_75t_L
 
 # Trials recorded in the run record clock_tree_2_0, off in the release:
 # a trunk of our own to 2^trunk_levels taps with the builder below them
 # (trunk_levels, trunk_masters, gate_nets), buffers for clusters of ungated
 # registers (leaf_clusters, leaf_sizes), the builder on the clock net alone
 # down to the cluster drivers (drivers_only), leaf driver sizing towards the
-# median arrival (trim_*), the main roots resized after the build
-# (main_root), and input port registers one level up the tree (port_hold).
+# median arrival (trim_*), and input port registers one level up the tree
+# (port_hold).
 set cts(trunk_levels) 0
 set cts(trunk_masters) {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(gate_nets)   0
@@ -128,7 +135,6 @@ set cts(trim_families) {
   {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 }
-set cts(main_root)   none
 set cts(port_hold)   none           ;# ps
 set cts(scan_order)  walk           ;# scan chains by a walk of the tree; nearest: by the leaf centres
 
@@ -139,7 +145,7 @@ set grt(adjustments) {}
 set grt(hold_margin) none           ;# no hold repair on the global route's estimate (see cts(hold_margin))
 
 # ECO ON THE ROUTED DESIGN
-set eco(setup_margin) 0.0           ;# ps
+set eco(setup_margin) 45.0          ;# ps, the target of +40 ps at SS with room for the hold pass
 set eco(clock_skew)   none          ;# trial: ps, evening out the routed trees; none: left as routed
 set eco(hold_margin)  0.5           ;# ps, extracted wires at the fast corner alone; sign-off read 0.3 to 0.5 ps less
 set eco(hold_again)   0.0           ;# ps, the pass after the slow corner's limit repair: real misses alone
@@ -158,6 +164,9 @@ set fill(cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.1"} {
   set cts(clone_sinks) 0
   set cts(gated_root)  none
+  set cts(root_buffer) BUFx24_ASAP7_75t_L
+  set cts(main_root)   none
+  set eco(setup_margin) 0.0
   set cts(hold_margin) 10.0
   set cts(scan_order)  nearest
   set grt(hold_margin) 5.0
