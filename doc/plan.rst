@@ -668,11 +668,86 @@ With 1.2 mW on each SRAM and nothing else, the chosen grid drops 0.95% on VDD an
 Clocking
 --------
 
-Release 2.0 lays the RTL of release 1.2 out anew with the clock tree below.
-Each choice rests on the cause study of the release 1.2 layout (run record ``clock_study``, made by ``make clock-study``), whose figures are quoted here.
+Release 2.1 gates the core clock by the measured activity of its gates (run record ``gating_study``, made by ``make gating-study``) and builds the tree described below, which revisits that of release 2.0 (run records ``clock_tree_2_0`` and ``clock_tree_2_1``).
 
-Cause
-~~~~~
+Gating
+~~~~~~
+
+The workload runs 17.6 us, of which the first 13.7 us load the SRAMs over AHB-Lite and the last 3.6 us carry 24 full events back to back.
+A gate is kept where it saves clock power against an ungated branch of the same registers, counting its own cell and copies, the buffers behind it and its registers' clock pins, all at the workload's activity at TT.
+Every gate of release 2.0 saved, so no register lost its gate.
+The 14 stage gates of the array and the 9 of the output row saved, over one gate for each unit, less than their own cells cost, and they parted neighbouring registers of successive stages in the tree, so each unit now has one gate open in every cycle in which a valid pair moves into one of its stages (section Network).
+
+=========================================================  =====  =========  ==============  ==========================================================
+gates                                                      count  registers  enable share    decision
+=========================================================  =====  =========  ==============  ==========================================================
+``u_mlp_array.u_stage_gate``                               1      3,061      0.206           replaces 14 stage gates (share 0.197), which saved 55 uW over it for 101 uW of cells
+``u_output_layer.u_stage_gate``                            1      540        0.205           replaces 9 stage gates (share 0.197), which saved 10 uW over it for 23 uW of cells
+``u_winner.u_update_gate``                                 1      66         0.197           kept, saves 92 uW
+station gates (lookup, expect, residual, window, order,    28     2,228      0.025           kept, 74 to 351 uW each
+select, feature)
+stub slot gates ``g_slot[].u_gate``                        64     2,048      0.001           kept, 57 to 65 uW each
+winner entry gates ``g_entry[].u_gate``                    64     2,048      0.001 to 0.002  kept, 55 to 69 uW each
+results, bypass, pair stream, track bus, load bus and      17     905        0.001 to 0.081  kept, 12 to 152 uW each
+bridge gates
+no gate                                                    .      1,166      1               registers that load in every cycle
+=========================================================  =====  =========  ==============  ==========================================================
+
+Shares are of the whole workload, savings those of release 2.0 (run record ``gating_study``), and the shares of the unit gates those of release 2.1.
+The bridge's request gate is on ``hclk``, and the other 175 gates on ``core_clk``.
+Every gate keeps its test enable on ``scan_en``, so that shift clocks every register.
+The unit gates save less when events are partly filled, since a single valid pair holds its unit's gate open for as many cycles as the unit has stages (design review R5-7).
+
+The tree
+~~~~~~~~
+
+- ``core_clk`` enters at the south pin of release 1.2, and the tree builder builds one tree for every core register, clock gate copy and SRAM driver.
+  Its bounds are ``-max_skew 40 -max_slew 60``: the slew bound at the slow corner keeps the register clock pins at 43.6 ps at TT, under sign-off's 60 ps, and lets more neighbouring registers share a leaf than release 2.0's 45 ps did.
+  Its wires are estimated on M5.
+- Cluster copies of the two unit gates (``flow/gate_clones.tcl``): before the tree, each unit gate is copied once for each cluster of its registers, found by halving them at the median of the longer side until each cluster holds at most 48 registers within 32 um a side.
+  Each copy has the gate's cell, clock, enable and test enable, drives its cluster alone, stands at the cluster's centre and is named after the gate with ``_cN`` (its gated net likewise).
+  The other gates are not copied, because a copy's clock pin and the trunk that reaches it switch in every cycle (about 7 uW a copy on the trials), and each stands at the centre of its registers.
+  On the release layout the array's gate has 63 copies and the output row's 15, 253 gate cells on ``core_clk`` in all, every one an ICGx1.
+- The builder builds every tree with a BUFx16f root, those behind the gates among them, so that it balances the gated trees with the cell that stays; the main roots of ``core_clk`` and ``hclk`` then take a BUFx24, which moves every register of the clock alike.
+- Hold is repaired once, on extracted wires at the fast corner alone, in the ECO, with a margin of 0.5 ps (sign-off read 0.3 to 0.5 ps less than the flow): neither the tree's estimate nor the global route's repairs hold.
+  The other repairs of those stages still insert a few buffers named ``hold``, which the buffer census counts with the rest.
+  While it repairs, the fast session bounds slew at 140 ps, the share of the 320 ps limit that the fast corner reaches when the slow one is at it; a session at the slow corner alone then repairs any limit still missed, and a last pass at the fast corner mends real hold misses only.
+- The ECO repairs setup on extracted wires to a margin of 45 ps at SS, for the target of +40 ps.
+- Once the tree is built, the scan chains are stitched again by leaf, the leaves in the order of a walk of the tree (at each cell its branches in nearest-neighbour order of their centres), so that consecutive leaves share the clock path as far down as the tree allows, and the flops of a leaf in nearest-neighbour order.
+  The chains stay 15 of 795 or 796 ``core_clk`` flops and one of 128 ``hclk`` flops, spare flops among them; the order is written to ``scan_chains_tree.tsv``.
+- The SRAM clock pins come off the clock net before the tree: the builder would give them a macro tree of their own that clocks them early.
+  After the tree each SRAM is driven by a BUFx12 of its own, beside its pin edge, fed from the net that drives the leaf nearest to it.
+- The spare flops hang on the tree as sinks of ``core_clk`` (hclk spares of ``hclk``), and the scan walk stitches them with their leaves.
+- ``hclk`` gets its own tree from the builder in the east zone, for the AHB slave and the hclk half of the bridge.
+- The tree's nets carry no non-default rule: sign-off reads the DEF with the kit's nine-metal technology, in which a rule that stops at M7 is an error.
+- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival; setup is repaired at the slow corner, and the ECO repairs setup and limits on extracted wires before hold.
+- In shift mode both clock ports carry the 100 MHz tester clock through the same trees; a copy's test enable is the gate's (``scan_en``), so shift clocks every register behind every copy.
+
+Results against releases 1.2 and 2.0 (``make clock-study`` and ``make gating-study`` on the three layouts; the sign-off figures are in the README):
+
+===============================================================  ===============  ===============  ===============
+figure                                                           release 1.2      release 2.0      release 2.1
+===============================================================  ===============  ===============  ===============
+clock gates and copies on ``core_clk``                           196              471              253
+clock network power, workload, TT                                2.544 mW         3.066 mW         2.252 mW
+root and trunk buffers (cells, power)                            142, 1.611 mW    166, 1.996 mW    111, 1.338 mW
+hold buffers (buffer census, every step)                         4,200            2,061            1,370
+hold chains at ``D`` pins (chains, buffers)                      2,104, 3,269     627, 1,000       525, 801
+buffered ends parted at the root (ends, buffers)                 1,417, 2,122     161, 211         145, 179
+buffered ends parted at trunk level 1 (ends, buffers)            608, 619         274, 301         141, 170
+hold chains at ``SI`` pins (chains, buffers)                     323, 369         70, 84           104, 112
+core_clk skew, SS, extracted (late arrivals)                     33.9 ps          44.7 ps          38.8 ps
+mean core register insertion delay, SS, extracted (late)         264.2 ps         241.7 ps         243.7 ps
+===============================================================  ===============  ===============  ===============
+
+The own script takes late arrivals with the 5% derate, so its means lie about 5% over sign-off's, which give 242.3, 223.2 and 222.9 ps for the three releases.
+The skew bound of 25 ps is still missed (see the README's open points).
+
+Cause of the tree of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 laid the RTL of release 1.2 out anew, from the cause study of the release 1.2 layout (run record ``clock_study``, made by ``make clock-study``).
+
 
 - On release 1.2, 2,104 of the hold chains ended at ``D`` pins (3,269 of its 4,200 hold buffers).
   Traced on the final layout at FF, 1,417 of the 2,434 endpoints that hold repair buffered parted from their launch clock path at the root buffer, with a median of 129 ps of clock path after the parting point, and 608 at the first trunk level (90 ps).
@@ -681,46 +756,6 @@ Cause
   The 5% derate then acts apart on both clock paths after it, about 13 ps at FF, which with the 8 ps hold uncertainty outweighs a short data path.
 - On the tree before any repair, the placement estimate found far fewer ends short of hold (618 at FF) than the repairs then buffered: the repair on the tree's estimate (10 ps margin) and on the global route's (5 ps) padded ends that met hold by 20 to 26 ps (median) once the wires were extracted.
 - Scan shift paths between leaves parted where the nearest-neighbour order of the leaf centres led them (323 ``SI`` chains).
-
-The tree
-~~~~~~~~
-
-- ``core_clk`` enters at the south pin of release 1.2, and the tree builder builds one tree for every core register, clock gate copy and SRAM driver, from a BUFx24 root; its bounds stay ``-max_skew 40 -max_slew 45``, and its wires are estimated on M5.
-- Cluster copies of the clock gates (``flow/gate_clones.tcl``): before the tree, every ``core_clk`` clock gate whose registers number more than 48 or span more than 32 um is copied once for each cluster of its registers, found by halving them at the median of the longer side until each cluster fits both bounds.
-  Each copy has the gate's cell, clock, enable and test enable, drives its cluster alone, stands at the cluster's centre and is named after the gate with ``_cN`` (its gated net likewise).
-  Gates and copies are then sized by the registers they drive: ICGx1 up to 8, ICGx2 to 16, ICGx3 to 24, ICGx4 above.
-  On the release layout 117 of the 196 gates have 275 copies, 471 gates in all.
-  A gate then drives a compact group, and the builder hangs it among the registers of the neighbouring gates, so that successive stages of a pipeline share their clock path down to a buffer near them.
-- The root cell that the builder puts behind each gate is a BUFx12 instead of its BUFx24 (cell area and clock power; the copies' groups are small).
-- Hold is repaired once, on extracted wires at the fast corner alone, in the ECO, with a margin of 0.5 ps (sign-off read 0.3 to 0.5 ps less than the flow): neither the tree's estimate nor the global route's repairs hold.
-  The other repairs of those stages still insert a few buffers named ``hold`` (142 and 166 on the release layout), which the buffer census counts with the rest.
-  While it repairs, the fast session bounds slew at 140 ps, the share of the 320 ps limit that the fast corner reaches when the slow one is at it (169 against 366 ps on the buffers that missed it); a session at the slow corner alone then repairs any limit still missed, and a last pass at the fast corner mends real hold misses only.
-- Once the tree is built, the scan chains are stitched again by leaf, the leaves in the order of a walk of the tree (at each cell its branches in nearest-neighbour order of their centres), so that consecutive leaves share the clock path as far down as the tree allows, and the flops of a leaf in nearest-neighbour order.
-  The chains stay 15 of 795 or 796 ``core_clk`` flops and one of 128 ``hclk`` flops, spare flops among them; the order is written to ``scan_chains_tree.tsv``.
-- The SRAM clock pins come off the clock net before the tree, as before: the builder would give them a macro tree of their own that clocks them early.
-  After the tree each SRAM is driven by a BUFx12 of its own, beside its pin edge, fed from the net that drives the leaf nearest to it.
-- The spare flops hang on the tree as sinks of ``core_clk`` (hclk spares of ``hclk``), and the scan walk stitches them with their leaves.
-- ``hclk`` gets its own tree from the builder in the east zone, for the AHB slave and the hclk half of the bridge.
-- The tree's nets carry no non-default rule: sign-off reads the DEF with the kit's nine-metal technology, in which a rule that stops at M7 is an error.
-- After the tree the constraints are read again with ``::clock_tree_built`` set, which propagates the clocks and moves the port budgets to the mean clock arrival; setup is repaired at the slow corner, and the ECO repairs setup and limits on extracted wires before hold.
-- In shift mode both clock ports carry the 100 MHz tester clock through the same trees; a copy's test enable is the gate's (``scan_en``), so shift clocks every register behind every copy.
-
-Results against release 1.2 (``make clock-study`` on both layouts, run ``release_2_0``; the sign-off figures are in the README):
-
-===============================================================  ===============  ===============
-figure                                                           release 1.2      release 2.0
-===============================================================  ===============  ===============
-hold buffers (buffer census, every step)                         4,200            2,061
-hold chains at ``D`` pins (chains, buffers)                      2,104, 3,269     627, 1,000
-buffered ends parted at the root (ends, buffers)                 1,417, 2,122     161, 211
-buffered ends parted at trunk level 1 (ends, buffers)            608, 619         274, 301
-hold chains at ``SI`` pins (chains, buffers)                     323, 369         70, 84
-core_clk skew, SS, extracted (late arrivals)                     33.9 ps          44.7 ps
-mean core register insertion delay, SS, extracted (late)         264.2 ps         241.7 ps
-===============================================================  ===============  ===============
-
-The skew bound of 25 ps is missed (see the README's open points): the three attempts at it and at the other figures are in the run record ``clock_tree_2_0``.
-The copies also cost clock power, since every copy's clock pin switches in every cycle (see the README).
 
 Spare cells
 -----------

@@ -1,5 +1,6 @@
-# Release 2.0: the RTL of release 1.2 laid out anew with the clock tree of
-# the specification's Clocking section, on the floorplan of release 1.2
+# Release 2.1: the RTL of release 1.2 with the clock gating of the
+# specification's Clocking section, laid out anew with its clock tree on the
+# floorplan of release 1.2
 include = "signoff/tmc_top.common.toml"
 
 [files]
@@ -14,7 +15,7 @@ gds = "build/tmc_top/6_1_eco.gds"
 [frozen]
 start = "build/tmc_top_eco/7_1_metal.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is a new full-mask layout of the release 1.2 RTL on the floorplan of release 1.2"
+reason = "release 2.1 is a new full-mask layout, with the clock gating of release 2.1, on the floorplan of release 1.2"
 
 # DELIVERED VIEWS
 # The abstract and timing models in views/ must equal those that make handoff
