@@ -941,9 +941,13 @@ survivor-proofs:
 # the RTL of release 1.2, following the choices of the synthesis of release
 # 1.1 where the text is the same, gives the netlist that the layout is
 # proved against (build/tmc_top_like).
+# The two units whose clock gating release 2.1 changed are kept as releases
+# 1.1 and 1.2 had them in eco/rtl_1_2.
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
-BASE_FILES  := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
+RTL_1_2     := tmc_mlp_array.sv tmc_output_layer.sv
+RTL_1_2_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(RTL_1_2)),eco/rtl_1_2/$(notdir $(file)),$(file)))
+BASE_FILES  := $(foreach file,$(RTL_1_2_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
 BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco PIN_TABLE= \
                FLOW_RELEASE=1.1 CTS_MAX_SLEW=45
 ECO_BUILD   := build/$(DESIGN)_eco
@@ -959,7 +963,7 @@ EQ_SPARE_FLOPS := spare_g\d+_SDFHx1(_hclk)?_\d+
 ECO_ENV      = ECO_BASE=$(BASE_BUILD)/6_1_eco ECO_STAGE=$(ECO_STAGE) ECO_BUILD=$(ECO_BUILD) ECO_PATCHES="$(ECO_PATCHES)" \
                BUILD=$(BASE_BUILD)
 RELEASE      = $(BASE_MAKE) FINAL=$(ECO_FINAL) SPARES_USED="--used $(ECO_FINAL)_spares_used.txt" \
-               EQ_SYNTH=$(LIKE_BUILD) EQ_RTL_FILES="$(RTL_FILES)" EQ_RENAME=eco/station_mask_registers.tsv \
+               EQ_SYNTH=$(LIKE_BUILD) EQ_RTL_FILES="$(RTL_1_2_FILES)" EQ_RENAME=eco/station_mask_registers.tsv \
                EQ_HINTS="$(BASE_BUILD)/1_synth.stages $(LIKE_BUILD)/1_synth.stages" EQ_DROP='$(EQ_SPARE_FLOPS)' \
                EQ_RESET="core_rst_n=0 hresetn=0" EQ_BUDGET=1800
 FINAL_LAYOUT_RELEASE = EQ_NETLIST=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v SCAN_CHAINS=$(BASE_BUILD)/scan_chains_tree.tsv \
@@ -1005,10 +1009,10 @@ eco-metal: $(ECO_FINAL).odb
 # list in full, so that the unchanged logic is built as in the layout.
 .PHONY: like-synth like-choices-bad
 like-synth: base
-	$(MAKE) --no-print-directory BUILD=$(LIKE_FIRST) SYNTH_LIKE=$(BASE_BUILD)/1_synth.choices synth
+	$(MAKE) --no-print-directory BUILD=$(LIKE_FIRST) RTL_FILES="$(RTL_1_2_FILES)" SYNTH_LIKE=$(BASE_BUILD)/1_synth.choices synth
 	@mkdir -p $(LIKE_BUILD)
 	$(LIKE_CHOICES) $(BASE_BUILD)/1_synth.choices $(LIKE_FIRST)/1_synth.choices $(LIKE_BUILD)/like.choices
-	$(MAKE) --no-print-directory BUILD=$(LIKE_BUILD) SYNTH_LIKE=$(LIKE_BUILD)/like.choices synth
+	$(MAKE) --no-print-directory BUILD=$(LIKE_BUILD) RTL_FILES="$(RTL_1_2_FILES)" SYNTH_LIKE=$(LIKE_BUILD)/like.choices synth
 
 # The list of the second run from a first run's list in another order must fail
 like-choices-bad:
