@@ -149,20 +149,20 @@ R5-4     medium    in shift mode the one gate of each unit must hold its 3,061  
                    or 540 registers open in every shift cycle, and the first     shifts of 10 to 40 cycles held both gates open in every cycle, with     of release 2.1
                    capture after shift must follow the live bits again           the gates back on the live bits in the first cycle after. A copy with
                                                                                  the array gate's test enable tied low fails. The shift through the
-                                                                                 stitched chains of a 2.1 netlist is not tested, because this review
-                                                                                 builds no layout
+                                                                                 16 stitched chains of the final netlist of run release_2_1 passed
+                                                                                 (make scan-sim, 0 mismatches)
 R5-5     medium    unknown SRAM read data after a disabled cycle and the         none needed: make xcheck-rtl passes (3,035 core and 756 hclk samples,   make xcheck-rtl, make xcheck-leak, make gating-review, and make
                    unknown features of empty slots now reach the weight, skew,   343,162 register samples inside, none unknown) and make xcheck-leak     xcheck-netlist on the first placed netlist of release 2.1
                    product and sum registers, and could reach the winner's       fails as it must (14,143 unknown). In the unit check the weights of
                    state, the candidate port or a counter                        column 0 were unknown in 34,391 cycles, and no valid score and no gate
-                                                                                 enable ever was. The netlist run is not tested, because it needs a
-                                                                                 placed netlist of 2.1
-R5-6     medium    each unit gate's enable is now an OR of 14 live bits in the   not tested: this review builds no layout. The constraints of both       make clock-review (paths.tcl, gates_netlist.tcl and
-                   array (16 at HIDDEN 8) and 9 in the output row (11), and it   modes name no clock gate and set no gating check of their own, so none  compare_gates.py in tests/review) and make equiv with EQ_MERGE, on
-                   must reach every copy of the gate across the array zone       of them assumed the stage gates. The first layout of 2.1 must time the  the first layout of release 2.1
-                   (3,061 registers, at least 64 copies of 48), where release    enables of both gates and their copies, and each copy's enable must
-                   2.0 drove each of its 23 stage gates from its own live bit.   come from the gate's driver through buffers alone, or the equivalence
-                   The R4-10 figures do not describe these paths                 check refuses to merge it
+                                                                                 enable ever was. The netlist run on the final netlist of run
+                                                                                 release_2_1 passed (3,122,947 register samples, none unknown)
+R5-6     medium    each unit gate's enable is now an OR of 14 live bits in the   none needed: on the layout of run release_2_1 the enables of the 78     tests/review/paths.tcl on the final layout of run release_2_1 (SS
+                   array (16 at HIDDEN 8) and 9 in the output row (11), and it   copies meet setup by 434.6 ps at SS and hold by 110.2 ps at FF, and     and FF, functional mode), and the proof of the final netlist with
+                   must reach every copy of the gate across the array zone       every gate enable setup by 94.3 ps and hold by 64.5 ps. The proof of    EQ_MERGE in make signoff
+                   (3,061 registers, at least 64 copies of 48), where release    the final netlist merged all 78 copies after finding each copy's
+                   2.0 drove each of its 23 stage gates from its own live bit.   enable on its gate's driver through buffers alone. The constraints of
+                   The R4-10 figures do not describe these paths                 both modes name no clock gate, so none of them assumed the stage gates
 R5-7     medium    the gating study found the stage gates saving 4% on the       open: the requirements make the testbench's sustained workload of full  tests/review/gating/activity.py (in make gating-review); README,
                    workload, whose 24 events carry 144 valid pairs each. A       events the measure of power, and they give no expected occupancy, so    open points
                    partly filled event holds a unit gate open for 14 cycles      the release keeps one gate per unit. Scaled from the study's own

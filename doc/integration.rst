@@ -79,25 +79,26 @@ Clocks
 ``core_clk`` enters at the middle of the south edge and ``hclk`` at the east edge.
 Each has its own tree inside the block, and the SRAM clock pins hang on the register tree of ``core_clk`` (see the specification, section Clocking).
 The arrivals below count from the clock source with the specification's ``BUFx2_ASAP7_75t_L`` driving the pin, and the "pin" column gives the arrival at the first cell inside the block, which that driver and the pin's wire make up.
-They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (run ``integration_trial`` on the views of run ``release_2_0``).
+They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (run ``integration_trial`` on the views of run ``release_2_1``).
 
 ======  ============  ====  =============================  ==============================  ========================
 corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
 ======  ============  ====  =============================  ==============================  ========================
-SS      ``core_clk``  17.8  223.0 (207.6 to 248.8)         204.4, 241.7                    244.4 (233.7 to 255.6)
-TT      ``core_clk``  12.7  167.1 (154.2 to 185.7)         153.5, 180.7                    182.4 (175.3 to 191.2)
-FF      ``core_clk``  9.8   135.6 (123.7 to 152.0)         124.8, 146.4                    147.3 (140.0 to 156.9)
-SS      ``hclk``      24.0  145.1 (143.8 to 146.9)         134.4, 155.9
-TT      ``hclk``      17.0  104.9 (104.2 to 106.1)         97.3, 112.5
-FF      ``hclk``      13.0  81.5 (80.4 to 82.4)            75.8, 87.3
+SS      ``core_clk``  11.0  223.1 (201.6 to 238.1)         202.4, 243.7                    214.6 (204.4 to 225.0)
+TT      ``core_clk``  8.0   170.3 (153.8 to 182.3)         155.2, 185.4                    166.0 (156.1 to 175.2)
+FF      ``core_clk``  6.2   140.7 (125.9 to 151.9)         128.6, 152.7                    138.4 (128.6 to 147.1)
+SS      ``hclk``      19.9  141.2 (138.6 to 143.6)         130.4, 152.1
+TT      ``hclk``      14.2  103.1 (100.8 to 105.1)         95.3, 110.8
+FF      ``hclk``      10.8  81.3 (78.7 to 82.9)            75.3, 87.2
 ======  ============  ====  =============================  ==============================  ========================
 
 All figures are in ps, over 11,932 registers and 17 SRAMs of ``core_clk`` and 130 registers of ``hclk``, the spare flops among them.
-Sign-off's own mean for ``core_clk`` at SS is 223.2 ps on the same layout (run ``release_2_0``), from its own extraction; release 1.2 had 243.4 ps here and 242.3 ps at sign-off.
+Sign-off's own mean for ``core_clk`` at SS is 222.9 ps on the same layout (run ``release_2_1``), from its own extraction; release 2.0 had 223.0 ps here and 223.2 ps at sign-off, and release 1.2 243.4 and 242.3 ps.
+The first cell inside the block is now the BUFx24 main root of each clock, so the pin column is shorter than on release 2.0.
 ``make integration-trial`` measures the table again (``build/integration/<corner>_clocks.tsv``).
 
 The timing models hold the insertion delay in every port arc, so the chip must propagate its clocks when it times the block, also before its own tree exists.
-With ideal clocks the timer moves the edge by the model's clock tree path instead (199 ps at the capture side and 244 ps at the launch side at SS on the views of run ``signoff_final``; the views of release 2.0 carry their own).
+With ideal clocks the timer moves the edge by the model's clock tree path instead (199 ps at the capture side and 244 ps at the launch side at SS on the views of run ``signoff_final``; the views of releases 2.0 and 2.1 carry their own).
 The chip balances its tree so that the flops at the block's ports are clocked at the block's mean register arrival.
 
 Port timing
@@ -107,22 +108,22 @@ The budgets of every interface and mode are those of the interface specification
 To apply them at the chip, each budget is moved by the block's mean register arrival of its clock at the corner: an input delay is the budget plus the late mean for setup and plus the early mean for hold, and an output delay is the budget less the early mean for setup and less the late mean for hold.
 The drive and load of every port are those of the same section.
 
-Worst port slack with the models at a top that does so (run ``integration_trial`` on the views of run ``release_2_0``, ps, setup / hold):
+Worst port slack with the models at a top that does so (run ``integration_trial`` on the views of run ``release_2_1``, ps, setup / hold):
 
 ==========================  =====  ===============  ===============  ===============
 interface                   mode   SS               TT               FF
 ==========================  =====  ===============  ===============  ===============
-stubs                       func   415.2 / 40.4     483.9 / 24.7     517.1 / 13.5
-tracks                      func   277.1 / 43.0     342.9 / 25.7     376.7 / 9.8
-candidates                  func   370.0 / 68.4     429.6 / 47.1     462.4 / 34.2
-AHB-Lite inputs, hresetn    func   1488.6 / 24.0    1665.3 / 14.4    1763.2 / 6.3
-AHB-Lite outputs            func   1847.3 / 113.4   1919.7 / 78.4    1962.2 / 57.1
-``scan_in``                 shift  5548.8 / 39.4    5674.4 / 28.8    5750.6 / 20.5
-``scan_out``                shift  5506.3 / 94.1    5652.9 / 63.1    5737.6 / 44.9
+stubs                       func   415.0 / 42.1     481.3 / 25.2     513.0 / 14.5
+tracks                      func   294.7 / 24.6     351.5 / 11.2     379.2 / 3.8
+candidates                  func   395.8 / 46.7     449.4 / 29.5     480.1 / 18.4
+AHB-Lite inputs, hresetn    func   1431.9 / 25.2    1628.9 / 12.1    1737.3 / 6.5
+AHB-Lite outputs            func   1849.1 / 127.0   1920.5 / 85.4    1962.8 / 60.4
+``scan_in``                 shift  5573.2 / 20.1    5688.7 / 15.8    5759.1 / 10.9
+``scan_out``                shift  5485.3 / 84.1    5635.0 / 54.8    5722.5 / 37.3
 ==========================  =====  ===============  ===============  ===============
 
 The functional interfaces keep the same hold slack in shift mode.
-Every group agrees with flat timing of the routed block within 1.7 ps, once the flat figure of an output group loses its clock reconvergence credit of 4 to 30 ps, which a model cannot carry.
+Every group agrees with flat timing of the routed block within 3 ps at each corner, once the flat figure of an output group loses its clock reconvergence credit of 7 to 26 ps, which a model cannot carry.
 The comparison, corner by corner, is in the run record ``integration_trial``.
 
 ``core_rst_n`` is asynchronous and takes no budget from the chip. The models hold its recovery checks at the clears of the two reset synchronizers.
@@ -181,6 +182,35 @@ Every standard cell has a spare of each type within 30 um, and every cell of the
 - Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
 - The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
 
+Release 2.1
+-----------
+
+Release 2.1 clocks the stage registers of the array and of the output row from one clock gate per unit and lays the block out anew with the clock tree of the specification's section Clocking (run ``release_2_1``, ``SIGNOFF PASS tmc_top`` with the release bars).
+For the chip, a part of release 2.1:
+
+- changes every mask, from the substrate up: cells, placement, clock tree, hold buffers, spare cells and every wire are new;
+- keeps the outline of 318.60 x 79.65 um, the 362 signal pins with their layers, shapes and positions, their order along each edge, and the supply pins at the M7 strap ends of release 1.2, which sign-off's frozen check holds against the final layout of release 1.2 (ports, pins, pin order and outline, 0 changes), so the LEF abstract is that of release 2.0;
+- keeps the register map and ``INFO`` of release 1.2 (version 2, 0x02081206 at ``HIDDEN`` 6), so software cannot tell a part of release 2.1 from one of release 1.2 or 2.0;
+- needs the timing models of release 2.1 (``views/``), whose clock arrivals and port timing are above; the ``core_clk`` mean at SS stays at 223.1 ps against 223.0 ps, so the chip's port budgets stay where release 2.0 put them.
+
+The timing models by port group, model slack at SS in ps (setup / hold), against those of release 2.0 (run ``integration_trial`` on the views of each release run):
+
+==========================  =====  ===============  ===============
+interface                   mode   release 2.0      release 2.1
+==========================  =====  ===============  ===============
+stubs                       func   415.2 / 40.4     415.0 / 42.1
+tracks                      func   277.1 / 43.0     294.7 / 24.6
+candidates                  func   370.0 / 68.4     395.8 / 46.7
+AHB-Lite inputs, hresetn    func   1488.6 / 24.0    1431.9 / 25.2
+AHB-Lite outputs            func   1847.3 / 113.4   1849.1 / 127.0
+``scan_in``                 shift  5548.8 / 39.4    5573.2 / 20.1
+``scan_out``                shift  5506.3 / 94.1    5485.3 / 84.1
+==========================  =====  ===============  ===============
+
+At FF the track inputs keep 3.8 ps of hold slack with the models (9.8 ps on release 2.0), so the chip's hold margin on the track stream is smaller.
+Power on the workload at TT is 74.51 mW against 75.29 mW in release 2.0 and 74.78 mW in release 1.2, of which the clock network takes 2.25 mW against 3.07 and 2.54 mW and the SRAMs 68.38 mW as before; the static drop is 2.33% on VDD and 1.94% on VSS.
+A metal-only change on release 2.1 uses its own spare map: the 856 spares of the same mix are placed anew (``tmc_top_spares.tsv`` of the release 2.1 hand-off, every cell within 28.6 um of a spare of each type), and the spare maps of releases 1.2 and 2.0 do not apply to it.
+
 Release 2.0
 -----------
 
@@ -190,7 +220,7 @@ For the chip, a part of release 2.0:
 - changes every mask, from the substrate up: cells, placement, clock tree, hold buffers, spare cells and every wire are new;
 - keeps the outline of 318.60 x 79.65 um, the 362 signal pins with their layers, shapes and positions, their order along each edge, and the supply pins at the M7 strap ends of release 1.2, which sign-off's frozen check holds against the final layout of release 1.2 (ports, pins, pin order and outline, 0 changes);
 - keeps the register map and ``INFO`` of release 1.2 (version 2, 0x02081206 at ``HIDDEN`` 6), so software cannot tell the two parts apart, and a chip that holds release 1.2 takes release 2.0 with the same floorplan, top routing and software;
-- needs the views of release 2.0 (``views/``), whose clock arrivals and port timing are above: the ``core_clk`` mean at SS falls from 243.4 to 223.0 ps, so the chip's port budgets move by the new means.
+- needs the views of release 2.0 (``views/`` of its commit): the ``core_clk`` mean at SS falls from 243.4 to 223.0 ps, so the chip's port budgets move by the new means.
 
 The timing models by port group, model slack at SS in ps (setup / hold), against those of release 1.2 (run ``integration_trial`` on the views of run ``spares_release``, whose port timing release 1.2 kept except on its own stub, AHB and mask paths):
 

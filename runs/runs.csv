@@ -51,3 +51,11 @@ release_2_0,6_1_eco,+56.0,0,+6.8,0,0,7962.3,44559,sign-off --release all checks,
 ci_release_2_0,3_2_place,,,,,,,,CI .ci/run,release_2_0.rst,"clean clone of c923b8c, bare environment and empty HOME: 20 passed, 0 failed, 8.7 min beside the release run"
 drc_seeds_release_2_0,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_2_0 and seeds 1-12 on the release 2.0 layout: 0 violations in each; 186 of 256 windows checked, 70 listed as never drawn"
 ci_release_2_0_head,3_2_place,,,,,,,,CI .ci/run,release_2_0.rst,"clean clone of 0c557c6 (records and docs after c923b8c), bare environment and empty HOME: 20 passed, 0 failed, 7.4 min"
+gating_2_0,6_1_eco,+56.0,0,+6.8,,,7962.3,44559,sign-off power only,gating_study.rst,"gating study of the release 2.0 layout: clock network 3.066 mW (trunk 1.996, 471 gate cells 0.282); every gate saves against an ungated branch; stage gates save less than their cells over one gate per unit"
+r21a,6_1_eco,+17.5,0,+6.1,0,0,7916.6,,flow timer per corner,clock_tree_2_1.rst,"attempt 1: unit gates with the tree of release 2.0: 1995 hold buffers, D chains 363; clock 2.932 mW; skew 37.0 ps, arrival 214.0 ps"
+r21f,6_1_eco,+48.2,0,+5.6,0,0,7774.5,,flow timer per corner,clock_tree_2_1.rst,"attempt 2: copies of the two unit gates only, ICGx1 on single loads, setup margin 45 ps: 1365 hold buffers; clock 2.388 mW; skew 46.6 ps, arrival 241.6 ps"
+r21k,6_1_eco,+48.7,0,+0.7,0,0,7733.7,,flow timer per corner,clock_tree_2_1.rst,"attempt 3: BUFx12 roots built in, BUFx24 main root, gates centred, slew bound 60 ps: 1176 hold buffers; clock 2.215 mW; skew 29.5 ps, arrival 238.3 ps"
+r21m,6_1_eco,+46.4,0,+3.8,0,0,7758.8,,flow timer per corner,clock_tree_2_1.rst,"kept: r21k with BUFx16f roots: 1370 hold buffers; clock 2.252 mW, power 74.51 mW; skew 37.3 ps, arrival 222.9 ps"
+record_2_1,6_1_eco,+52.7,0,+0.8,0,0,7758.8,42764,sign-off all checks --record,release_2_1.rst,"signoff run --record on the r21m layout in the working tree: SIGNOFF PASS 30 passed; runs/signoff.csv renewed"
+release_2_1,6_1_eco,+52.7,0,+0.8,0,0,7758.8,42764,sign-off --release all checks,release_2_1.rst,"make signoff on a clean clone of 3bb1c87, bare environment: SIGNOFF PASS 31 passed; frozen 4 of 4 against release 1.2; record 20 of 20; every own check passes; hold buffers 1370; clock 2.252 mW, power 74.51 mW, skew 37.3 ps, arrival 222.9 ps; 19.1 min"
+ci_release_2_1,3_2_place,,,,,,,,CI .ci/run,release_2_1.rst,"clean clone of 3bb1c87, bare environment and empty HOME: 20 passed, 0 failed, 10.9 min beside the release run"
