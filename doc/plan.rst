@@ -832,19 +832,19 @@ A patch of three gate levels in one group takes about 75 ps there.
 Its two legs of wire, from the logic to the group and back, are at most 60 um long, which an x1 gate drives at 0.9 ps/um (5.1 ps/fF and 0.17 fF/um at the slow corner), plus about 5 ps for the wires' own resistance, about 60 ps in all.
 That leaves about 15 ps at the worst control endpoint, and a long leg can take the group's BUFx4 (1.4 ps/fF) instead.
 
-The spare census (``make check-spares``) measures the bound on the final layout (run ``release_2_0``; release 1.1's worst was 29.4 um):
+The spare census (``make check-spares``) measures the bound on the final layout (run ``release_2_1``; release 1.1's worst was 29.4 um and release 2.0's 29.2 um):
 
 ========  ======  ==========  ========  ======================
 zone      cells   worst (um)  p95 (um)  type of the worst
 ========  ======  ==========  ========  ======================
-west      659     26.0        24.5      INVx2
-stations  19,609  28.6        23.0      INVx2
-array     17,766  29.2        22.3      AO21x1
-east      5,669   21.1        18.3      OAI22x1
-block     43,703  29.2        22.4      AO21x1
+west      551     25.8        24.5      AO21x1
+stations  19,080  28.3        23.5      OAI22x1
+array     16,765  28.6        22.9      AO21x1
+east      5,512   21.1        18.1      BUFx4
+block     41,908  28.6        22.9      AO21x1
 ========  ======  ==========  ========  ======================
 
-The hclk spare flops are at most 20.4 um from any cell of the east zone.
+The hclk spare flops are at most 20.0 um from any cell of the east zone.
 
 Names, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1248,18 +1248,19 @@ The bad input is the final DEF with one spare removed, one resized, one moved by
 Checks run
 ~~~~~~~~~~
 
-``make signoff`` runs every own check on the final layout after sign-off. In run ``release_2_0``:
+``make signoff`` runs every own check on the final layout after sign-off. In run ``release_2_1``:
 
 ==========================  ===================================================  ===============================================================
 check                       input                                                result
 ==========================  ===================================================  ===============================================================
-four-state reset            RTL and final netlist                                pass, 946 core and 234 hclk samples
+four-state reset            RTL and final netlist                                pass, 3,035 core and 756 hclk samples, 5 frames, no register unknown
 four-state reset            RTL without the frame-issue reset                    fail, ``cand_valid`` unknown from 30 ns on
-SLVT share                  final DEF                                            pass, 1,031 of 44,559 cells (2.31%)
+four-state reset            RTL whose winner takes empty slots                   fail, the winner's scores unknown from the first event
+SLVT share                  final DEF                                            pass, 684 of 42,764 cells (1.60%)
 SLVT share                  placed DEF swapped to 26%                            fail
-GDS layers                  final GDS                                            pass, no shape above M7 in 173 cells
+GDS layers                  final GDS                                            pass, no shape above M7 in 170 cells
 GDS layers                  drawn layout with M8 and V7                          fail, three shapes listed
-floorplan                   floorplan and placed DEF                             pass, outline as frozen, 52.07% utilization at the floorplan
+floorplan                   floorplan and placed DEF                             pass, outline as frozen, 51.92% utilization at the floorplan
 floorplan                   damaged placed DEF and settings                      fail, every expected finding
 scan shift                  final netlist, ``scan_chains_tree.tsv``              pass, 16 chains, 0 mismatches, 96 spare flops among them
 scan shift                  final netlist with one chain broken                  fail
@@ -1269,7 +1270,7 @@ abstract                    hand-off LEF                                        
 abstract                    damaged LEF                                          fail, every expected finding
 integration trial           hand-off views at SS, TT and FF                      pass, every port group within 3 ps of flat timing
 integration trial           slow model without one setup arc                     fail
-spare census                final and placed DEF                                 pass, 856 spares, every cell within 29.2 um of each type
+spare census                final and placed DEF                                 pass, 856 spares, every cell within 28.6 um of each type
 spare census                final DEF with five spares damaged                   fail, every expected finding
 ==========================  ===================================================  ===============================================================
 
