@@ -22,15 +22,15 @@ The workload run takes 17,551 ns at 1.0 GHz.
 For its first 13,676 ns the bench loads the lookup and weight SRAMs over AHB-Lite, and 24 events of 144 pairs follow, back to back, until 17,325 ns (bench figures ``traffic_start_ns`` and ``traffic_end_ns``).
 The enables are high for these shares of the workload:
 
-=================================================================  ========  ==================================
-gates                                                              share     in the traffic window
-=================================================================  ========  ==================================
-stage gates of the array (14) and of the output row (9)            0.197     0.95
-winner update gate                                                 0.197     0.95
-station gates, pair stream, track bus                              0.025     0.12
-configuration request, read and bus gates                          0.002 to 0.081
-stub slots (64), winner entries (64), results, bypass              0.001 to 0.008
-=================================================================  ========  ==================================
+=======================================================  =====================  ===========================
+gates                                                    share of the workload  share of the traffic window
+=======================================================  =====================  ===========================
+stage gates of the array (14) and of the output row (9)  0.197                  0.95
+winner update gate                                       0.197                  0.95
+station gates, pair stream, track bus                    0.025                  0.12
+configuration request, read and bus gates                0.002 to 0.081
+stub slots (64), winner entries (64), results, bypass    0.001 to 0.008
+=======================================================  =====================  ===========================
 
 The record of the release 2.0 tree (``clock_tree_2_0``, section Clock power and area) said that most stage gates are open in most cycles of the workload.
 That holds for the traffic window only, and sign-off measures power over the whole run.
@@ -59,18 +59,18 @@ Gates
 
 Release 2.0 by kind of gate (power in uW; gated is the gate cells, the buffers behind them and the register clock pins; the full table by gate is ``gating_study_2_0.tsv``):
 
-=========================================  =====  =========  =====  =====  ======  ========  =======  ==========  ==========
-gate                                       gates  registers  share  cells  gated   ungated   saving   D chains    arrival SS
-=========================================  =====  =========  =====  =====  ======  ========  =======  ==========  ==========
-array stage gates                          14     3,061      0.197  106    1,376   5,622     4,246    277 (1,364)  242.7
-output row stage gates                     9      540        0.197  24     249     1,011     761      72 (168)     239.1
-winner update gate                         1      66         0.197  2      30      123       92       26 (24)      247.2
-station gates (7 per station)              28     2,228      0.025  77     163     3,911     3,748    24 (166)     232 to 248
-stub slot gates                            64     2,048      0.001  85     41      3,900     3,859    0 (5)        241.9
-winner entry gates                         64     2,048      0.001  123    62      4,009     3,948    0 (0)        240.0
-other gates                                17     905        0.002  54     51      1,568     1,517    3 (146)      230 to 249
-ungated registers                          -      1,166      1.0    -      1,370   1,370     0        192 (194)    250.0
-=========================================  =====  =========  =====  =====  ======  ========  =======  ==========  ==========
+=============================  =====  =========  =====  =====  =====  =======  ======  ===========  ===================
+gate                           gates  registers  share  cells  gated  ungated  saving  D chains     arrival SS, spread
+=============================  =====  =========  =====  =====  =====  =======  ======  ===========  ===================
+array stage gates              14     3,061      0.197  106    1,376  5,622    4,246   277 (1,364)  242.7, 26.0
+output row stage gates         9      540        0.197  24     249    1,011    761     72 (168)     239.1, 22.3
+winner update gate             1      66         0.197  2      30     123      92      26 (24)      247.2, 3.3
+station gates (7 per station)  28     2,228      0.025  77     163    3,911    3,748   24 (166)     232 to 248, 6 to 14
+stub slot gates                64     2,048      0.001  85     41     3,900    3,859   0 (5)        241.9, 21.2
+winner entry gates             64     2,048      0.001  123    62     4,009    3,948   0 (0)        240.0, 21.8
+other gates                    17     905        0.002  54     51     1,568    1,517   3 (146)      230 to 249, 1 to 25
+ungated registers              -      1,166      1.0    -      1,370  1,370    0       192 (194)    250.0, 29.6
+=============================  =====  =========  =====  =====  =====  =======  ======  ===========  ===================
 
 D chains are the hold chains that end at the D pins of the kind's registers, with release 1.2's in brackets.
 
