@@ -3,6 +3,54 @@ DRC on further draws of windows
 
 Sign-off runs the DRC deck on a draw of 52 of the die's 256 windows (the die cut into 32 x 8 equal windows of 9.96 x 9.96 um), and ``--seed`` draws others.
 
+Release 2.1 layout
+------------------
+
+Release 2.1 is a new layout, so the count started again on it (run ``release_2_1``, whose DRC draw is the default one).
+Sign-off's DRC alone ran on the release run's own checkout and build with seeds 1 to 24, three draws at a time, each with the command line of ``make drc-seeds`` (``signoff run signoff/tmc_top.toml --only drc --seed N -j 4``), 8 to 9.5 minutes a draw.
+Every draw passed with no violation, and ``flow/drc_windows.py`` counted the windows over all 25 draws: 203 of the 256 windows were checked.
+
+===================================  =======  =======================  ============================================
+draw                                 windows  drc verdict, violations  markers in rules that stock blocks break too
+===================================  =======  =======================  ============================================
+default draw of run ``release_2_1``  52       PASS, 0                  137,557 in 12 rules
+seed 1                               52       PASS, 0                  132,668 in 12 rules
+seed 2                               52       PASS, 0                  133,677 in 12 rules
+seed 3                               52       PASS, 0                  134,856 in 15 rules
+seed 4                               52       PASS, 0                  132,464 in 12 rules
+seed 5                               52       PASS, 0                  130,085 in 12 rules
+seed 6                               52       PASS, 0                  134,940 in 14 rules
+seed 7                               52       PASS, 0                  139,144 in 15 rules
+seed 8                               52       PASS, 0                  131,852 in 13 rules
+seed 9                               52       PASS, 0                  134,045 in 12 rules
+seed 10                              52       PASS, 0                  129,956 in 12 rules
+seed 11                              52       PASS, 0                  129,212 in 12 rules
+seed 12                              52       PASS, 0                  136,613 in 12 rules
+seed 13                              52       PASS, 0                  134,099 in 13 rules
+seed 14                              52       PASS, 0                  133,941 in 12 rules
+seed 15                              52       PASS, 0                  134,537 in 12 rules
+seed 16                              52       PASS, 0                  132,192 in 14 rules
+seed 17                              52       PASS, 0                  126,945 in 12 rules
+seed 18                              52       PASS, 0                  132,669 in 13 rules
+seed 19                              52       PASS, 0                  139,831 in 13 rules
+seed 20                              52       PASS, 0                  129,207 in 12 rules
+seed 21                              52       PASS, 0                  129,451 in 15 rules
+seed 22                              52       PASS, 0                  136,616 in 13 rules
+seed 23                              52       PASS, 0                  132,099 in 12 rules
+seed 24                              52       PASS, 0                  129,241 in 14 rules
+===================================  =======  =======================  ============================================
+
+The counter printed ``FAIL 1 clips of build/signoff_drc/seed11/drc fell on a window already counted`` and exited 1: two clips of seed 11 (``window45`` and ``window51``) have the centre of their cell shapes in the same window, x 159.3 to 169.3 um and y 0 to 10 um, beside the south clock pin.
+The counter places a clip by the centre of its cell shapes, so one of the two was drawn on a window it cannot name, and the union may be one window larger than counted.
+The 53 windows never drawn, by their lower left corner::
+
+  unchecked in row 0 (y from 0.0 um), x from: 19.9 109.5 169.3 248.9 298.7 308.6
+  unchecked in row 1 (y from 10.0 um), x from: 0.0 19.9 29.9 39.8 49.8 79.7 109.5 119.5 169.3 209.1 248.9 308.6
+  unchecked in row 2 (y from 19.9 um), x from: 39.8 49.8 59.7 69.7 79.7 109.5 119.5 139.4 149.3
+  unchecked in row 3 (y from 29.9 um), x from: 10.0 39.8 49.8 79.7 109.5
+  unchecked in row 6 (y from 59.7 um), x from: 0.0 169.3 229.0 258.9 288.7 298.7 308.6
+  unchecked in row 7 (y from 69.7 um), x from: 0.0 10.0 169.3 179.2 199.1 209.1 219.0 229.0 258.9 268.8 278.8 288.7 298.7 308.6
+
 Release 2.0 layout
 ------------------
 

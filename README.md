@@ -2,7 +2,7 @@
 
 `tmc_top` is one sector correlator of a level-1 trigger ASIC.
 It takes the tracks and muon stubs of one 60-degree phi sector, scores all 144 track-stub pairs of an event with an INT8 network at one pair per cycle, gives each stub to its best track and sends up to 18 candidates out.
-The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 44,559 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
+The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 42,764 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
 It is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff`.
 
 ![Routed layout of tmc_top](runs/tmc_top_final.png)
@@ -11,59 +11,61 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 2.0 is the RTL of release 1.2 (`STATION_MASK` as ordinary logic, `INFO` version 2, the same register map) laid out anew with the clock tree of the specification's section Clocking, on the outline, pins and pin order of release 1.2.
-Every clock gate whose registers are many or spread is copied once for each cluster of its registers and placed among them, so that neighbouring registers of successive pipeline stages share their clock path down to a buffer near them; hold is repaired once, on extracted wires; and the scan chains follow a walk of the tree.
-Release 2.0 is run `release_2_0` at commit `c923b8c` (record `runs/release_2_0.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2 (the start of the frozen check), laid out release 2.0, built its views, ran `signoff run signoff/tmc_top.toml --release` and every own check in 17.6 minutes: `SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `frozen` (ports, pins, pin order and outline of release 1.2, 0 changes each) passing, and every own check passing, the equivalence checker's proof of the final netlist against the RTL among them. signoff/pending is empty.
-Later commits change records, documents, the review scripts (`make clock-review`) and the census option of `make clock-study`; none touches the RTL, the constraints or the layout flow. CI (`.ci/run`) on clean clones passed at `c923b8c` (20 passed, 0 failed, 8.7 minutes), at `26e4655` (20 passed, 8.6 minutes) and at `0c557c6` (20 passed, 7.4 minutes).
-The cause study of release 1.2 is the record `runs/clock_study.rst`, and the three attempts at the tree, with their figures, the record `runs/clock_tree_2_0.rst`.
+Release 2.1 clocks the stage registers of the multiply-accumulate array and of the output row from one clock gate per unit, where release 2.0 had a gate per pipeline stage, and lays the block out anew with a revisited clock tree, on the outline, pins and pin order of release 1.2.
+The change rests on a study of what every clock gate saves and costs on the workload (record `runs/gating_study.rst`, `make gating-study`): every gate saves against an ungated branch, but the 23 stage gates saved less over one gate per unit than their own cells cost, and they parted neighbouring registers of successive stages in the tree.
+Only the two unit gates are now copied by cluster of their registers, every other gate stands uncopied at the centre of its registers, the tree builder builds the trees behind the gates with the root cell that stays, and it bounds register clock slew at 60 ps at SS (record `runs/clock_tree_2_1.rst`, specification section Clocking).
+The function at the ports, the latency, the register map and `INFO` are those of release 1.2.
+Release 2.1 is run `release_2_1` at commit `3bb1c87` (record `runs/release_2_1.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2 (the start of the frozen check), laid out release 2.1, built its views, ran `signoff run signoff/tmc_top.toml --release` and every own check in 19.1 minutes: `SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `frozen` (ports, pins, pin order and outline of release 1.2, 0 changes each) passing, and every own check passing, the equivalence checker's proof of the final netlist against the RTL among them. signoff/pending is empty.
+CI (`.ci/run`) on a clean clone of `3bb1c87` passed (20 passed, 0 failed, 10.9 minutes beside the release run). Later commits change records and documents only.
 
-Against release 1.2, measured with the same scripts on both layouts (`make clock-study`, `flow/buffer_census.py`) and with sign-off's own figures:
+Against releases 1.2 and 2.0, measured with the same scripts on the three layouts (`make clock-study`, `make gating-study`, `flow/buffer_census.py`) and with sign-off's own figures:
 
-| figure | release 1.2 | release 2.0 target | release 2.0 | met |
-|---|---|---|---|---|
-| hold buffers (buffer census, every hold step) | 4,200 | at most 2,100, the cross-branch `D` class reduced at its cause | 2,061; `D` chains 2,104 to 627, buffered ends parted at the root 1,417 to 161 | yes |
-| core_clk skew over all core registers, SS, extracted | 33.9 ps (own script), 34.7 ps (sign-off) | at most 25 ps | 44.7 ps (own script), 40.8 ps (sign-off) | no |
-| mean core register insertion delay, SS | 264.2 ps (own script), 242.3 ps (sign-off) | lower than release 1.2 | 241.7 ps (own script), 223.2 ps (sign-off) | yes |
-| clock network power, workload, TT | 2.544 mW | lower than release 1.2 | 3.066 mW | no |
-| standard cell area with 856 spares | 7,981.1 um2 | lower than release 1.2 | 7,962.3 um2 | yes |
-| setup slack, SS, functional | +49.3 ps | at least +40 ps | +56.0 ps | yes |
+| figure | release 1.2 | release 2.0 | release 2.1 target | release 2.1 | met |
+|---|---|---|---|---|---|
+| clock network power, workload, TT | 2.544 mW | 3.066 mW | below 2.544 mW | 2.252 mW | yes |
+| power, workload, TT | 74.78 mW | 75.29 mW | below 74.78 mW | 74.51 mW | yes |
+| hold buffers (buffer census, every hold step) | 4,200 | 2,061 | at most 2,100 | 1,370; `D` chains 525 (627 in 2.0), buffered ends parted at the root 145 (161) | yes |
+| core_clk skew, SS, sign-off | 34.7 ps | 40.8 ps | not above 40.8 ps (25 ps bound open) | 37.3 ps (38.8 ps by the own script) | yes |
+| mean core register insertion delay, SS, sign-off | 242.3 ps | 223.2 ps | not above 223.2 ps | 222.9 ps (243.7 ps by the own script, 241.7 on 2.0) | yes |
+| standard cell area with 856 spares | 7,981.1 um2 | 7,962.3 um2 | below 7,962.3 um2 | 7,758.8 um2 | yes |
+| setup slack, SS, functional | +49.3 ps | +56.0 ps | at least +40 ps | +52.7 ps | yes |
 
-A part of release 2.0 changes every mask, and keeps the outline, the pins, their shapes and order, and the register map of release 1.2 (integration notes, section Release 2.0).
+A part of release 2.1 changes every mask, and keeps the outline, the pins, their shapes and order, and the register map of release 1.2 (integration notes, section Release 2.1).
 
-Release 1.2 is commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
+Release 2.0 is commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
 
-    git clone <repository> tmc-1.2 && cd tmc-1.2 && git checkout 827cb14
-    ln -sfn /var/cache/tmc-1.2 build && make signoff
+    git clone <repository> tmc-2.0 && cd tmc-2.0 && git checkout c923b8c
+    ln -sfn /var/cache/tmc-2.0 build && make signoff
 
-(and the same with `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.0's frozen check; `make signoff-1.2` would run the checks of release 1.2 on it, but was not run at this commit (release 1.2 is signed off at its own).
+(and the same with `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.1's frozen check. `make signoff-1.2` is not a check of release 1.2 at this commit, because its sign-off configuration reads the RTL of release 2.1 from `design.json`; release 1.2 is signed off at its own commit.
 
 RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization.
-The block lies 11% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
-Later RTL changes need a reason from a report, a review or a failing test.
+The block lies 14% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
+Later RTL changes need a reason from a report, a review or a failing test; the gating change of release 2.1 has the gating study as its reason (specification, section Changes after RTL freeze).
 Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +56.0 ps at SS (+324.4 TT, +375.8 FF) | `release_2_0` |
-| hold | met at every corner, 8 ps uncertainty | +6.8 ps at FF, +12.9 ps at TT, +23.9 ps at SS | `release_2_0` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_2_0` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +536.8 ps; every chain shifts in simulation | `release_2_0`, `make scan-sim` on the final netlist |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_2_0` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_2_0`, `tests/run_hidden.sh` |
-| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist | `release_2_0`, `make mask-mutants` |
-| floorplan of release 1.2 | same outline, ports, pin shapes and pin order | 0 changes in each | sign-off `frozen` in `release_2_0` |
-| size | about 50,000 instances, 17 SRAM macros | 44,559 placed cells (no taps or fill), 856 of them spares, 472 clock gates and copies; 17 macros | `release_2_0` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 55.3% routed | `make check-floorplan`, `release_2_0` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +52.7 ps at SS (+317.8 TT, +379.3 FF) | `release_2_1` |
+| hold | met at every corner, 8 ps uncertainty | +0.8 ps at FF, +9.0 ps at TT, +20.4 ps at SS | `release_2_1` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_2_1` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +490.2 ps; every chain shifts in simulation | `release_2_1`, `make scan-sim` on the final netlist |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_2_1` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_2_1`, `tests/run_hidden.sh` |
+| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist | `release_2_1`, `make mask-mutants` |
+| floorplan of release 1.2 | same outline, ports, pin shapes and pin order | 0 changes in each | sign-off `frozen` in `release_2_1` |
+| size | about 50,000 instances, 17 SRAM macros | 42,764 placed cells (no taps or fill), 856 of them spares, 254 clock gates and copies; 17 macros | `release_2_1` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 54.5% routed | `make check-floorplan`, `release_2_1` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | the pins of release 1.2; held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_2_0`, `make check-gds-layers` |
-| Vt mix | SLVT at most 25% of instances | 2.31% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.29% VDD, 1.94% VSS, fed at the M7 strap ends | `release_2_0` |
-| power | | 75.3 mW on the workload (68.4 mW in the SRAMs, 3.07 mW in the clock network) | `release_2_0` |
-| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 856 spares of the release 1.1 mix, every cell within 29.2 um of a spare of each type, spare flops on both clocks in the scan chains | `make check-spares` in `release_2_0` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_2_0` |
-| hand-off views | usable without the database | every port group within 1.7 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_2_0` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_2_1`, `make check-gds-layers` |
+| Vt mix | SLVT at most 25% of instances | 1.60% | `make check-slvt` on the final layout |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `release_2_1` |
+| power | | 74.5 mW on the workload (68.4 mW in the SRAMs, 2.25 mW in the clock network) | `release_2_1` |
+| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 856 spares of the release 1.1 mix, every cell within 28.6 um of a spare of each type, spare flops on both clocks in the scan chains | `make check-spares` in `release_2_1` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_2_1` |
+| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_2_1` |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -78,16 +80,18 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`, from the RTL of this commit. A stage reruns when the content of its inputs changes.
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
-- `make signoff`: the release. It rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out release 2.0 and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
-- `make signoff-1.2`: the sign-off of release 1.2 on its rebuilt layout with the checks of its commit (`make like-synth`, `make release-handoff` and `make eco-timing` serve it); not run at this commit.
+- `make signoff`: the release. It rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out release 2.1 and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
+- `make signoff-1.2`: the checks of release 1.2 on its rebuilt layout (`make like-synth`, `make release-handoff` and `make eco-timing` serve it); its sign-off configuration reads the RTL of release 2.1, so it does not sign off release 1.2 at this commit.
 - `make clock-study`: the hold endpoints of a layout classed by where their clock paths part, and its skew and insertion delay at each corner (`flow/clock_report.tcl`, `flow/clock_study.py`); `make clock-review`: the review sessions of the clock tree (design review R4).
+- `make gating-study`: each clock gate's registers, enable share on the workload and clock power against an ungated branch, and the clock network split by kind of cell (`flow/gating_power.tcl`, `flow/gating_study.py`, on a run of sign-off's power check); `make gating-review`: the unit check of the array and the output row with their unit gates and its four broken copies (design review R5).
+- `make xcheck`, `make xcheck-broken`, `make xcheck-leak`: the four-state reset check with its traffic phase, on the RTL and the placed netlist, and its two copies that must fail.
 - `make equiv` with `EQ_MERGE`: the equivalence checker's proof of a netlist whose clock gates have copies, merged into their gates in the netlist copy under a check of their inputs (`make equiv-merge-bad` must see it refuse a copy whose enable is not its gate's).
 - `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
 - `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, about 35 minutes).
 - `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top --chains build/tmc_top/scan_chains_tree.tsv` counts buffers by the step that added them.
 - `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
 - `make check-spares`, `make picture-spares`, `make unit-slack`: the spare census of the final layout, a picture of the spare groups, and the worst setup slack of each unit's registers.
-- `make spare-eco-trial`: a metal-only change that keeps the function, made with two spare inverters on a copy of the final layout and judged by the spare census and sign-off's frozen, equivalence and routing checks (outside CI, about 14 minutes; run on release 1.1, not yet on release 2.0).
+- `make spare-eco-trial`: a metal-only change that keeps the function, made with two spare inverters on a copy of the final layout and judged by the spare census and sign-off's frozen, equivalence and routing checks (outside CI, about 14 minutes; run on release 1.1, not on releases 2.0 or 2.1).
 - `make HIDDEN=8 place`: another width, in its own build folder.
 
 `build` should be a link to a folder outside the checkout, for example under `/var/cache`, so that every run starts from an empty folder.
@@ -102,14 +106,15 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The core_clk skew misses the bound of 25 ps: 44.7 ps at SS by the project's script and 40.8 ps by sign-off's, above release 1.2's 33.9 and 34.7 ps. The spread is already on the tree stage's estimate, and the extracted arrivals follow it within a few picoseconds; its ends are a few ungated leaves late and small trees behind clock gates early. A tighter bound in the tree builder, its evening of placed and of routed trees, a build that ignores the data paths, sizing of the leaf drivers towards the median and moving the input port registers up the tree were tried and none reached it (record `runs/clock_tree_2_0.rst`). The same tree on the pins of release 1.2 also moved the skew from 25.9 to 39.6 ps without any copy. The port registers stay within 22.7 ps of the mean arrival, against the port budget of 50 ps.
-- The clock network power misses its target: 3.066 mW against 2.544 mW in release 1.2. Every clock gate copy's clock pin switches in every cycle; without copies the same flow gave 2.25 and 2.31 mW but kept the cross-branch `D` class (1,024 and 1,035 chains), and no trial met both targets (record `runs/clock_tree_2_0.rst`, section Clock power and area).
-- The hold buffer target is met with little room (2,061 against 2,100); trial layouts of the same configuration moved by about 100 buffers with the pins alone. 527 hold buffers remain on input ports, whose earliest data is due at the mean clock arrival, and 211 on ends that still part at the root.
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 2.0 layout the default draw of run `release_2_0` and twelve further draws (`--seed` 1 to 12, run `drc_seeds_release_2_0`) were clean and together checked 186 of the 256 windows; 70 were never drawn (record `runs/drc_windows.rst`, which lists the windows never drawn).
+- The core_clk skew misses the bound of 25 ps: 37.3 ps at SS by sign-off's figure and 38.8 ps by the project's script on release 2.1, under release 2.0's 40.8 and 44.7 ps. The attempts of release 2.0 (record `runs/clock_tree_2_0.rst`) and of release 2.1 (record `runs/clock_tree_2_1.rst`) did not reach it; a register clock slew bound of 80 ps gave 25.7 ps, but with 21 ps more insertion delay and 78 ps of slew on the tree builder's estimate. The port registers stay within 16.4 ps of the mean arrival, against the port budget of 50 ps.
+- The insertion delay target of release 2.1 is met by 0.3 ps on sign-off's figure (222.9 against 223.2 ps), and the project's script, which takes late arrivals with the derate, gives 243.7 ps against 241.7 ps on release 2.0. The root cell behind the gates sets it: BUFx24 roots gave 218.8 ps with 42.8 ps of skew (record `runs/clock_tree_2_1.rst`).
+- Hold at FF is met by 0.8 ps (sign-off), on a path from the array's load bus write data into a weight SRAM's data pin, which the flow's own hold session saw with 3.8 ps; paths through the SRAMs rest on their typical views. 443 hold buffers remain on input ports, whose earliest data is due at the mean clock arrival, and 179 on ends that still part at the root.
+- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 2.1 layout the default draw of run `release_2_1` and 24 further draws (`--seed` 1 to 24, run `drc_seeds_release_2_1`) were clean and together checked 203 of the 256 windows; 53 were never drawn (record `runs/drc_windows.rst`, which lists them). The window counter failed on one clip of seed 11 that it placed on a window already counted, so the union may be one window larger.
+- The unit gates of release 2.1 were chosen on the workload that the requirements make the measure of power, whose events are full. With partly filled events a single valid pair holds its unit's gate open for as many cycles as the unit has stages, so at a valid share of 0.25 the array's stage registers would load 4.08 times as often as behind stage gates, about 1.0 mW more clock power by an estimate that no layout has measured (design review R5-7, `make gating-review`). The requirements give no expected occupancy.
 - Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
 - Of the `--seed 11` probe, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour; a k-induction engine in place of PDR, tried by hand at a depth of 48 steps on the release 1.2 RTL, passed the base case and failed the induction step from an unreachable state, so the proof needs invariants that relate the two bridges).
 - The bridge's protection against an old acknowledge after an hclk reset (R2-1) needs the internal hclk reset to last two hclk edges; the minimum `hresetn` pulse of four cycles gives that at the block's port, and the design review says so.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them. Paths through the SRAMs, power and drop rest on their typical views.
 - The timing models hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode.
-- Sign-off's RTL-to-netlist check notes that 640 of its 36,989 compare points rest on 20,000 random cycles rather than a proof (run `release_2_0`), and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
-- The project's equivalence proof of the final netlist merges the 275 clock gate copies into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
+- Sign-off's RTL-to-netlist check notes that 638 of its 36,990 compare points rest on 20,000 random cycles rather than a proof (run `release_2_1`), and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
+- The project's equivalence proof of the final netlist merges the 78 copies of the two unit gates into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
