@@ -60,3 +60,4 @@ record_2_1,6_1_eco,+52.7,0,+0.8,0,0,7758.8,42764,sign-off all checks --record,re
 release_2_1,6_1_eco,+52.7,0,+0.8,0,0,7758.8,42764,sign-off --release all checks,release_2_1.rst,"make signoff on a clean clone of 3bb1c87, bare environment: SIGNOFF PASS 31 passed; frozen 4 of 4 against release 1.2; record 20 of 20; every own check passes; hold buffers 1370; clock 2.252 mW, power 74.51 mW, skew 37.3 ps, arrival 222.9 ps; 19.1 min"
 ci_release_2_1,3_2_place,,,,,,,,CI .ci/run,release_2_1.rst,"clean clone of 3bb1c87, bare environment and empty HOME: 20 passed, 0 failed, 10.9 min beside the release run"
 drc_seeds_release_2_1,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_2_1 and seeds 1-24 on the release 2.1 layout: 0 violations in each; 203 of 256 windows checked, 53 listed as never drawn; the window counter failed on one clip of seed 11 placed on a window already counted"
+ci_release_2_1_head,3_2_place,,,,,,,,CI .ci/run,release_2_1.rst,"clean clone of 1fe435a (records and docs after 3bb1c87), bare environment and empty HOME: 20 passed, 0 failed, 9.0 min"

@@ -16,7 +16,7 @@ The change rests on a study of what every clock gate saves and costs on the work
 Only the two unit gates are now copied by cluster of their registers, every other gate stands uncopied at the centre of its registers, the tree builder builds the trees behind the gates with the root cell that stays, and it bounds register clock slew at 60 ps at SS (record `runs/clock_tree_2_1.rst`, specification section Clocking).
 The function at the ports, the latency, the register map and `INFO` are those of release 1.2.
 Release 2.1 is run `release_2_1` at commit `3bb1c87` (record `runs/release_2_1.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2 (the start of the frozen check), laid out release 2.1, built its views, ran `signoff run signoff/tmc_top.toml --release` and every own check in 19.1 minutes: `SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, with `lock` and `frozen` (ports, pins, pin order and outline of release 1.2, 0 changes each) passing, and every own check passing, the equivalence checker's proof of the final netlist against the RTL among them. signoff/pending is empty.
-CI (`.ci/run`) on a clean clone of `3bb1c87` passed (20 passed, 0 failed, 10.9 minutes beside the release run). Later commits change records and documents only.
+CI (`.ci/run`) on clean clones passed at `3bb1c87` (20 passed, 0 failed, 10.9 minutes beside the release run) and at `1fe435a` (20 passed, 9.0 minutes). Later commits change records and documents only.
 
 Against releases 1.2 and 2.0, measured with the same scripts on the three layouts (`make clock-study`, `make gating-study`, `flow/buffer_census.py`) and with sign-off's own figures:
 
