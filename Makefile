@@ -1,12 +1,26 @@
+# LEVELS
+# tmc_top is the production part at HIDDEN = 6 (release 2.1). tmc_top_h8 is the
+# derivative at HIDDEN = 8, with a top of its own name (rtl/gen_tmc_top_h8.py)
+# and its own design file, outline, layout and sign-off: make LEVEL=tmc_top_h8.
+LEVEL       ?= tmc_top
+ifeq ($(LEVEL),tmc_top)
 DESIGN      := tmc_top
 PLAN_HIDDEN := 6
+DESIGN_FILE := design.json
+else ifeq ($(LEVEL),tmc_top_h8)
+DESIGN      := tmc_top_h8
+PLAN_HIDDEN := 8
+DESIGN_FILE := designs/tmc_top_h8.json
+else
+$(error LEVEL is tmc_top or tmc_top_h8, not $(LEVEL))
+endif
 HIDDEN      ?= $(PLAN_HIDDEN)
 THREADS     ?= 8
 
 include tools/tools.mk
 
 # BUILD FOLDERS
-# The planned width builds in build/tmc_top, every other width beside it.
+# The planned width of a level builds in build/LEVEL, every other width beside it.
 BUILD    := build/$(DESIGN)$(if $(filter-out $(PLAN_HIDDEN),$(HIDDEN)),_hidden$(HIDDEN))
 PLATFORM := build/platform/asap7_m1_m7
 FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +30,7 @@ LOGS     := $(BUILD)/logs
 REPORTS  := $(BUILD)/reports
 
 # SOURCES
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC_FUNC  ?= constraints/tmc_func.sdc
 SDC_SHIFT ?= constraints/tmc_shift.sdc
 SDC_HELPERS := /opt/signoff
@@ -108,7 +122,8 @@ synth: $(BUILD)/1_synth.v
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(TECH_LEF) $(PLATFORM)/setRC.tcl $(SDC_FUNC) $(SDC_HELPERS)/sdc.tcl
 # PIN_TABLE: the pins of release 1.2, which release 2.0 keeps (flow/pin_table.py
 # wrote it from the final layout of release 1.2); empty for the base of release 1.2
-PIN_TABLE ?= flow/pins_1_2.tsv
+# and for the derivative, whose pins the rules of flow/settings.tcl place
+PIN_TABLE ?= $(if $(filter tmc_top,$(LEVEL)),flow/pins_1_2.tsv)
 export FLOW_PIN_TABLE := $(PIN_TABLE)
 # FLOW_RELEASE 1.1: the settings of release 1.1, for the base of release 1.2 (flow/settings.tcl)
 FLOW_RELEASE ?=
@@ -589,7 +604,7 @@ check-floorplan-bad: $(BUILD)/3_2_place.odb
 	! CHECK_STAGE=placed CHECK_DEF=$(BUILD)/check_bad.def CHECK_ZONES=$(BUILD)/2_floorplan.zones.tsv \
 	  CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl $(PNR_RUN) flow/check_floorplan.tcl > $(BUILD)/check_bad.log
 	@while read -r finding; do grep -qF "$$finding" $(BUILD)/check_bad.log || { echo "missed: $$finding"; exit 1; }; done \
-	  < tests/cases/floorplan_bad/expected.txt
+	  < tests/cases/floorplan_bad/expected$(if $(filter tmc_top_h8,$(LEVEL)),_h8).txt
 	@grep "check: FAIL" $(BUILD)/check_bad.log
 
 # Scan shift through every chain of the placed netlist, and a broken chain that must fail

@@ -13,13 +13,26 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $pdn(m5_width) -spacing 0.072 -pitch $pdn(m5_pitch) -offset 0.3
-# An M6 pair crosses the middle of the south track SRAM, and of the north one,
-# whose centre stands three strap pitches higher once its pins are on tracks.
+# An M6 pair crosses the middle of the south track SRAM, and of the north one.
+# At HIDDEN 6 the north one's centre stands three strap pitches higher once its
+# pins are on tracks. Where it does not (the taller core of HIDDEN 8), the
+# pitch is the nearest that puts a whole number of pitches between the two
+# centres, so that neither SRAM is left to feed through M5 alone.
 set track_box [[$block findInst [lindex $track_srams 1]] getBBox]
 set track_centre_y [expr {([micron [$track_box yMin]] + [micron [$track_box yMax]]) / 2.0}]
+set north_box [[$block findInst [lindex $track_srams 0]] getBBox]
+set north_centre_y [expr {([micron [$north_box yMin]] + [micron [$north_box yMax]]) / 2.0}]
+set m6_pitch $pdn(m6_pitch)
+set track_gap [expr {abs($north_centre_y - $track_centre_y)}]
+set track_pitches [expr {max(1, round($track_gap / $pdn(m6_pitch)))}]
+if {abs($track_gap - $track_pitches * $pdn(m6_pitch)) > 0.001} {
+  set m6_pitch [format %.3f [expr {$track_gap / $track_pitches}]]
+}
+puts [format "flow: M6 strap pitch %s um, %d pitches between the track SRAM centres %.3f um apart" \
+  $m6_pitch $track_pitches $track_gap]
 set m6_pair [expr {2 * $pdn(m6_width) + 0.096}]
-set m6_offset [expr {fmod($track_centre_y - $margin - $m6_pair / 2.0, $pdn(m6_pitch))}]
-add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing 0.096 -pitch $pdn(m6_pitch) \
+set m6_offset [expr {fmod($track_centre_y - $margin - $m6_pair / 2.0, $m6_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing 0.096 -pitch $m6_pitch \
   -offset [format %.3f $m6_offset]
 add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing 0.096 -pitch $pdn(m7_pitch) -offset 2.0 \
   -extend_to_boundary

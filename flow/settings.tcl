@@ -6,12 +6,17 @@ set floorplan(site)        asap7sc7p5t
 set floorplan(zones)       {west stations array east}
 set floorplan(min_width,east) 40.0
 
-# Outline frozen at RTL freeze (specification, Floorplan): die and core in um
-# at the frozen HIDDEN. Other widths, built only for study, still size their
-# outline from the synthesized area.
+# Outlines frozen (specification, Floorplan): die and core in um. tmc_top at
+# HIDDEN 6 was frozen at RTL freeze, the derivative tmc_top_h8 at HIDDEN 8 at
+# its first synthesis, by the same rule. Other widths, built only for study,
+# still size their outline from the synthesized area.
+set floorplan(frozen,6) {{318.60 79.65} {316.44 77.49}}
+set floorplan(frozen,8) {{335.88 83.97} {333.72 81.81}}
 set floorplan(frozen_hidden) 6
-set floorplan(frozen_die)    {318.60 79.65}
-set floorplan(frozen_core)   {316.44 77.49}
+if {[info exists ::env(HIDDEN)] && [info exists floorplan(frozen,$::env(HIDDEN))]} {
+  set floorplan(frozen_hidden) $::env(HIDDEN)
+}
+lassign $floorplan(frozen,$floorplan(frozen_hidden)) floorplan(frozen_die) floorplan(frozen_core)
 
 # Cells are counted into zones by the unit instance that holds them.
 set floorplan(units,west)     {u_track_ingest* u_event_ctrl* u_core_reset*}
@@ -87,6 +92,11 @@ set spare(grid,west)     {1 2}
 set spare(grid,stations) {5 3}
 set spare(grid,array)    {5 3}
 set spare(grid,east)     {2 4}
+# The array zone of the derivative (HIDDEN 8) is 147.80 um wide against 121.55
+# at 6: six columns keep the column pitch of HIDDEN 6 (24.6 um against 24.3)
+if {[info exists ::env(HIDDEN)] && $::env(HIDDEN) == 8} {
+  set spare(grid,array) {6 3}
+}
 set spare(clear)  1.0                  ;# um kept free around a group's first place
 set spare(bound)  30.0                 ;# um, any cell to the nearest spare of each type
 

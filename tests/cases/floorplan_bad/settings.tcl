@@ -4,4 +4,4 @@ source flow/settings.tcl
 set routing(signal) M2-M8
 
 # Core frozen two rows taller than the layout's
-set floorplan(frozen_core) {316.44 78.03}
+set floorplan(frozen_core) [list [lindex $floorplan(frozen_core) 0] [expr {[lindex $floorplan(frozen_core) 1] + 0.54}]]

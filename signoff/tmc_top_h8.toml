@@ -1,0 +1,21 @@
+# The derivative at HIDDEN 8 (specification, Derivative at HIDDEN = 8): the
+# RTL of release 2.1 with HIDDEN set to 8, 19 SRAM macros, laid out on its own
+# outline by the flow of release 2.1 (make LEVEL=tmc_top_h8)
+include = ["signoff/tmc_top_h8.limits.toml", "signoff/tmc_block.toml", "signoff/tmc_top_h8.feed.toml"]
+design = "designs/tmc_top_h8.json"
+
+[files]
+synth = "build/tmc_top_h8/1_synth.v"
+def = "build/tmc_top_h8/6_1_eco.def"
+gds = "build/tmc_top_h8/6_1_eco.gds"
+
+# DELIVERED VIEWS
+# The abstract and timing models in views/ must equal those that make handoff
+# has just built from this layout.
+[[rebuilt]]
+committed = "views/tmc_top_h8/tmc_top_h8.lef"
+built = "build/tmc_top_h8/handoff/tmc_top_h8.lef"
+
+[[rebuilt]]
+committed = "views/tmc_top_h8/tmc_top_h8_*.lib"
+built = "build/tmc_top_h8/handoff/tmc_top_h8_*.lib"
