@@ -16,6 +16,11 @@ $(error LEVEL is tmc_top or tmc_top_h8, not $(LEVEL))
 endif
 HIDDEN      ?= $(PLAN_HIDDEN)
 THREADS     ?= 8
+# Folders of the own checks of the derivative end in _h8
+LEVEL_SUFFIX := $(if $(filter tmc_top_h8,$(LEVEL)),_h8)
+# The sign-off file that names the level's limits and supply feed
+SIGNOFF_COMMON := $(if $(LEVEL_SUFFIX),signoff/tmc_top_h8.toml,signoff/tmc_top.common.toml)
+SIGNOFF_FEED   := $(if $(LEVEL_SUFFIX),signoff/tmc_top_h8.feed.toml,signoff/tmc_top.common.toml)
 
 include tools/tools.mk
 
@@ -319,9 +324,10 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
 .PHONY: views
+VIEWS_FOLDER := views$(if $(LEVEL_SUFFIX),/$(DESIGN))
 views: $(addprefix $(HANDOFF)/,$(DELIVERED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEWS_FOLDER)
+	cp $^ $(VIEWS_FOLDER)/
 
 # INTEGRATION
 # The views as the chip takes them. The abstract is held to the netlist's
@@ -334,18 +340,20 @@ VIEWS         ?= $(HANDOFF)
 PORT_NETLIST  ?= $(HANDOFF)/$(DESIGN).v
 BLOCK_NETLIST ?= $(FINAL).v
 BLOCK_SPEF    ?= $(FINAL).spef
-INTEGRATION   ?= build/integration
+INTEGRATION   ?= build/integration$(LEVEL_SUFFIX)
 INTEGRATION_CORNERS ?= slow typical fast
 INTEGRATION_TOLERANCE ?= 3
 INTEGRATION_RUN_NAME ?= integration_trial
 INTEGRATION_MODEL ?=
+# The chip slice instantiates tmc_top; the derivative's trial takes a copy that instantiates it
+INTEGRATION_TOP := $(if $(LEVEL_SUFFIX),$(INTEGRATION)/chip_slice.v,tests/integration/chip_slice.v)
 MODEL_NAME_slow    := ss
 MODEL_NAME_typical := tt
 MODEL_NAME_fast    := ff
 ABSTRACT_CHECK = $(PYTHON_EXE) flow/check_abstract.py --netlist $(PORT_NETLIST) --tech $(TECH_LEF) \
-                 --tracks $(PLATFORM)/make_tracks.tcl
+                 --tracks $(PLATFORM)/make_tracks.tcl --macro $(DESIGN) --signoff $(SIGNOFF_FEED)
 INTEGRATION_ENV = INTEGRATION_OUT=$(INTEGRATION) INTEGRATION_VIEWS=$(VIEWS) INTEGRATION_MACROS="$(MACROS)" \
-                  INTEGRATION_LEFS="$(TECH_LEF) $(CELL_LEFS)" INTEGRATION_TOP=tests/integration/chip_slice.v \
+                  INTEGRATION_LEFS="$(TECH_LEF) $(CELL_LEFS)" INTEGRATION_TOP=$(INTEGRATION_TOP) \
                   BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_SPEF=$(BLOCK_SPEF)
 .PHONY: check-abstract check-abstract-bad integration-trial integration-trial-bad
 integration-trial integration-trial-bad integration-corner-%: THREADS = 4
@@ -359,19 +367,22 @@ check-abstract-bad: platform
 	! $(ABSTRACT_CHECK) $(INTEGRATION)/abstract_bad/$(DESIGN).lef > $(INTEGRATION)/abstract_bad/check.log
 	@cat $(INTEGRATION)/abstract_bad/check.log
 	@while read -r finding; do grep -qF "$$finding" $(INTEGRATION)/abstract_bad/check.log || { echo "missed: $$finding"; exit 1; }; done \
-	  < tests/cases/abstract_bad/expected.txt
+	  < tests/cases/abstract_bad/expected$(LEVEL_SUFFIX).txt
 
 # One session a corner and mode for each view: the routed block first, whose
 # clock arrivals place the top's port budgets, then the top. Any warning or
 # error that names the block fails the trial.
 integration-corner-%: platform
 	@mkdir -p $(INTEGRATION)
+	$(if $(LEVEL_SUFFIX),sed 's/^  tmc_top u_tmc (/  $(DESIGN) u_tmc (/' tests/integration/chip_slice.v > $(INTEGRATION_TOP))
+	$(if $(LEVEL_SUFFIX),grep -q '^  $(DESIGN) u_tmc (' $(INTEGRATION_TOP))
 	@for mode in func shift; do \
 	  sdc=$(SDC_FUNC); if [ $$mode = shift ]; then sdc=$(SDC_SHIFT); fi; \
 	  $(INTEGRATION_ENV) INTEGRATION_CORNER=$* INTEGRATION_MODE=$$mode INTEGRATION_SDC=$$sdc \
 	    $(PNR_RUN) -log $(INTEGRATION)/$*_$${mode}_flat.log flow/integration_flat.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(INTEGRATION)/$*_$${mode}_flat.log; exit 1; }; \
 	  $(PYTHON_EXE) flow/integration_sdc.py --netlist $(PORT_NETLIST) --clocks $(INTEGRATION)/$*_clocks.tsv \
+	    --signoff $(SIGNOFF_COMMON) --design $(DESIGN) \
 	    --mode $$mode --out $(INTEGRATION)/$*_$${mode}_top.sdc || exit 1; \
 	  $(INTEGRATION_ENV) INTEGRATION_CORNER=$* INTEGRATION_MODE=$$mode INTEGRATION_SDC=$(INTEGRATION)/$*_$${mode}_top.sdc \
 	  INTEGRATION_MODEL=$(or $(INTEGRATION_MODEL),$(VIEWS)/$(DESIGN)_$(MODEL_NAME_$*).lib) \
@@ -576,7 +587,7 @@ check-flow: $(BUILD)/$(CHECK_STAGE).odb
 ci-flow: check-flow check-floorplan equiv
 
 # The same check on a damaged copy of the globally placed design, which must fail
-FLOW_BAD := build/flow_bad
+FLOW_BAD := build/flow_bad$(LEVEL_SUFFIX)
 .PHONY: check-flow-bad
 check-flow-bad: $(BUILD)/3_1_gpl.odb
 	@mkdir -p $(FLOW_BAD)/reports
@@ -679,7 +690,8 @@ equiv-merge-bad:
 SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS := equiv equiv-merge-bad check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken xcheck-leak \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
-                check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad
+                check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
+                check-feed check-feed-bad
 EQ_COPIES    := .*_icg_c[0-9]+
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
                 GDS_LAYOUT=$(FINAL).gds EQ_MERGE='$(EQ_COPIES)' EQ_RESET="core_rst_n=0 hresetn=0" EQ_BUDGET=1800
@@ -720,7 +732,7 @@ tool-versions:
 # OWN CHECKS
 # Four-state reset check, SLVT share and GDS layers, each with a bad input that must fail
 include tools/xcheck.mk
-OWN_CHECKS := build/own_checks
+OWN_CHECKS := build/own_checks$(LEVEL_SUFFIX)
 PYTHON_EXE ?= python3
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-broken xcheck-leak check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
         hidden-runs model-check bench bench-four-state ci
@@ -1083,18 +1095,55 @@ FINAL_CHECKS_1_2 := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-
                     check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
                     equiv-reference like-choices-bad equiv-drop-bad
 
-# RELEASE 2.0
-# The RTL of release 1.2 laid out anew by the flow above with the clock tree
-# of the specification's Clocking section, on the pins of release 1.2. make
-# signoff builds the final layout of release 1.2 (the start of the [frozen]
-# table, which keeps its floorplan), the layout of release 2.0 and its
-# hand-off views, runs sign-off with the release bars and the project's own
-# checks on the final layout.
-signoff: eco-metal handoff
+# RELEASES 2.1 AND 3.0
+# Release 2.1 of tmc_top is the RTL of release 1.2 with the clock gating of
+# release 2.1, laid out by the flow above on the pins of release 1.2: its
+# sign-off builds the final layout of release 1.2 first, the start of the
+# [frozen] table, which keeps that floorplan. Its final layout must be the one
+# of run release_2_1, whose checksum sign-off's report of that run gave.
+# Release 3.0 adds the derivative tmc_top_h8 on its own outline. make signoff
+# signs off both parts, each with the release bars and the own checks on its
+# final layout, and fails if either fails; make signoff-h8 takes the
+# derivative alone.
+RELEASE_2_1_DEF := runs/release_2_1_final_def.sha256
+SIGNOFF_PREREQUISITES := $(if $(LEVEL_SUFFIX),handoff,eco-metal handoff)
+.PHONY: signoff signoff-h8 signoff-part check-release-def check-feed check-feed-bad
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LEVEL=tmc_top signoff-part || status=1; \
+	$(MAKE) --no-print-directory LEVEL=tmc_top check-release-def || status=1; \
+	$(MAKE) --no-print-directory LEVEL=tmc_top_h8 signoff-part || status=1; \
+	exit $$status
+
+signoff-h8:
+	$(MAKE) --no-print-directory LEVEL=tmc_top_h8 signoff-part
+
+signoff-part: $(SIGNOFF_PREREQUISITES)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
+
+check-release-def: $(BUILD)/6_1_eco.odb
+	@sha256sum -c $(RELEASE_2_1_DEF) > $(LOGS)/release_def.log 2>&1 \
+	  && echo "release 2.1: build/tmc_top/6_1_eco.def is the final layout of run release_2_1" \
+	  || { cat $(LOGS)/release_def.log; echo "release 2.1: FAIL build/tmc_top/6_1_eco.def is not the final layout of run release_2_1"; exit 1; }
+
+# The supply feed of sign-off's drop check against the supply pins of the
+# final layout, and the feed of the other part, which must fail
+check-feed: $(FINAL).odb
+	python3 flow/feed_points.py $(FINAL).def $(SIGNOFF_FEED) --check
+
+check-feed-bad: $(FINAL).odb
+	! python3 flow/feed_points.py $(FINAL).def $(if $(LEVEL_SUFFIX),signoff/tmc_top.common.toml,signoff/tmc_top_h8.feed.toml) --check
+
+# The derivative's feed from its floorplan (the M7 straps and their pins do
+# not change after it)
+.PHONY: feed-points
+feed-points: $(BUILD)/2_floorplan.odb
+	python3 flow/feed_points.py $(BUILD)/2_floorplan.def signoff/$(DESIGN).feed.toml \
+	  --source "the floorplan of $(DESIGN) (make LEVEL=$(DESIGN) feed-points)" \
+	  --title "Supply feed of $(DESIGN): the chip reaches the M7 straps at the north and south edges."
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -923,6 +923,74 @@ Every gate saves against an ungated branch, but the 14 stage gates of the array 
 Each unit now has one gate for all its stage registers (sections Network and Clocking), and every other gate stays.
 The function at the ports, the latency, the register map and ``INFO`` are those of release 1.2, so software can't tell a part of release 2.1 from one of release 1.2 or 2.0, and needs not.
 
+Derivative at HIDDEN = 8
+------------------------
+
+The derivative ``tmc_top_h8`` is the RTL of release 2.1 with ``HIDDEN`` set to 8, so it has 8 hidden weight SRAMs and the output SRAM, 19 SRAM macros in all (2 track, 8 lookup, 9 weight).
+Its top is a module of its own name, written from ``rtl/tmc_top.sv`` by ``rtl/gen_tmc_top_h8.py`` with only the name and the default of ``HIDDEN`` changed, so that the sign-off bench instantiates it with no parameter override and the hierarchy below it is that of ``tmc_top``.
+Ports, pin edges, clocks, modes and the register map are those of ``tmc_top``, and ``INFO`` reads 8 in its ``HIDDEN`` field.
+The array and the output row take 10 + ``HIDDEN`` cycles, so the latency is 201 cycles, 9 under the limit of 210, and the pair rate, the 144 pairs of a full event and the event interval of 150 cycles are those of ``tmc_top``.
+``make LEVEL=tmc_top_h8`` builds it with the flow of release 2.1 into ``build/tmc_top_h8``, and ``tmc_top`` keeps its own RTL, netlist and layout.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section Floorplan, applied to the first synthesis at 8 (run ``h8_first_layout``):
+
+=============================================  ==================
+figure                                         value
+=============================================  ==================
+synthesized cells (registers)                  42,798 (13,072)
+cell area with the flops at SDFHx1 size        7,973.5 um2
+macro area (2 + 8 + 9 SRAMs)                   6,195.5 um2
+core area for 52%                              27,248.1 um2
+core, whole rows and sites                     333.72 x 81.81 um (6,180 sites by 303 rows)
+die, 1.08 um margin                            335.88 x 83.97 um (28,203.8 um2)
+utilization at the floorplan                   51.90%
+=============================================  ==================
+
+The die height solves (4h - 2m)(h - 2m) = A for the core area A and the margin m, with the width four times the height, and is then rounded to whole rows and sites.
+Spare cells are added after global placement and are not counted, as at freeze of ``tmc_top``, and take the utilization to 53.0% at placement.
+The flow holds the derivative to these numbers (``flow/settings.tcl``), and the floorplan check compares the layout with them.
+
+Zones and macros
+~~~~~~~~~~~~~~~~
+
+The zones are those of section Zones at 8: west 10.42 um, stations 135.43 um, array 147.80 um and east 40.07 um.
+The array zone is set by its cells, 37.2 um wider than the 110.60 um that its fuller SRAM row needs.
+The north row of weight SRAMs holds columns 0, 2, 4 and 6 and the output SRAM, and the south row columns 1, 3, 5 and 7, each spread evenly over the zone, with gaps of 12.8 um in the north row and 20.2 um in the south row.
+Both are wider than the 10 um below which a channel is blocked.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of ``tmc_top`` (section Power grid), fed at the north and south ends of the M7 straps, with 184 VDD and 186 VSS pins on the wider die.
+An M6 pair must cross the middle of each track SRAM, because they draw the densest current and M5 alone feeds them poorly.
+At 6 the centres of the two track SRAMs stand three M6 pitches (64.8 um) apart.
+On the taller core at 8 they stand 69.12 um apart, and with the pitch of 21.6 um the north track SRAM was left without an M6 pair, which raised the placed drop to 4.42% on VDD.
+The M6 pitch at 8 is therefore 23.04 um, three pitches between the two centres, and the placed drop is 2.97% on VDD and 2.60% on VSS (2.99% and 2.59% for ``tmc_top``).
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The array zone gets six columns of spare groups by three rows, so that the column pitch (24.6 um) is that of ``tmc_top`` (24.3 um), and the other zones keep their grids: 43 groups and 919 cells in all.
+The 13,170 scan flops (the spare flops among them) form 16 chains as at 6: 15 core_clk chains of 869 or 870 flops and the hclk chain of 128.
+
+Sizing
+~~~~~~
+
+Release 2.1 holds 42,764 placed standard cells, and scaled by the synthesized cell count (42,798 against 38,780 at 6) the derivative would hold about 47,200.
+The first layout of the derivative counts as follows (run ``h8_first_layout``):
+
+=====================================  ======  ======
+step                                   cells   added
+=====================================  ======  ======
+placed, spares included                45,747
+clock trees and SRAM clock buffers     46,461  714
+repair on global routes                46,537  76
+ECO on extracted wires                 47,906  1,369
+=====================================  ======  ======
+
 Trimmed stack
 -------------
 

@@ -5,6 +5,9 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
+
 EDGES = ("north", "south", "east", "west")
 TOLERANCE = 0.0005  # um, half a database unit
 
@@ -14,14 +17,11 @@ class Unparsed(Exception):
 
 
 def read_settings(path):
-    # Scalar and list values of the flow's settings, by array and key
-    settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\(([\w,]+)\)\s+(\{[^}]*\}|\S+)", line)
-            if match:
-                settings[(match.group(1), match.group(2))] = match.group(3).strip("{}").split()
-    return settings
+    # Values of the flow's settings, by array and key, as the flow sources them
+    try:
+        return flow_settings.read_settings(path)
+    except flow_settings.SettingsError as error:
+        raise Unparsed(str(error))
 
 
 def read_tracks(path):

@@ -2,8 +2,12 @@ import argparse
 import bisect
 import collections
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import flow_settings  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -166,15 +170,10 @@ def read_zones(path):
 
 def read_settings(path):
     try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        raise Unparsed(f"cannot read {path}: {error.strerror}")
-    text = re.sub(r";\s*#[^\n]*", "", text)
-    settings = {}
-    for key, value in re.findall(r"^\s*set\s+spare\(([\w,]+)\)\s+(\{[^}]*\}|\S+)", text, re.M):
-        lines = [line.split("#")[0] for line in value.strip("{}").splitlines()]
-        settings[key] = " ".join(lines).split()
+        values = flow_settings.read_settings(path)
+    except flow_settings.SettingsError as error:
+        raise Unparsed(str(error))
+    settings = {key: words for (array, key), words in values.items() if array == "spare"}
     for key in ("mix", "tie", "bound"):
         if not settings.get(key):
             raise Unparsed(f"no spare({key}) in {path}")

@@ -9,6 +9,7 @@ With --check the file is compared with a fresh one and a difference fails.
 import argparse
 import re
 import sys
+import tomllib
 
 NETS = ("VDD", "VSS")
 
@@ -70,11 +71,25 @@ def main():
     text = render(points, args.source or args.def_file, args.title)
     counts = ", ".join("%s %d" % (net, len(points[net])) for net in NETS)
     if args.check:
-        kept = open(args.out).read() if __import__("os").path.exists(args.out) else ""
-        if kept != text:
-            print("feed points: FAIL %s differs from the supply pins of %s (%s)" % (args.out, args.def_file, counts))
+        try:
+            with open(args.out, "rb") as handle:
+                kept = tomllib.load(handle).get("power", {}).get("sources", {})
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            print("feed points: FAIL cannot read %s (%s)" % (args.out, error))
             return 1
-        print("feed points: pass, %s holds the supply pins of %s (%s)" % (args.out, args.def_file, counts))
+        failed = False
+        for net in NETS:
+            built = sorted((layer, x, y) for layer, x, y in points[net])
+            listed = sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in kept.get(net, []))
+            if built != listed:
+                missing = len(set(built) - set(listed))
+                extra = len(set(listed) - set(built))
+                print("feed points: FAIL %s of %s: %d pins of %s not listed, %d listed points without a pin"
+                      % (net, args.out, missing, args.def_file, extra))
+                failed = True
+        if failed:
+            return 1
+        print("feed points: pass, %s lists the supply pins of %s (%s)" % (args.out, args.def_file, counts))
         return 0
     open(args.out, "w").write(text)
     print("feed points: %s written (%s)" % (args.out, counts))

@@ -21,9 +21,9 @@ def load_limits(path):
     with open(path, "rb") as handle:
         config = tomllib.load(handle)
     entries = {"clock": [], "port": []}
-    included = config.get("include")
-    if included:
-        for kind, values in load_limits(included).items():
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        for kind, values in load_limits(path).items():
             entries[kind] += values
     for kind in entries:
         entries[kind] += config.get("timing", {}).get(kind, [])
