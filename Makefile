@@ -374,8 +374,8 @@ check-abstract-bad: platform
 # error that names the block fails the trial.
 integration-corner-%: platform
 	@mkdir -p $(INTEGRATION)
-	$(if $(LEVEL_SUFFIX),sed 's/^  tmc_top u_tmc (/  $(DESIGN) u_tmc (/' tests/integration/chip_slice.v > $(INTEGRATION_TOP))
-	$(if $(LEVEL_SUFFIX),grep -q '^  $(DESIGN) u_tmc (' $(INTEGRATION_TOP))
+	$(if $(LEVEL_SUFFIX),sed 's/^  tmc_top u_tmc /  $(DESIGN) u_tmc /' tests/integration/chip_slice.v > $(INTEGRATION_TOP))
+	$(if $(LEVEL_SUFFIX),grep -q '^  $(DESIGN) u_tmc ' $(INTEGRATION_TOP))
 	@for mode in func shift; do \
 	  sdc=$(SDC_FUNC); if [ $$mode = shift ]; then sdc=$(SDC_SHIFT); fi; \
 	  $(INTEGRATION_ENV) INTEGRATION_CORNER=$* INTEGRATION_MODE=$$mode INTEGRATION_SDC=$$sdc \
@@ -737,18 +737,20 @@ PYTHON_EXE ?= python3
 .PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-broken xcheck-leak check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
         hidden-runs model-check bench bench-four-state ci
 
+# The level's design file and HIDDEN choose the top of the RTL runs
+XCHECK_ENV = XCHECK_SIM="$(XCHECK_SIM)" XCHECK_DESIGN=$(DESIGN_FILE) XCHECK_HIDDEN=$(HIDDEN)
 XCHECK_NETLIST ?= $(BUILD)/3_2_place.v
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
-	XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck rtl
+	$(XCHECK_ENV) tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck rtl
 
 xcheck-netlist: $(BUILD)/3_2_place.odb
-	XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck netlist $(XCHECK_NETLIST)
+	$(XCHECK_ENV) tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck netlist $(XCHECK_NETLIST)
 
 xcheck-broken:
 	@mkdir -p $(OWN_CHECKS)
-	! XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck broken \
+	! $(XCHECK_ENV) tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck broken \
 	  tests/cases/xcheck_unreset/tmc_cand_out.patch > $(OWN_CHECKS)/xcheck_broken.log
 	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/xcheck_broken.log || { echo "missed: $$finding"; exit 1; }; done \
 	  < tests/cases/xcheck_unreset/expected.txt
@@ -756,7 +758,7 @@ xcheck-broken:
 
 xcheck-leak:
 	@mkdir -p $(OWN_CHECKS)
-	! XCHECK_SIM="$(XCHECK_SIM)" tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck_leak broken \
+	! $(XCHECK_ENV) tclsh tests/xcheck/run_xcheck.tcl $(OWN_CHECKS)/xcheck_leak broken \
 	  tests/cases/xcheck_empty_slot/tmc_winner.patch > $(OWN_CHECKS)/xcheck_leak.log
 	@while read -r finding; do grep -qF "$$finding" $(OWN_CHECKS)/xcheck_leak.log || { echo "missed: $$finding"; exit 1; }; done \
 	  < tests/cases/xcheck_empty_slot/expected.txt
@@ -868,21 +870,40 @@ spare-eco-trial: $(BUILD)/6_1_eco.odb
 	@while read -r finding; do grep -qF "$$finding" $(ECO_TRIAL)/signoff_moved.log || { echo "missed: $$finding"; exit 1; }; done \
 	  < tests/cases/eco_trial_moved_spare/expected.txt
 
-# Reference model self-test and the generated cases against their generator
+# Reference model self-test and the generated cases against their generator. The derivative
+# checks its own cases, its edge case and its testbench, all generated at HIDDEN 8.
+CASES_H8 := workload random errors large runctl ties mask
 model-check:
 	python3 model/tmc_model.py --self-test
+ifeq ($(LEVEL),tmc_top_h8)
+	@status=0; \
+	python3 model/gen_cases.py --check --hidden 8 --out tests/cases_h8 $(CASES_H8) || status=1; \
+	python3 tests/gen_edges.py --check --hidden 8 --out tests/cases_h8 --name edges || status=1; \
+	python3 tests/h8/gen_bench.py --check || status=1; \
+	exit $$status
+else
 	python3 model/gen_cases.py --check
+endif
 
-# The testbench's runs in the simulator that sign-off uses, and the network at HIDDEN 4 and 8 (design review DR-03)
+# The derivative's testbench from the locked one, and its cases from the model at HIDDEN 8
+.PHONY: bench-h8-files
+bench-h8-files:
+	python3 tests/h8/gen_bench.py
+	python3 tests/gen_edges.py --hidden 8 --out tests/cases_h8 --name edges
+	python3 model/gen_cases.py --hidden 8 --out tests/cases_h8 $(CASES_H8)
+
+# The testbench's runs in the simulator that sign-off uses, and the network at HIDDEN 4 and 8 (design review DR-03).
+# The derivative runs its own testbench on its own cases.
+BENCH_LEVEL = $(if $(LEVEL_SUFFIX),BENCH_FILES=tests/h8/bench_h8.f BENCH_TOP=tmc_tb_h8 BENCH_FOLDER=build/bench_h8/$(1))
 bench:
-	bash tests/run_bench.sh verilator
+	$(call BENCH_LEVEL,verilator) bash tests/run_bench.sh verilator
 
 hidden-runs:
 	bash tests/run_hidden.sh
 
 # The same runs in the four-state simulator
 bench-four-state:
-	bash tests/run_bench.sh simulator
+	$(call BENCH_LEVEL,simulator) bash tests/run_bench.sh simulator
 
 # Unit testbench of the configuration bridge (design review DR-04 and R2-1), in both simulators
 .PHONY: bridge-unit bridge-unit-broken

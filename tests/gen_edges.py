@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import os
 import sys
+import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -213,14 +215,8 @@ def write(path, title, words):
             file.write(word + "\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Writes the edge case of the testbench.")
-    parser.add_argument("--hidden", type=int, default=6)
-    parser.add_argument("--name", default=None)
-    args = parser.parse_args()
-    name = args.name or ("edges" if args.hidden == 6 else f"edges{args.hidden}")
-
-    config = build_config(args.hidden)
+def write_case(folder, name, hidden):
+    config = build_config(hidden)
     events = plans()
     cycles, starts = lay_out(events)
     results, counters = model.run_model(cycles, config)
@@ -228,9 +224,8 @@ def main():
         raise SystemExit("an event was not accepted where it was laid")
     check(events, results)
 
-    folder = os.path.join(ROOT, "tests", "cases", name)
     os.makedirs(folder, exist_ok=True)
-    title = f"case {name} HIDDEN {args.hidden}"
+    title = f"case {name} HIDDEN {hidden}"
     writes = config.ahb_writes() + [(0x0000, 1)]
     write(os.path.join(folder, "cfg.hex"), title, [f"{addr:04x}{data:08x}" for addr, data in writes] + ["ffffffffffff"])
     write(os.path.join(folder, "stim.hex"), title, [f"{cycle.pack():046x}" for cycle in cycles] + ["f" * 46])
@@ -241,9 +236,37 @@ def main():
     write(os.path.join(folder, "starts.hex"), title, [f"{event.start:04x}" for event in results])
 
     survivors = sum(len(event.result.survivors) for event in results)
-    print(f"{name}: {len(results)} events, {len(cycles)} cycles, {len(writes)} writes, {survivors} candidates, "
-          f"counters {counters.as_list()}")
+    return (f"{name}: {len(results)} events, {len(cycles)} cycles, {len(writes)} writes, {survivors} candidates, "
+            f"counters {counters.as_list()}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the edge case of the testbench.")
+    parser.add_argument("--hidden", type=int, default=6)
+    parser.add_argument("--name", default=None)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="folder of the cases")
+    parser.add_argument("--check", action="store_true", help="compare with the case in --out instead of writing it")
+    args = parser.parse_args()
+    name = args.name or ("edges" if args.hidden == 6 else f"edges{args.hidden}")
+
+    if not args.check:
+        print(write_case(os.path.join(args.out, name), name, args.hidden))
+        return 0
+
+    kept = os.path.join(args.out, name)
+    with tempfile.TemporaryDirectory() as scratch:
+        write_case(os.path.join(scratch, name), name, args.hidden)
+        fresh = os.path.join(scratch, name)
+        problems = [f"differs: {name}/{file}" for file in sorted(os.listdir(fresh))
+                    if not os.path.isfile(os.path.join(kept, file))
+                    or not filecmp.cmp(os.path.join(fresh, file), os.path.join(kept, file), shallow=False)]
+        if os.path.isdir(kept):
+            problems += [f"not generated: {name}/{file}" for file in sorted(set(os.listdir(kept)) - set(os.listdir(fresh)))]
+    for problem in problems:
+        print(problem)
+    print(f"edge case check, {name} at HIDDEN {args.hidden}: {'FAIL' if problems else 'PASS'}")
+    return 1 if problems else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -3,8 +3,8 @@
 # Usage: tests/run_bench.sh [verilator|simulator] [test ...]
 # The simulator's command comes from SIMULATOR_COMMAND, which the tools include sets; it gets the file list,
 # the top and the plusargs.
-# BENCH_FILES names another file list, for example one with a modified copy of the RTL, and BENCH_FOLDER
-# the folder for its build and logs.
+# BENCH_FILES names another file list, for example one with a modified copy of the RTL, BENCH_TOP its bench
+# module, and BENCH_FOLDER the folder for its build and logs.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,6 +15,7 @@ if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload random errors core_reset hclk_reset run_control ahb bridge_reset large ties station_mask mask_review)
 fi
 files=${BENCH_FILES:-tests/bench.f}
+top=${BENCH_TOP:-tmc_tb}
 folder=${BENCH_FOLDER:-build/bench/$simulator}
 mkdir -p "$folder"
 
@@ -24,7 +25,7 @@ if [ "$simulator" = simulator ] && [ -z "${SIMULATOR_COMMAND:-}" ]; then
 fi
 if [ "$simulator" = verilator ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    --x-initial unique --x-assign unique --top-module tmc_tb -f "$files" --Mdir "$folder/obj" -o tmc_tb -j 4 \
+    --x-initial unique --x-assign unique --top-module "$top" -f "$files" --Mdir "$folder/obj" -o "$top" -j 4 \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > "$folder/build.log" 2>&1 || {
     echo "build failed, see $folder/build.log"
     exit 1
@@ -37,9 +38,9 @@ run_one() {
   local start end
   start=$(date +%s.%N)
   if [ "$simulator" = verilator ]; then
-    "$folder/obj/tmc_tb" +test="$test" +period_ns=1.0 > "$log" 2>&1 || true
+    "$folder/obj/$top" +test="$test" +period_ns=1.0 > "$log" 2>&1 || true
   else
-    $SIMULATOR_COMMAND -f "$files" --top tmc_tb +test="$test" +period_ns=1.0 > "$log" 2>&1 || true
+    $SIMULATOR_COMMAND -f "$files" --top "$top" +test="$test" +period_ns=1.0 > "$log" 2>&1 || true
   fi
   end=$(date +%s.%N)
   local verdict
@@ -52,7 +53,7 @@ run_one() {
   printf '%-13s %6.1f s  %s\n' "$test" "$(echo "$end - $start" | bc)" "$verdict"
 }
 export -f run_one
-export files folder simulator SIMULATOR_COMMAND
+export files top folder simulator SIMULATOR_COMMAND
 
 printf '%s\n' "${tests[@]}" | xargs -P 4 -I{} bash -c 'run_one {}' | tee "$folder/summary.txt"
 grep -h '^FIGURE' "$folder"/run.*.log | sort | uniq || true

@@ -69,9 +69,26 @@ if {$mode eq "broken"} {
   puts "scan: scan input of $victim tied low in $netlist"
 }
 
+# TOP MODULE
+# The netlist holds one module, the level's top, which the testbench takes by
+# a define in a file of its own ahead of the sources.
+set channel [open $netlist]
+set text [read $channel]
+close $channel
+set tops [regexp -all -inline -line {^module\s+(\w+)} $text]
+if {[llength $tops] != 2} {
+  puts stderr "scan: $netlist holds [expr {[llength $tops] / 2}] modules, the test needs one"
+  exit 1
+}
+set top [lindex $tops 1]
+set channel [open $work/scan_level.sv w]
+puts $channel "`define TMC_SCAN_TOP $top"
+close $channel
+puts "scan: top $top, [array size length] chains"
+
 # SIMULATION
 set root [file normalize [file join [file dirname [info script]] .. ..]]
-set sources [concat $models [glob $root/tb/macros/fakeram*.sv] [list $netlist $root/tests/scan/tmc_scan_tb.sv]]
+set sources [concat $models [glob $root/tb/macros/fakeram*.sv] [list $netlist $work/scan_level.sv $root/tests/scan/tmc_scan_tb.sv]]
 set log $work/scan[expr {$mode eq "broken" ? "_broken" : ""}].log
 set status [catch {exec {*}$::env(SCAN_SIM) {*}$sources {*}$plusargs > $log 2>@1}]
 set channel [open $log]

@@ -1,6 +1,10 @@
 // Shifts a flush pattern and then random data through every scan chain of the netlist.
 `timescale 1ns / 1ps
 
+`ifndef TMC_SCAN_TOP
+`define TMC_SCAN_TOP tmc_top
+`endif
+
 module tmc_scan_tb;
 
   localparam int CHAINS = 16;
@@ -45,7 +49,8 @@ module tmc_scan_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  tmc_top dut (.*);
+  // The run script names the netlist's own top module
+  `TMC_SCAN_TOP dut (.*);
 
   // TESTER CLOCK
   // Both clock ports carry the tester clock in shift mode.

@@ -1,5 +1,7 @@
 # ARGUMENTS
-# make gives the simulator's command in XCHECK_SIM, with tmc_xcheck_tb as top.
+# make gives the simulator's command in XCHECK_SIM, with tmc_xcheck_tb as top,
+# and the level in XCHECK_DESIGN (its design file) and XCHECK_HIDDEN. Without
+# them the check runs tmc_top at the HIDDEN of its RTL.
 package require json
 
 lassign $argv work mode input
@@ -32,7 +34,12 @@ proc write_text {path text} {
   close $channel
 }
 
-set design [json::json2dict [read_text $root/design.json]]
+set design_file design.json
+if {[info exists ::env(XCHECK_DESIGN)] && $::env(XCHECK_DESIGN) ne ""} {
+  set design_file $::env(XCHECK_DESIGN)
+}
+set design [json::json2dict [read_text $root/$design_file]]
+set top [dict get $design top]
 set rtl {}
 foreach path [dict get $design files] {
   lappend rtl $root/$path
@@ -84,6 +91,27 @@ switch $mode {
     set sources [concat $models $macros [list $input]]
   }
 }
+
+# LEVEL
+# The RTL runs take HIDDEN as an override of the top, which a netlist has
+# built in. The defines stand in a file of their own ahead of the sources.
+set defines "`define TMC_XCHECK_TOP $top\n"
+set level $top
+if {$mode ne "netlist" && [info exists ::env(XCHECK_HIDDEN)] && $::env(XCHECK_HIDDEN) ne ""} {
+  if {![string is integer -strict $::env(XCHECK_HIDDEN)]} {
+    puts stderr "xcheck: XCHECK_HIDDEN is $::env(XCHECK_HIDDEN), not a number"
+    exit 2
+  }
+  append defines "`define TMC_XCHECK_HIDDEN $::env(XCHECK_HIDDEN)\n"
+  append level " at HIDDEN $::env(XCHECK_HIDDEN)"
+}
+if {$mode eq "netlist" && ![regexp -line "^module $top \\(" [read_text $input]]} {
+  puts stderr "xcheck: [file tail $input] has no module $top, the top of $design_file"
+  exit 2
+}
+write_text $work/xcheck_level.sv $defines
+set sources [linsert $sources 0 $work/xcheck_level.sv]
+puts "xcheck: $mode run of $level"
 
 # INSIDE VIEW
 # The RTL runs name the registers through the hierarchy. For the netlist the

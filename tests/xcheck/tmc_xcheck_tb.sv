@@ -1,5 +1,9 @@
-// Takes tmc_top through its resets and a short run of events, and fails on any unknown value at its ports or in the state behind them.
+// Takes the level's top through its resets and a short run of events, and fails on any unknown value at its ports or in the state behind them.
 `timescale 1ns / 1ps
+
+`ifndef TMC_XCHECK_TOP
+`define TMC_XCHECK_TOP tmc_top
+`endif
 
 module tmc_xcheck_tb;
 
@@ -66,7 +70,14 @@ module tmc_xcheck_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
-  tmc_top dut (.*);
+  // DUT
+  // The run script names the level's top, and for the RTL also the HIDDEN that
+  // both the top and the inside view take. A netlist has its width built in.
+`ifdef TMC_XCHECK_HIDDEN
+  `TMC_XCHECK_TOP #(.HIDDEN(`TMC_XCHECK_HIDDEN)) dut (.*);
+`else
+  `TMC_XCHECK_TOP dut (.*);
+`endif
 
   // INSIDE VIEW
   // Both runs check the ports and read the counters over AHB-Lite. The RTL run
@@ -82,7 +93,11 @@ module tmc_xcheck_tb;
   int   probes;
   int   findings;
 
+`ifdef TMC_XCHECK_HIDDEN
+  tmc_xcheck_inside #(.HIDDEN(`TMC_XCHECK_HIDDEN)) view (
+`else
   tmc_xcheck_inside view (
+`endif
     .clk      (core_clk),
     .check    (state_checked),
     .fill     (fill),
