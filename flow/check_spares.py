@@ -12,6 +12,7 @@ import flow_settings  # noqa: E402
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 TREE = re.compile(r"^BUF")
+PASSING = re.compile(r"^(BUF|HB|INV)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL)")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 PIN_PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -351,6 +352,17 @@ def main():
             stages += 1
         return [], stages
 
+    def inverting(net):
+        # Inverters between a net and the first driver that is neither a buffer nor an inverter
+        count = 0
+        for _ in range(DEEPEST):
+            sources = drivers(net)
+            if len(sources) != 1 or sources[0][0] == "PIN" or not PASSING.match(master_of(sources[0][0])):
+                return count
+            count += master_of(sources[0][0]).startswith("INV")
+            net = pin_net.get((sources[0][0], "A"))
+        return count
+
     for clock in ("core_clk", "hclk"):
         if port_net.get(clock) is None and any(plan[2] == clock for plan in planned.values()):
             fail(f"no {clock} port net in the layout")
@@ -408,13 +420,17 @@ def main():
                         fail(f"{name} CLK is on {plain(net)}, driven from {root}, not from the {clock} port "
                              f"through the tree's buffers alone")
                 elif pin == "SI":
-                    sources, _ = origin(net, BUFFER)
-                    chained = len(sources) == 1 and (
+                    # As on the output side, the repair may drive a long scan
+                    # wire through buffers and pairs of inverters.
+                    sources, _ = origin(net, PASSING)
+                    inverters = inverting(net)
+                    chained = len(sources) == 1 and inverters % 2 == 0 and (
                         (sources[0][0] == "PIN" and sources[0][1].startswith("scan_in"))
                         or (SCAN_FLOP.match(master_of(sources[0][0])) and sources[0][1] == "QN"))
                     if not chained:
                         root = ", ".join(f"{plain(other)} {other_pin}" for other, other_pin in sources) or "nothing"
-                        fail(f"{name} SI is on {plain(net)}, driven by {root}, not by a scan flop or a scan input")
+                        fail(f"{name} SI is on {plain(net)}, driven by {root} through {inverters} inverters, "
+                             f"not by a scan flop or a scan input through buffers and pairs of inverters")
                 else:
                     fail(f"{name} {pin} is an input that no spare rule covers")
 

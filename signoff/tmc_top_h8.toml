@@ -19,3 +19,9 @@ built = "build/tmc_top_h8/handoff/tmc_top_h8.lef"
 [[rebuilt]]
 committed = "views/tmc_top_h8/tmc_top_h8_*.lib"
 built = "build/tmc_top_h8/handoff/tmc_top_h8_*.lib"
+
+# OUTLINE, FIXED AT THE FIRST SYNTHESIS
+[[goal]]
+figure = "die_area_um2"                   # 335.88 x 83.97 um, 4:1 at 52% starting utilization
+min = 28195
+max = 28210

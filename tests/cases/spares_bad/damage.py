@@ -2,8 +2,8 @@ import re
 import sys
 
 # A copy of a layout with one spare removed, one resized, one spare gate's
-# output wired into a logic net, one gate input taken off its tie net and one
-# spare moved 2.16 um east.
+# output wired into a logic net, one gate input taken off its tie net, one
+# spare moved 2.16 um east and one spare flop's scan input tied low.
 source, target = sys.argv[1:3]
 with open(source) as handle:
     text = handle.read()
@@ -51,7 +51,12 @@ nets = damage(r"^(\s*- (?!spare_)\S+ )(?=[^\n]*\( (?!spare_)\S+ Y \))(?=[^\n]*\(
               rf"\1( {wired} Y ) ", nets, f"connect {wired} Y")
 logic_net = re.search(rf"^\s*- (\S+) \( {wired} Y \)", nets, re.M).group(1)
 
+# Scan input off its chain, onto the group's tie net
+unchained = "spare_g05_SDFHx1_0"
+nets = damage(rf" ?\( {unchained} SI \)", "", nets, f"take {unchained} SI off its net")
+nets = damage(r"^(\s*- spare_g05_tielo )", rf"\1( {unchained} SI ) ", nets, f"tie {unchained} SI")
+
 with open(target, "w") as handle:
     handle.write(components + nets)
 print(f"damage: {target}: {removed} removed, {resized} to NAND2x2, {moved} 2.16 um east, {floating} B2 floating, "
-      f"{wired} Y on {logic_net}")
+      f"{wired} Y on {logic_net}, {unchained} SI tied low")
