@@ -6,7 +6,7 @@ Release 2.1 clocks the stage registers of the array and of the output row from o
 Run
 ---
 
-Run ``release_2_1``: a clean clone of commit ``8ea9c97``, ``build`` linked to an empty folder, in a bare environment::
+Run ``release_2_1``: a clean clone of commit ``3bb1c87``, ``build`` linked to an empty folder, in a bare environment::
 
   env -i PATH=$PATH HOME= TERM=dumb bash -c 'time make THREADS=8 signoff'
 
@@ -57,6 +57,13 @@ The frozen check held ports, pins, pin order and outline against the final layou
 The own checks of ``make signoff`` all passed: the proof of the final netlist against the RTL (the 78 copies of the two unit gates merged into their gates after the check of their inputs, both resets named, proved equal) and its failing copy ``equiv-merge-bad``, the floorplan, scan shift of all 16 chains (0 mismatches), the four-state reset check with its traffic phase on the final netlist (3,122,947 register samples, none unknown) and both failing copies (``xcheck-broken``, ``xcheck-leak``), SLVT share (1.60%), GDS layers, the abstract, the integration trial (28 group checks within 3 ps of flat timing at each corner) and the spare census (worst distance 28.59 um, AO21x1), each beside the input that must fail.
 The mutants check left the two survivors of earlier releases (a valid-bit clear in the stub ingest and a winner-state clear), neither on a register that the gating change touched.
 CI (``.ci/run``) on a clean clone of the same commit passed beside the release run (20 passed, 0 failed, 10.9 minutes).
+
+An earlier version of this record named commit ``8ea9c97``, which is wrong.
+No log of the run names its commit: sign-off's ``report.json`` lists the checksums of the files it read, and its scripts name only the folder of the clone.
+The run's build folder decides it:
+
+- The input stamp of the base synthesis (``build/tmc_top_1_1/stamps/synth.sum``) lists ``eco/rtl_1_2/tmc_mlp_array.sv`` and ``eco/rtl_1_2/tmc_output_layer.sv``. Commit ``3bb1c87`` adds these files, with the checksums in the stamp (``65570ec0...`` and ``ae6ad77b...``), and ``8ea9c97`` has no ``eco/rtl_1_2``.
+- The stamp was written at 04:03:32, two seconds after ``3bb1c87`` was committed (04:03:30). The next commit, ``29580f3`` (a change of ``tools/README.rst`` alone), was made at 04:25:12, after sign-off had written its report (04:21:04).
 
 
 Figures
