@@ -32,9 +32,16 @@ signoff_early() {
   make signoff-early
 }
 
+# The derivative's lock, design and testbench in the simulator that sign-off uses
+signoff_function_h8() {
+  signoff run signoff/tmc_top_h8.toml --only lock,design,bench --out build/signoff/ci_function_h8
+}
+
 # The sign-off bench, coverage and mutants run beside the flow.
 signoff_function > "$logs/signoff_function.log" 2>&1 &
 function_job=$!
+signoff_function_h8 > "$logs/signoff_function_h8.log" 2>&1 &
+function_h8_job=$!
 
 step model make model-check
 step bench make bench
@@ -43,6 +50,10 @@ step bridge_unit make bridge-unit
 step bridge_unit_broken make bridge-unit-broken
 step mask_mutants make mask-mutants
 step hidden make hidden-runs
+step derivative_top python3 rtl/gen_tmc_top_h8.py --check
+step model_h8 make LEVEL=tmc_top_h8 model-check
+step bench_h8 make LEVEL=tmc_top_h8 bench
+step bench_h8_four_state make LEVEL=tmc_top_h8 bench-four-state
 step flow make ci-flow
 step flow_bad make check-flow-bad
 step floorplan_bad make check-floorplan-bad
@@ -66,6 +77,16 @@ else
   echo "FAIL  signoff_function"
 fi
 grep -E "^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|survivor" "$logs/signoff_function.log" | sed 's/^/      /'
+
+if wait "$function_h8_job"; then
+  passed=$((passed + 1))
+  echo "pass  signoff_function_h8"
+else
+  failed=$((failed + 1))
+  failures+=(signoff_function_h8)
+  echo "FAIL  signoff_function_h8"
+fi
+grep -E "^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF" "$logs/signoff_function_h8.log" | sed 's/^/      /'
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
