@@ -3,6 +3,22 @@ set ::flow_stage eco
 set ::clock_tree_built 1
 run_hook $::env(FLOW_ECO_HOOK)
 set rules $platform/rcx_patterns.rules
+set extract_script [file join [file dirname [info script]] extract_spef.tcl]
+
+# Sign-off's parasitics of a saved stage, from the open extractor in a session
+# of its own. Its SPEF replaces the router's extraction. The SDC is read again
+# in between, as sign-off does, so that the port budgets count from the mean
+# clock arrival on these wires.
+proc read_open_parasitics {stage} {
+  set spef $::build/$stage.open.spef
+  set ::env(EXTRACT_DEF) $::build/$stage.def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -no_init -threads $::env(THREADS) -exit $::extract_script \
+    > $::build/logs/$stage.open.log 2>@1
+  read_spef $spef
+  read_sdc $::env(FLOW_SDC)
+  read_spef $spef
+}
 
 # FAST CORNER ALONE
 # The port budgets count from the mean clock arrival of the corner that is
@@ -24,6 +40,11 @@ read_constraints
 set_routing_layers -signal $routing(signal) -clock $routing(clock)
 extract_for_timing $rules
 read_sdc $::env(FLOW_SDC)
+
+if {$eco(hold_parasitics) eq "open"} {
+  read_open_parasitics $start
+  puts "flow: 6_1_eco hold on the open extractor's parasitics of $start"
+}
 puts [format "flow: 6_1_eco fast corner alone, hold WNS %.1f ps before repair" [sta::worst_slack -min]]
 
 # Only new and resized cells move, and only their nets are routed again. The
@@ -66,5 +87,9 @@ check_placement -verbose
 save_stage 6_1_eco 1
 
 # The layout is written first: extraction drops the router's patches.
-extract_for_timing $rules
+if {$eco(hold_parasitics) eq "open"} {
+  read_open_parasitics 6_1_eco
+} else {
+  extract_for_timing $rules
+}
 puts [format "flow: 6_1_eco fast corner alone, hold WNS %.1f ps after repair" [sta::worst_slack -min]]

@@ -161,6 +161,16 @@ set eco(hold_margin)  0.5           ;# ps, extracted wires at the fast corner al
 set eco(hold_again)   0.0           ;# ps, the pass after the slow corner's limit repair: real misses alone
 set eco(fast_slew)    140.0         ;# ps, slew bound of the fast hold session: 0.46 of the 320 ps limit, the
                                     ;# ratio of fast to slow slew on the hold buffers that missed it (169 / 366 ps)
+set eco(hold_parasitics) router     ;# parasitics of the hold sessions: router, its own extraction; open, sign-off's extractor
+
+# The router's extraction reads hold at the fast corner kinder than sign-off,
+# by about 2 ps on the SRAM inputs and by up to 6 ps on single ends (record
+# hold_gap). The derivative's hold passes therefore time the layout on the
+# open extractor's parasitics. Release 2.1 keeps the router's, so that its
+# layout stays as it was signed off.
+if {[info exists ::env(DESIGN)] && $::env(DESIGN) eq "tmc_top_h8"} {
+  set eco(hold_parasitics) open
+}
 
 # FILL
 # Filler cells alone: the decap cells carry M1 obstructions that can meet
