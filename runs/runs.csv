@@ -61,3 +61,7 @@ release_2_1,6_1_eco,+52.7,0,+0.8,0,0,7758.8,42764,sign-off --release all checks,
 ci_release_2_1,3_2_place,,,,,,,,CI .ci/run,release_2_1.rst,"clean clone of 3bb1c87, bare environment and empty HOME: 20 passed, 0 failed, 10.9 min beside the release run"
 drc_seeds_release_2_1,6_1_eco,,,,,,,,sign-off drc only,drc_windows.rst,"default draw of release_2_1 and seeds 1-24 on the release 2.1 layout: 0 violations in each; 203 of 256 windows checked, 53 listed as never drawn; the window counter failed on one clip of seed 11 placed on a window already counted"
 ci_release_2_1_head,3_2_place,,,,,,,,CI .ci/run,release_2_1.rst,"clean clone of 1fe435a (records and docs after 3bb1c87), bare environment and empty HOME: 20 passed, 0 failed, 9.0 min"
+hold_gap_2_1,6_1_eco,,,+0.8,,,7758.8,42764,own sessions at FF,hold_gap.rst,"release_2_1 layout: the flow's hold session +3.79 ps against sign-off's +0.85 ps on cfg_wdata_q[39] to wd_in[39]; the router's extraction gives about 2.5 ps of the gap and the router's timer about 0.4 ps; libraries and trimmed stack none"
+h8_slack_before,6_1_eco,+54.8,0,-1.7,,,8646.4,47906,sign-off slack only,hold_gap.rst,"derivative, hold passes on the router's extraction: FAIL slack, 4 of 27610 ends miss at FF (trk_data[35] -1.65 ps) where the flow read +0.5 ps"
+h8_slack,6_1_eco,+54.8,0,+1.3,,,8654.7,48023,sign-off slack only,hold_gap.rst,"derivative, hold passes on the open extractor's parasitics: PASS slack 42 of 42, hold +1.34 ps at FF (trk_data[44]), flow read +1.1 ps; hold cells 1506 to 1633"
+rebuild_2_1_hold_flow,6_1_eco,,,,,,,,cmp,hold_gap.rst,"make THREADS=4 eco-metal handoff with the derivative's hold change: 6_1_eco.def, the base, the metal-only change of release 1.2 and every hand-off view identical to run release_2_1"
