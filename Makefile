@@ -213,7 +213,7 @@ final: $(BUILD)/6_final.odb
 # alone, then slew and capacitance in one of the slow corner alone, then hold
 # again where that left a miss, and the last session writes the parasitics
 # and the reports.
-ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl flow/eco_limits.tcl flow/eco_report.tcl $(PNR_ECO_HOOK) \
+ECO_INPUTS := $(BUILD)/6_final.odb $(FLOW_COMMON) flow/eco.tcl flow/eco_hold.tcl flow/extract_spef.tcl flow/eco_limits.tcl flow/eco_report.tcl $(PNR_ECO_HOOK) \
               flow/report_timing.tcl $(PLATFORM)/rcx_patterns.rules
 $(eval $(call stamp,eco,$(ECO_INPUTS),$(FLOW_LIBS_FAST),$(BUILD)/6_final.odb))
 
