@@ -893,7 +893,7 @@ model-check:
 	python3 model/tmc_model.py --self-test
 ifeq ($(LEVEL),tmc_top_h8)
 	@status=0; \
-	python3 model/gen_cases.py --check --hidden 8 --out tests/cases_h8 $(CASES_H8) || status=1; \
+	python3 model/gen_cases.py --check --hidden 8 --cover-residuals --out tests/cases_h8 $(CASES_H8) || status=1; \
 	python3 tests/gen_edges.py --check --hidden 8 --out tests/cases_h8 --name edges || status=1; \
 	python3 tests/h8/gen_bench.py --check || status=1; \
 	exit $$status
@@ -906,7 +906,7 @@ endif
 bench-h8-files:
 	python3 tests/h8/gen_bench.py
 	python3 tests/gen_edges.py --hidden 8 --out tests/cases_h8 --name edges
-	python3 model/gen_cases.py --hidden 8 --out tests/cases_h8 $(CASES_H8)
+	python3 model/gen_cases.py --hidden 8 --cover-residuals --out tests/cases_h8 $(CASES_H8)
 
 # The testbench's runs in the simulator that sign-off uses, and the network at HIDDEN 4 and 8 (design review DR-03).
 # The derivative runs its own testbench on its own cases.

@@ -991,6 +991,30 @@ repair on global routes                46,537  76
 ECO on extracted wires                 47,906  1,369
 =====================================  ======  ======
 
+Cases at 8
+~~~~~~~~~~
+
+The derivative's testbench, ``tests/h8/tmc_tb_h8.sv``, is written from the locked testbench by ``tests/h8/gen_bench.py`` and reads its cases from ``tests/cases_h8/``.
+``make LEVEL=tmc_top_h8 bench-h8-files`` writes them with ``model/gen_cases.py --hidden 8 --cover-residuals`` and ``tests/gen_edges.py --hidden 8``, and ``make LEVEL=tmc_top_h8 model-check`` checks them as section Test cases describes.
+Two cases need more events at 8 than at 6.
+
+- ties. At 8, 98% of the station 1 pairs in the 300 tie events score below zero and none below -16,384, so bits 14 to 17 of their stored scores are almost always set. The 300 events never showed those bits stuck at 1 in winner entries 14 and 46 (station 1, stub slot 6), and the case covered 2,424 of 2,432 faults. The generator now fills up the pool with 29 events on the rows that score near zero, and the case holds 48 events, 8 of them on those rows, in which every one of the 2,432 faults changes a frame.
+- random. Each station passes on the 9-bit dphi and deta of its nearest and its second stub, selected by stub slot, and a stuck bit there changes only the score of that pair. The 20 random events show 227 of the 2,304 such faults (4 stations, 8 slots, 2 stubs, 2 residuals and 9 bits, each stuck at 0 and at 1). The sign-off mutant that holds bit 1 of deta at 0 for the nearest stub of slot 5 in station 0 survived at 8, although the workload catches it at 6.
+
+With ``--cover-residuals`` the generator replays each of these faults in the model and keeps those that change the survivors or masks of an event.
+It then draws tie events whose twins are moved by 2^b in phi or in eta (at most 64), each aimed at a bit b that no event shows yet, until every fault shows, and appends a greedy pick of them to the random case.
+A low bit moves a score by a step or two, so it shows only between two tracks that score close, and twins this near give such pairs.
+For seed 1 it drew 151 events and appended 51, so the case holds 71 events in 12,421 stimulus lines, below the testbench's 16,384.
+The generator fails when a fault is left.
+A copy with the pool cut to 20 events reported ``random: 1605 of 2304 stuck residual bits of the two nearest stubs change an output frame`` and exited 1, and one without the added events reported 227 of 2,304.
+The option is off for ``tests/cases/``, so tmc_top's cases are unchanged.
+
+All twelve runs pass in Verilator and in the simulator, with 150 cycles between events, 144 pairs per event and a latency of 201 cycles.
+The random run now takes 62 us of simulated time (53 us before) and the ties run 30 us (27 us), and the twelve runs take 9.9 s of Verilator CPU together.
+Sign-off's function checks (``--only lock,design,bench,coverage,mutants``) pass with line coverage 99.6% (711 of 714), branch coverage 98.8% (247 of 250), and 29 of 30 drawn mutants and 20 of 20 in control logic caught.
+The random run catches the residual mutant.
+The one survivor is the valid-bit clear aimed at the other bank (station 3, bank 0, slot 6) of section Verification, in the stub ingest, which does not depend on HIDDEN.
+
 Trimmed stack
 -------------
 
@@ -1114,6 +1138,10 @@ The winner keeps a 19-bit score for each of its 64 entries (two parities of 32 s
 The case ties, written by ``model/gen_cases.py``, draws 300 full events of nine tracks and their twins, which differ only in the rank word and therefore score equally on every stub.
 For each event the generator replays the winner of every stub in the model with one bit of its stored score stuck at 0 or at 1, and keeps the faults that change the event's survivors or masks.
 It then picks events from the pool, for each parity in turn, until every one of the 64 x 19 x 2 = 2,432 faults changes some frame (32 events for each parity), and it fails when the cover is short.
+A stuck bit shows only on a stored score in which that bit has the other value, so a station whose random rows seldom score near zero can leave its upper bits unseen.
+When the 300 events leave a fault unseen, the generator loads weight rows 0x03 and 0x04 of every station, on which a pair scores 0 to 47 or -64 to -17 as f0 rises, and draws further tie events on them until every fault shows, up to 100 more.
+Near zero the upper bits of a score are all clear or all set.
+At HIDDEN 6 the 300 events show every fault, so the case in ``tests/cases/`` does not use these rows.
 A copy of the generator cut to 40 events reported ``ties: 2360 of 2432 stored-score faults change an output frame`` and exited 1.
 
 ``tests/run_hidden.sh`` covers DR-03 outside the sign-off bench.
