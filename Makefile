@@ -846,18 +846,18 @@ check-open-points-bad:
 
 # SPARE CELL ECO TRIAL
 # A functionally neutral metal-only change on a copy of the final layout: two
-# spare inverters inserted ahead of one load of a control net, routed in metal
-# alone and timed at the slow and fast corners against the release, each
-# corner in a session of its own. The spare census with the two spares in use,
-# and sign-off's frozen, equivalence and routing checks must pass on it, and
-# the frozen check must fail on a copy with one spare moved by a site.
-ECO_TRIAL        := build/eco_trial
-ECO_TRIAL_CONFIG := tests/eco_trial/tmc_top_spare_trial.toml
+# spare inverters inserted ahead of one load of a register output, routed in
+# metal alone and timed at the slow and fast corners against the release,
+# each corner in a session of its own. The spare census with the two spares in
+# use, and sign-off's frozen, equivalence and routing checks must pass on it,
+# and the frozen check must fail on a copy with one spare moved by a site.
+ECO_TRIAL        := $(BUILD)/eco_trial
+ECO_TRIAL_CONFIG := tests/eco_trial/$(DESIGN)_spare_trial.toml
 .PHONY: spare-eco-trial
 spare-eco-trial: THREADS = 4
 spare-eco-trial: $(BUILD)/6_1_eco.odb
 	@mkdir -p $(ECO_TRIAL)
-	$(PNR_RUN) -log $(ECO_TRIAL)/trial.log tests/eco_trial/spare_eco_trial.tcl > /dev/null 2>&1 \
+	TRIAL_OUT=$(ECO_TRIAL) $(PNR_RUN) -log $(ECO_TRIAL)/trial.log tests/eco_trial/spare_eco_trial.tcl > /dev/null 2>&1 \
 	  || { grep -h "^flow:" $(ECO_TRIAL)/trial.log; tail -20 $(ECO_TRIAL)/trial.log; exit 1; }
 	@grep -h "^flow:" $(ECO_TRIAL)/trial.log
 	python3 flow/stream_gds.py $(ECO_TRIAL)/trial.def $(ECO_TRIAL)/trial.gds.part --tech $(GDS_TECH) --lef $(TECH_LEF) \
@@ -868,7 +868,7 @@ spare-eco-trial: $(BUILD)/6_1_eco.odb
 	@for layout in release trial; do for corner in slow fast; do \
 	  database=$(ECO_TRIAL)/trial.odb; if [ $$layout = release ]; then database=$(BUILD)/6_1_eco.odb; fi; \
 	  log=$(ECO_TRIAL)/timing_$${layout}_$$corner.log; \
-	  TRIAL_LABEL=$$layout TRIAL_CORNER=$$corner TRIAL_DB=$$database \
+	  TRIAL_OUT=$(ECO_TRIAL) TRIAL_LABEL=$$layout TRIAL_CORNER=$$corner TRIAL_DB=$$database \
 	    $(PNR_RUN) -log $$log tests/eco_trial/spare_eco_timing.tcl > /dev/null 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -h "^flow:" $$log; \
 	done; done
@@ -876,15 +876,16 @@ spare-eco-trial: $(BUILD)/6_1_eco.odb
 	$(SPARES_CHECK) --def $(ECO_TRIAL)/trial.def --used $(ECO_TRIAL)/used_spares.txt > $(ECO_TRIAL)/spares.log \
 	  || { grep "FAIL" $(ECO_TRIAL)/spares.log; exit 1; }
 	@grep -h "in use\|block  \|^spares: pass" $(ECO_TRIAL)/spares.log
-	signoff run $(ECO_TRIAL_CONFIG) --only frozen,equiv,routing -v --out $(ECO_TRIAL)/signoff \
+	signoff run $(ECO_TRIAL_CONFIG) --only frozen,equiv,routing -v --out build/signoff/$(DESIGN)_eco_trial \
 	  > $(ECO_TRIAL)/signoff.log; status=$$?; cat $(ECO_TRIAL)/signoff.log; \
 	  for check in frozen equiv routing; do grep -q "^PASS  $$check " $(ECO_TRIAL)/signoff.log || status=1; done; exit $$status
-	$(PYTHON_EXE) tests/cases/eco_trial_moved_spare/damage.py $(ECO_TRIAL)/trial.def $(ECO_TRIAL)/trial_moved.def
-	! signoff run $(ECO_TRIAL_CONFIG) -D layout=trial_moved --only frozen -v --out $(ECO_TRIAL)/signoff_moved \
+	$(PYTHON_EXE) tests/cases/eco_trial_moved_spare/damage.py $(ECO_TRIAL)/trial.def $(ECO_TRIAL)/used_spares.txt \
+	  $(ECO_TRIAL)/trial_moved.def $(ECO_TRIAL)/trial_moved_expected.txt
+	! signoff run $(ECO_TRIAL_CONFIG) -D layout=trial_moved --only frozen -v --out build/signoff/$(DESIGN)_eco_trial_moved \
 	  > $(ECO_TRIAL)/signoff_moved.log
 	@cat $(ECO_TRIAL)/signoff_moved.log
 	@while read -r finding; do grep -qF "$$finding" $(ECO_TRIAL)/signoff_moved.log || { echo "missed: $$finding"; exit 1; }; done \
-	  < tests/cases/eco_trial_moved_spare/expected.txt
+	  < $(ECO_TRIAL)/trial_moved_expected.txt
 
 # Reference model self-test and the generated cases against their generator. The derivative
 # checks its own cases, its edge case and its testbench, all generated at HIDDEN 8.

@@ -210,6 +210,7 @@ AHB-Lite outputs            func   1847.3 / 113.4   1849.1 / 127.0
 At FF the track inputs keep 3.8 ps of hold slack with the models (9.8 ps on release 2.0), so the chip's hold margin on the track stream is smaller.
 Power on the workload at TT is 74.51 mW against 75.29 mW in release 2.0 and 74.78 mW in release 1.2, of which the clock network takes 2.25 mW against 3.07 and 2.54 mW and the SRAMs 68.38 mW as before; the static drop is 2.33% on VDD and 1.94% on VSS.
 A metal-only change on release 2.1 uses its own spare map: the 856 spares of the same mix are placed anew (``tmc_top_spares.tsv`` of the release 2.1 hand-off, every cell within 28.6 um of a spare of each type), and the spare maps of releases 1.2 and 2.0 do not apply to it.
+The metal-only method was tried on this map with two spare inverters ahead of one load, and sign-off's frozen, equivalence and routing checks passed on the changed layout (record ``spare_eco_trial``).
 
 Release 2.0
 -----------

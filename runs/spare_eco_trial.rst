@@ -153,3 +153,71 @@ Not checked
 - Gate-level simulation of the trial netlist, the scan shift simulation and the four-state reset check.
 - The hand-off views, which step 5 of the method writes again, were not written for the trial.
 - No spare flop was used, so the method's rules for a flop's clock leaf and chain were not exercised.
+
+Releases 2.1 and the derivative
+-------------------------------
+
+The trial had run on release 1.1 only, while the integration notes send the metal-only changes of release 2.1 to its own spares.
+We ran it on the final layout of release 2.1 (``make spare-eco-trial``) and on that of the derivative (``make LEVEL=tmc_top_h8 spare-eco-trial``), each layout built in the same clone.
+Three things changed to make that possible:
+
+- The net was named in the script (the winner's owned flag). It is now chosen by rule: a register output with one functional load beside the scan chain, whose load has at least 500 ps of setup slack at the slow corner on the placement estimate, and of those the one nearest a free pair of spare INVx1, measured from the middle of the register and its load. The damaged copy moves the first unused spare of the trial's group, in the order of the DEF, and writes the findings that the frozen check must report.
+- Each level has its own folder (``build/LEVEL/eco_trial``) and sign-off configuration (``tests/eco_trial/LEVEL_spare_trial.toml``). The derivative's takes ``signoff/tmc_top_h8.limits.toml``, its design file and its synthesized netlist.
+- The spare census had two faults that stopped the trial. It read the derivative's array grid of groups for ``tmc_top`` too (43 groups planned against 40), because it parsed the settings as text; it now sources them as the flow does. On the derivative it failed on ``spare_g04_SDFHx1_0 SI is on net2656, driven by rebuffer2727 Y``, a scan wire that the repair drives through two inverters. It follows a scan input back through inverters now, as it already followed a spare flop's output, and the census's bad copy has a spare flop whose scan input is on a logic net, which fails.
+
+Both trials passed. From the end of the trial script to the end of the damaged copy's check they took 7.5 minutes on ``tmc_top`` and 8.7 on the derivative, on 4 threads beside other runs.
+
+::
+
+   tmc_top:
+   flow: eco_trial net _02337_ (g_station\[1\].u_station.lut_a\[18\]$_DFF_P_ QN), 1 functional load(s) with 526.6 ps of setup slack at the slow corner estimated, spares spare_g06_INVx1_0 and spare_g06_INVx1_1 at 0.2 um
+   flow: eco_trial router violations 0
+   flow: eco_trial instances 388696 before, 388696 after, 0 moved or resized
+   flow: eco_trial wire 333922.032 um before, 333920.970 um after, -1.062 um
+
+   tmc_top_h8:
+   flow: eco_trial net _008138_ (u_mlp_array.g_column\[4\].g_skew\[5\].g_reg\[4\].q\[5\]$_DFF_P_ QN), 1 functional load(s) with 865.6 ps of setup slack at the slow corner estimated, spares spare_g28_INVx1_0 and spare_g28_INVx1_1 at 0.2 um
+   flow: eco_trial router violations 0
+   flow: eco_trial instances 429516 before, 429516 after, 0 moved or resized
+   flow: eco_trial wire 381788.921 um before, 381789.164 um after, +0.243 um
+
+==========================================  ======================================  ======================================
+figure                                      release 2.1                             derivative
+==========================================  ======================================  ======================================
+net, load                                   ``_02337_``, ``_54797_/A``              ``_008138_``, ``_061970_/A``
+spares used                                 ``spare_g06_INVx1_0``, ``_1``           ``spare_g28_INVx1_0``, ``_1``
+cells added, removed, moved, resized        0, 0, 0, 0                              0, 0, 0, 0
+wire                                        -1.062 um                               +0.243 um
+nets rerouted, router violations            4, 0                                    4, 0
+layers with changed shapes                  V1, M2, V2, M3                          V1, M2, V2, M3, V3, M4
+GDS layers                                  pass                                    pass
+spare census                                pass, worst 28.59 um (AO21x1)           pass, worst 28.65 um (INVx2)
+nearest INVx1 left, worst cell              30.24 um                                37.07 um
+sign-off equiv                              PASS, 12,004 registers                  PASS, 13,111 registers
+sign-off frozen                             PASS, 6 of 6, 0 changes                 PASS, 6 of 6, 0 changes
+sign-off routing                            PASS, 0 opens, 0 violations             PASS, 0 opens, 0 violations
+damaged copy (spare moved 0.054 um)         frozen FAIL, ``spare_g06_AND2x2_0``     frozen FAIL, ``spare_g28_AND2x2_0``
+==========================================  ======================================  ======================================
+
+Slack in ps from the trial's own sessions (the router's extraction), the block's worst and the worst through the changed load:
+
+===========  ======  =====  ==============  ============  ================  ==============
+layout       corner  check  block, release  block, trial  load, release     load, trial
+===========  ======  =====  ==============  ============  ================  ==============
+tmc_top      slow    setup  46.4            46.4          531.2             518.6
+tmc_top      slow    hold   21.5            21.5          96.1              105.4
+tmc_top      fast    setup  378.7           378.7         736.3             729.3
+tmc_top      fast    hold   3.8             3.8           44.8              50.1
+tmc_top_h8   slow    setup  47.8            47.8          866.4             848.0
+tmc_top_h8   slow    hold   23.1            23.1          53.5              67.7
+tmc_top_h8   fast    setup  378.5           378.5         916.6             906.9
+tmc_top_h8   fast    hold   2.1             2.1           22.1              29.7
+===========  ======  =====  ==============  ============  ================  ==============
+
+::
+
+   FAIL  frozen       5 of 6 items passed, 102 s
+           fail base_layers: 2 changes: spare_g06_AND2x2_0 (AND2x2_ASAP7_75t_L gone from 63.126 39.96 R0), spare_g06_AND2x2_0 (AND2x2_ASAP7_75t_L new at 63.18 39.96 R0)
+
+Once the pair is taken, the cell farthest from an INVx1 is 30.24 um from the nearest one left on release 2.1 and 37.07 um on the derivative, beyond the 30 um of the spare bound, so a second change there that needs two inverters would reach further or use INVx2.
+The rest of the list above under Not checked still holds for both layouts, and the trial's timing reads the router's extraction, which is kinder at the fast corner than sign-off's (record ``hold_gap``).

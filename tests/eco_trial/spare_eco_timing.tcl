@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 set ::flow_stage eco_trial
 set ::clock_tree_built 1
-set out build/eco_trial
+set out $::env(TRIAL_OUT)
 source $out/change.tcl
 
 # ONE CORNER ALONE

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 set ::flow_stage eco_trial
 set ::clock_tree_built 1
-set out build/eco_trial
+set out $::env(TRIAL_OUT)
 file mkdir $out/reports
 load_stage 6_1_eco
 set block [ord::get_db_block]
@@ -26,57 +26,90 @@ foreach inst [$block getInsts] {
 }
 set wire_before [wire_length [$block getNets]]
 
-# THE NET
-# The winner's owned flag has one gate and the scan chain as loads, and over
-# 500 ps of setup slack at the slow corner. The scan input keeps the
-# register's own output, so that the chain is untouched.
-set register [$block findInst {u_winner.current_owned_q$_DFF_P_}]
-set net [[$register findITerm QN] getNet]
-set loads {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-    lappend loads $iterm
-  }
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# THE NEAREST FREE PAIR OF SPARE INVERTERS
-# Nearest to the middle of the register and its loads, among the groups whose
-# two INVx1 are still on their tie net
-set sum_x 0.0
-set sum_y 0.0
-foreach inst [concat $register [lmap load $loads {$load getInst}]] {
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + [micron [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-  set sum_y [expr {$sum_y + [micron [expr {([$box yMin] + [$box yMax]) / 2}]]}]
-}
-set middle_x [expr {$sum_x / (1 + [llength $loads])}]
-set middle_y [expr {$sum_y / (1 + [llength $loads])}]
-set best_distance inf
+# FREE PAIRS OF SPARE INVERTERS
+# Groups whose two INVx1 are still on their tie net
+set pairs {}
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_g[0-9]+)_INVx1_0$} [$inst getName] -> group]} {
     continue
   }
   set other [$block findInst ${group}_INVx1_1]
   set group_tie [$block findNet ${group}_tielo]
-  if {[[$inst findITerm A] getNet] ne $group_tie || [[$other findITerm A] getNet] ne $group_tie} {
+  if {$other eq "NULL" || $group_tie eq "NULL"} {
     continue
   }
-  set box [$inst getBBox]
-  set distance [expr {abs([micron [expr {([$box xMin] + [$box xMax]) / 2}]] - $middle_x) \
-    + abs([micron [expr {([$box yMin] + [$box yMax]) / 2}]] - $middle_y)}]
-  if {$distance < $best_distance} {
-    set best_distance $distance
-    set first $inst
-    set second $other
-    set tie $group_tie
+  if {[[$inst findITerm A] getNet] eq $group_tie && [[$other findITerm A] getNet] eq $group_tie} {
+    lappend pairs [list $inst $other $group_tie {*}[centre $inst]]
   }
 }
-if {![info exists first]} {
+if {![llength $pairs]} {
   puts "flow: ERROR eco_trial no spare group has both INVx1 on its tie net"
   exit 1
 }
-puts [format "flow: eco_trial net %s (%s QN), %d functional load(s), spares %s and %s at %.1f um" \
-  [$net getName] [$register getName] [llength $loads] [$first getName] [$second getName] $best_distance]
+
+# THE NET
+# A register output with one functional load beside the scan chain, whose
+# load has at least 500 ps of setup slack at the slow corner on the placement
+# estimate, so that the pair's delay (about 31 ps) costs nothing.
+# Of those, the one nearest a free pair of spare inverters, measured from the
+# middle of the register and its load. The scan input keeps the register's
+# own output, so that the chain is untouched.
+set trial_slack 500.0               ;# ps
+estimate_parasitics -placement
+set best_distance inf
+foreach register [$block getInsts] {
+  if {![string match SDF* [[$register getMaster] getName]] || [string match spare_* [$register getName]]} {
+    continue
+  }
+  set output [$register findITerm QN]
+  if {$output eq "NULL" || [set candidate [$output getNet]] eq "NULL" || [llength [$candidate getBTerms]]
+      || [$candidate isDoNotTouch]} {
+    continue
+  }
+  set functional {}
+  foreach iterm [$candidate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend functional $iterm
+    }
+  }
+  if {[llength $functional] != 1 || [string match spare_* [[[lindex $functional 0] getInst] getName]]} {
+    continue
+  }
+  set slack [get_property [sta::db_to_sta_pin [lindex $functional 0]] slack_max]
+  if {![string is double -strict $slack] || $slack < $trial_slack} {
+    continue
+  }
+  lassign [centre $register] register_x register_y
+  lassign [centre [[lindex $functional 0] getInst]] load_x load_y
+  set middle_x [expr {($register_x + $load_x) / 2}]
+  set middle_y [expr {($register_y + $load_y) / 2}]
+  foreach pair $pairs {
+    lassign $pair pair_first pair_second pair_tie pair_x pair_y
+    set distance [expr {abs($pair_x - $middle_x) + abs($pair_y - $middle_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set net $candidate
+      set loads $functional
+      set chosen $register
+      set first $pair_first
+      set second $pair_second
+      set tie $pair_tie
+      set chosen_slack $slack
+    }
+  }
+}
+if {![info exists net]} {
+  puts "flow: ERROR eco_trial no register output has one functional load with $trial_slack ps of setup slack"
+  exit 1
+}
+set register $chosen
+puts [format "flow: eco_trial net %s (%s QN), %d functional load(s) with %.1f ps of setup slack at the slow corner estimated, spares %s and %s at %.1f um" \
+  [$net getName] [$register getName] [llength $loads] $chosen_slack [$first getName] [$second getName] $best_distance]
 set touched [list $net $tie]
 foreach changed $touched {
   set length_before([$changed getName]) [wire_length [list $changed]]
@@ -98,8 +131,8 @@ foreach inverter [list $first $second] {
   $inverter setDoNotTouch 0
   [$inverter findITerm A] disconnect
 }
-set inverted [odb::dbNet_create $block eco_trial_owned_inverted]
-set restored [odb::dbNet_create $block eco_trial_owned_restored]
+set inverted [odb::dbNet_create $block eco_trial_inverted]
+set restored [odb::dbNet_create $block eco_trial_restored]
 foreach new_net [list $inverted $restored] {
   $new_net setSigType SIGNAL
 }

@@ -91,7 +91,7 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top --chains build/tmc_top/scan_chains_tree.tsv` counts buffers by the step that added them.
 - `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
 - `make check-spares`, `make picture-spares`, `make unit-slack`: the spare census of the final layout, a picture of the spare groups, and the worst setup slack of each unit's registers.
-- `make spare-eco-trial`: a metal-only change that keeps the function, made with two spare inverters on a copy of the final layout and judged by the spare census and sign-off's frozen, equivalence and routing checks (outside CI, about 14 minutes; run on release 1.1, not on releases 2.0 or 2.1).
+- `make spare-eco-trial`: a metal-only change that keeps the function, made with two spare inverters on a copy of the final layout and judged by the spare census and sign-off's frozen, equivalence and routing checks (outside CI, about 14 minutes on release 1.1 and 8 to 9 on release 2.1 and the derivative; run on releases 1.1 and 2.1 and on the derivative with `make LEVEL=tmc_top_h8 spare-eco-trial`, not on release 2.0).
 - `make HIDDEN=8 place`: another width, in its own build folder.
 
 `build` should be a link to a folder outside the checkout, for example under `/var/cache`, so that every run starts from an empty folder.
