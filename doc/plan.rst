@@ -710,6 +710,7 @@ The tree
   On the release layout the array's gate has 63 copies and the output row's 15, 253 gate cells on ``core_clk`` in all, every one an ICGx1.
 - The builder builds every tree with a BUFx16f root, those behind the gates among them, so that it balances the gated trees with the cell that stays; the main roots of ``core_clk`` and ``hclk`` then take a BUFx24, which moves every register of the clock alike.
 - Hold is repaired once, on extracted wires at the fast corner alone, in the ECO, with a margin of 0.5 ps (sign-off read 0.3 to 0.5 ps less than the flow): neither the tree's estimate nor the global route's repairs hold.
+  On release 2.1 the router's extraction read hold 3 ps kinder than sign-off at an SRAM input (+3.8 against +0.8 ps), so the derivative at ``HIDDEN`` = 8 repairs hold on the parasitics of the open extractor that sign-off runs, extracted from the saved layout before each pass (record ``hold_gap``).
   The other repairs of those stages still insert a few buffers named ``hold``, which the buffer census counts with the rest.
   While it repairs, the fast session bounds slew at 140 ps, the share of the 320 ps limit that the fast corner reaches when the slow one is at it; a session at the slow corner alone then repairs any limit still missed, and a last pass at the fast corner mends real hold misses only.
 - The ECO repairs setup on extracted wires to a margin of 45 ps at SS, for the target of +40 ps.
