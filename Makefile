@@ -730,13 +730,13 @@ DRC_CHANGED ?=
 drc-seeds: $(FINAL).gds
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff_drc/seed$$seed \
-	    > build/signoff_drc_seed$$seed.log 2>&1 || status=1; \
-	  grep -h "^SIGNOFF\|drc " build/signoff_drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
-	  grep -q "^PASS  drc" build/signoff_drc_seed$$seed.log || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff_drc$(LEVEL_SUFFIX)/seed$$seed \
+	    > build/signoff_drc$(LEVEL_SUFFIX)_seed$$seed.log 2>&1 || status=1; \
+	  grep -h "^SIGNOFF\|drc " build/signoff_drc$(LEVEL_SUFFIX)_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	  grep -q "^PASS  drc" build/signoff_drc$(LEVEL_SUFFIX)_seed$$seed.log || status=1; \
 	done; \
 	$(PYTHON_EXE) flow/drc_windows.py --def $(FINAL).def $(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) $(wildcard build/signoff/$(DESIGN)/drc) \
-	  $(foreach seed,$(DRC_SEEDS),build/signoff_drc/seed$(seed)/drc) || status=1; \
+	  $(foreach seed,$(DRC_SEEDS),build/signoff_drc$(LEVEL_SUFFIX)/seed$(seed)/drc) || status=1; \
 	exit $$status
 
 clean-flow:
