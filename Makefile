@@ -1007,11 +1007,11 @@ survivor-proofs:
 # 1.1 where the text is the same, gives the netlist that the layout is
 # proved against (build/tmc_top_like).
 # The two units whose clock gating release 2.1 changed are kept as releases
-# 1.1 and 1.2 had them in eco/rtl_1_2.
+# 1.1 and 1.2 had them in eco/rtl_1_2, and designs/tmc_top_1_2.json lists the
+# RTL of release 1.2 for synthesis, the proof and sign-off alike.
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
-RTL_1_2     := tmc_mlp_array.sv tmc_output_layer.sv
-RTL_1_2_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(notdir $(file)),$(RTL_1_2)),eco/rtl_1_2/$(notdir $(file)),$(file)))
+RTL_1_2_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmc_top_1_2.json"))["files"]))')
 BASE_FILES  := $(foreach file,$(RTL_1_2_FILES),$(if $(filter $(notdir $(file)),$(BASE_RTL)),eco/rtl_1_1/$(notdir $(file)),$(file)))
 BASE_MAKE    = $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) RTL_FILES="$(BASE_FILES)" FINAL=$(BASE_BUILD)/6_1_eco PIN_TABLE= \
                FLOW_RELEASE=1.1 CTS_MAX_SLEW=45
@@ -1121,7 +1121,8 @@ release-drc-seeds: eco-metal like-synth
 release-own-%: eco-metal like-synth
 	$(RELEASE) $(FINAL_LAYOUT_RELEASE) $*
 
-# The checks of release 1.2 on its changed layout, as its commit ran them
+# The checks of release 1.2 on its changed layout, against the RTL of release
+# 1.2 (designs/tmc_top_1_2.json), as its commit ran them
 .PHONY: signoff-1.2
 signoff-1.2: release-handoff
 	@status=0; \

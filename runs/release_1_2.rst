@@ -200,3 +200,22 @@ The equivalence checker finds no relation between the registers of the changed n
 In the integration trial the slow model is pessimistic on the hold of ``ahb_hresp`` by 16.5 ps against flat timing (125.1 against 141.6 ps), so the group's worst differs by 3.2 ps after the credit; the model errs on the safe side, and its cause was not found in this run.
 
 CI (``.ci/run``) on a clean clone of ``966cc87`` with a bare environment passed 20 of 20 steps in 20.7 minutes beside this run (run ``ci_release_1_2``), the mask mutants among them (14 of 14 killed). Later commits change documents and run records only.
+
+Sign-off of the rebuilt layout at later commits
+-----------------------------------------------
+
+From release 2.1 on, ``rtl/`` holds the array and output row of release 2.1, and ``signoff/tmc_top_eco.toml`` had read them from ``design.json``, so ``make signoff-1.2`` no longer checked release 1.2.
+Its configuration now reads ``designs/tmc_top_1_2.json``, which lists the RTL of release 1.2: the files of ``design.json`` with ``tmc_mlp_array.sv`` and ``tmc_output_layer.sv`` from ``eco/rtl_1_2``, the same list that ``make like-synth`` synthesizes.
+On the layout that ``make eco-metal`` rebuilt with this change (its DEF identical to that of run ``release_2_1``), ``signoff run signoff/tmc_top_eco.toml --only design,rtl,equiv`` passed, and its RTL reader took ``eco/rtl_1_2/tmc_mlp_array.sv`` and ``eco/rtl_1_2/tmc_output_layer.sv`` (``rtl/read_slang-written/read.ys``), not the files of ``rtl/``:
+
+::
+
+   PASS  design       14 of 14 items passed, 31 s
+   PASS  rtl          7 of 7 items passed, 572 s
+           pass registers: 11560 of 12005 registers' next states proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+           note: not a full proof: 445 of 36991 compare points rest on 20000 random cycles
+   PASS  equiv        6 of 6 items passed, 1165 s
+           pass registers: 12005 of 12005 registers' next states proved equal to the synthesised netlist
+
+The other checks of ``make signoff-1.2`` were not run at that commit.

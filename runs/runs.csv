@@ -67,3 +67,4 @@ h8_slack,6_1_eco,+54.8,0,+1.3,,,8654.7,48023,sign-off slack only,hold_gap.rst,"d
 rebuild_2_1_hold_flow,6_1_eco,,,,,,,,cmp,hold_gap.rst,"make THREADS=4 eco-metal handoff with the derivative's hold change: 6_1_eco.def, the base, the metal-only change of release 1.2 and every hand-off view identical to run release_2_1"
 spare_eco_trial_2_1,6_1_eco,+46.4,0,+3.8,0,0,,42764,flow timer per corner and sign-off frozen equiv routing,spare_eco_trial.rst,"the trial on the release 2.1 layout, net chosen by rule (_02337_, lut_a[18] QN, load _54797_/A): spares spare_g06_INVx1_0/1; 0 cells moved, 4 nets rerouted on V1-M3, 0 router violations; spare census with 2 in use pass; frozen, equiv (12004 registers), routing PASS; frozen fails on spare_g06_AND2x2_0 moved one site"
 spare_eco_trial_h8,6_1_eco,+47.8,0,+2.1,0,0,,48023,flow timer per corner and sign-off frozen equiv routing,spare_eco_trial.rst,"the trial on the derivative's layout (_008138_, load _061970_/A): spares spare_g28_INVx1_0/1; 0 cells moved, 4 nets rerouted on V1-M4, 0 router violations; spare census with 2 in use pass; frozen, equiv (13111 registers), routing PASS; frozen fails on spare_g28_AND2x2_0 moved one site"
+signoff_1_2_rtl,7_1_metal,,,,,,,,sign-off design rtl equiv,release_1_2.rst,"signoff/tmc_top_eco.toml with designs/tmc_top_1_2.json on the rebuilt layout of release 1.2: design 14 of 14, rtl 7 of 7 (445 compare points on random cycles), equiv 6 of 6 (12005 registers); the RTL reader took eco/rtl_1_2"

@@ -1,6 +1,5 @@
 # Settings of tmc_top that every layout of it shares
 include = ["signoff/tmc_top.limits.toml", "signoff/tmc_block.toml"]
-design = "design.json"
 
 # SUPPLY FEED
 # The chip reaches the M7 straps only at the north and south edges, where the

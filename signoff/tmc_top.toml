@@ -2,6 +2,7 @@
 # specification's Clocking section, laid out anew with its clock tree on the
 # floorplan of release 1.2
 include = "signoff/tmc_top.common.toml"
+design = "design.json"
 
 [files]
 synth = "build/tmc_top/1_synth.v"

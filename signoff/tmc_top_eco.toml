@@ -3,6 +3,10 @@
 include = "signoff/tmc_top.common.toml"
 name = "tmc_top"
 
+# The RTL of release 1.2 is that of this commit with the array and the output
+# row that releases 1.1 and 1.2 had (eco/rtl_1_2).
+design = "designs/tmc_top_1_2.json"
+
 # The equivalence check compares the routed netlist, whose unchanged logic
 # keeps the gates of release 1.1, with the new RTL synthesized like release
 # 1.1 (make like-synth, every operator built as in release 1.1). Its prover

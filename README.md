@@ -37,7 +37,7 @@ Release 2.0 is commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 com
     git clone <repository> tmc-2.0 && cd tmc-2.0 && git checkout c923b8c
     ln -sfn /var/cache/tmc-2.0 build && make signoff
 
-(and the same with `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.1's frozen check. `make signoff-1.2` is not a check of release 1.2 at this commit, because its sign-off configuration reads the RTL of release 2.1 from `design.json`; release 1.2 is signed off at its own commit.
+(and the same with `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.1's frozen check. `make signoff-1.2` checks that rebuilt layout against the RTL of release 1.2 (`designs/tmc_top_1_2.json`: the RTL of this commit with the array and output row of `eco/rtl_1_2`); release 1.2 itself was signed off at its own commit.
 
 RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization.
 The block lies 14% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
@@ -81,7 +81,7 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
 - `make signoff`: the release. It rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out release 2.1 and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
-- `make signoff-1.2`: the checks of release 1.2 on its rebuilt layout (`make like-synth`, `make release-handoff` and `make eco-timing` serve it); its sign-off configuration reads the RTL of release 2.1, so it does not sign off release 1.2 at this commit.
+- `make signoff-1.2`: sign-off (`signoff/tmc_top_eco.toml`) and the own checks of release 1.2 on its rebuilt layout, against the RTL of release 1.2 (`designs/tmc_top_1_2.json`); `make like-synth`, `make release-handoff` and `make eco-timing` serve it.
 - `make clock-study`: the hold endpoints of a layout classed by where their clock paths part, and its skew and insertion delay at each corner (`flow/clock_report.tcl`, `flow/clock_study.py`); `make clock-review`: the review sessions of the clock tree (design review R4).
 - `make gating-study`: each clock gate's registers, enable share on the workload and clock power against an ungated branch, and the clock network split by kind of cell (`flow/gating_power.tcl`, `flow/gating_study.py`, on a run of sign-off's power check); `make gating-review`: the unit check of the array and the output row with their unit gates and its four broken copies (design review R5).
 - `make xcheck`, `make xcheck-broken`, `make xcheck-leak`: the four-state reset check with its traffic phase, on the RTL and the placed netlist, and its two copies that must fail.
