@@ -5,6 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each finding below comes with the case that fails, and the plan was fixed where a fix is listed.
 A second review of the plan added cases R2-1 to R2-4, a review of the station mask of release 1.2, worked through its RTL at mode changes, added R3-1 to R3-5, and a review of the clock tree of release 2.0, worked through the layout at mode changes and limits, added R4-1 to R4-10.
 A review of the gating change of release 2.1, which clocks the stage registers of the array and of the output row from one gate per unit, worked through its RTL at mode changes and limits and added R5-1 to R5-8.
+A review of release 2.1 by reading added R6-1 to R6-4, and a review of the plan of the derivative ``tmc_top_h8`` against its budgets, given the requirements, the specification and the derivative's first layout, added R7-1 to R7-4.
 The last column names the testbench run (``+test=NAME``), the project's own script or the layout run that covers the finding.
 
 =======  ========  ============================================================  ======================================================================  ==================================================================
@@ -174,6 +175,33 @@ R5-8     low       the specification's Network section and its note on release  
                    which still describes only the stage gates of release 2.0     g_stage_gate is left only in records of release 2.0 and in a docstring
                    and their copies                                              example of flow/gating_study.py, and no script, constraint or check
                                                                                  looks for it
+R6-1     low       the record of run release_2_1 named commit 8ea9c97, while     the record names 3bb1c87 with the evidence from the run's own build     record release_2_1
+                   the table of runs, the README and the closing figures name    folder (its synthesis stamp reads eco/rtl_1_2, which 3bb1c87 adds)
+                   3bb1c87
+R6-2     medium    make signoff-1.2 ran sign-off on the RTL of release 2.1, so   the configuration of release 1.2 reads designs/tmc_top_1_2.json, the    make signoff-1.2 (design, rtl and equiv read eco/rtl_1_2; record
+                   its name promised a check of release 1.2 that it did not      RTL of this commit with the array and output row of eco/rtl_1_2, which  release_1_2)
+                   make                                                          also gives the base and the like-synthesis their file list
+R6-3     medium    the integration notes send metal-only changes of release 2.1  the trial runs on the final layouts of release 2.1 and of the           make spare-eco-trial, LEVEL=tmc_top and tmc_top_h8, record
+                   to its spare map, but make spare-eco-trial had not run on     derivative, and chooses its spares and nets by rule                     spare_eco_trial
+                   release 2.0 or 2.1
+R6-4     high      hold at FF on release 2.1 was +0.8 ps by sign-off and +3.8    the derivative's hold passes time the layout on the open extractor's    record hold_gap, sign-off slack of tmc_top_h8
+                   ps by the flow's own session on a weight SRAM data pin; the   parasitics, as sign-off does; release 2.1 keeps its layout
+                   derivative ended its ECO at +0.5 ps and sign-off read -1.65
+                   ps on a track input
+R7-1     high      at HIDDEN 8 the north track SRAM stood between two M6 pairs,  M6 pitch of 23.04 um at 8 (three pitches between the centres); the      sign-off ir of tmc_top_h8, integration notes (Derivative)
+                   because the pitch of 21.6 um no longer put three pitches      chip's share of the drop given for the derivative from its own sign-
+                   between the track SRAM centres (69.12 um apart): placed drop  off figures
+                   4.42% on VDD; and the worst point of the ECO stage's
+                   estimate moved to the array (2.71% and 2.72% at TT)
+R7-2     high      the derivative's hold margin rested on the flow's own         as R6-4                                                                 sign-off slack of tmc_top_h8 at FF in both modes
+                   reading at FF, which release 2.1 showed 3 ps kinder than
+                   sign-off (R6-4)
+R7-3     high      the integration notes gave only tmc_top's outline, supply     a section of the integration notes for the derivative with its          make LEVEL=tmc_top_h8 check-abstract integration-trial
+                   pins (176 a net), clock arrivals and drop shares, while the   outline, pins, macros, clocks, drop, timing models by port group and
+                   derivative has 335.88 x 83.97 um, 184 VDD and 186 VSS pins    spare map
+                   and its own arrivals
+R7-4     medium    the derivative's limits leave its outline open until it is    the die area of 28,203.8 um2 is a goal of the derivative's own sign-    sign-off goals of tmc_top_h8
+                   recorded, so sign-off would pass any outline                  off configuration until the limits take it
 =======  ========  ============================================================  ======================================================================  ==================================================================
 
 Two of these fixes cannot be shown failing from the ports of the block.

@@ -182,6 +182,106 @@ Every standard cell has a spare of each type within 30 um, and every cell of the
 - Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
 - The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
 
+Derivative tmc_top_h8
+---------------------
+
+Release 3.0 adds ``tmc_top_h8``, the same correlator at ``HIDDEN`` = 8 with 19 SRAM macros, as a hard block of its own beside release 2.1 of ``tmc_top`` (run ``release_3_0``).
+Its ports, their names, widths and edges, its clocks, resets, modes, budgets and register map are those of ``tmc_top``, and ``INFO`` reads 0x02081208.
+Everything in the sections above holds for it, with the figures of this section in place of those of ``tmc_top``.
+
+Views
+~~~~~
+
+``make LEVEL=tmc_top_h8 handoff`` writes the same set of views into ``build/tmc_top_h8/handoff/``, named ``tmc_top_h8*``, and the abstract and the models are committed in ``views/tmc_top_h8/``.
+The derivative also has a timing model of the shift mode at each corner (``tmc_top_h8_shift_ss.lib`` and so on).
+The scan flops' arcs at ``SI`` hold only with ``scan_en`` high, so its functional models misstate the scan inputs in shift mode by up to 6.3 ps, and the chip times the shift mode with the shift models.
+
+Outline, pins and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  ===========================================  ===========================================
+item                      ``tmc_top``                                  ``tmc_top_h8``
+========================  ===========================================  ===========================================
+outline                   318.60 x 79.65 um                            335.88 x 83.97 um (28,203.8 um2)
+signal pins               362: 136 north (M5), 52 south (M5),          the same 362 on the same edges and layers,
+                          126 east (M4), 48 west (M4)                  placed by the rules of the specification
+supply pins               176 VDD, 176 VSS at the M7 strap ends        184 VDD, 186 VSS at the M7 strap ends
+M6 strap pitch            21.6 um                                      23.04 um
+SRAM macros               2 track, 8 lookup, 7 weight                  2 track, 8 lookup, 9 weight
+========================  ===========================================  ===========================================
+
+The pins of the derivative are not at the positions of ``tmc_top``, because its edges are longer, so the chip routes to each part from its own abstract.
+The VSS strap at x = 334.28 um, the last one, has no VDD partner.
+The weight SRAMs stand in two rows of the array zone, columns 0, 2, 4, 6 and the output SRAM in the north row and columns 1, 3, 5 and 7 in the south row.
+None of them is reached from the chip, which sees the whole block as blocked on M1 to M7.
+
+Supply
+~~~~~~
+
+======  ==========================  =============================  ========================
+rail    block, pins to worst point  left to the chip, up to pins   worst point in the block
+======  ==========================  =============================  ========================
+VDD     2.33% (16.3 mV)             0.67% (4.7 mV)                 south-west track SRAM
+VSS     1.95% (13.7 mV)             1.05% (7.3 mV)                 south-west track SRAM
+======  ==========================  =============================  ========================
+
+The figures are sign-off's on the workload at 0.70 V, fed at the centres of the 370 supply pins (run ``release_3_0``), and nearly those of ``tmc_top``, so a chip that carries both parts can hold every pin of either to the same share.
+The flow's own estimate puts the derivative's worst point on the array logic at mid-height (2.71% and 2.72%), where sign-off reads less than at the track SRAM.
+
+Clocks
+~~~~~~
+
+Arrivals as in section Clocks, on the derivative's SPEF with the 5% derates (``make LEVEL=tmc_top_h8 integration-trial``, ps):
+
+======  ============  ====  =============================  ==============================  ========================
+corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
+======  ============  ====  =============================  ==============================  ========================
+SS      ``core_clk``  6.9   252.1 (241.6 to 276.9)         230.2, 274.0                    272.2 (262.1 to 283.7)
+TT      ``core_clk``  5.2   189.5 (179.4 to 205.5)         173.7, 205.3                    204.3 (196.4 to 216.5)
+FF      ``core_clk``  4.1   154.5 (143.7 to 169.0)         141.9, 167.0                    165.8 (158.1 to 178.6)
+SS      ``hclk``      17.8  141.4 (139.4 to 143.4)         130.4, 152.4
+TT      ``hclk``      12.7  102.5 (100.5 to 104.2)         94.8, 110.3
+FF      ``hclk``      9.7   80.5 (78.0 to 81.7)            74.6, 86.4
+======  ============  ====  =============================  ==============================  ========================
+
+All figures are over 13,044 registers and 19 SRAMs of ``core_clk`` and 130 registers of ``hclk``.
+The ``core_clk`` mean at SS is 29.0 ps later than that of ``tmc_top`` (223.1 ps), and its SRAM clocks come 20 ps after the register mean, where those of ``tmc_top`` come 8 ps before it.
+A chip that carries both parts balances each part's port flops at that part's own mean.
+
+Port timing
+~~~~~~~~~~~
+
+The timing models by port group, model slack in ps (setup / hold), against release 2.1 of ``tmc_top`` (run ``integration_trial`` on the views of each part):
+
+==========================  =====  ===============  ===============  ===============  ===============
+interface                   mode   ``tmc_top`` SS   ``tmc_top_h8``   ``tmc_top`` FF   ``tmc_top_h8``
+                                                    SS                                FF
+==========================  =====  ===============  ===============  ===============  ===============
+stubs                       func   415.0 / 42.1     388.7 / 53.4     513.0 / 14.5     503.4 / 17.3
+tracks                      func   294.7 / 24.6     288.5 / 23.3     379.2 / 3.8      378.9 / 2.3
+candidates                  func   395.8 / 46.7     378.4 / 61.4     480.1 / 18.4     467.8 / 29.1
+AHB-Lite inputs, hresetn    func   1431.9 / 25.2    1526.6 / 27.2    1737.3 / 6.5     1782.1 / 8.0
+AHB-Lite outputs            func   1849.1 / 127.0   1835.5 / 115.8   1962.8 / 60.4    1957.9 / 55.9
+``scan_in``                 shift  5573.2 / 20.1    5582.0 / 24.7    5759.1 / 10.9    5757.1 / 19.0
+``scan_out``                shift  5485.3 / 84.1    5512.4 / 93.3    5722.5 / 37.3    5732.3 / 42.6
+==========================  =====  ===============  ===============  ===============  ===============
+
+Every group agrees with flat timing of the routed derivative within 3 ps at each corner and in both modes, once an output group loses its reconvergence credit.
+At FF the track inputs keep 2.3 ps of hold slack with the models, 1.5 ps less than on ``tmc_top``.
+
+Power
+~~~~~
+
+Power on the workload at TT is 83.74 mW against 74.51 mW for release 2.1, of which the 19 SRAMs take 76.43 mW against 68.38 mW for 17, and the clock network 3.17 mW against 2.25 mW (run ``release_3_0``).
+The workload of the derivative runs 20.1 us against 17.6 us, because its configuration loads two more weight SRAMs.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative has its own spare map, 919 spares of the mix of release 1.1 in 43 groups (``tmc_top_h8_spares.tsv`` of its hand-off): six columns of groups in the array zone, where ``tmc_top`` has five, so that their pitch stays that of ``tmc_top``.
+Every cell lies within 28.65 um of a spare of each type (stations 28.65, west 26.70, array 26.51, east 21.30 um), and the hclk flops within 20.14 um of every cell of the east zone.
+The metal-only method was tried on this map (record ``spare_eco_trial``).
+
 Release 2.1
 -----------
 

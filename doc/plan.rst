@@ -981,16 +981,19 @@ Sizing
 ~~~~~~
 
 Release 2.1 holds 42,764 placed standard cells, and scaled by the synthesized cell count (42,798 against 38,780 at 6) the derivative would hold about 47,200.
-The first layout of the derivative counts as follows (run ``h8_first_layout``):
+The layout of release 3.0 counts as follows (run ``release_3_0``):
 
 =====================================  ======  ======
 step                                   cells   added
 =====================================  ======  ======
 placed, spares included                45,747
 clock trees and SRAM clock buffers     46,461  714
-repair on global routes                46,537  76
-ECO on extracted wires                 47,906  1,369
+repair on global routes                46,544  83
+ECO on extracted wires                 48,023  1,479
 =====================================  ======  ======
+
+The derivative holds 48,023 standard cells, 919 of them spares, at 54.4% utilization, and 19 SRAM macros.
+Its size is what ``HIDDEN`` = 8 gives, and no cells were added or taken out to reach a count.
 
 Cases at 8
 ~~~~~~~~~~
