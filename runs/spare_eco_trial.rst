@@ -163,7 +163,7 @@ Three things changed to make that possible:
 
 - The net was named in the script (the winner's owned flag). It is now chosen by rule: a register output with one functional load beside the scan chain, whose load has at least 500 ps of setup slack at the slow corner on the placement estimate, and of those the one nearest a free pair of spare INVx1, measured from the middle of the register and its load. The damaged copy moves the first unused spare of the trial's group, in the order of the DEF, and writes the findings that the frozen check must report.
 - Each level has its own folder (``build/LEVEL/eco_trial``) and sign-off configuration (``tests/eco_trial/LEVEL_spare_trial.toml``). The derivative's takes ``signoff/tmc_top_h8.limits.toml``, its design file and its synthesized netlist.
-- The spare census had two faults that stopped the trial. It read the derivative's array grid of groups for ``tmc_top`` too (43 groups planned against 40), because it parsed the settings as text; it now sources them as the flow does. On the derivative it failed on ``spare_g04_SDFHx1_0 SI is on net2656, driven by rebuffer2727 Y``, a scan wire that the repair drives through two inverters. It follows a scan input back through inverters now, as it already followed a spare flop's output, and the census's bad copy has a spare flop whose scan input is on a logic net, which fails.
+- The spare census had two faults that stopped the trial. It read the derivative's array grid of groups for ``tmc_top`` too (43 groups planned against 40), because it parsed the settings as text; it now sources them as the flow does. On the derivative it failed on ``spare_g04_SDFHx1_0 SI is on net2656, driven by rebuffer2727 Y``, a scan wire that the repair drives through two inverters. It follows a scan input back through buffers and pairs of inverters now, as it already followed a spare flop's output, and the census's bad copy has a spare flop whose scan input is tied low, which fails.
 
 Both trials passed. From the end of the trial script to the end of the damaged copy's check they took 7.5 minutes on ``tmc_top`` and 8.7 on the derivative, on 4 threads beside other runs.
 
