@@ -14,6 +14,11 @@ DESIGN_FILE := designs/tmc_top_h8.json
 else
 $(error LEVEL is tmc_top or tmc_top_h8, not $(LEVEL))
 endif
+# The width comes from the level, or from the command line for a study. An
+# outer make of the other level exports its own HIDDEN, which is dropped here.
+ifeq ($(origin HIDDEN),environment)
+HIDDEN      := $(PLAN_HIDDEN)
+endif
 HIDDEN      ?= $(PLAN_HIDDEN)
 THREADS     ?= 8
 # Folders of the own checks of the derivative end in _h8

@@ -68,3 +68,8 @@ rebuild_2_1_hold_flow,6_1_eco,,,,,,,,cmp,hold_gap.rst,"make THREADS=4 eco-metal 
 spare_eco_trial_2_1,6_1_eco,+46.4,0,+3.8,0,0,,42764,flow timer per corner and sign-off frozen equiv routing,spare_eco_trial.rst,"the trial on the release 2.1 layout, net chosen by rule (_02337_, lut_a[18] QN, load _54797_/A): spares spare_g06_INVx1_0/1; 0 cells moved, 4 nets rerouted on V1-M3, 0 router violations; spare census with 2 in use pass; frozen, equiv (12004 registers), routing PASS; frozen fails on spare_g06_AND2x2_0 moved one site"
 spare_eco_trial_h8,6_1_eco,+47.8,0,+2.1,0,0,,48023,flow timer per corner and sign-off frozen equiv routing,spare_eco_trial.rst,"the trial on the derivative's layout (_008138_, load _061970_/A): spares spare_g28_INVx1_0/1; 0 cells moved, 4 nets rerouted on V1-M4, 0 router violations; spare census with 2 in use pass; frozen, equiv (13111 registers), routing PASS; frozen fails on spare_g28_AND2x2_0 moved one site"
 signoff_1_2_rtl,7_1_metal,,,,,,,,sign-off design rtl equiv,release_1_2.rst,"signoff/tmc_top_eco.toml with designs/tmc_top_1_2.json on the rebuilt layout of release 1.2: design 14 of 14, rtl 7 of 7 (445 compare points on random cycles), equiv 6 of 6 (12005 registers); the RTL reader took eco/rtl_1_2"
+h8_first_layout,6_1_eco,+48.0,0,+0.5,0,0,8646.4,47906,flow estimate three corners,derivative_h8.rst,"first layout of the derivative at 3781872: outline 335.88 x 83.97 um from its first synthesis (42798 cells, 13072 registers), 19 macros; M6 pitch 21.6 um gave a placed drop of 4.42% VDD, 23.04 um 2.97%; global route overflow 0; ECO hold read by the router's extraction"
+h8_partial,6_1_eco,+54.8,0,-1.7,,,8646.4,47906,sign-off without bench checks,derivative_h8.rst,"SIGNOFF FAIL tmc_top_h8: 19 passed, failed slack (hold FF -1.65 ps, trk_data[35], 4 ends); IR 2.33%, skew 34.4 ps; integration trial failed on scan_in[1] in shift mode (functional model 6.3 ps pessimistic at FF)"
+h8_partial2,6_1_eco,+54.8,0,+1.3,,0,8654.7,48023,sign-off without bench checks,derivative_h8.rst,"after hold on sign-off's extractor: SIGNOFF PARTIAL 22 passed incl. slack, ir (2.33% VDD, 1.95% VSS), power 83.74 mW (SRAMs 76.43, clock 3.17), drc default draw (62 of 306 windows), lvs, routing; every own check passes at LEVEL=tmc_top_h8 with the shift-mode models"
+h8_record,6_1_eco,+54.8,0,+1.3,,,8654.7,48023,sign-off --record,derivative_h8.rst,"--record on bench, power, slack, size, routing, placement, exceptions, constrained, goals: 18 figures of tmc_top_h8 written to signoff.csv; goals 5 of 5 with the die area goal"
+h8_function2,,,,,,,,,sign-off lock design bench coverage mutants,derivative_h8.rst,"derivative's cases with the ties rule and --cover-residuals: lines 99.58%, branches 98.8%, mutants 29 of 30 and 20 of 20; survivor 25 (stub ingest valid-bit clear, as at 6)"
