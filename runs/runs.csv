@@ -73,3 +73,7 @@ h8_partial,6_1_eco,+54.8,0,-1.7,,,8646.4,47906,sign-off without bench checks,der
 h8_partial2,6_1_eco,+54.8,0,+1.3,,0,8654.7,48023,sign-off without bench checks,derivative_h8.rst,"after hold on sign-off's extractor: SIGNOFF PARTIAL 22 passed incl. slack, ir (2.33% VDD, 1.95% VSS), power 83.74 mW (SRAMs 76.43, clock 3.17), drc default draw (62 of 306 windows), lvs, routing; every own check passes at LEVEL=tmc_top_h8 with the shift-mode models"
 h8_record,6_1_eco,+54.8,0,+1.3,,,8654.7,48023,sign-off --record,derivative_h8.rst,"--record on bench, power, slack, size, routing, placement, exceptions, constrained, goals: 18 figures of tmc_top_h8 written to signoff.csv; goals 5 of 5 with the die area goal"
 h8_function2,,,,,,,,,sign-off lock design bench coverage mutants,derivative_h8.rst,"derivative's cases with the ties rule and --cover-residuals: lines 99.58%, branches 98.8%, mutants 29 of 30 and 20 of 20; survivor 25 (stub ingest valid-bit clear, as at 6)"
+release_3_0_r1,6_1_eco,,,,,,,,make signoff,release_3_0.rst,"clean clone of f99df19: tmc_top SIGNOFF PASS 31 passed, own checks pass, final DEF of release_2_1; stopped in the derivative's part, which make signoff had built at HIDDEN 6 (HIDDEN exported by the outer make); fixed in b71c11a"
+ci_release_3_0,3_2_place,,,,,,,,CI .ci/run,release_3_0.rst,"clean clone of 399fe44, bare environment and empty HOME: 25 passed, 0 failed, 14.5 min beside the first release run and a DRC draw"
+release_3_0,6_1_eco,+54.8,0,+1.3,0,0,8654.7,48023,sign-off --release both parts,release_3_0.rst,"make signoff on a clean clone of b71c11a, bare environment: SIGNOFF PASS tmc_top 31 passed (final DEF of release_2_1) and SIGNOFF PASS tmc_top_h8 30 passed; lock, record 20 of 20 each; every own check of both parts passes; 33.3 min; figures here are the derivative's"
+drc_seeds_h8,6_1_eco,,,,,0,,48023,sign-off drc --seed 1 to 11,drc_windows.rst,"derivative's final layout (identical to release_3_0): 11 draws clean; with the default draw 219 of 306 windows"

@@ -3,13 +3,60 @@
 `tmc_top` is one sector correlator of a level-1 trigger ASIC.
 It takes the tracks and muon stubs of one 60-degree phi sector, scores all 144 track-stub pairs of an event with an INT8 network at one pair per cycle, gives each stub to its best track and sends up to 18 candidates out.
 The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 42,764 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
-It is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff`.
+Its derivative `tmc_top_h8` is the same correlator with eight hidden columns, 48,023 standard cells (919 spares) and 19 SRAM macros, on an outline of its own.
+Each part is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff` (`make LEVEL=tmc_top_h8 handoff` for the derivative).
 
 ![Routed layout of tmc_top](runs/tmc_top_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+Release 3.0 holds two parts from one checkout: release 2.1 of `tmc_top`, unchanged, and the derivative `tmc_top_h8` at `HIDDEN` = 8, which is the RTL of release 2.1 with eight hidden weight SRAMs and the output SRAM (specification, section Derivative at HIDDEN = 8).
+The derivative is its own level, with its top `rtl/tmc_top_h8.sv` written from `rtl/tmc_top.sv` by `rtl/gen_tmc_top_h8.py`, its design file `designs/tmc_top_h8.json`, its testbench generated from the locked one with cases from the model at 8 (`tests/h8`, `tests/cases_h8`), its sign-off configuration `signoff/tmc_top_h8.toml` with the locked limits `signoff/tmc_top_h8.limits.toml`, and its outline of 335.88 x 83.97 um (die area 28,203.8 um2, core 333.72 x 81.81 um, 51.90% at the floorplan), fixed from its first synthesis by the rule of the specification.
+It is laid out by the flow of release 2.1, with two changes that the wider array asked for: an M6 strap pitch of 23.04 um that keeps an M6 pair over both track SRAMs, and hold repair on the parasitics of sign-off's extractor (records `runs/derivative_h8.rst` and `runs/hold_gap.rst`).
+Release 3.0 is run `release_3_0` at commit `b71c11a` (record `runs/release_3_0.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2, laid out and signed off release 2.1 of `tmc_top` (`SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, its final DEF identical to that of run `release_2_1`), then laid out and signed off the derivative (`SIGNOFF PASS tmc_top_h8: 30 passed; not applicable: frozen, antenna, levels, faults`), both with the release bars and with `lock` and `record` passing, and every own check passed on each part, in 33.3 minutes. signoff/pending is empty.
+CI (`.ci/run`) on a clean clone of `399fe44` passed (25 passed, 0 failed, 14.5 minutes beside a release run); `b71c11a` changes the Makefile after it, and later commits change records and documents only.
+
+| figure | `tmc_top` (release 2.1) | `tmc_top_h8` |
+|---|---|---|
+| setup slack, SS, functional | +52.7 ps | +54.8 ps |
+| hold slack, FF / TT / SS | +0.8 / +9.0 / +20.4 ps | +1.3 / +11.1 / +22.1 ps |
+| shift mode, setup slack SS | +490.2 ps | +505.2 ps |
+| standard cells, spares among them | 42,764 (856) | 48,023 (919) |
+| standard cell area | 7,758.8 um2 | 8,654.7 um2 |
+| die area, utilization at the floorplan / routed | 25,376.5 um2, 51.9% / 54.0% | 28,203.8 um2, 51.9% / 54.4% |
+| core_clk skew, SS, sign-off (project's script) | 37.3 ps (38.8 ps) | 34.4 ps (34.8 ps) |
+| mean core register insertion delay, SS, sign-off (project's script) | 222.9 ps (243.7 ps) | 253.0 ps (274.0 ps) |
+| hold buffers (buffer census) | 1,370 | 1,774 |
+| clock network power, workload, TT | 2.25 mW | 3.17 mW |
+| power, workload, TT | 74.51 mW | 83.74 mW |
+| static IR drop, VDD / VSS | 2.33% / 1.94% | 2.33% / 1.95% |
+| SLVT share | 1.60% | 2.46% |
+| line and branch coverage | 99.6%, 98.8% | 99.6%, 98.8% |
+| mutants caught, all / control | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
+| DRC windows drawn, all clean | 203 of 256 (default and 24 seeds) | 219 of 306 (default and 11 seeds) |
+
+The figures of `tmc_top` are those of run `release_2_1`, whose final layout `make signoff` rebuilds byte for byte at this commit; those of `tmc_top_h8` are sign-off's on the layout of run `release_3_0`, with the project's own scripts (`make clock-study`, `make check-slvt`) beside them.
+
+Targets of the derivative:
+
+| target | specification | `tmc_top_h8` | met |
+|---|---|---|---|
+| setup | at least +40 ps at SS in functional mode | +54.8 ps | yes |
+| hold | met at FF in both modes | +1.3 ps | yes |
+| shift | met in shift mode | setup +505.2 ps SS, hold +1.3 ps FF | yes |
+| IR drop | at most 3% per rail | 2.33% VDD, 1.95% VSS | yes |
+| Vt mix | SLVT at most 25% | 2.46% | yes |
+| layers | nothing above M7 in the GDS | none | yes |
+| latency | 201 cycles, at most 210 | 201 | yes |
+| throughput | one pair per cycle, 144 pairs per event, interval 150 | 144 pairs, 150 cycles | yes |
+| cell ceiling | 104,000 | 42,779 synthesized, 48,023 placed | yes |
+| outline | 4:1 at 52% starting utilization | 335.88 x 83.97 um, 51.90% | yes |
+| spare cells | release 1.1 mix, every cell within 30 um of a spare of each type | 919, worst 28.65 um | yes |
+| scan | the chains of the specification, balanced | 15 core chains of 869 or 870 flops, hclk chain 128 | yes |
+
+### Release 2.1 of `tmc_top`
 
 Release 2.1 clocks the stage registers of the multiply-accumulate array and of the output row from one clock gate per unit, where release 2.0 had a gate per pipeline stage, and lays the block out anew with a revisited clock tree, on the outline, pins and pin order of release 1.2.
 The change rests on a study of what every clock gate saves and costs on the workload (record `runs/gating_study.rst`, `make gating-study`): every gate saves against an ungated branch, but the 23 stage gates saved less over one gate per unit than their own cells cost, and they parted neighbouring registers of successive stages in the tree.
@@ -32,12 +79,12 @@ Against releases 1.2 and 2.0, measured with the same scripts on the three layout
 
 A part of release 2.1 changes every mask, and keeps the outline, the pins, their shapes and order, and the register map of release 1.2 (integration notes, section Release 2.1).
 
-Release 2.0 is commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
+Release 2.1 is commit `3bb1c87`, release 2.0 commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
 
     git clone <repository> tmc-2.0 && cd tmc-2.0 && git checkout c923b8c
     ln -sfn /var/cache/tmc-2.0 build && make signoff
 
-(and the same with `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.1's frozen check. `make signoff-1.2` checks that rebuilt layout against the RTL of release 1.2 (`designs/tmc_top_1_2.json`: the RTL of this commit with the array and output row of `eco/rtl_1_2`); release 1.2 itself was signed off at its own commit.
+(and the same with `3bb1c87`, `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.1's frozen check. `make signoff-1.2` checks that rebuilt layout against the RTL of release 1.2 (`designs/tmc_top_1_2.json`: the RTL of this commit with the array and output row of `eco/rtl_1_2`); release 1.2 itself was signed off at its own commit.
 
 RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization.
 The block lies 14% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
@@ -45,6 +92,8 @@ Later RTL changes need a reason from a report, a review or a failing test; the g
 Figures on paths through the SRAMs, power and IR drop are estimates, because the SRAMs have typical timing and power views only.
 
 ## Targets and results
+
+The requirements' targets on `tmc_top`, release 2.1 (those of the derivative are under Status):
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,12 +124,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the unit testbench of the configuration bridge and its broken copies, the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, and `signoff run --only lock,design,bench,coverage,mutants`.
+It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the derivative's top, cases and testbench (both simulators), the unit testbench of the configuration bridge and its broken copies, the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, `signoff run --only lock,design,bench,coverage,mutants` on `tmc_top` and `signoff run --only lock,design,bench` on `tmc_top_h8`.
+
+Every target takes `LEVEL=tmc_top_h8` for the derivative, which builds in `build/tmc_top_h8`, its own checks in folders ending in `_h8`.
 
 - `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`, from the RTL of this commit. A stage reruns when the content of its inputs changes.
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
-- `make signoff`: the release. It rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out release 2.1 and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`), and every own check on the final layout.
+- `make signoff`: the release of both parts, which fails if either fails. For `tmc_top` it rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out release 2.1 and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`) and every own check on the final layout, and compares the final DEF with that of run `release_2_1` (`make check-release-def`, `runs/release_2_1_final_def.sha256`). It then lays out the derivative, builds its views and runs `signoff/tmc_top_h8.toml` with the release bars and every own check on its final layout; `make signoff-h8` does this part alone.
 - `make signoff-1.2`: sign-off (`signoff/tmc_top_eco.toml`) and the own checks of release 1.2 on its rebuilt layout, against the RTL of release 1.2 (`designs/tmc_top_1_2.json`); `make like-synth`, `make release-handoff` and `make eco-timing` serve it.
 - `make clock-study`: the hold endpoints of a layout classed by where their clock paths part, and its skew and insertion delay at each corner (`flow/clock_report.tcl`, `flow/clock_study.py`); `make clock-review`: the review sessions of the clock tree (design review R4).
 - `make gating-study`: each clock gate's registers, enable share on the workload and clock power against an ungated branch, and the clock network split by kind of cell (`flow/gating_power.tcl`, `flow/gating_study.py`, on a run of sign-off's power check); `make gating-review`: the unit check of the array and the output row with their unit gates and its four broken copies (design review R5).
@@ -92,7 +143,8 @@ It runs the reference model's self-test, the testbench in Verilator and in the f
 - `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
 - `make check-spares`, `make picture-spares`, `make unit-slack`: the spare census of the final layout, a picture of the spare groups, and the worst setup slack of each unit's registers.
 - `make spare-eco-trial`: a metal-only change that keeps the function, made with two spare inverters on a copy of the final layout and judged by the spare census and sign-off's frozen, equivalence and routing checks (outside CI, about 14 minutes on release 1.1 and 8 to 9 on release 2.1 and the derivative; run on releases 1.1 and 2.1 and on the derivative with `make LEVEL=tmc_top_h8 spare-eco-trial`, not on release 2.0).
-- `make HIDDEN=8 place`: another width, in its own build folder.
+- `make LEVEL=tmc_top_h8 bench-h8-files`: the derivative's testbench and cases written again from the locked testbench and the model; `make LEVEL=tmc_top_h8 feed-points`: its supply feed for sign-off's drop check from its floorplan.
+- `make HIDDEN=7 place`: another width of `tmc_top`, in its own build folder, for study.
 
 `build` should be a link to a folder outside the checkout, for example under `/var/cache`, so that every run starts from an empty folder.
 
@@ -106,15 +158,19 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The core_clk skew misses the bound of 25 ps: 37.3 ps at SS by sign-off's figure and 38.8 ps by the project's script on release 2.1, under release 2.0's 40.8 and 44.7 ps. The attempts of release 2.0 (record `runs/clock_tree_2_0.rst`) and of release 2.1 (record `runs/clock_tree_2_1.rst`) did not reach it; a register clock slew bound of 80 ps gave 25.7 ps, but with 21 ps more insertion delay and 78 ps of slew on the tree builder's estimate. The port registers stay within 16.4 ps of the mean arrival, against the port budget of 50 ps.
+- The core_clk skew misses the bound of 25 ps: 37.3 ps at SS by sign-off's figure and 38.8 ps by the project's script on release 2.1, under release 2.0's 40.8 and 44.7 ps, and 34.4 ps (34.8 ps) on the derivative. The attempts of release 2.0 (record `runs/clock_tree_2_0.rst`) and of release 2.1 (record `runs/clock_tree_2_1.rst`) did not reach it; a register clock slew bound of 80 ps gave 25.7 ps, but with 21 ps more insertion delay and 78 ps of slew on the tree builder's estimate. The port registers stay within 16.4 ps of the mean arrival, against the port budget of 50 ps.
 - The insertion delay target of release 2.1 is met by 0.3 ps on sign-off's figure (222.9 against 223.2 ps), and the project's script, which takes late arrivals with the derate, gives 243.7 ps against 241.7 ps on release 2.0. The root cell behind the gates sets it: BUFx24 roots gave 218.8 ps with 42.8 ps of skew (record `runs/clock_tree_2_1.rst`).
-- Hold at FF is met by 0.8 ps (sign-off), on a path from the array's load bus write data into a weight SRAM's data pin, which the flow's own hold session saw with 3.8 ps; paths through the SRAMs rest on their typical views. 443 hold buffers remain on input ports, whose earliest data is due at the mean clock arrival, and 179 on ends that still part at the root.
+- Hold at FF is met by 0.8 ps on release 2.1 (sign-off), on a path from the array's load bus write data into a weight SRAM's data pin, which the flow's own hold session saw with 3.8 ps; the router's extraction reads hold up to 5 ps kinder than sign-off's extractor (record `runs/hold_gap.rst`), and release 2.1 keeps its layout. The derivative repairs hold on sign-off's extractor and is met by 1.3 ps, on the track input `trk_data[44]`, with margins of 0.5 and 0 ps; paths through the SRAMs rest on their typical views. 443 hold buffers remain on input ports, whose earliest data is due at the mean clock arrival, and 179 on ends that still part at the root.
 - The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 2.1 layout the default draw of run `release_2_1` and 24 further draws (`--seed` 1 to 24, run `drc_seeds_release_2_1`) were clean and together checked 203 of the 256 windows; 53 were never drawn (record `runs/drc_windows.rst`, which lists them). The window counter failed on one clip of seed 11 that it placed on a window already counted, so the union may be one window larger.
 - The unit gates of release 2.1 were chosen on the workload that the requirements make the measure of power, whose events are full. With partly filled events a single valid pair holds its unit's gate open for as many cycles as the unit has stages, so at a valid share of 0.25 the array's stage registers would load 4.08 times as often as behind stage gates, about 1.0 mW more clock power by an estimate that no layout has measured (design review R5-7, `make gating-review`). The requirements give no expected occupancy.
 - Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
 - Of the `--seed 11` probe, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour; a k-induction engine in place of PDR, tried by hand at a depth of 48 steps on the release 1.2 RTL, passed the base case and failed the induction step from an unreachable state, so the proof needs invariants that relate the two bridges).
 - The bridge's protection against an old acknowledge after an hclk reset (R2-1) needs the internal hclk reset to last two hclk edges; the minimum `hresetn` pulse of four cycles gives that at the block's port, and the design review says so.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them. Paths through the SRAMs, power and drop rest on their typical views.
-- The timing models hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode.
+- The timing models of `tmc_top` hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode. The derivative also has models of the shift mode, because its functional models misstated a scan input in shift mode by 6.3 ps (record `runs/derivative_h8.rst`); `tmc_top`'s trial passes with its functional models, and its views stay those of release 2.1.
 - Sign-off's RTL-to-netlist check notes that 638 of its 36,990 compare points rest on 20,000 random cycles rather than a proof (run `release_2_1`), and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
-- The project's equivalence proof of the final netlist merges the 78 copies of the two unit gates into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
+- The project's equivalence proof of the final netlist merges the 78 copies of the two unit gates (152 on the derivative) into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
+- The derivative's mean core register insertion delay is 253.0 ps at SS by sign-off, 30 ps more than that of `tmc_top`, and its SRAM clocks arrive 20 ps after the register mean; no target was set on it and its cause was not studied. The chip balances each part at its own mean (integration notes, section Derivative tmc_top_h8).
+- The derivative's limits leave its outline open until its die area is recorded; its own sign-off configuration holds the die area of 28,203.8 um2 as a goal meanwhile (design review R7-4).
+- The derivative's `ties` case needed a rule that adds events on weight rows that score near zero, and its `random` case events that show every stuck residual bit (`--cover-residuals`); the one mutant survivor at 8 is the valid-bit clear of the stub ingest that also survives at 6, and `make survivor-proofs` proves it only on `tmc_top`.
+- The DRC deck of a sign-off run covers 62 of the derivative's 306 windows. The default draw of run `release_3_0` and draws with seeds 1 to 11 on the same layout were clean and together checked 219 of the 306 windows; the 87 never drawn are listed in `runs/drc_windows.rst`, most of them over the SRAMs of the south row of the stations and over the north row of weight SRAMs.
