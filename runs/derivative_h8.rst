@@ -103,3 +103,25 @@ The integration trial failed on the same scan input in shift mode, where the fun
 The scan flops' setup and hold arcs at ``SI`` hold only with ``SE`` high (``when : "(D * SE)"``), so a model written in functional mode times the scan inputs with other arcs than shift mode uses.
 The derivative's hand-off therefore carries a model of the shift mode at each corner as well, which the trial uses in shift mode, and every group then agrees within 0.6 ps.
 ``tmc_top`` keeps its functional models, on which its trial passes.
+
+Attempts
+--------
+
+===================================  ============  ===========  ==========  ======  ========================
+layout                               setup SS      hold FF      drop VDD    cells   sign-off
+===================================  ============  ===========  ==========  ======  ========================
+first floorplan, M6 pitch 21.6 um    +53.0 placed  +6.1 placed  4.42% flow  45,747  not run
+M6 pitch 23.04 um (h8_first_layout)  +54.8         -1.65        2.33%       47,906  FAIL slack, 4 ends at FF
+hold on sign-off's extractor         +54.8         +1.34        2.33%       48,023  PASS (release_3_0)
+===================================  ============  ===========  ==========  ======  ========================
+
+The placed figures are the flow's, at SS on the placement estimate; the others are sign-off's on the routed layout.
+The integration trial and the spare census failed on the second layout as described above, and both pass on the third, with the shift-mode models and the census's scan input rule.
+Release 3.0 signs off the third layout (record ``release_3_0``): ``SIGNOFF PASS tmc_top_h8: 30 passed``, every own check passing, and sign-off's drop, power, skew and coverage figures as listed there.
+
+Not checked
+-----------
+
+- The survivor proofs (``make survivor-proofs``) ran on ``tmc_top`` only; the one survivor at 8 is in the stub ingest, which does not depend on ``HIDDEN``.
+- The clock tree of the derivative was not studied beyond the clock study's tables: its mean register arrival at SS is 253.0 ps by sign-off, 30 ps more than that of ``tmc_top``, and no target was set on it.
+- 87 of the 306 windows of the derivative were never drawn by sign-off's DRC (record ``drc_windows``).
