@@ -1374,4 +1374,7 @@ spare census                final and placed DEF                                
 spare census                final DEF with five spares damaged                   fail, every expected finding
 ==========================  ===================================================  ===============================================================
 
+In run ``release_3_0`` the same checks pass on both parts, with two more on each: the supply feed of sign-off's drop check against the supply pins of the final layout (``make check-feed``), and the other part's feed, which must fail (``make check-feed-bad``).
+On the derivative the rows read: four-state reset 3,119,524 register samples on the final netlist, none unknown; SLVT 1,179 of 48,023 cells (2.46%); GDS layers 177 cells; floorplan 51.90% at the floorplan, outline as frozen; scan shift 16 chains, 102 spare flops among them, 0 mismatches; equivalence with 152 gate copies merged; abstract 362 signal and 370 supply pins; integration trial within 3 ps with the shift-mode models in shift mode; spare census 919 spares, every cell within 28.65 um of each type.
+
 In release 1.0 (run ``release_1_0``) the equivalence row proved the netlist of global placement, the default of the CI flow, although this table named the final netlist. ``make signoff`` has since proved the final netlist.
