@@ -76,4 +76,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``399fe44`` (the same tree as ``f99df19`` with a record changed), beside the first release run and a DRC draw: 25 passed, 0 failed, 14.5 minutes.
+On a clean clone of ``c1d8fbd``, after the release commit and its records, beside two DRC draws: 25 passed, 0 failed, 9.5 minutes.
 The derivative adds five steps: its top against ``rtl/tmc_top.sv``, its model check, its testbench in both simulators and sign-off's lock, design and bench on ``tmc_top_h8``.

@@ -16,7 +16,7 @@ Release 3.0 holds two parts from one checkout: release 2.1 of `tmc_top`, unchang
 The derivative is its own level, with its top `rtl/tmc_top_h8.sv` written from `rtl/tmc_top.sv` by `rtl/gen_tmc_top_h8.py`, its design file `designs/tmc_top_h8.json`, its testbench generated from the locked one with cases from the model at 8 (`tests/h8`, `tests/cases_h8`), its sign-off configuration `signoff/tmc_top_h8.toml` with the locked limits `signoff/tmc_top_h8.limits.toml`, and its outline of 335.88 x 83.97 um (die area 28,203.8 um2, core 333.72 x 81.81 um, 51.90% at the floorplan), fixed from its first synthesis by the rule of the specification.
 It is laid out by the flow of release 2.1, with two changes that the wider array asked for: an M6 strap pitch of 23.04 um that keeps an M6 pair over both track SRAMs, and hold repair on the parasitics of sign-off's extractor (records `runs/derivative_h8.rst` and `runs/hold_gap.rst`).
 Release 3.0 is run `release_3_0` at commit `b71c11a` (record `runs/release_3_0.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2, laid out and signed off release 2.1 of `tmc_top` (`SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, its final DEF identical to that of run `release_2_1`), then laid out and signed off the derivative (`SIGNOFF PASS tmc_top_h8: 30 passed; not applicable: frozen, antenna, levels, faults`), both with the release bars and with `lock` and `record` passing, and every own check passed on each part, in 33.3 minutes. signoff/pending is empty.
-CI (`.ci/run`) on a clean clone of `399fe44` passed (25 passed, 0 failed, 14.5 minutes beside a release run); `b71c11a` changes the Makefile after it, and later commits change records and documents only.
+CI (`.ci/run`) on clean clones passed at `399fe44` (25 passed, 0 failed, 14.5 minutes beside a release run) and at `c1d8fbd`, after the release commit (25 passed, 0 failed, 9.5 minutes beside two DRC draws). Later commits change records and documents only.
 
 | figure | `tmc_top` (release 2.1) | `tmc_top_h8` |
 |---|---|---|
