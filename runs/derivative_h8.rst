@@ -124,4 +124,4 @@ Not checked
 
 - The survivor proofs (``make survivor-proofs``) ran on ``tmc_top`` only; the one survivor at 8 is in the stub ingest, which does not depend on ``HIDDEN``.
 - The clock tree of the derivative was not studied beyond the clock study's tables: its mean register arrival at SS is 253.0 ps by sign-off, 30 ps more than that of ``tmc_top``, and no target was set on it.
-- 87 of the 306 windows of the derivative were never drawn by sign-off's DRC (record ``drc_windows``).
+- 64 of the 306 windows of the derivative were never drawn by sign-off's DRC (record ``drc_windows``).

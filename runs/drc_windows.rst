@@ -7,23 +7,22 @@ Derivative layout
 -----------------
 
 The derivative's die of 335.88 x 83.97 um holds 306 windows, and a sign-off draw checks 62 of them.
-Sign-off's DRC alone ran with seeds 1 to 11 on the derivative's final layout in the working tree (``signoff run signoff/tmc_top_h8.toml --only drc --seed N -j 4``, 9 to 14 minutes a draw beside other runs), whose DEF and GDS are identical to those of run ``release_3_0``.
-Every draw passed with no violation, with 149,000 to 153,500 markers in 12 or 13 rules that stock blocks break too, and ``flow/drc_windows.py`` counted the windows over the release's default draw and the 11 seeds: 219 of the 306 windows were checked.
+Sign-off's DRC alone ran with seeds 1 to 24 on the derivative's final layout in the working tree (``signoff run signoff/tmc_top_h8.toml --only drc --seed N -j 4``, 9 to 14 minutes a draw beside other runs), whose DEF and GDS are identical to those of run ``release_3_0``.
+Every draw passed with no violation, with 140,700 to 154,400 markers in 12 or 13 rules that stock blocks break too, and ``flow/drc_windows.py`` counted the windows over the release's default draw and the 24 seeds: 242 of the 306 windows were checked.
 
 ::
 
-   drc windows: together 219 of the die's 306 windows
-   drc windows: unchecked in row 0 (y from 0.0 um), x from: 59.3 79.0 98.8 108.7 118.5 177.8 187.7 237.1 266.7 276.6 306.2 316.1 326.0
-   drc windows: unchecked in row 1 (y from 9.3 um), x from: 9.9 19.8 29.6 39.5 49.4 69.2 79.0 98.8 108.7 138.3 158.1 197.6 227.2 237.1 266.7 276.6
-   drc windows: unchecked in row 2 (y from 18.7 um), x from: 9.9 19.8 39.5 49.4 59.3 69.2 79.0 88.9 98.8 108.7 118.5 128.4 138.3 158.1
-   drc windows: unchecked in row 3 (y from 28.0 um), x from: 39.5 49.4 69.2 79.0 98.8 108.7 138.3
-   drc windows: unchecked in row 4 (y from 37.3 um), x from: 9.9 108.7
+   drc windows: together 242 of the die's 306 windows
+   drc windows: unchecked in row 0 (y from 0.0 um), x from: 98.8 108.7 237.1 266.7 316.1 326.0
+   drc windows: unchecked in row 1 (y from 9.3 um), x from: 9.9 19.8 29.6 39.5 49.4 69.2 79.0 98.8 108.7 138.3 158.1 197.6 237.1 266.7
+   drc windows: unchecked in row 2 (y from 18.7 um), x from: 9.9 19.8 39.5 49.4 69.2 79.0 88.9 108.7 118.5 128.4 138.3
+   drc windows: unchecked in row 3 (y from 28.0 um), x from: 39.5 69.2 79.0 108.7
    drc windows: unchecked in row 5 (y from 46.6 um), x from: 0.0
-   drc windows: unchecked in row 6 (y from 56.0 um), x from: 0.0 158.1 167.9 326.0
-   drc windows: unchecked in row 7 (y from 65.3 um), x from: 0.0 158.1 177.8 187.7 217.3 247.0 276.6 286.5 306.2 316.1 326.0
-   drc windows: unchecked in row 8 (y from 74.6 um), x from: 0.0 9.9 118.5 138.3 148.2 158.1 167.9 187.7 197.6 217.3 227.2 247.0 266.7 276.6 286.5 296.4 306.2 316.1 326.0
+   drc windows: unchecked in row 6 (y from 56.0 um), x from: 0.0 158.1
+   drc windows: unchecked in row 7 (y from 65.3 um), x from: 158.1 177.8 187.7 217.3 247.0 276.6 286.5 306.2 326.0
+   drc windows: unchecked in row 8 (y from 74.6 um), x from: 0.0 118.5 148.2 158.1 167.9 187.7 197.6 217.3 227.2 247.0 266.7 276.6 286.5 296.4 306.2 316.1 326.0
 
-Most of the 87 windows never drawn lie over the lookup SRAMs of the stations (rows 1 to 3, x below 160 um) and over the north row of weight SRAMs and the north edge (rows 7 and 8).
+Most of the 64 windows never drawn lie over the lookup SRAMs of the stations (rows 1 to 3, x below 160 um) and along the north edge over the north row of weight SRAMs (rows 7 and 8).
 
 Release 2.1 layout
 ------------------

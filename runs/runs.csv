@@ -76,5 +76,5 @@ h8_function2,,,,,,,,,sign-off lock design bench coverage mutants,derivative_h8.r
 release_3_0_r1,6_1_eco,,,,,,,,make signoff,release_3_0.rst,"clean clone of f99df19: tmc_top SIGNOFF PASS 31 passed, own checks pass, final DEF of release_2_1; stopped in the derivative's part, which make signoff had built at HIDDEN 6 (HIDDEN exported by the outer make); fixed in b71c11a"
 ci_release_3_0,3_2_place,,,,,,,,CI .ci/run,release_3_0.rst,"clean clone of 399fe44, bare environment and empty HOME: 25 passed, 0 failed, 14.5 min beside the first release run and a DRC draw"
 release_3_0,6_1_eco,+54.8,0,+1.3,0,0,8654.7,48023,sign-off --release both parts,release_3_0.rst,"make signoff on a clean clone of b71c11a, bare environment: SIGNOFF PASS tmc_top 31 passed (final DEF of release_2_1) and SIGNOFF PASS tmc_top_h8 30 passed; lock, record 20 of 20 each; every own check of both parts passes; 33.3 min; figures here are the derivative's"
-drc_seeds_h8,6_1_eco,,,,,0,,48023,sign-off drc --seed 1 to 11,drc_windows.rst,"derivative's final layout (identical to release_3_0): 11 draws clean; with the default draw 219 of 306 windows"
+drc_seeds_h8,6_1_eco,,,,,0,,48023,sign-off drc --seed 1 to 24,drc_windows.rst,"derivative's final layout (identical to release_3_0): 24 draws clean; with the default draw 242 of 306 windows"
 ci_release_3_0_head,3_2_place,,,,,,,,CI .ci/run,release_3_0.rst,"clean clone of c1d8fbd (release commit b71c11a and records), bare environment and empty HOME: 25 passed, 0 failed, 9.5 min beside two DRC draws"

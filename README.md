@@ -35,7 +35,7 @@ CI (`.ci/run`) on clean clones passed at `399fe44` (25 passed, 0 failed, 14.5 mi
 | SLVT share | 1.60% | 2.46% |
 | line and branch coverage | 99.6%, 98.8% | 99.6%, 98.8% |
 | mutants caught, all / control | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
-| DRC windows drawn, all clean | 203 of 256 (default and 24 seeds) | 219 of 306 (default and 11 seeds) |
+| DRC windows drawn, all clean | 203 of 256 (default and 24 seeds) | 242 of 306 (default and 24 seeds) |
 
 The figures of `tmc_top` are those of run `release_2_1`, whose final layout `make signoff` rebuilds byte for byte at this commit; those of `tmc_top_h8` are sign-off's on the layout of run `release_3_0`, with the project's own scripts (`make clock-study`, `make check-slvt`) beside them.
 
@@ -173,4 +173,4 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 - The derivative's mean core register insertion delay is 253.0 ps at SS by sign-off, 30 ps more than that of `tmc_top`, and its SRAM clocks arrive 20 ps after the register mean; no target was set on it and its cause was not studied. The chip balances each part at its own mean (integration notes, section Derivative tmc_top_h8).
 - The derivative's limits leave its outline open until its die area is recorded; its own sign-off configuration holds the die area of 28,203.8 um2 as a goal meanwhile (design review R7-4).
 - The derivative's `ties` case needed a rule that adds events on weight rows that score near zero, and its `random` case events that show every stuck residual bit (`--cover-residuals`); the one mutant survivor at 8 is the valid-bit clear of the stub ingest that also survives at 6, and `make survivor-proofs` proves it only on `tmc_top`.
-- The DRC deck of a sign-off run covers 62 of the derivative's 306 windows. The default draw of run `release_3_0` and draws with seeds 1 to 11 on the same layout were clean and together checked 219 of the 306 windows; the 87 never drawn are listed in `runs/drc_windows.rst`, most of them over the SRAMs of the south row of the stations and over the north row of weight SRAMs.
+- The DRC deck of a sign-off run covers 62 of the derivative's 306 windows. The default draw of run `release_3_0` and draws with seeds 1 to 24 on the same layout were clean and together checked 242 of the 306 windows; the 64 never drawn are listed in `runs/drc_windows.rst`, most of them over the SRAMs of the south row of the stations and over the north row of weight SRAMs.
