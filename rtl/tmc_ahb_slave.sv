@@ -44,6 +44,7 @@ module tmc_ahb_slave #(
 
   logic hresetn_synced;
   logic core_rst_n_hclk;                   // hclk copy of the core reset
+  logic core_caught_n;                     // its caught stages, for STATUS
   logic core_in_reset;
 
   tmc_sync #(
@@ -60,11 +61,22 @@ module tmc_ahb_slave #(
   // its rise acts at once, so a transfer in the first cycle after it is served.
   assign hclk_rst_n = test_mode ? hresetn : (hresetn | hresetn_synced);
 
-  tmc_reset_sync u_core_reset_copy (
+  // The copy catches a core reset of any length. Its assertion is synchronized
+  // to hclk, so core_in_reset changes at hclk edges alone: it is set at the
+  // second or third hclk edge after the pin falls, and cleared at the second or
+  // third hclk edge after the pin rises, or one edge after it was set if that is
+  // later. STATUS.CORE_RESET reads the copy's caught stages, which fall at once
+  // and are released at the same edge; that bit goes to ahb_hrdata[0] alone, so
+  // no two flops can take the fall differently, and a STATUS read whose address
+  // phase follows the fall reads 1.
+  tmc_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_copy (
     .clk       (hclk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n_hclk)
+    .rst_n_out (core_rst_n_hclk),
+    .caught_n  (core_caught_n)
   );
 
   assign core_in_reset = !core_rst_n_hclk;
@@ -113,7 +125,7 @@ module tmc_ahb_slave #(
   always_comb begin
     case (ahb_haddr[3:2])
       2'b00:   local_rdata = {31'd0, run_now};
-      2'b01:   local_rdata = {31'd0, core_in_reset};
+      2'b01:   local_rdata = {31'd0, !core_caught_n};
       default: local_rdata = {VERSION, 8'd8, 8'd18, 8'(HIDDEN)};
     endcase
   end
@@ -136,15 +148,26 @@ module tmc_ahb_slave #(
   logic        issued_next;
   logic        ctrl_write_next;
   logic        capture_access;
+  logic [1:0]  data_cycles;                // data phase cycles of a core access, up to 2
+  logic        reset_met;                  // the copy of the core reset met this core access
+  logic        reset_seen;
+  logic        core_cut;
 
   assign error_first = ahb_hresp & !ahb_hreadyout;
+
+  // A core access that meets the copy of the core reset raises no request from
+  // then on, and ends with ERROR no earlier than in the fourth cycle of its data
+  // phase, like every access that the core answers, so that only the address
+  // decode answers ERROR after one wait state.
+  assign reset_seen = core_in_reset | reset_met;
+  assign core_cut = core_pending & reset_seen & data_cycles[1];
 
   // A write is raised two edges after its data is loaded. An hresetn fall before
   // the load edge has by then reached the internal reset, which cancels the
   // write, so the core never gets data that a master in reset left on the bus.
-  assign access_load = core_pending & !loaded & access_idle & !core_in_reset;
-  assign access_start = core_pending & !issued & !core_in_reset & (access_write ? settled : access_load);
-  assign access_abort = core_pending & issued & core_in_reset;
+  assign access_load = core_pending & !loaded & access_idle & !reset_seen;
+  assign access_start = core_pending & !issued & !reset_seen & (access_write ? settled : access_load);
+  assign access_abort = core_cut & issued;
   assign access_wdata = ahb_hwdata;
 
   always_comb begin
@@ -159,11 +182,13 @@ module tmc_ahb_slave #(
     if (error_first) begin
       resp_next = 1'b1;
     end else if (core_pending) begin
-      if (core_in_reset) begin
+      if (core_cut) begin
         ready_next = 1'b0;
         resp_next = 1'b1;
         pending_next = 1'b0;
         issued_next = 1'b0;
+      end else if (reset_seen) begin
+        ready_next = 1'b0;
       end else if (access_done) begin
         pending_next = 1'b0;
         issued_next = 1'b0;
@@ -204,6 +229,8 @@ module tmc_ahb_slave #(
       ctrl_write <= 1'b0;
       run <= 1'b0;
       run_aged <= 2'b00;
+      data_cycles <= 2'd0;
+      reset_met <= 1'b0;
     end else begin
       ahb_hreadyout <= ready_next;
       ahb_hresp <= resp_next;
@@ -215,6 +242,11 @@ module tmc_ahb_slave #(
       ctrl_write <= ctrl_write_next;
       run <= run_now;
       run_aged <= {run_aged[0], run};
+      if (capture_access)
+        data_cycles <= 2'd0;
+      else if (core_pending & !data_cycles[1])
+        data_cycles <= data_cycles + 2'd1;
+      reset_met <= core_pending & pending_next & reset_seen;
     end
   end
 

@@ -239,14 +239,18 @@ module tmc_cfg_bridge (
   // acknowledge, and a request seen high after that fall is a new one.
   assign answer = finish & !dropped & request_synced;
 
-  // After a core reset a request that is already up gets an error and nothing else
-  assign load_response = answer | ((state == ST_START) & request_synced);
+  // After a core reset a request that is already up and not yet answered gets an
+  // error and nothing else. An answer given before the reset stands: its
+  // acknowledge stays up, and the response is not loaded again, because the hclk
+  // side may take it until it sees the core reset.
+  assign load_response = answer | ((state == ST_START) & request_synced & !ack);
   assign response_error = (state == ST_START) | finish_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= ST_START;
-      ack <= 1'b0;
+      if (!request_synced)
+        ack <= 1'b0;
       dropped <= 1'b0;
       cfg_busy <= 1'b0;
       cfg_valid <= 1'b0;

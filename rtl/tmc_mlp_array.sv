@@ -163,7 +163,9 @@ module tmc_mlp_array #(
 
     assign ce   = live[j] | cfg_column_q[j];
     assign we   = cfg_column_q[j] & cfg_write_q;
-    assign addr = cfg_active_q ? cfg_addr_q : addr_line[j];
+    // The column's own load flop selects the load address, as it enables the write, so
+    // that flops parted by a core reset at one edge never write load data to a pipeline address.
+    assign addr = cfg_column_q[j] ? cfg_addr_q : addr_line[j];
 
     tmc_sram_128x64 u_sram (
       .clk   (clk),

@@ -9,14 +9,23 @@ module tmc_sram_128x64 (
   output logic [63:0] rdata
 );
 
-  // Enables are blocked while the core is in reset, so a reset never reads or writes the macro.
+  // The core reset falls at any point of the clock period, so the enables are
+  // blocked by a flop of it: they change only at clock edges, the macro is
+  // neither read nor written from the edge after the reset reaches this flop
+  // until the edge after the core leaves reset, and an access at the edge at
+  // which the reset arrives is done whole from the state before it.
+  logic enable_q;
+
+  always_ff @(posedge clk)
+    enable_q <= rst_n;
+
   fakeram7_128x64 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
-    .we_in   (we & rst_n),
+    .we_in   (we & enable_q),
     .wd_in   (wdata),
     .clk     (clk),
-    .ce_in   (ce & rst_n)
+    .ce_in   (ce & enable_q)
   );
 
 endmodule

@@ -64,7 +64,8 @@ module tmc_top #(
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (rst_n)
+    .rst_n_out (rst_n),
+    .caught_n  ()
   );
 
   // TRACK INGEST
