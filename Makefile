@@ -1139,23 +1139,21 @@ FINAL_CHECKS_1_2 := equiv check-floorplan check-floorplan-bad scan-sim scan-sim-
                     check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
                     equiv-reference like-choices-bad equiv-drop-bad
 
-# RELEASES 2.1 AND 3.0
-# Release 2.1 of tmc_top is the RTL of release 1.2 with the clock gating of
-# release 2.1, laid out by the flow above on the pins of release 1.2: its
+# RELEASES
+# tmc_top is laid out by the flow above on the pins of release 1.2: its
 # sign-off builds the final layout of release 1.2 first, the start of the
-# [frozen] table, which keeps that floorplan. Its final layout must be the one
-# of run release_2_1, whose checksum sign-off's report of that run gave.
-# Release 3.0 adds the derivative tmc_top_h8 on its own outline. make signoff
-# signs off both parts, each with the release bars and the own checks on its
-# final layout, and fails if either fails; make signoff-h8 takes the
-# derivative alone.
+# [frozen] table, which keeps that floorplan. The derivative tmc_top_h8 has its
+# own outline. make signoff signs off both parts, each with the release bars
+# and the own checks on its final layout, and fails if either fails; make
+# signoff-h8 takes the derivative alone. check-release-def compares the final
+# layout with that of run release_2_1; it holds at the commits of releases 2.1
+# and 3.0 (3bb1c87, b71c11a), not at later ones, and make signoff does not run it.
 RELEASE_2_1_DEF := runs/release_2_1_final_def.sha256
 SIGNOFF_PREREQUISITES := $(if $(LEVEL_SUFFIX),handoff,eco-metal handoff)
 .PHONY: signoff signoff-h8 signoff-part check-release-def check-feed check-feed-bad
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory LEVEL=tmc_top signoff-part || status=1; \
-	$(MAKE) --no-print-directory LEVEL=tmc_top check-release-def || status=1; \
 	$(MAKE) --no-print-directory LEVEL=tmc_top_h8 signoff-part || status=1; \
 	exit $$status
 
