@@ -1011,9 +1011,11 @@ survivor-proofs:
 # the RTL of release 1.2, following the choices of the synthesis of release
 # 1.1 where the text is the same, gives the netlist that the layout is
 # proved against (build/tmc_top_like).
-# The two units whose clock gating release 2.1 changed are kept as releases
-# 1.1 and 1.2 had them in eco/rtl_1_2, and designs/tmc_top_1_2.json lists the
-# RTL of release 1.2 for synthesis, the proof and sign-off alike.
+# The files that releases 2.1 and 3.1 changed (the clock gating of the array
+# and the output row, the core reset's synchronizers, the SRAM wrappers, the
+# slave, the bridge and the top) are kept as release 1.2 had them in
+# eco/rtl_1_2, and designs/tmc_top_1_2.json lists the RTL of release 1.2 for
+# synthesis, the proof and sign-off alike.
 BASE_BUILD  := build/$(DESIGN)_1_1
 BASE_RTL    := tmc_ahb_slave.sv tmc_cfg_bridge.sv tmc_event_ctrl.sv tmc_stub_ingest.sv tmc_top.sv
 RTL_1_2_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tmc_top_1_2.json"))["files"]))')

@@ -3,10 +3,10 @@
   "files": [
     "rtl/tmc_clock_gate.sv",
     "rtl/tmc_sync.sv",
-    "rtl/tmc_reset_sync.sv",
-    "rtl/tmc_sram_32x46.sv",
-    "rtl/tmc_sram_256x32.sv",
-    "rtl/tmc_sram_128x64.sv",
+    "eco/rtl_1_2/tmc_reset_sync.sv",
+    "eco/rtl_1_2/tmc_sram_32x46.sv",
+    "eco/rtl_1_2/tmc_sram_256x32.sv",
+    "eco/rtl_1_2/tmc_sram_128x64.sv",
     "rtl/tmc_track_ingest.sv",
     "rtl/tmc_stub_ingest.sv",
     "rtl/tmc_event_ctrl.sv",
@@ -17,9 +17,9 @@
     "eco/rtl_1_2/tmc_output_layer.sv",
     "rtl/tmc_winner.sv",
     "rtl/tmc_cand_out.sv",
-    "rtl/tmc_ahb_slave.sv",
-    "rtl/tmc_cfg_bridge.sv",
-    "rtl/tmc_top.sv"
+    "eco/rtl_1_2/tmc_ahb_slave.sv",
+    "eco/rtl_1_2/tmc_cfg_bridge.sv",
+    "eco/rtl_1_2/tmc_top.sv"
   ],
   "inc": [],
   "clocks": [
