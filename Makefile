@@ -712,7 +712,7 @@ SIGNOFF_FLAGS ?= --release
 FINAL_CHECKS := equiv equiv-merge-bad check-floorplan check-floorplan-bad scan-sim scan-sim-broken xcheck xcheck-broken xcheck-leak \
                 check-slvt check-slvt-bad check-gds-layers check-gds-layers-bad \
                 check-abstract check-abstract-bad integration-trial integration-trial-bad check-spares check-spares-bad \
-                check-feed check-feed-bad
+                check-feed check-feed-bad reset-reach reset-reach-bad
 EQ_COPIES    := .*_icg_c[0-9]+
 FINAL_LAYOUT := EQ_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v SCAN_CHAINS=$(BUILD)/scan_chains_tree.tsv XCHECK_NETLIST=$(FINAL).v VT_LAYOUT=$(FINAL).def \
                 GDS_LAYOUT=$(FINAL).gds EQ_MERGE='$(EQ_COPIES)' EQ_RESET="core_rst_n=0 hresetn=0" EQ_BUDGET=1800
@@ -988,6 +988,23 @@ bridge-mutant-proof:
 	bash tests/formal/run_bridge_proof.sh capture tests/cases/bridge_capture/tmc_cfg_bridge.patch
 	bash tests/formal/run_bridge_proof.sh take tests/cases/bridge_take_inverted/tmc_cfg_bridge.patch
 	bash tests/formal/run_bridge_proof.sh take_slow tests/cases/bridge_take_inverted/tmc_cfg_bridge.patch differ
+
+# REACH OF THE CORE RESET
+# Where the asynchronous fall of core_rst_n reaches in the synthesized netlist
+# (specification, section Clocks, resets and modes). The RTL before the core
+# reset repair, kept as a patch, must fail on its SRAM enables and hclk flops.
+RESET_REACH = $(PYTHON_EXE) flow/reset_reach.py
+RESET_REACH_BAD := build/reset_reach_bad$(LEVEL_SUFFIX)
+.PHONY: reset-reach reset-reach-bad
+reset-reach: $(BUILD)/1_synth.v
+	$(RESET_REACH) $(BUILD)/1_synth.v $(FLOW_LIBS)
+
+reset-reach-bad:
+	@rm -rf $(RESET_REACH_BAD)/copy; mkdir -p $(RESET_REACH_BAD)/copy; cp -r rtl $(RESET_REACH_BAD)/copy/
+	patch -p1 --batch --forward --silent -d $(RESET_REACH_BAD)/copy -i $(CURDIR)/tests/reset_reach/old_reset.patch
+	$(MAKE) --no-print-directory BUILD=$(RESET_REACH_BAD)/$(DESIGN) RTL_FILES="$(addprefix $(RESET_REACH_BAD)/copy/,$(RTL_FILES))" synth
+	! $(RESET_REACH) $(RESET_REACH_BAD)/$(DESIGN)/1_synth.v $(FLOW_LIBS) > $(RESET_REACH_BAD)/check.log
+	@grep "^reset reach: FAIL macro_pin .*hclk_data" $(RESET_REACH_BAD)/check.log
 
 # Proofs that the surviving mutants of the stub banks, the winner banks and the reset
 # bypass change no port, each beside a broken copy whose proof must fail
