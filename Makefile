@@ -927,6 +927,26 @@ hidden-runs:
 bench-four-state:
 	$(call BENCH_LEVEL,simulator) bash tests/run_bench.sh simulator
 
+# Core reset falling between clock edges: the hclk logic and the SRAM pins follow it only at their own edges
+.PHONY: reset-edges reset-edges-bad
+reset-edges:
+	bash tests/reset_edges/run.sh verilator
+	bash tests/reset_edges/run.sh simulator
+	RESET_EDGES_TOP=tmc_top_h8 bash tests/reset_edges/run.sh verilator
+	RESET_EDGES_TOP=tmc_top_h8 bash tests/reset_edges/run.sh simulator
+
+# The same bench on the RTL before the repair, which must fail with its expected findings
+reset-edges-bad:
+	@mkdir -p build/reset_edges
+	@for sim in verilator simulator; do \
+	  log=build/reset_edges/bad.$$sim.log; \
+	  if bash tests/reset_edges/run.sh $$sim tests/reset_edges/old_reset.patch > $$log 2>&1; then \
+	    echo "$$sim: the bench passed on the RTL before the repair"; exit 1; fi; \
+	  while read -r finding; do grep -qF "$$finding" build/reset_edges/$$sim/tmc_top_old_reset/run.sweep.log || \
+	    { echo "$$sim missed: $$finding"; exit 1; }; done < tests/reset_edges/expected.txt; \
+	  echo "$$sim: $$(tail -n 1 $$log)"; \
+	done
+
 # Unit testbench of the configuration bridge (design review DR-04 and R2-1), in both simulators
 .PHONY: bridge-unit bridge-unit-broken
 bridge-unit:

@@ -48,6 +48,10 @@ step bench make bench
 step bench_four_state make bench-four-state
 step bridge_unit make bridge-unit
 step bridge_unit_broken make bridge-unit-broken
+step reset_edges make reset-edges
+step reset_edges_bad make reset-edges-bad
+step reset_reach make reset-reach
+step reset_reach_bad make reset-reach-bad
 step mask_mutants make mask-mutants
 step hidden make hidden-runs
 step derivative_top python3 rtl/gen_tmc_top_h8.py --check
