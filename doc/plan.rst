@@ -136,7 +136,7 @@ Cycles are core clock cycles, and a signal is "at the port" in the cycle whose c
 - The overrun also closes every open track and stub window of the event in flight.
   From that cycle on, valid words are discarded (and counted as stray) until the next accepted start.
   The event in flight keeps the slots that it received before the overrun and is processed on its normal schedule.
-- A start that comes while run is clear in the core, or while a configuration access is in progress in the core, is ignored and not counted.
+- A start that comes while run is clear in the core, or while a lookup or weight access is in progress in the core, is ignored and not counted.
   It leaves the windows of the event in flight as they are.
 - A start is taken from ``trk_sof`` alone. A start with ``trk_valid`` low is accepted like any other and has track slot 0 empty.
   In the same way a station SOF with its valid low opens the station's window with stub slot 0 empty.
@@ -248,7 +248,7 @@ Frames follow the order of the events, at a fixed latency from the event's frame
 
 The candidate stage reads the track word of each survivor from the track SRAM of the event's parity, lowest track slot first, and the first frame cycle is at the ports 5 cycles after the winner result.
 ``frame_done`` is high in the last cycle of the frame at the ports.
-A core reset clears the output registers at the next clock edge, and a frame that it cuts is not resumed and gives no ``frame_done``.
+A core reset clears the output registers by the second clock edge after the pin falls, and a frame that it cuts is not resumed and gives no ``frame_done``.
 
 Run control
 ~~~~~~~~~~~
@@ -256,7 +256,7 @@ Run control
 The run bit is written in the hclk domain and synchronized into the core.
 The core's copy gates event starts, and it decides whether a lookup or weight access may proceed.
 An access to a lookup or weight SRAM, and a write of ``STATION_MASK``, is refused with ERROR, and writes nothing, while run is set in the core or while any event is in flight.
-An event is in flight from its frame cycle 0 until the last cycle of its output frame.
+An event is in flight from its frame cycle 2, once its start has been decided, until the last cycle of its output frame.
 A change of run therefore takes effect at an event boundary: events already accepted complete, and a later start is ignored.
 
 Station mask
@@ -291,7 +291,8 @@ output weights    fakeram7_128x64  1           16.72 x 21.60  ``{s, eta[11:7]}``
 At ``HIDDEN`` = 6 that is 17 macros and 5,473 um2.
 The track SRAMs are ping-pong by event parity and are not mapped on the bus.
 The kit ships no model for ``fakeram7_128x64``, so the project's simulation models of all three macros are in ``tb/macros/``, with the LEF's pin names and a write that replaces the word.
-Every SRAM wrapper holds ``ce_in`` and ``we_in`` low while its clock domain is in reset, and SRAM contents survive a reset.
+Every SRAM wrapper blocks ``ce_in`` and ``we_in`` with a flop of its domain's reset, so they change only at clock edges and stay low while the domain is in reset, and SRAM contents survive a reset.
+The core reset falls at any point of the clock period. An access at the first edge after its fall is made from the state before it, one at the second edge only if the fall came too late for the wrapper's flop, and none from the third edge until the edge after the core leaves reset. A hidden column selects its load address with the same flop that enables its load write, so a write at that second edge lands whole at its own address or not at all.
 All three have typical timing views only, so sign-off derates them by 10% and marks the paths through them as estimates.
 
 Clocks, resets and modes
@@ -309,10 +310,18 @@ Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0 (``constraints/tmc_func.
 
 A reset of one clock domain alone does the following.
 
-- Core reset (``core_rst_n``): every bank, window, pipeline and output register of the core is emptied, the counters and ``STATION_MASK`` clear and the SRAM enables are held low. SRAM contents survive. ``cand_valid`` and ``cand_sof`` are low from the second core edge after the pin falls, and an event cut by the reset gives no output frame. The hclk side sets its copy of the core reset at once, answers every core access with ERROR while it is set, and serves ``CTRL``, ``STATUS`` and ``INFO`` as usual. The first event after the reset uses bank 0.
+- Core reset (``core_rst_n``): every bank, window, pipeline and output register of the core is emptied, the counters and ``STATION_MASK`` clear and the SRAM enables are held low. SRAM contents survive. ``cand_valid`` and ``cand_sof`` are low from the second core edge after the pin falls, and an event cut by the reset gives no output frame. The hclk side catches the reset in its own copy, shows it in ``STATUS`` at once, takes it into the decode and the bridge through a synchronizer, so that every hclk flop sees it at the same edge, answers every core access with ERROR from then until the copy is released, and serves ``CTRL``, ``STATUS`` and ``INFO`` as usual. The first event after the reset uses bank 0.
 - hclk reset (``hresetn``): the hclk registers clear, so RUN drops to 0 and the core stops accepting events at the next start. Events already accepted complete. A core access in progress is dropped at the bus. The core finishes an SRAM cycle it has started, and its acknowledge never answers a later access. The core's own state, its counters and ``STATION_MASK`` are not touched.
 
 The rules at the ports around each reset are in the interface specification.
+
+``core_rst_n`` may fall at any point of either clock's period, so its fall reaches flops only through the clears of the synchronizers' stages, a synchronizer's first stage, or logic that the reset clears as a whole at the next edge.
+
+- In the core, the synchronizer's output is the synchronous reset of the core flops. Flops that take the fall at the first edge apart are all cleared at the second. The flop in each SRAM wrapper that blocks the enables takes it alone, so the macro pins change only at clock edges.
+- The bridge's acknowledge keeps an answer given before the reset while its request is up, because the hclk side may still take it, and its response registers are not loaded again. Whichever value it takes at the edge where the reset arrives, the response registers match it.
+- On the hclk side, the copy's stages clear two flops that give ``core_in_reset`` two hclk edges later, and everything in the slave and the bridge reads that signal. The one exception is ``STATUS.CORE_RESET``, which reads the stages into ``ahb_hrdata[0]`` alone, so that a ``STATUS`` read after the fall reads 1. The master's capture of the read data is the second stage of that bit.
+
+``make reset-reach`` checks these rules on the synthesized netlist, and fails on the RTL before the repair (``make reset-reach-bad``): that RTL reached the enables of all SRAM macros, a clock gate enable and 54 hclk flops through logic.
 
 Units and internal interfaces
 -----------------------------
@@ -394,7 +403,7 @@ Other signals
 - ``station_mask`` (bridge to event controller and the four stub ingest units): ``STATION_MASK`` [3:0].
 - The four 16-bit counters, from the event controller to the bridge's register read mux.
 - Clock gates take ``scan_en`` as their test enable.
-- Every SRAM wrapper holds ``ce_in`` and ``we_in`` low while its domain is in reset.
+- Every SRAM wrapper blocks ``ce_in`` and ``we_in`` with a flop of its domain's reset.
 
 Schedule and latency
 --------------------
@@ -1210,8 +1219,10 @@ Copies of the RTL broken on purpose made the bench fail.
 It caught a reversed rank tie rule (``random``), a score compared on 16 bits (``large``), an SRAM refusal that ignores events in flight (``run_control``), a core half that takes a raised request as new after its reset (``bridge_reset``), a one-cycle ERROR (``ahb``), a held ``ahb_hrdata`` (``ahb``), a stale ``CTRL`` read behind its write (``ahb``), an hclk reset released through its synchronizer (``hclk_reset``), ``RUN`` sent to the core without its two-cycle delay (``hclk_reset``), an overrun that leaves the track window open, a lost stray count (``errors``) and a strobe delay of the pair stream that keeps its bits through a core reset (``core_reset``).
 A score compared on 18 bits passes every sign-off run and fails ``tests/run_hidden.sh`` at HIDDEN = 8.
 
+The hclk side's copy of the core reset meets a pending core access two or three hclk edges after the pin falls, so the core half can find a request still raised when it leaves reset.
+A copy of the bridge without its error acknowledge (``tests/cases/bridge_dr04``) hangs the bus in ``bridge_reset`` and lands a cut mask write in ``mask_review``.
 Two faults could not be reached from the ports of the block.
-The hclk side ends a pending core access with ERROR as soon as its copy of the core reset is set, so the core half never finds a request still raised when it leaves reset, and removing its error acknowledge changes nothing that the ports show.
+Without the load of the error response (``tests/cases/bridge_error_flag``) the acknowledge carries the last response, but the hclk side never takes it, because its copy has met the access before the acknowledge comes back.
 A legal ``hresetn`` pulse of four cycles outlasts the longest core access, so the old acknowledge that the core half suppresses after an hclk reset never meets a new request in these runs.
 
 A unit testbench of the bridge, ``tb/unit/tmc_cfg_bridge_tb.sv`` (``make bridge-unit``, in Verilator and in the simulator), reaches both.
