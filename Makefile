@@ -935,7 +935,8 @@ reset-edges:
 	RESET_EDGES_TOP=tmc_top_h8 bash tests/reset_edges/run.sh verilator
 	RESET_EDGES_TOP=tmc_top_h8 bash tests/reset_edges/run.sh simulator
 
-# The same bench on the RTL before the repair, which must fail with its expected findings
+# The same bench on the RTL before the repair, and on a copy whose hclk copy of the
+# core reset has lost the first stage of its synchronizer, which must fail with their findings
 reset-edges-bad:
 	@mkdir -p build/reset_edges
 	@for sim in verilator simulator; do \
@@ -946,6 +947,12 @@ reset-edges-bad:
 	    { echo "$$sim missed: $$finding"; exit 1; }; done < tests/reset_edges/expected.txt; \
 	  echo "$$sim: $$(tail -n 1 $$log)"; \
 	done
+	@log=build/reset_edges/one_stage.log; \
+	if bash tests/reset_edges/run.sh verilator tests/cases/reset_copy_one_stage/tmc_reset_sync.patch > $$log 2>&1; then \
+	  echo "reset_copy_one_stage: the bench passed"; exit 1; fi; \
+	grep -qF "$$(cat tests/cases/reset_copy_one_stage/expected.txt)" build/reset_edges/verilator/tmc_top_tmc_reset_sync/run.sweep.log || \
+	  { echo "reset_copy_one_stage missed its finding"; exit 1; }; \
+	echo "reset_copy_one_stage: $$(tail -n 1 $$log)"
 
 # Unit testbench of the configuration bridge (design review DR-04 and R2-1), in both simulators
 .PHONY: bridge-unit bridge-unit-broken

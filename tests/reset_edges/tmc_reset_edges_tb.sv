@@ -344,6 +344,39 @@ module tmc_reset_edges_tb;
     we_before = we_pins;
   end
 
+  // EDGES OF THE HCLK COPY
+  // Without delays the copy takes a fall at the second hclk edge after it, and
+  // is released at the second edge after the rise or at the edge after it was
+  // set, whichever is later (interface specification, section Clocks and resets).
+  longint hclk_edges = 0;
+  longint fall_edge = 0;
+  longint rise_edge = 0;
+  longint set_edge = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  always @(negedge core_rst_n)
+    fall_edge = hclk_edges;
+
+  always @(posedge core_rst_n)
+    rise_edge = hclk_edges;
+
+  always @(posedge dut.u_ahb_slave.core_in_reset) begin
+    set_edge = hclk_edges;
+    if (armed && set_edge - fall_edge != 2)
+      fail($sformatf("u_ahb_slave.core_in_reset set at hclk edge %0d after the fall of core_rst_n, expected 2",
+                     set_edge - fall_edge));
+  end
+
+  always @(negedge dut.u_ahb_slave.core_in_reset) begin
+    longint due;
+    due = (rise_edge + 2 > set_edge + 1) ? rise_edge + 2 : set_edge + 1;
+    if (armed && hclk_edges != due)
+      fail($sformatf("u_ahb_slave.core_in_reset cleared at hclk edge %0d after the rise of core_rst_n, expected %0d",
+                     hclk_edges - rise_edge, due - rise_edge));
+  end
+
 `ifdef TMC_RESET_EDGES_LATE
   // LATE CONSUMERS
   // With +late=N one consumer of the copy of the core reset sees it one hclk
