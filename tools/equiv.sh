@@ -111,6 +111,17 @@ if merge:
                     continue
             return net
         return None
+    def root(net):
+        """The net that a net comes from through buffers and inverters, and whether it is inverted."""
+        inverted = False
+        for _ in range(256):
+            name = drivers.get(net)
+            if name is not None and re.match(r'(BUF|INV)', cells[name]):
+                inverted ^= cells[name].startswith('INV')
+                net = connections[name]['A']
+                continue
+            return net, inverted
+        return None, inverted
     def clock_root(net):
         """The port that a clock net reaches through buffers alone, or None."""
         net = source(net)
@@ -129,9 +140,9 @@ if merge:
             sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but no clock gate {gate} is in the netlist')
         mine, theirs = connections[name], connections[gate]
         for key in ('ENA', 'SE'):
-            if source(mine.get(key)) != source(theirs.get(key)):
-                sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but its {key} comes from {source(mine.get(key))}, '
-                         f'that of {gate} from {source(theirs.get(key))}')
+            if root(mine.get(key)) != root(theirs.get(key)):
+                sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but its {key} comes from {root(mine.get(key))}, '
+                         f'that of {gate} from {root(theirs.get(key))}')
         roots = {clock_root(mine.get('CLK', '')), clock_root(theirs.get('CLK', ''))}
         if len(roots) != 1 or None in roots:
             sys.exit(f'equiv: FAIL {name} matches EQ_MERGE, but its clock and that of {gate} reach {sorted(map(str, roots))}')
