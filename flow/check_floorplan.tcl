@@ -31,7 +31,7 @@ array set edge_ports {
 }
 set tree_fanout 100                ;# pins on one net of the scan enable tree
 set first_stage {(^|\.)meta(\\?\[[0-9]+\\?\])?(\$|$)}
-set reset_stage {(^|\.)stage\\?\[[01]\\?\]}
+set reset_stage {(^|\.)(stage|seen)\\?\[[01]\\?\]}
 set core_chains 15
 set fabric_chain 15
 
@@ -320,7 +320,8 @@ if {!$macro_faults} {
 }
 
 # SCAN FLOPS
-# Only the reset synchronizers' stages stay plain flops.
+# Only the reset synchronizers' stages, and the flops that synchronize the
+# assertion of the hclk copy of the core reset, stay plain flops.
 set scan_flops {}
 set plain {}
 set reset_stages 0
