@@ -954,6 +954,14 @@ reset-edges-bad:
 	  { echo "reset_copy_one_stage missed its finding"; exit 1; }; \
 	echo "reset_copy_one_stage: $$(tail -n 1 $$log)"
 
+# Wait states of the first core access after a core reset that met a pending one, swept over the
+# kinds of cut and next access, reset lengths, offsets and clock phases (interface specification,
+# section AHB-Lite timing); fails above the figure that the specification gives
+RESET_WAITS_MAX_EXCESS ?= 4
+.PHONY: reset-waits
+reset-waits:
+	RESET_WAITS_MAX_EXCESS=$(RESET_WAITS_MAX_EXCESS) bash tests/reset_waits/run_reset_waits.sh simulator full
+
 # Unit testbench of the configuration bridge (design review DR-04 and R2-1), in both simulators
 .PHONY: bridge-unit bridge-unit-broken
 bridge-unit:

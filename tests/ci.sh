@@ -52,6 +52,7 @@ step reset_edges make reset-edges
 step reset_edges_bad make reset-edges-bad
 step reset_reach make reset-reach
 step reset_reach_bad make reset-reach-bad
+step reset_waits make reset-waits
 step mask_mutants make mask-mutants
 step hidden make hidden-runs
 step derivative_top python3 rtl/gen_tmc_top_h8.py --check
