@@ -117,7 +117,8 @@ reason = "loaded before the acknowledge rises and held while it is up, and the s
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous pin, released through a reset synchronizer in the core and another in the hclk domain"
+gated_by = ["u_ahb_slave.u_core_reset_copy.g_sync_assert.seen[1]", "u_ahb_slave.u_core_reset_copy.stage[1]"]
+reason = "asynchronous pin: it clears the core reset synchronizer, whose output resets every core flop synchronously (all by the second core edge) and feeds the flops that block the SRAM enables, and the hclk copy, whose fall reaches the decode and the bridge only through a two-flop synchronizer and ahb_hrdata[0] through the STATUS read; both are released through their stages. The hclk copy's second stage is held until its synchronized assertion (seen[1]) is set, and then holds itself, so that a short reset is shown for at least one hclk edge"
 
 [[crossing]]
 scheme = "other"
