@@ -89,7 +89,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# core_rst_n is asynchronous and reaches only the clear pins of the reset synchronizers in both domains.
+# core_rst_n is asynchronous. It clears the stages of the reset synchronizers in both domains. Through the
+# core synchronizer's output it reaches the synchronous reset of every core flop, which all take it by the
+# second core edge after the fall, and the flops that block the SRAM enables. In the hclk domain the stages'
+# output reaches the copy's own synchronizer and, through the STATUS read, ahb_hrdata[0] alone.
 # The bound keeps its assertion within one core period of every synchronizer.
 set_max_delay 1000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
