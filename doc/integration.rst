@@ -126,7 +126,7 @@ The functional interfaces keep the same hold slack in shift mode.
 Every group agrees with flat timing of the routed block within 3 ps at each corner, once the flat figure of an output group loses its clock reconvergence credit of 7 to 26 ps, which a model cannot carry.
 The comparison, corner by corner, is in the run record ``integration_trial``.
 
-``core_rst_n`` is asynchronous and takes no budget from the chip. The models hold its recovery checks at the clears of the two reset synchronizers.
+``core_rst_n`` is asynchronous and takes no budget from the chip. The models hold its recovery checks at the clears of the two reset synchronizers. It reaches the core's flops through their synchronous reset, which clears them all by the second core edge after the fall, and the hclk logic only through the synchronizer of the hclk side's copy, apart from ``STATUS.CORE_RESET``.
 
 Resets
 ------
@@ -141,7 +141,7 @@ reset           assertion                                   release             
 ``hresetn``     at least four hclk cycles                   on an hclk edge, used directly                    a transfer in the first hclk cycle after the release is served
 ==============  ==========================================  ================================================  =================================================================
 
-- A core reset alone empties the core and clears its counters, and the SRAM contents survive. The hclk side sets its own copy of the core reset at once and answers every core access with ERROR until two hclk edges after the pin rises. The registers at 0x0000 to 0x0008 are served throughout.
+- A core reset alone empties the core and clears its counters, and the SRAM contents survive. ``STATUS.CORE_RESET`` reads 1 from the fall of the pin. The hclk side's decode refuses core accesses from the second or third hclk edge after the fall until the second hclk edge after the pin rises, and a core access taken or pending across the fall ends with ERROR unless the core's answer came back first. The registers at 0x0000 to 0x0008 are served throughout.
 - An hclk reset alone clears ``CTRL``, so ``RUN`` falls and the core accepts no further start. Events already accepted complete.
 - After both resets the chip loads the lookup and weight SRAMs over AHB-Lite with ``RUN`` clear and then sets ``RUN``. SRAM accesses while ``RUN`` is set in the core or an event is in flight get ERROR.
 
@@ -281,6 +281,36 @@ Spare cells
 The derivative has its own spare map, 919 spares of the mix of release 1.1 in 43 groups (``tmc_top_h8_spares.tsv`` of its hand-off): six columns of groups in the array zone, where ``tmc_top`` has five, so that their pitch stays that of ``tmc_top``.
 Every cell lies within 28.65 um of a spare of each type (stations 28.65, west 26.70, array 26.51, east 21.30 um), and the hclk flops within 20.14 um of every cell of the east zone.
 The metal-only method was tried on this map (record ``spare_eco_trial``).
+
+Release 3.1
+-----------
+
+Release 3.1 changes how the asynchronous fall of ``core_rst_n`` reaches the logic, in ``tmc_top`` and in ``tmc_top_h8``, and lays both out anew (run ``release_3_1``, record ``core_reset``).
+For the chip, a part of release 3.1:
+
+- changes every mask of either part: cells, placement, clock tree, hold buffers, spare cells and every wire are new;
+- keeps, for ``tmc_top``, the outline, the 362 signal pins with their shapes and positions, their order and the supply pins of release 1.2 (sign-off's frozen check, 0 changes), so the LEF abstract is that of release 3.0, and keeps the derivative's outline and pin rules;
+- keeps the register map and ``INFO`` (version 2), so software cannot tell it from release 3.0 by reading them;
+- changes the hclk side's view of a core reset: ``STATUS.CORE_RESET`` still reads 1 right after the pin falls, but the decode refuses core accesses only from the second or third hclk edge after the fall, and an access taken before that ends with ERROR in the fourth cycle of its data phase or later (interface specification, section Clocks and resets). Software that polls ``STATUS`` after a core reset, as the reset sequence above does, sees no difference;
+- needs the timing models of release 3.1 (``views/``).
+
+The timing models of ``tmc_top`` by port group, model slack at SS in ps (setup / hold), against those of release 2.1, which release 3.0 kept (run ``integration_trial`` on the views of each release run):
+
+==========================  =====  ===============  ===============
+interface                   mode   release 2.1      release 3.1
+==========================  =====  ===============  ===============
+stubs                       func   415.0 / 42.1     396.0 / 37.5
+tracks                      func   294.7 / 24.6     289.8 / 32.4
+candidates                  func   395.8 / 46.7     383.1 / 52.7
+AHB-Lite inputs, hresetn    func   1431.9 / 25.2    1481.1 / 31.2
+AHB-Lite outputs            func   1849.1 / 127.0   1827.3 / 124.8
+``scan_in``                 shift  5573.2 / 20.1    5693.5 / 26.2
+``scan_out``                shift  5485.3 / 84.1    5477.3 / 91.0
+==========================  =====  ===============  ===============
+
+The ``core_clk`` mean at SS is 217.6 ps on ``tmc_top`` (222.9 ps in release 2.1) and 240.2 ps on the derivative (253.0 ps in release 3.0), so the chip moves its port budgets by the new means.
+Power on the workload at TT is 74.69 mW on ``tmc_top`` and 83.36 mW on the derivative, and the static drop 2.33% and 2.34% on VDD.
+Each part has a new spare map (``tmc_top_spares.tsv`` and ``tmc_top_h8_spares.tsv`` of its hand-off): 856 and 919 spares of the release 1.1 mix, every cell within 29.0 and 28.84 um of a spare of each type.
 
 Release 2.1
 -----------

@@ -52,13 +52,13 @@ Any other size or alignment, an unmapped address and a write to a read-only regi
 address      name              access  domain  contents
 ===========  ================  ======  ======  ===================================================
 0x0000       ``CTRL``          RW      hclk    bit 0 ``RUN``; reset value 0
-0x0004       ``STATUS``        RO      hclk    bit 0 ``CORE_RESET``: the hclk side's copy of the core reset is set
+0x0004       ``STATUS``        RO      hclk    bit 0 ``CORE_RESET``: a core reset is held by the hclk side's copy
 0x0008       ``INFO``          RO      hclk    [31:24] version 2, [23:16] 8, [15:8] 18, [7:0] ``HIDDEN``
 0x0010       ``EVENTS``        RO      core    [15:0] accepted events, saturating
 0x0014       ``OVERRUNS``      RO      core    [15:0] overrun starts, saturating
 0x0018       ``SOF_ERRORS``    RO      core    [15:0] missing and misaligned station starts, saturating
 0x001C       ``STRAY``         RO      core    [15:0] stray words dropped, saturating
-0x0020       ``CORE_STATUS``   RO      core    bit 0 run in the core, bit 1 an event in flight
+0x0020       ``CORE_STATUS``   RO      core    bit 0 run in the core, bit 1 an event in flight (frame cycle 2 to the last cycle of its output frame)
 0x0024       ``STATION_MASK``  RW      core    [3:0] bit s set takes station s out; reset value 0
 ===========  ================  ======  ======  ===================================================
 
@@ -94,6 +94,7 @@ AHB-Lite timing
 A transfer is taken at an hclk edge at which ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high.
 NONSEQ and SEQ are served alike, and IDLE and BUSY get a zero-wait OKAY.
 ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` come straight from flops.
+Outside the wait and ERROR cycles of its own transfers, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
 
 The registers at 0x0000-0x0008 answer without wait states.
 A write to ``CTRL`` takes effect at the end of its data phase, and a read of ``CTRL`` right behind it returns the new value.
@@ -116,10 +117,13 @@ lookup or weight access refused in the core     5 or 6 for a read, 7 or 8 for a 
 
 The counts hold at 1.0 GHz and 250 MHz, with ``cfg_done`` 2 cycles after ``cfg_valid`` for lookups and 3 for weights, and the phase of the two clocks decides between the two values.
 A core access placed right behind another can wait one cycle more.
+The first core access after a core reset that met a pending core access can wait four cycles more, because the core half may first finish an access whose request rose before the hclk side's copy of the core reset met it (``make reset-waits``).
 
 An ERROR response takes two cycles.
 In the first ``ahb_hreadyout`` is low and ``ahb_hresp`` high, and in the second both are high.
-The address decode refuses a wrong size or alignment, an unmapped address, a write to a read-only register and any core access while ``CORE_RESET`` is set.
+The address decode refuses a wrong size or alignment, an unmapped address, a write to a read-only register and any core access while the hclk side's copy of the core reset refuses core accesses (section Clocks and resets).
+A core access that the copy meets in its data phase raises no request from then on and ends with ERROR, in the fourth cycle of its data phase at the earliest.
+The count of a core access that a core reset meets is free.
 ``ahb_hrdata`` is zero in every cycle except the last cycle of a read that ends with OKAY, where it holds the read data.
 
 A core write goes to the core two hclk cycles after its data is sampled, and ``RUN`` goes to the core's synchronizer two hclk cycles after it is written.
@@ -129,43 +133,49 @@ The bridge needs a core clock period of at most half the hclk period.
 Clocks and resets
 -----------------
 
+A count of edges after a pin change names the edge at which the state changes, so a port or an access sampled at that edge still sees the old state.
+
 - ``core_rst_n`` is asserted asynchronously and released through a two-stage synchronizer in the core domain. In test mode the pin is used directly.
 - ``hresetn`` is released on an hclk edge, as AHB-Lite requires, so its release is used directly. Its assertion may be asynchronous, so it takes effect through a two-stage synchronizer: the internal hclk reset is asserted two hclk edges after the pin falls and released at the edge at which the pin is sampled high. A reset pulse must last at least four hclk cycles.
   From the third hclk edge after the pin falls, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero until a transfer is taken after the release.
-- The hclk side keeps its own copy of the core reset. It is asserted at once by ``core_rst_n`` and released two hclk edges after the pin rises.
+- The hclk side keeps its own copy of the core reset, which catches a core reset of any length. Its first stages are cleared by ``core_rst_n`` at once, and ``CORE_RESET`` reads 1 in a ``STATUS`` read whose address phase is sampled after the pin falls.
+  The address decode and the bridge see the copy only through a two-stage synchronizer, so they take the core reset at hclk edges alone. From the second or third hclk edge after the pin falls, the decode refuses core accesses, and a core access in its data phase ends with ERROR from the third or fourth hclk edge after the fall, in the fourth cycle of its data phase at the earliest.
+  The copy is released at the second hclk edge after the pin rises, or at the edge after the decode first refused, if that is later. From then on ``CORE_RESET`` reads 0 and core accesses are served, so an access sampled at the third hclk edge after the pin rises is served.
+  A core access whose address phase falls between the pin's fall and the decode's first refusal is taken, and ends as a core access that the copy meets. Its request can rise before the copy meets it, and after a short core reset the core half serves that request, so such a write can land although the access ends with ERROR.
 - From the second core clock edge after ``core_rst_n`` falls until the core leaves reset, ``cand_valid`` and ``cand_sof`` are low and ``cand_data`` is zero. An event cut by a core reset never gives an output frame.
 - After ``core_rst_n`` rises, the core needs a few cycles to leave reset and to take up ``RUN`` again. We count as cycle 1 the core cycle that ends at the first edge which samples the pin high. The reset synchronizer releases the core after two edges and the run synchronizer takes two more, so the track and stub ports must be idle (valid and SOF low) in cycles 1 to 3, and a start in cycle 4 is accepted when ``RUN`` is set.
 
 Outcomes where requests meet
 ----------------------------
 
-=====================================================================  ==============================================================================
-case                                                                   outcome
-=====================================================================  ==============================================================================
-lookup or weight access while run is set in the core                   ERROR, nothing written
-lookup or weight access while an event is in flight                    ERROR, nothing written
-``STATION_MASK`` write while run is set in the core                    ERROR, mask unchanged
-``STATION_MASK`` write while an event is in flight                     ERROR, mask unchanged
-``STATION_MASK`` write right behind a ``CTRL`` write setting ``RUN``   ERROR, mask unchanged, because ``RUN`` reaches the core ahead of the write
-``STATION_MASK`` write right behind a ``CTRL`` write clearing ``RUN``  taken unless an event is in flight when the write reaches the core, one accepted before run fell in the core included
-register read (0x0010-0x0024) while run is set or events run           OKAY, current value
-any core access while ``CORE_RESET`` is set                            ERROR, nothing written (``STATION_MASK`` included)
-access to 0x0000-0x0008 during a core reset                            served normally
-transfer during ``hresetn``                                            not accepted; ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
-transfer in the first cycle after ``hresetn`` is released              served
-core reset while a core access is pending                              ERROR once the hclk side sees ``CORE_RESET``, OKAY if the core answered before; never hangs; a write lands whole or not at all; a read that ends with OKAY returns the addressed word
-hclk reset while a core access is pending                              the access is abandoned; the core completes an access that it has taken, without an answer, and a later access is never answered by it; a write lands whole or not at all, with its own address and data
-``hresetn`` during the data phase of a ``CTRL`` write                  ``RUN`` is cleared, and the written value never reaches the core
-event start while a core access is in progress in the core             start ignored, as with run clear
-half write to a weight word                                            read-modify-write; the other half keeps its value
-run cleared while an event is in flight                                the event completes; later starts are ignored
-overrun start                                                          counted; its event dropped; open windows of the event in flight closed
-station start missing with an accepted track start                     counted; that station contributes no stubs
-station start without a track start                                    counted; ignored
-valid word outside its open window                                     counted as stray; dropped
-any word or start of a station whose ``STATION_MASK`` bit is set       dropped; not counted
-station words in the cycle in which a ``STATION_MASK`` write lands     taken with the old or the new value of the station's bit
-=====================================================================  ==============================================================================
+======================================================================================  ===============================================================================================================================================================================================================================================================
+case                                                                                    outcome
+======================================================================================  ===============================================================================================================================================================================================================================================================
+lookup or weight access while run is set in the core                                    ERROR, nothing written
+lookup or weight access while an event is in flight                                     ERROR, nothing written
+``STATION_MASK`` write while run is set in the core                                     ERROR, mask unchanged
+``STATION_MASK`` write while an event is in flight                                      ERROR, mask unchanged
+lookup, weight or ``STATION_MASK`` write right behind a ``CTRL`` write setting ``RUN``  ERROR, nothing written, because ``RUN`` reaches the core ahead of the write
+lookup or weight read right behind a ``CTRL`` write setting ``RUN``                     served
+``STATION_MASK`` write right behind a ``CTRL`` write clearing ``RUN``                   taken unless an event is in flight when the write reaches the core, one accepted before run fell in the core included
+register read (0x0010-0x0024) while run is set or events run                            OKAY, current value
+any core access refused by the copy of the core reset                                   ERROR, nothing written (``STATION_MASK`` included)
+access to 0x0000-0x0008 during a core reset                                             served normally
+transfer during ``hresetn``                                                             not accepted; ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
+transfer in the first cycle after ``hresetn`` is released                               served
+core reset while a core access is pending                                               ERROR once the hclk side's copy of the core reset meets it, OKAY if the core's answer came back before; never hangs; a write lands whole or not at all; a read that ends with OKAY returns the addressed word; a request that is up when the core leaves reset is answered with an error and never started
+hclk reset while a core access is pending                                               the access is abandoned; the core completes an access that it has taken, without an answer, and a later access is never answered by it; a write lands whole or not at all, with its own address and data
+``hresetn`` during the data phase of a ``CTRL`` write                                   ``RUN`` is cleared, and the written value never reaches the core
+event start while a lookup or weight access is in progress in the core                  start ignored, as with run clear
+half write to a weight word                                                             read-modify-write; the other half keeps its value
+run cleared while an event is in flight                                                 the event completes; later starts are ignored
+overrun start                                                                           counted; its event dropped; open windows of the event in flight closed
+station start missing with an accepted track start                                      counted; that station contributes no stubs
+station start without a track start                                                     counted; ignored
+valid word outside its open window                                                      counted as stray; dropped
+any word or start of a station whose ``STATION_MASK`` bit is set                        dropped; not counted
+station words in the cycle in which a ``STATION_MASK`` write lands                      taken with the old or the new value of the station's bit
+======================================================================================  ===============================================================================================================================================================================================================================================================
 
 Port timing
 -----------
@@ -191,7 +201,7 @@ The request, run and acknowledge signals between the two clocks, and the words t
 Scan
 ----
 
-Every flip-flop is a scan flop except the four stages of the two reset synchronizers.
+Every flip-flop is a scan flop except the six asynchronous-clear stages of the two reset synchronizers (two in the core and four in the hclk side's copy).
 The flops form 16 chains, stitched by placement.
 
 =========  =========  ===============================================================

@@ -933,6 +933,12 @@ Every gate saves against an ungated branch, but the 14 stage gates of the array 
 Each unit now has one gate for all its stage registers (sections Network and Clocking), and every other gate stays.
 The function at the ports, the latency, the register map and ``INFO`` are those of release 1.2, so software can't tell a part of release 2.1 from one of release 1.2 or 2.0, and needs not.
 
+Release 3.1 changes how the core reset's asynchronous fall reaches the logic, in both parts, after a failing case: a fall inside one hclk period could leave the slave's ``issued`` set under a cleared ``core_pending`` and hold the bus for good, and a fall just before a core edge put every SRAM's ``ce_in`` and ``we_in`` in their setup window.
+The hclk copy of the core reset is synchronized, each SRAM wrapper blocks its enables with a flop of the reset, and the slave and the bridge keep the outcomes of the interface specification with the later copy (section Clocks, resets and modes, and the run record ``core_reset``).
+``tests/reset_edges`` fails on the RTL before the change and passes after it, and ``flow/reset_reach.py`` checks on the netlist where the fall reaches.
+Both parts are laid out anew.
+The register map and ``INFO`` are those of release 3.0, so software can't tell the parts apart by reading them.
+
 Derivative at HIDDEN = 8
 ------------------------
 

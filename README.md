@@ -2,42 +2,44 @@
 
 `tmc_top` is one sector correlator of a level-1 trigger ASIC.
 It takes the tracks and muon stubs of one 60-degree phi sector, scores all 144 track-stub pairs of an event with an INT8 network at one pair per cycle, gives each stub to its best track and sends up to 18 candidates out.
-The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 42,764 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
-Its derivative `tmc_top_h8` is the same correlator with eight hidden columns, 48,023 standard cells (919 spares) and 19 SRAM macros, on an outline of its own.
+The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 42,522 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
+Its derivative `tmc_top_h8` is the same correlator with eight hidden columns, 48,037 standard cells (919 spares) and 19 SRAM macros, on an outline of its own.
 Each part is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff` (`make LEVEL=tmc_top_h8 handoff` for the derivative).
 
 ![Routed layout of tmc_top](runs/tmc_top_final.png)
+
+![Routed layout of tmc_top_h8](runs/tmc_top_h8_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the review of the plan is [doc/design_review.rst](doc/design_review.rst) and the notes for chip integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 3.0 holds two parts from one checkout: release 2.1 of `tmc_top`, unchanged, and the derivative `tmc_top_h8` at `HIDDEN` = 8, which is the RTL of release 2.1 with eight hidden weight SRAMs and the output SRAM (specification, section Derivative at HIDDEN = 8).
-The derivative is its own level, with its top `rtl/tmc_top_h8.sv` written from `rtl/tmc_top.sv` by `rtl/gen_tmc_top_h8.py`, its design file `designs/tmc_top_h8.json`, its testbench generated from the locked one with cases from the model at 8 (`tests/h8`, `tests/cases_h8`), its sign-off configuration `signoff/tmc_top_h8.toml` with the locked limits `signoff/tmc_top_h8.limits.toml`, and its outline of 335.88 x 83.97 um (die area 28,203.8 um2, core 333.72 x 81.81 um, 51.90% at the floorplan), fixed from its first synthesis by the rule of the specification.
-It is laid out by the flow of release 2.1, with two changes that the wider array asked for: an M6 strap pitch of 23.04 um that keeps an M6 pair over both track SRAMs, and hold repair on the parasitics of sign-off's extractor (records `runs/derivative_h8.rst` and `runs/hold_gap.rst`).
-Release 3.0 is run `release_3_0` at commit `b71c11a` (record `runs/release_3_0.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2, laid out and signed off release 2.1 of `tmc_top` (`SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, its final DEF identical to that of run `release_2_1`), then laid out and signed off the derivative (`SIGNOFF PASS tmc_top_h8: 30 passed; not applicable: frozen, antenna, levels, faults`), both with the release bars and with `lock` and `record` passing, and every own check passed on each part, in 33.3 minutes. signoff/pending is empty.
-CI (`.ci/run`) on clean clones passed at `399fe44` (25 passed, 0 failed, 14.5 minutes beside a release run) and at `c1d8fbd`, after the release commit (25 passed, 0 failed, 9.5 minutes beside two DRC draws). Later commits change records and documents only.
+Release 3.1 repairs how the asynchronous fall of `core_rst_n` reaches the logic, in both parts, and lays both out anew (record `runs/core_reset.rst`).
+In release 3.0 the hclk side's copy of the core reset fed the slave's and the bridge's next-state logic as soon as the pin fell, so two hclk flops could take the fall at different edges and leave the bus waiting for good, and every SRAM's `ce_in` and `we_in` were gated with the core reset directly, so a fall just before a core edge could leave a half-written word.
+Now the slave and the bridge see the copy through a two-flop synchronizer, `STATUS.CORE_RESET` reads the copy's caught stages into `ahb_hrdata[0]` alone, a core access that the copy meets ends with ERROR from the fourth cycle of its data phase, the bridge keeps an answer given before the reset, and each SRAM wrapper blocks its enables with a flop of the core reset (specification, section Clocks, resets and modes; interface specification, section Clocks and resets).
+A netlist check (`make reset-reach`) finds no other place where the fall reaches logic, and a testbench that drops the pin between clock edges (`make reset-edges`) fails on the RTL of release 3.0 and passes on this one.
+The function at the ports in normal operation, the latency, the register map and `INFO` are those of release 3.0, and `tmc_top` keeps the outline, pins and pin order of release 1.2.
 
-| figure | `tmc_top` (release 2.1) | `tmc_top_h8` |
+@@RELEASE_RUN@@
+
+| figure | `tmc_top` | `tmc_top_h8` |
 |---|---|---|
-| setup slack, SS, functional | +52.7 ps | +54.8 ps |
-| hold slack, FF / TT / SS | +0.8 / +9.0 / +20.4 ps | +1.3 / +11.1 / +22.1 ps |
-| shift mode, setup slack SS | +490.2 ps | +505.2 ps |
-| standard cells, spares among them | 42,764 (856) | 48,023 (919) |
-| standard cell area | 7,758.8 um2 | 8,654.7 um2 |
-| die area, utilization at the floorplan / routed | 25,376.5 um2, 51.9% / 54.0% | 28,203.8 um2, 51.9% / 54.4% |
-| core_clk skew, SS, sign-off (project's script) | 37.3 ps (38.8 ps) | 34.4 ps (34.8 ps) |
-| mean core register insertion delay, SS, sign-off (project's script) | 222.9 ps (243.7 ps) | 253.0 ps (274.0 ps) |
-| hold buffers (buffer census) | 1,370 | 1,774 |
-| clock network power, workload, TT | 2.25 mW | 3.17 mW |
-| power, workload, TT | 74.51 mW | 83.74 mW |
-| static IR drop, VDD / VSS | 2.33% / 1.94% | 2.33% / 1.95% |
-| SLVT share | 1.60% | 2.46% |
+| setup slack, SS, functional | +58.0 ps | +54.8 ps |
+| hold slack, FF / TT / SS | +4.9 / +12.9 / +24.0 ps | +1.3 / +11.4 / +24.5 ps |
+| shift mode, setup slack SS | +455.3 ps | +413.5 ps |
+| standard cells, spares among them | 42,522 (856) | 48,037 (919) |
+| standard cell area | 7,800.0 um2 | 8,621.7 um2 |
+| die area, utilization routed | 25,376.5 um2, 54.6% | 28,203.8 um2, 54.8% |
+| core_clk skew, SS, sign-off | 44.5 ps | 36.9 ps |
+| mean core register insertion delay, SS, sign-off | 217.6 ps | 240.2 ps |
+| clock network power, workload, TT | 2.39 mW | 2.76 mW |
+| power, workload, TT | 74.69 mW | 83.36 mW |
+| static IR drop, VDD / VSS | 2.33% / 1.94% | 2.34% / 1.95% |
 | line and branch coverage | 99.6%, 98.8% | 99.6%, 98.8% |
-| mutants caught, all / control | 28 of 30 / 20 of 20 | 29 of 30 / 20 of 20 |
-| DRC windows drawn, all clean | 203 of 256 (default and 24 seeds) | 242 of 306 (default and 24 seeds) |
+| mutants caught, all / control | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 
-The figures of `tmc_top` are those of run `release_2_1`, whose final layout `make signoff` rebuilds byte for byte at this commit; those of `tmc_top_h8` are sign-off's on the layout of run `release_3_0`, with the project's own scripts (`make clock-study`, `make check-slvt`) beside them.
+The figures are sign-off's on the layouts of run `release_3_1`.
+The one new survivor in each part, the first `seen` flop of the hclk copy stuck at 1, sets the copy one hclk edge early and changes nothing that the locked testbench sees; `make reset-edges` catches it.
 
 Targets of the derivative:
 
@@ -45,16 +47,23 @@ Targets of the derivative:
 |---|---|---|---|
 | setup | at least +40 ps at SS in functional mode | +54.8 ps | yes |
 | hold | met at FF in both modes | +1.3 ps | yes |
-| shift | met in shift mode | setup +505.2 ps SS, hold +1.3 ps FF | yes |
-| IR drop | at most 3% per rail | 2.33% VDD, 1.95% VSS | yes |
-| Vt mix | SLVT at most 25% | 2.46% | yes |
+| shift | met in shift mode | setup +413.5 ps SS, hold +1.3 ps FF | yes |
+| IR drop | at most 3% per rail | 2.34% VDD, 1.95% VSS | yes |
+| Vt mix | SLVT at most 25% | 1.97% | yes |
 | layers | nothing above M7 in the GDS | none | yes |
 | latency | 201 cycles, at most 210 | 201 | yes |
 | throughput | one pair per cycle, 144 pairs per event, interval 150 | 144 pairs, 150 cycles | yes |
-| cell ceiling | 104,000 | 42,779 synthesized, 48,023 placed | yes |
+| cell ceiling | 104,000 | 42,960 synthesized, 48,037 placed | yes |
 | outline | 4:1 at 52% starting utilization | 335.88 x 83.97 um, 51.90% | yes |
-| spare cells | release 1.1 mix, every cell within 30 um of a spare of each type | 919, worst 28.65 um | yes |
-| scan | the chains of the specification, balanced | 15 core chains of 869 or 870 flops, hclk chain 128 | yes |
+| spare cells | release 1.1 mix, every cell within 30 um of a spare of each type | 919, worst 28.84 um | yes |
+| scan | the chains of the specification, balanced | 15 core chains of 870 or 871 flops, hclk chain 131 | yes |
+
+### Release 3.0
+
+Release 3.0 (run `release_3_0` at commit `b71c11a`, record `runs/release_3_0.rst`) signed off release 2.1 of `tmc_top` unchanged and the derivative `tmc_top_h8` at `HIDDEN` = 8, which is the RTL of release 2.1 with eight hidden weight SRAMs and the output SRAM (specification, section Derivative at HIDDEN = 8).
+The derivative is its own level, with its top `rtl/tmc_top_h8.sv` written from `rtl/tmc_top.sv` by `rtl/gen_tmc_top_h8.py`, its design file `designs/tmc_top_h8.json`, its testbench generated from the locked one with cases from the model at 8 (`tests/h8`, `tests/cases_h8`), its sign-off configuration `signoff/tmc_top_h8.toml` with the locked limits `signoff/tmc_top_h8.limits.toml`, and its outline of 335.88 x 83.97 um (die area 28,203.8 um2, core 333.72 x 81.81 um, 51.90% at the floorplan), fixed from its first synthesis by the rule of the specification.
+It is laid out by the flow of release 2.1, with two changes that the wider array asked for: an M6 strap pitch of 23.04 um that keeps an M6 pair over both track SRAMs, and hold repair on the parasitics of sign-off's extractor (records `runs/derivative_h8.rst` and `runs/hold_gap.rst`).
+`make check-release-def` compares the final layout of `tmc_top` with that of run `release_2_1`; it passes at the commits of releases 2.1 and 3.0 and is no longer part of `make signoff`.
 
 ### Release 2.1 of `tmc_top`
 
@@ -93,28 +102,29 @@ Figures on paths through the SRAMs, power and IR drop are estimates, because the
 
 ## Targets and results
 
-The requirements' targets on `tmc_top`, release 2.1 (those of the derivative are under Status):
+The requirements' targets on `tmc_top`, release 3.1 (those of the derivative are under Status):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +52.7 ps at SS (+317.8 TT, +379.3 FF) | `release_2_1` |
-| hold | met at every corner, 8 ps uncertainty | +0.8 ps at FF, +9.0 ps at TT, +20.4 ps at SS | `release_2_1` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_2_1` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +490.2 ps; every chain shifts in simulation | `release_2_1`, `make scan-sim` on the final netlist |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_2_1` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_2_1`, `tests/run_hidden.sh` |
-| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist | `release_2_1`, `make mask-mutants` |
-| floorplan of release 1.2 | same outline, ports, pin shapes and pin order | 0 changes in each | sign-off `frozen` in `release_2_1` |
-| size | about 50,000 instances, 17 SRAM macros | 42,764 placed cells (no taps or fill), 856 of them spares, 254 clock gates and copies; 17 macros | `release_2_1` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 54.5% routed | `make check-floorplan`, `release_2_1` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +58.0 ps at SS (+322.1 TT, +381.9 FF) | `release_3_1` |
+| hold | met at every corner, 8 ps uncertainty | +4.9 ps at FF, +12.9 ps at TT, +24.0 ps at SS | `release_3_1` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_3_1` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +455.3 ps; every chain shifts in simulation | `release_3_1`, `make scan-sim` on the final netlist |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_3_1` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_3_1`, `tests/run_hidden.sh` |
+| resets | each clock domain's reset alone, in mid-traffic, and an access in the first cycle after each | bench runs `core_reset`, `hclk_reset`, `bridge_reset`; `make reset-edges` drops `core_rst_n` between clock edges | `release_3_1` |
+| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist | `release_3_1`, `make mask-mutants` |
+| floorplan of release 1.2 | same outline, ports, pin shapes and pin order | 0 changes in each | sign-off `frozen` in `release_3_1` |
+| size | about 50,000 instances, 17 SRAM macros | 42,522 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_3_1` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 54.6% routed | `make check-floorplan`, `release_3_1` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | the pins of release 1.2; held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_2_1`, `make check-gds-layers` |
-| Vt mix | SLVT at most 25% of instances | 1.60% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `release_2_1` |
-| power | | 74.5 mW on the workload (68.4 mW in the SRAMs, 2.25 mW in the clock network) | `release_2_1` |
-| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 856 spares of the release 1.1 mix, every cell within 28.6 um of a spare of each type, spare flops on both clocks in the scan chains | `make check-spares` in `release_2_1` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 20 of 20 | `release_2_1` |
-| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_2_1` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_3_1`, `make check-gds-layers` |
+| Vt mix | SLVT at most 25% of instances | 4.10% | `make check-slvt` on the final layout |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `release_3_1` |
+| power | | 74.7 mW on the workload (68.4 mW in the SRAMs, 2.39 mW in the clock network) | `release_3_1` |
+| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 856 spares of the release 1.1 mix, every cell within 29.0 um of a spare of each type, spare flops on both clocks in the scan chains | `make check-spares` in `release_3_1` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 19 of 20 | `release_3_1` |
+| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_3_1` |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -124,20 +134,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the derivative's top, cases and testbench (both simulators), the unit testbench of the configuration bridge and its broken copies, the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, `signoff run --only lock,design,bench,coverage,mutants` on `tmc_top` and `signoff run --only lock,design,bench` on `tmc_top_h8`.
+It runs the reference model's self-test, the testbench in Verilator and in the four-state simulator, the derivative's top, cases and testbench (both simulators), the unit testbench of the configuration bridge and its broken copies, the core reset tests (`make reset-edges`, `make reset-edges-bad`, `make reset-reach`, `make reset-reach-bad`, `make reset-waits`), the network at `HIDDEN` 4 and 8, synthesis through placement with the proof of the placed netlist against the RTL, the floorplan, scan, reset and Vt checks (each also on an input that must fail), the early sign-off of the placed layout, `signoff run --only lock,design,bench,coverage,mutants` on `tmc_top` and `signoff run --only lock,design,bench` on `tmc_top_h8`.
 
 Every target takes `LEVEL=tmc_top_h8` for the derivative, which builds in `build/tmc_top_h8`, its own checks in folders ending in `_h8`.
 
 - `make place`, `make eco`, `make gds`: the flow up to a stage, in `build/tmc_top`, from the RTL of this commit. A stage reruns when the content of its inputs changes.
 - `make handoff`: GDS, LEF abstract, Liberty for SS, TT and FF, netlist, SPEF and SDC, in `build/tmc_top/handoff`.
 - `make views`: copies the abstract and the three timing models into `views/`, where sign-off compares them with the ones just built.
-- `make signoff`: the release of both parts, which fails if either fails. For `tmc_top` it rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out release 2.1 and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`) and every own check on the final layout, and compares the final DEF with that of run `release_2_1` (`make check-release-def`, `runs/release_2_1_final_def.sha256`). It then lays out the derivative, builds its views and runs `signoff/tmc_top_h8.toml` with the release bars and every own check on its final layout; `make signoff-h8` does this part alone.
+- `make signoff`: the release of both parts, which fails if either fails. For `tmc_top` it rebuilds the final layout of release 1.2 (`make eco-metal`: its base layers from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1 in `build/tmc_top_1_1`, then its metal-only change in `build/tmc_top_eco`), lays out `tmc_top` and builds its hand-off views (`build/tmc_top`), runs the sign-off command with `signoff/tmc_top.toml` and its release bars (`SIGNOFF_FLAGS`, default `--release`) and every own check on the final layout. It then lays out the derivative, builds its views and runs `signoff/tmc_top_h8.toml` with the release bars and every own check on its final layout; `make signoff-h8` does this part alone.
 - `make signoff-1.2`: sign-off (`signoff/tmc_top_eco.toml`) and the own checks of release 1.2 on its rebuilt layout, against the RTL of release 1.2 (`designs/tmc_top_1_2.json`); `make like-synth`, `make release-handoff` and `make eco-timing` serve it.
 - `make clock-study`: the hold endpoints of a layout classed by where their clock paths part, and its skew and insertion delay at each corner (`flow/clock_report.tcl`, `flow/clock_study.py`); `make clock-review`: the review sessions of the clock tree (design review R4).
 - `make gating-study`: each clock gate's registers, enable share on the workload and clock power against an ungated branch, and the clock network split by kind of cell (`flow/gating_power.tcl`, `flow/gating_study.py`, on a run of sign-off's power check); `make gating-review`: the unit check of the array and the output row with their unit gates and its four broken copies (design review R5).
 - `make xcheck`, `make xcheck-broken`, `make xcheck-leak`: the four-state reset check with its traffic phase, on the RTL and the placed netlist, and its two copies that must fail.
 - `make equiv` with `EQ_MERGE`: the equivalence checker's proof of a netlist whose clock gates have copies, merged into their gates in the netlist copy under a check of their inputs (`make equiv-merge-bad` must see it refuse a copy whose enable is not its gate's).
 - `make integration-trial`, `make check-abstract`: the hand-off views as the chip takes them (see the integration notes).
+- `make reset-edges`, `make reset-reach`, `make reset-waits`: the testbench that drops `core_rst_n` between clock edges (both parts, both simulators), the netlist check of where its fall reaches, and the sweep of wait states after a core reset that met a core access; the `-bad` targets run the first two on the RTL of release 3.0, which must fail.
 - `make bridge-unit`, `make survivor-proofs`: the unit testbench of the configuration bridge, and the proofs that the surviving mutants change no port (outside CI, about 35 minutes).
 - `make hold-paths`: the hold paths of a saved stage in one mode and corner; `python3 flow/buffer_census.py build/tmc_top --chains build/tmc_top/scan_chains_tree.tsv` counts buffers by the step that added them.
 - `make drc-seeds`: sign-off's DRC alone on further draws of windows (`DRC_SEEDS`, default 1 to 6), and the count of windows covered.
@@ -158,19 +169,22 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 
 ## Open points
 
-- The core_clk skew misses the bound of 25 ps: 37.3 ps at SS by sign-off's figure and 38.8 ps by the project's script on release 2.1, under release 2.0's 40.8 and 44.7 ps, and 34.4 ps (34.8 ps) on the derivative. The attempts of release 2.0 (record `runs/clock_tree_2_0.rst`) and of release 2.1 (record `runs/clock_tree_2_1.rst`) did not reach it; a register clock slew bound of 80 ps gave 25.7 ps, but with 21 ps more insertion delay and 78 ps of slew on the tree builder's estimate. The port registers stay within 16.4 ps of the mean arrival, against the port budget of 50 ps.
-- The insertion delay target of release 2.1 is met by 0.3 ps on sign-off's figure (222.9 against 223.2 ps), and the project's script, which takes late arrivals with the derate, gives 243.7 ps against 241.7 ps on release 2.0. The root cell behind the gates sets it: BUFx24 roots gave 218.8 ps with 42.8 ps of skew (record `runs/clock_tree_2_1.rst`).
-- Hold at FF is met by 0.8 ps on release 2.1 (sign-off), on a path from the array's load bus write data into a weight SRAM's data pin, which the flow's own hold session saw with 3.8 ps; the router's extraction reads hold up to 5 ps kinder than sign-off's extractor (record `runs/hold_gap.rst`), and release 2.1 keeps its layout. The derivative repairs hold on sign-off's extractor and is met by 1.3 ps, on the track input `trk_data[44]`, with margins of 0.5 and 0 ps; paths through the SRAMs rest on their typical views. 443 hold buffers remain on input ports, whose earliest data is due at the mean clock arrival, and 179 on ends that still part at the root.
-- The DRC deck of a sign-off run covers 52 of the die's 256 windows. On the release 2.1 layout the default draw of run `release_2_1` and 24 further draws (`--seed` 1 to 24, run `drc_seeds_release_2_1`) were clean and together checked 203 of the 256 windows; 53 were never drawn (record `runs/drc_windows.rst`, which lists them). The window counter failed on one clip of seed 11 that it placed on a window already counted, so the union may be one window larger.
+- The hclk side takes a core reset two or three hclk edges after the pin falls. A core access whose address phase or request falls in that window is taken, its request can reach a core that has already left a short reset, and the core then serves it: such a write can land although the access ends with ERROR (2,760 lookup, 3,336 weight and 399 `STATION_MASK` writes over the 610,560 cases of `make reset-waits`). A core half that refuses requests until it has seen the hclk side's copy would close this window, but needs a crossing back into the core and a port of the bridge that its locked unit testbench does not connect.
+- The first core access after a core reset that met a pending one waits up to 4 cycles over the interface table (2 on release 3.0), when the core half first finishes such a request (`make reset-waits`, interface specification section AHB-Lite timing).
+- `STATUS.CORE_RESET` takes the copy's caught stages into `ahb_hrdata[0]` without a synchronizer in the block, because the locked testbench reads `STATUS` right after a one-cycle reset and expects it set; one flop takes the fall, and the master's capture of the read data is its second stage.
+- Core flops take the core reset's fall through their synchronous reset, so at the first edge after it some may take it and some not, and one may go metastable; all are cleared at the second edge, and `make reset-reach` shows that no SRAM pin, clock gate enable or hclk flop other than `ahb_hrdata[0]` follows them. Metastability itself is not simulated.
+- A probe that made only the cut of a pending access see the hclk copy one edge late hung the bus: the bridge then sets `orphan` after its handshake has ended. One flop feeds every consumer of the copy, so the split cannot occur as built (record `runs/core_reset.rst`).
+- The core_clk skew misses the bound of 25 ps: 44.5 ps at SS by sign-off's figure on `tmc_top` (37.3 ps on release 2.1 before the repair re-laid it out) and 36.9 ps on the derivative; the new tree was not studied. The attempts of release 2.0 (record `runs/clock_tree_2_0.rst`) and of release 2.1 (record `runs/clock_tree_2_1.rst`) did not reach the bound; a register clock slew bound of 80 ps gave 25.7 ps, but with 21 ps more insertion delay and 78 ps of slew on the tree builder's estimate. The port registers stay within 22.2 ps of the mean arrival, against the port budget of 50 ps.
+- Hold at FF is met by 4.9 ps on `tmc_top` and by 1.3 ps on the derivative (sign-off), both on track inputs (`trk_data[34]`, `trk_data[0]`), whose earliest data is due at the mean clock arrival; paths through the SRAMs rest on their typical views (record `runs/hold_gap.rst` on the extractors).
+- The DRC deck of a sign-off run covers 52 of the 256 windows of `tmc_top` and 62 of the 306 of the derivative, and on the layouts of release 3.1 only the default draw was run; seeds 1 to 24 on the layouts of release 2.1 and 3.0 had covered 203 and 242 windows (record `runs/drc_windows.rst`).
 - The unit gates of release 2.1 were chosen on the workload that the requirements make the measure of power, whose events are full. With partly filled events a single valid pair holds its unit's gate open for as many cycles as the unit has stages, so at a valid share of 0.25 the array's stage registers would load 4.08 times as often as behind stage gates, about 1.0 mW more clock power by an estimate that no layout has measured (design review R5-7, `make gating-review`). The requirements give no expected occupancy.
-- Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI.
-- Of the `--seed 11` probe, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour; a k-induction engine in place of PDR, tried by hand at a depth of 48 steps on the release 1.2 RTL, passed the base case and failed the induction step from an unreachable state, so the proof needs invariants that relate the two bridges).
+- Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI and was not run on release 3.1. The third survivor, the hclk copy's first `seen` flop stuck at 1, is caught by `make reset-edges`, which sign-off does not run.
+- The `--seed 11` probe of mutants was not run again on release 3.1. Of its release 1.2 survivors, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour; a k-induction engine in place of PDR, tried by hand at a depth of 48 steps on the release 1.2 RTL, passed the base case and failed the induction step from an unreachable state, so the proof needs invariants that relate the two bridges). Its proof of the reset bypass's inverter covers the core's reset synchronizer only, not the hclk copy of release 3.1.
 - The bridge's protection against an old acknowledge after an hclk reset (R2-1) needs the internal hclk reset to last two hclk edges; the minimum `hresetn` pulse of four cycles gives that at the block's port, and the design review says so.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them. Paths through the SRAMs, power and drop rest on their typical views.
-- The timing models of `tmc_top` hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode. The derivative also has models of the shift mode, because its functional models misstated a scan input in shift mode by 6.3 ps (record `runs/derivative_h8.rst`); `tmc_top`'s trial passes with its functional models, and its views stay those of release 2.1.
-- Sign-off's RTL-to-netlist check notes that 638 of its 36,990 compare points rest on 20,000 random cycles rather than a proof (run `release_2_1`), and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
-- The project's equivalence proof of the final netlist merges the 78 copies of the two unit gates (152 on the derivative) into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
-- The derivative's mean core register insertion delay is 253.0 ps at SS by sign-off, 30 ps more than that of `tmc_top`, and its SRAM clocks arrive 20 ps after the register mean; no target was set on it and its cause was not studied. The chip balances each part at its own mean (integration notes, section Derivative tmc_top_h8).
+- The timing models of `tmc_top` hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode. The derivative also has models of the shift mode, because its functional models misstated a scan input in shift mode by 6.3 ps (record `runs/derivative_h8.rst`); `tmc_top`'s trial passes with its functional models.
+- Sign-off's RTL-to-netlist check notes that 641 of its 37,056 compare points (803 of 40,532 on the derivative) rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
+- The project's equivalence proof of the final netlist merges the 81 copies of the two unit gates (158 on the derivative) into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
+- The derivative's mean core register insertion delay is 240.2 ps at SS by sign-off, 22.6 ps more than that of `tmc_top`; no target was set on it and its cause was not studied. The chip balances each part at its own mean (integration notes, section Derivative tmc_top_h8).
 - The derivative's limits leave its outline open until its die area is recorded; its own sign-off configuration holds the die area of 28,203.8 um2 as a goal meanwhile (design review R7-4).
-- The derivative's `ties` case needed a rule that adds events on weight rows that score near zero, and its `random` case events that show every stuck residual bit (`--cover-residuals`); the one mutant survivor at 8 is the valid-bit clear of the stub ingest that also survives at 6, and `make survivor-proofs` proves it only on `tmc_top`.
-- The DRC deck of a sign-off run covers 62 of the derivative's 306 windows. The default draw of run `release_3_0` and draws with seeds 1 to 24 on the same layout were clean and together checked 242 of the 306 windows; the 64 never drawn are listed in `runs/drc_windows.rst`, most of them over the SRAMs of the south row of the stations and over the north row of weight SRAMs.
+- The derivative's `ties` case needed a rule that adds events on weight rows that score near zero, and its `random` case events that show every stuck residual bit (`--cover-residuals`); the mutant survivor at 8 that also survives at 6 (the valid-bit clear of the stub ingest) is proved only on `tmc_top`.
