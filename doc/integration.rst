@@ -84,202 +84,50 @@ They are midway between the early and the late arrival, on the block's SPEF, wit
 ======  ============  ====  =============================  ==============================  ========================
 corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
 ======  ============  ====  =============================  ==============================  ========================
-SS      ``core_clk``  11.0  223.1 (201.6 to 238.1)         202.4, 243.7                    214.6 (204.4 to 225.0)
-TT      ``core_clk``  8.0   170.3 (153.8 to 182.3)         155.2, 185.4                    166.0 (156.1 to 175.2)
-FF      ``core_clk``  6.2   140.7 (125.9 to 151.9)         128.6, 152.7                    138.4 (128.6 to 147.1)
-SS      ``hclk``      19.9  141.2 (138.6 to 143.6)         130.4, 152.1
-TT      ``hclk``      14.2  103.1 (100.8 to 105.1)         95.3, 110.8
-FF      ``hclk``      10.8  81.3 (78.7 to 82.9)            75.3, 87.2
+SS      ``core_clk``  7.4   240.9 (228.4 to 266.3)         219.1, 262.8                    262.0 (253.3 to 271.9)
+TT      ``core_clk``  5.5   180.8 (170.9 to 199.4)         165.0, 196.5                    196.7 (190.3 to 202.2)
+FF      ``core_clk``  4.3   147.2 (138.1 to 164.8)         134.8, 159.7                    159.7 (153.3 to 165.8)
+SS      ``hclk``      16.5  128.2 (126.0 to 130.1)         117.4, 138.9
+TT      ``hclk``      11.9  93.3 (91.6 to 95.0)            85.7, 100.9
+FF      ``hclk``      9.2   73.7 (72.1 to 75.2)            67.9, 79.5
 ======  ============  ====  =============================  ==============================  ========================
 
-All figures are in ps, over 11,932 registers and 17 SRAMs of ``core_clk`` and 130 registers of ``hclk``, the spare flops among them.
-Sign-off's own mean for ``core_clk`` at SS is 222.9 ps on the same layout (run ``release_2_1``), from its own extraction; release 2.0 had 223.0 ps here and 223.2 ps at sign-off, and release 1.2 243.4 and 242.3 ps.
-The first cell inside the block is now the BUFx24 main root of each clock, so the pin column is shorter than on release 2.0.
-``make integration-trial`` measures the table again (``build/integration/<corner>_clocks.tsv``).
-
-The timing models hold the insertion delay in every port arc, so the chip must propagate its clocks when it times the block, also before its own tree exists.
-With ideal clocks the timer moves the edge by the model's clock tree path instead (199 ps at the capture side and 244 ps at the launch side at SS on the views of run ``signoff_final``; the views of releases 2.0 and 2.1 carry their own).
-The chip balances its tree so that the flops at the block's ports are clocked at the block's mean register arrival.
-
-Port timing
------------
-
-The budgets of every interface and mode are those of the interface specification (section Port timing).
-To apply them at the chip, each budget is moved by the block's mean register arrival of its clock at the corner: an input delay is the budget plus the late mean for setup and plus the early mean for hold, and an output delay is the budget less the early mean for setup and less the late mean for hold.
-The drive and load of every port are those of the same section.
-
-Worst port slack with the models at a top that does so (run ``integration_trial`` on the views of run ``release_2_1``, ps, setup / hold):
-
-==========================  =====  ===============  ===============  ===============
-interface                   mode   SS               TT               FF
-==========================  =====  ===============  ===============  ===============
-stubs                       func   415.0 / 42.1     481.3 / 25.2     513.0 / 14.5
-tracks                      func   294.7 / 24.6     351.5 / 11.2     379.2 / 3.8
-candidates                  func   395.8 / 46.7     449.4 / 29.5     480.1 / 18.4
-AHB-Lite inputs, hresetn    func   1431.9 / 25.2    1628.9 / 12.1    1737.3 / 6.5
-AHB-Lite outputs            func   1849.1 / 127.0   1920.5 / 85.4    1962.8 / 60.4
-``scan_in``                 shift  5573.2 / 20.1    5688.7 / 15.8    5759.1 / 10.9
-``scan_out``                shift  5485.3 / 84.1    5635.0 / 54.8    5722.5 / 37.3
-==========================  =====  ===============  ===============  ===============
-
-The functional interfaces keep the same hold slack in shift mode.
-Every group agrees with flat timing of the routed block within 3 ps at each corner, once the flat figure of an output group loses its clock reconvergence credit of 7 to 26 ps, which a model cannot carry.
-The comparison, corner by corner, is in the run record ``integration_trial``.
-
-``core_rst_n`` is asynchronous and takes no budget from the chip. The models hold its recovery checks at the clears of the two reset synchronizers. It reaches the core's flops through their synchronous reset, which clears them all by the second core edge after the fall, and the hclk logic only through the synchronizer of the hclk side's copy, apart from ``STATUS.CORE_RESET``.
-
-Resets
-------
-
-The two clock domains are reset apart.
-The rules and their cycle counts are in the interface specification (section Clocks and resets), and the chip's reset sequence follows from them:
-
-==============  ==========================================  ================================================  =================================================================
-reset           assertion                                   release                                           first access after the release
-==============  ==========================================  ================================================  =================================================================
-``core_rst_n``  asynchronous, any length                    through a two-stage synchronizer in the core       track and stub ports idle in cycles 1 to 3, a start in cycle 4 accepted when ``RUN`` is set, the first event in bank 0
-``hresetn``     at least four hclk cycles                   on an hclk edge, used directly                    a transfer in the first hclk cycle after the release is served
-==============  ==========================================  ================================================  =================================================================
-
-- A core reset alone empties the core and clears its counters, and the SRAM contents survive. ``STATUS.CORE_RESET`` reads 1 from the fall of the pin. The hclk side's decode refuses core accesses from the second or third hclk edge after the fall until the second hclk edge after the pin rises, and a core access taken or pending across the fall ends with ERROR unless the core's answer came back first. The registers at 0x0000 to 0x0008 are served throughout.
-- An hclk reset alone clears ``CTRL``, so ``RUN`` falls and the core accepts no further start. Events already accepted complete.
-- After both resets the chip loads the lookup and weight SRAMs over AHB-Lite with ``RUN`` clear and then sets ``RUN``. SRAM accesses while ``RUN`` is set in the core or an event is in flight get ERROR.
-
-Scan
-----
-
-The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``.
-In shift mode ``scan_en``, ``test_mode``, ``core_rst_n`` and ``hresetn`` are held high and both clock pins carry the 100 MHz tester clock.
-``scan_en`` switches the flops to shift and holds every clock gate open, and ``test_mode`` takes the resets past their synchronizers.
-The chain order is in ``tmc_top_scan_chains.tsv`` of the hand-off, which the flow writes after the clock tree, where the chains are ordered again.
-Each stage inverts, so a chain of odd length shows its input inverted, and every chain of the final netlist is shifted in simulation by ``make scan-sim``.
-
-The tester takes 40% of the shift period at the scan ports.
-The timing models are written in functional mode, where the scan inputs still carry their setup and hold checks and the scan outputs their clock-to-output arcs, and they matched flat timing in shift mode (see Port timing).
-The paths that ``test_mode`` opens from ``core_rst_n`` past the synchronizers are not in the models, so the chip must hold ``core_rst_n`` high in shift mode by case analysis, as the interface specification requires.
-``scan_en`` and ``test_mode`` have no arcs in the models.
-
-Spare cells
------------
-
-The base layers hold 40 groups of spare cells for metal-only changes (see the specification, section Spare cells), 856 cells in all.
-A change in metal alone can take them and nothing else, because every spare already has its place, supply, clock leaf and scan link.
-
-==========  ==================  =====================  =====  ==================================
-zone        x (um)              groups                 cells  group centres, y (um)
-==========  ==================  =====================  =====  ==================================
-west        1.1 to 11.5         ``g00``, ``g01``       42     20, 59
-stations    11.5 to 154.0       ``g02`` to ``g16``     315    about 14, 40 and 65
-array       154.0 to 275.6      ``g17`` to ``g31``     315    about 14, 40 and 65, in the openings between the weight SRAMs
-east        275.6 to 317.5      ``g32`` to ``g39``     184    11, 30, 50, 69 in two columns (x 286 and 307)
-==========  ==================  =====================  =====  ==================================
-
-Each group holds two SDFHx1 on ``core_clk``, two INVx1, one INVx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO21x1, AO22x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and BUFx4, and the TIELOx1 that ties their inputs low.
-The east groups hold two more SDFHx1 on ``hclk``.
-Every standard cell has a spare of each type within 30 um, and every cell of the east zone an hclk spare flop within 20 um.
-
-- The instances are named ``spare_gNN_CELL_I`` (``spare_gNN_SDFHx1_hclk_I`` on hclk), and the tie nets ``spare_gNN_tielo``. ``tmc_top_spares.tsv`` in the hand-off lists every spare with its cell, clock, group, zone and centre, and ``runs/tmc_top_spares.png`` shows the groups.
-- Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
-- The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
-
-Derivative tmc_top_h8
----------------------
-
-Release 3.0 adds ``tmc_top_h8``, the same correlator at ``HIDDEN`` = 8 with 19 SRAM macros, as a hard block of its own beside release 2.1 of ``tmc_top`` (run ``release_3_0``).
-Its ports, their names, widths and edges, its clocks, resets, modes, budgets and register map are those of ``tmc_top``, and ``INFO`` reads 0x02081208.
-Everything in the sections above holds for it, with the figures of this section in place of those of ``tmc_top``.
-
-Views
-~~~~~
-
-``make LEVEL=tmc_top_h8 handoff`` writes the same set of views into ``build/tmc_top_h8/handoff/``, named ``tmc_top_h8*``, and the abstract and the models are committed in ``views/tmc_top_h8/``.
-The derivative also has a timing model of the shift mode at each corner (``tmc_top_h8_shift_ss.lib`` and so on).
-The scan flops' arcs at ``SI`` hold only with ``scan_en`` high, so its functional models misstate the scan inputs in shift mode by up to 6.3 ps, and the chip times the shift mode with the shift models.
-
-Outline, pins and macros
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-========================  ===========================================  ===========================================
-item                      ``tmc_top``                                  ``tmc_top_h8``
-========================  ===========================================  ===========================================
-outline                   318.60 x 79.65 um                            335.88 x 83.97 um (28,203.8 um2)
-signal pins               362: 136 north (M5), 52 south (M5),          the same 362 on the same edges and layers,
-                          126 east (M4), 48 west (M4)                  placed by the rules of the specification
-supply pins               176 VDD, 176 VSS at the M7 strap ends        184 VDD, 186 VSS at the M7 strap ends
-M6 strap pitch            21.6 um                                      23.04 um
-SRAM macros               2 track, 8 lookup, 7 weight                  2 track, 8 lookup, 9 weight
-========================  ===========================================  ===========================================
-
-The pins of the derivative are not at the positions of ``tmc_top``, because its edges are longer, so the chip routes to each part from its own abstract.
-The VSS strap at x = 334.28 um, the last one, has no VDD partner.
-The weight SRAMs stand in two rows of the array zone, columns 0, 2, 4, 6 and the output SRAM in the north row and columns 1, 3, 5 and 7 in the south row.
-None of them is reached from the chip, which sees the whole block as blocked on M1 to M7.
-
-Supply
-~~~~~~
-
-======  ==========================  =============================  ========================
-rail    block, pins to worst point  left to the chip, up to pins   worst point in the block
-======  ==========================  =============================  ========================
-VDD     2.33% (16.3 mV)             0.67% (4.7 mV)                 south-west track SRAM
-VSS     1.95% (13.7 mV)             1.05% (7.3 mV)                 south-west track SRAM
-======  ==========================  =============================  ========================
-
-The figures are sign-off's on the workload at 0.70 V, fed at the centres of the 370 supply pins (run ``release_3_0``), and nearly those of ``tmc_top``, so a chip that carries both parts can hold every pin of either to the same share.
-The flow's own estimate puts the derivative's worst point on the array logic at mid-height (2.71% and 2.72%), where sign-off reads less than at the track SRAM.
-
-Clocks
-~~~~~~
-
-Arrivals as in section Clocks, on the derivative's SPEF with the 5% derates (``make LEVEL=tmc_top_h8 integration-trial``, ps):
-
-======  ============  ====  =============================  ==============================  ========================
-corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
-======  ============  ====  =============================  ==============================  ========================
-SS      ``core_clk``  6.9   252.1 (241.6 to 276.9)         230.2, 274.0                    272.2 (262.1 to 283.7)
-TT      ``core_clk``  5.2   189.5 (179.4 to 205.5)         173.7, 205.3                    204.3 (196.4 to 216.5)
-FF      ``core_clk``  4.1   154.5 (143.7 to 169.0)         141.9, 167.0                    165.8 (158.1 to 178.6)
-SS      ``hclk``      17.8  141.4 (139.4 to 143.4)         130.4, 152.4
-TT      ``hclk``      12.7  102.5 (100.5 to 104.2)         94.8, 110.3
-FF      ``hclk``      9.7   80.5 (78.0 to 81.7)            74.6, 86.4
-======  ============  ====  =============================  ==============================  ========================
-
-All figures are over 13,044 registers and 19 SRAMs of ``core_clk`` and 130 registers of ``hclk``.
-The ``core_clk`` mean at SS is 29.0 ps later than that of ``tmc_top`` (223.1 ps), and its SRAM clocks come 20 ps after the register mean, where those of ``tmc_top`` come 8 ps before it.
+All figures are over 13,063 registers and 19 SRAMs of ``core_clk`` and 135 registers of ``hclk`` (run ``release_3_1``).
+The ``core_clk`` mean at SS is 22.1 ps later than that of ``tmc_top`` (218.9 ps on the same script), and its SRAM clocks come 21 ps after the register mean, where those of ``tmc_top`` come 7 ps before it.
 A chip that carries both parts balances each part's port flops at that part's own mean.
 
 Port timing
 ~~~~~~~~~~~
 
-The timing models by port group, model slack in ps (setup / hold), against release 2.1 of ``tmc_top`` (run ``integration_trial`` on the views of each part):
+The timing models by port group, model slack in ps (setup / hold), against ``tmc_top`` (run ``integration_trial`` on the views of each part in run ``release_3_1``):
 
 ==========================  =====  ===============  ===============  ===============  ===============
 interface                   mode   ``tmc_top`` SS   ``tmc_top_h8``   ``tmc_top`` FF   ``tmc_top_h8``
                                                     SS                                FF
 ==========================  =====  ===============  ===============  ===============  ===============
-stubs                       func   415.0 / 42.1     388.7 / 53.4     513.0 / 14.5     503.4 / 17.3
-tracks                      func   294.7 / 24.6     288.5 / 23.3     379.2 / 3.8      378.9 / 2.3
-candidates                  func   395.8 / 46.7     378.4 / 61.4     480.1 / 18.4     467.8 / 29.1
-AHB-Lite inputs, hresetn    func   1431.9 / 25.2    1526.6 / 27.2    1737.3 / 6.5     1782.1 / 8.0
-AHB-Lite outputs            func   1849.1 / 127.0   1835.5 / 115.8   1962.8 / 60.4    1957.9 / 55.9
-``scan_in``                 shift  5573.2 / 20.1    5582.0 / 24.7    5759.1 / 10.9    5757.1 / 19.0
-``scan_out``                shift  5485.3 / 84.1    5512.4 / 93.3    5722.5 / 37.3    5732.3 / 42.6
+stubs                       func   396.0 / 37.5     384.2 / 45.3     509.4 / 11.0     500.6 / 17.0
+tracks                      func   289.8 / 32.4     274.7 / 39.0     380.2 / 6.0      373.7 / 3.1
+candidates                  func   383.1 / 52.7     366.0 / 57.5     470.9 / 25.3     464.4 / 25.6
+AHB-Lite inputs, hresetn    func   1481.1 / 31.2    1409.7 / 28.4    1760.1 / 7.8     1725.2 / 9.4
+AHB-Lite outputs            func   1827.3 / 124.8   1840.3 / 128.7   1953.5 / 57.4    1959.6 / 64.0
+``scan_in``                 shift  5693.5 / 26.2    5635.8 / 25.1    5792.2 / 13.4    5786.4 / 16.9
+``scan_out``                shift  5477.3 / 91.0    5444.8 / 84.6    5701.1 / 43.6    5697.2 / 41.5
 ==========================  =====  ===============  ===============  ===============  ===============
 
 Every group agrees with flat timing of the routed derivative within 3 ps at each corner and in both modes, once an output group loses its reconvergence credit.
-At FF the track inputs keep 2.3 ps of hold slack with the models, 1.5 ps less than on ``tmc_top``.
+At FF the track inputs keep 3.1 ps of hold slack with the models, 2.9 ps less than on ``tmc_top``.
 
 Power
 ~~~~~
 
-Power on the workload at TT is 83.74 mW against 74.51 mW for release 2.1, of which the 19 SRAMs take 76.43 mW against 68.38 mW for 17, and the clock network 3.17 mW against 2.25 mW (run ``release_3_0``).
+Power on the workload at TT is 83.36 mW against 74.69 mW for ``tmc_top``, of which the 19 SRAMs take 76.43 mW against 68.39 mW for 17, and the clock network 2.76 mW against 2.39 mW (run ``release_3_1``).
 The workload of the derivative runs 20.1 us against 17.6 us, because its configuration loads two more weight SRAMs.
 
 Spare cells
 ~~~~~~~~~~~
 
 The derivative has its own spare map, 919 spares of the mix of release 1.1 in 43 groups (``tmc_top_h8_spares.tsv`` of its hand-off): six columns of groups in the array zone, where ``tmc_top`` has five, so that their pitch stays that of ``tmc_top``.
-Every cell lies within 28.65 um of a spare of each type (stations 28.65, west 26.70, array 26.51, east 21.30 um), and the hclk flops within 20.14 um of every cell of the east zone.
+Every cell lies within 28.84 um of a spare of each type (stations 28.84, west 26.89, array 26.38, east 21.65 um), and the hclk flops within 20.84 um of every cell of the east zone (run ``release_3_1``).
 The metal-only method was tried on this map (record ``spare_eco_trial``).
 
 Release 3.1

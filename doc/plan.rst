@@ -1240,6 +1240,12 @@ Each run fails unless it has seen at least 40 requests of the first kind and 20 
 ``make bridge-unit-broken`` applies four deliberate faults to copies of the bridge (the error answer removed, the suppression removed, and the two bridge survivors of the seed-11 draw), and the testbench fails on every run of each.
 With an internal hclk reset of one edge, an acknowledge still in the core-to-hclk synchronizer answered the next request in 5 of 40 seeds, so R2-1 rests on the minimum ``hresetn`` pulse as well (see the design review).
 
+``tests/reset_edges`` (``make reset-edges``, both simulators, both parts) drops ``core_rst_n`` 48 times between the edges of both clocks, with pulses of 1 to 45 ns, an event in flight, lookup and weight accesses in their address and data phases and SRAM writes under way.
+It fails when ``core_in_reset``, the slave's and the bridge's hclk signals or any macro's ``ce_in`` and ``we_in`` change off their own clock's rising edge, when a next-state signal of the slave moves at the pin's fall, when the hclk copy is set at another edge than the second after the fall or released at another than the second after the rise (or the edge after it was set), and when a transfer hangs.
+The simulator also runs it with the address decode, the bridge's load or its request seeing the copy one hclk edge late.
+``make reset-edges-bad`` runs it on the RTL of release 3.0, which must fail with five expected findings (418 in all on ``tmc_top``), and on a copy whose hclk copy lost the first stage of its synchronizer (the survivor of sign-off's mutants in the new logic, 48 findings).
+``tests/reset_waits`` (``make reset-waits``) sweeps a cut access of every kind, core resets of 1 to 40 core cycles at every offset, three clock phases and every kind of next access 0 to 2 hclk cycles after ``CORE_RESET`` reads 0, 610,560 cases, and fails when an access hangs, a next access ends with ERROR or returns wrong data, a cut write lands in part, or a next access waits more than four cycles over the interface table.
+
 ``make mask-mutants`` runs ``station_mask`` in the simulator on fourteen copies of the RTL, each with one part of the station mask broken, and fails unless every run fails with its expected findings (``tests/cases/mask_*``).
 The faults are the valid gate removed, the start gate removed, the missing starts of masked stations counted, a write that lands while run is set or while an event is in flight, the write decoded at 0x0020, a read with its bits rotated, a mask that a core reset does not clear, a refused write answered OKAY, ``INFO`` left at version 1, the slave without the register's decode, the mask bits given to the stub ports in reverse order, a lookup or weight write that also writes the mask, and a read that also writes it.
 All fourteen fail, in 13 s.
@@ -1365,33 +1371,37 @@ The bad input is the final DEF with one spare removed, one resized, one moved by
 Checks run
 ~~~~~~~~~~
 
-``make signoff`` runs every own check on the final layout after sign-off. In run ``release_2_1``:
+``make signoff`` runs every own check on the final layout of each part after sign-off. In run ``release_3_1``, on ``tmc_top``:
 
 ==========================  ===================================================  ===============================================================
 check                       input                                                result
 ==========================  ===================================================  ===============================================================
-four-state reset            RTL and final netlist                                pass, 3,035 core and 756 hclk samples, 5 frames, no register unknown
+four-state reset            RTL and final netlist                                pass, 3,035 core and 756 hclk samples, 5 frames, 3,122,947 register samples on the final netlist, none unknown
 four-state reset            RTL without the frame-issue reset                    fail, ``cand_valid`` unknown from 30 ns on
 four-state reset            RTL whose winner takes empty slots                   fail, the winner's scores unknown from the first event
-SLVT share                  final DEF                                            pass, 684 of 42,764 cells (1.60%)
+SLVT share                  final DEF                                            pass, 1,743 of 42,522 cells (4.10%)
 SLVT share                  placed DEF swapped to 26%                            fail
 GDS layers                  final GDS                                            pass, no shape above M7 in 170 cells
 GDS layers                  drawn layout with M8 and V7                          fail, three shapes listed
-floorplan                   floorplan and placed DEF                             pass, outline as frozen, 51.92% utilization at the floorplan
+floorplan                   floorplan and placed DEF                             pass, outline as frozen, 51.96% utilization at the floorplan
 floorplan                   damaged placed DEF and settings                      fail, every expected finding
-scan shift                  final netlist, ``scan_chains_tree.tsv``              pass, 16 chains, 0 mismatches, 96 spare flops among them
+scan shift                  final netlist, ``scan_chains_tree.tsv``              pass, 16 chains, 0 mismatches
 scan shift                  final netlist with one chain broken                  fail
-equivalence                 final netlist against the RTL, gate copies merged    equal from the resets, ``scan_en`` at 0
+equivalence                 final netlist against the RTL, gate copies merged    equal from the resets, ``scan_en`` at 0, 81 copies merged
 equivalence                 final netlist with one copy's enable moved           fail, the copy is refused
 abstract                    hand-off LEF                                         pass, 362 signal and 352 supply pins
 abstract                    damaged LEF                                          fail, every expected finding
 integration trial           hand-off views at SS, TT and FF                      pass, every port group within 3 ps of flat timing
 integration trial           slow model without one setup arc                     fail
-spare census                final and placed DEF                                 pass, 856 spares, every cell within 28.6 um of each type
+spare census                final and placed DEF                                 pass, 856 spares, every cell within 29.0 um of each type
 spare census                final DEF with five spares damaged                   fail, every expected finding
+supply feed                 final DEF against the feed of the configuration      pass
+supply feed                 the other part's feed                                fail
+reach of the core reset     synthesized netlist                                  pass, 802 core flops cleared as a whole, 17 SRAM enable flops, the bridge's acknowledge, ``ahb_hrdata[0]``
+reach of the core reset     netlist of the RTL of release 3.0                    fail, 34 macro pins, 1 clock gate enable, 54 hclk flops
 ==========================  ===================================================  ===============================================================
 
-In run ``release_3_0`` the same checks pass on both parts, with two more on each: the supply feed of sign-off's drop check against the supply pins of the final layout (``make check-feed``), and the other part's feed, which must fail (``make check-feed-bad``).
-On the derivative the rows read: four-state reset 3,119,524 register samples on the final netlist, none unknown; SLVT 1,179 of 48,023 cells (2.46%); GDS layers 177 cells; floorplan 51.90% at the floorplan, outline as frozen; scan shift 16 chains, 102 spare flops among them, 0 mismatches; equivalence with 152 gate copies merged; abstract 362 signal and 370 supply pins; integration trial within 3 ps with the shift-mode models in shift mode; spare census 919 spares, every cell within 28.65 um of each type.
+On the derivative the rows read: four-state reset 3,119,524 register samples on the final netlist, none unknown; SLVT 945 of 48,037 cells (1.97%); GDS layers 163 cells; floorplan 51.97% at the floorplan, outline as frozen; scan shift 16 chains, 0 mismatches; equivalence with 158 gate copies merged; abstract 362 signal and 370 supply pins; integration trial within 3 ps with the shift-mode models in shift mode; spare census 919 spares, every cell within 28.84 um of each type; reach of the core reset with 19 SRAM enable flops.
+The figures of the derivative are those of the same checks on its layout in the working run of the repair, which run ``release_3_1`` rebuilt unchanged (its views equal those committed).
 
 In release 1.0 (run ``release_1_0``) the equivalence row proved the netlist of global placement, the default of the CI flow, although this table named the final netlist. ``make signoff`` has since proved the final netlist.
