@@ -61,7 +61,53 @@ The two bridge copies of ``make bridge-unit-broken`` were rewritten for the new 
 A probe that made each of four consumers of the copy see it one hclk edge late passed for the decode, the load and the request, and hung the bus for the cut alone: the bridge's ``orphan`` is then set after its handshake has ended and hides the next answer.
 One flop feeds every consumer, so this cannot happen as built, and the probe is not part of ``make reset-edges``.
 
+Wait states after a cut
+-----------------------
+
+``tests/reset_waits`` measured the first core access after a core reset that met a pending one, over 610,560 cases (``make reset-waits``, 29 s in the simulator; Verilator gave the same tables on a subset)::
+
+   next access           table  most  excess  gap 0  gap 1  gap 2
+   counter_read         4 or 5     9      +4      9      8      7
+   lookup_read          5 or 6     9      +3      9      8      7
+   lookup_write         7 or 8    11      +3     11     10      9
+   weight_write         8 or 9    13      +4     13     12     11
+   most excess: +4, next counter_read with 9 against 5, cut=weight_write length=1 offset=4 phase=0.000 gap=0
+
+On release 3.0's RTL the same sweep gives +2 at most, the figure that the interface specification gave.
+The repair adds two cycles: a one-cycle reset that falls before the cut access's request rises leaves the hclk side unaware for two or three hclk edges, the request rises, the core, already out of reset, serves it in full, and the next access waits for that handshake.
+Such writes land although the access ends with ERROR (2,760 lookup, 3,336 weight and 399 ``STATION_MASK`` writes in the sweep, 6,912 and 6,336 and none on release 3.0), which the interface specification now says.
+No access hung, no next access ended with ERROR or returned a wrong word, and no write landed in part.
+
 Layout
 ------
 
-Both parts were laid out anew by the flow of release 3.0, from the repaired RTL, and signed off in run ``release_3_1`` (record ``release_3_1``).
+Both parts were laid out anew by the flow of release 3.0 from the repaired RTL, at ``THREADS=8``, and signed off with ``--record``; run ``release_3_1`` (record ``release_3_1``) rebuilt both from a clean checkout.
+Sign-off's figures, against release 2.1 of ``tmc_top`` and release 3.0 of the derivative:
+
+==========================================  ================  ================  ================  ================
+figure                                      ``tmc_top`` 2.1   ``tmc_top`` 3.1   ``h8`` 3.0        ``h8`` 3.1
+==========================================  ================  ================  ================  ================
+setup slack, SS                             +52.7 ps          +58.0 ps          +54.8 ps          +54.8 ps
+hold slack, FF                              +0.8 ps           +4.9 ps           +1.3 ps           +1.3 ps
+placed cells                                42,764            42,522            48,023            48,037
+cell area                                   7,758.8 um2       7,800.0 um2       8,654.7 um2       8,621.7 um2
+core_clk skew, SS                           37.3 ps           44.5 ps           34.4 ps           36.9 ps
+mean register insertion delay, SS           222.9 ps          217.6 ps          253.0 ps          240.2 ps
+power, workload, TT                         74.51 mW          74.69 mW          83.74 mW          83.36 mW
+clock network power                         2.25 mW           2.39 mW           3.17 mW           2.76 mW
+static drop, VDD                            2.33%             2.33%             2.33%             2.34%
+SLVT share                                  1.60%             4.10%             2.46%             1.97%
+==========================================  ================  ================  ================  ================
+
+The skew of ``tmc_top`` rose by 7.2 ps with the new tree; it was not studied and stays an open point (the bound of 25 ps was missed before).
+
+Along the way
+-------------
+
+- The rebuild of release 1.2's layout failed in its metal-only patch (``eco_patch no pin _43268_/A1``) because it read the repaired shared files; ``eco/rtl_1_2`` now holds their release 1.2 text.
+- Sign-off's crossing check took the copy's gated second stage for logic in a reset synchronizer (9 of 10 items) until the entry named its gates.
+- The project's equivalence proof refused a gate copy of the derivative whose enable came through one inverter; ``tools/equiv.sh`` now follows buffers and inverters with their parity.
+- The floorplan check counted the copy's ``seen`` flops, which have an asynchronous clear and cannot be scan flops, as flops missing from the chains.
+- Two sign-off runs side by side with the own checks and the sweeps ran the machine out of memory, and the first sign-off of ``tmc_top`` was killed; it was run again alone.
+
+Not done: the proofs of ``make survivor-proofs`` and the ``--seed 11`` probe were not run on this RTL, and no DRC seed beyond the default draw was run on the new layouts.

@@ -78,3 +78,7 @@ ci_release_3_0,3_2_place,,,,,,,,CI .ci/run,release_3_0.rst,"clean clone of 399fe
 release_3_0,6_1_eco,+54.8,0,+1.3,0,0,8654.7,48023,sign-off --release both parts,release_3_0.rst,"make signoff on a clean clone of b71c11a, bare environment: SIGNOFF PASS tmc_top 31 passed (final DEF of release_2_1) and SIGNOFF PASS tmc_top_h8 30 passed; lock, record 20 of 20 each; every own check of both parts passes; 33.3 min; figures here are the derivative's"
 drc_seeds_h8,6_1_eco,,,,,0,,48023,sign-off drc --seed 1 to 24,drc_windows.rst,"derivative's final layout (identical to release_3_0): 24 draws clean; with the default draw 242 of 306 windows"
 ci_release_3_0_head,3_2_place,,,,,,,,CI .ci/run,release_3_0.rst,"clean clone of c1d8fbd (release commit b71c11a and records), bare environment and empty HOME: 25 passed, 0 failed, 9.5 min beside two DRC draws"
+core_reset_bench,,,,,,,,,locked testbench and bridge unit testbench,core_reset.rst,"repaired RTL (9b78109): 12 of 12 runs and 4 of 4 seeds pass; with the copy's assertion synchronized into STATUS as well, bridge_reset and mask_review failed (STATUS read 0 before the copy was set), and with cuts at the second data-phase cycle station_mask failed (ERROR after 3 wait states)"
+core_reset_h8_layout,6_1_eco,+54.8,0,+1.3,0,0,8621.7,48037,sign-off --record,core_reset.rst,"derivative laid out from the repaired RTL at c3e65ff: 26 passed; failed crossings (the copy's gated second stage, fixed by gated_by) and rebuilt (views not yet committed); mutants 29 of 30, 19 of 20 (survivor: the copy's first seen flop stuck at 1); own checks: equiv refused a gate copy whose enable came through one inverter (fixed in tools/equiv.sh) and the floorplan check took seen[1:0] for scan flops (fixed)"
+core_reset_layout,6_1_eco,+58.0,0,+4.9,0,0,7800.0,42522,sign-off --record,core_reset.rst,"tmc_top laid out from the repaired RTL: SIGNOFF PASS 30 passed (record written); mutants 28 of 30, 19 of 20; every own check passes; the first run of sign-off beside the derivative's was killed for memory and was run again alone"
+reset_waits,,,,,,,,,make reset-waits,core_reset.rst,"610,560 cases: next core access after a cut waits up to +4 over the interface table on the repaired RTL, +2 on release 3.0's; no hang, no wrong data, no write landed in part"
