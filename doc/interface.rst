@@ -140,7 +140,7 @@ A count of edges after a pin change names the edge at which the state changes, s
   From the third hclk edge after the pin falls, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is zero until a transfer is taken after the release.
 - The hclk side keeps its own copy of the core reset, which catches a core reset of any length. Its first stages are cleared by ``core_rst_n`` at once, and ``CORE_RESET`` reads 1 in a ``STATUS`` read whose address phase is sampled after the pin falls.
   The address decode and the bridge see the copy only through a two-stage synchronizer, so they take the core reset at hclk edges alone. From the second or third hclk edge after the pin falls, the decode refuses core accesses, and a core access in its data phase ends with ERROR from the third or fourth hclk edge after the fall, in the fourth cycle of its data phase at the earliest.
-  The copy is released at the second hclk edge after the pin rises, or at the edge after the decode first refused, if that is later. From then on ``CORE_RESET`` reads 0 and core accesses are served, so an access sampled at the third hclk edge after the pin rises is served.
+  The copy is released at the second hclk edge after the pin rises, or at the first edge at which the decode refuses, if that is later, and from then on ``CORE_RESET`` reads 0 and core accesses are served. After a core reset of two hclk periods or more, an access sampled at the third hclk edge after the pin rises is therefore served.
   A core access whose address phase falls between the pin's fall and the decode's first refusal is taken, and ends as a core access that the copy meets. Its request can rise before the copy meets it, and after a short core reset the core half serves that request, so such a write can land although the access ends with ERROR.
 - From the second core clock edge after ``core_rst_n`` falls until the core leaves reset, ``cand_valid`` and ``cand_sof`` are low and ``cand_data`` is zero. An event cut by a core reset never gives an output frame.
 - After ``core_rst_n`` rises, the core needs a few cycles to leave reset and to take up ``RUN`` again. We count as cycle 1 the core cycle that ends at the first edge which samples the pin high. The reset synchronizer releases the core after two edges and the run synchronizer takes two more, so the track and stub ports must be idle (valid and SOF low) in cycles 1 to 3, and a start in cycle 4 is accepted when ``RUN`` is set.
