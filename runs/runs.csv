@@ -82,3 +82,5 @@ core_reset_bench,,,,,,,,,locked testbench and bridge unit testbench,core_reset.r
 core_reset_h8_layout,6_1_eco,+54.8,0,+1.3,0,0,8621.7,48037,sign-off --record,core_reset.rst,"derivative laid out from the repaired RTL at c3e65ff: 26 passed; failed crossings (the copy's gated second stage, fixed by gated_by) and rebuilt (views not yet committed); mutants 29 of 30, 19 of 20 (survivor: the copy's first seen flop stuck at 1); own checks: equiv refused a gate copy whose enable came through one inverter (fixed in tools/equiv.sh) and the floorplan check took seen[1:0] for scan flops (fixed)"
 core_reset_layout,6_1_eco,+58.0,0,+4.9,0,0,7800.0,42522,sign-off --record,core_reset.rst,"tmc_top laid out from the repaired RTL: SIGNOFF PASS 30 passed (record written); mutants 28 of 30, 19 of 20; every own check passes; the first run of sign-off beside the derivative's was killed for memory and was run again alone"
 reset_waits,,,,,,,,,make reset-waits,core_reset.rst,"610,560 cases: next core access after a cut waits up to +4 over the interface table on the repaired RTL, +2 on release 3.0's; no hang, no wrong data, no write landed in part"
+release_3_1,6_1_eco,+58.0,0,+4.9,0,0,7800.0,42522,sign-off --release both parts,release_3_1.rst,"make signoff on a clean clone of b955a2e, bare environment: SIGNOFF PASS tmc_top 31 passed and SIGNOFF PASS tmc_top_h8 30 passed; lock, record 20 of 20 and rebuilt (4 of 4, 7 of 7) each; every own check of both parts passes (23 each); 67.4 min beside a DRC draw; figures here are tmc_top's"
+drc_seed1_3_1,6_1_eco,,,,,0,,42522,sign-off drc --seed 1,release_3_1.rst,"tmc_top's working layout (identical to release_3_1): clean; seeds 2 to 6 and the derivative's stopped to keep memory for the release run"
