@@ -89,12 +89,12 @@ Against releases 1.2 and 2.0, measured with the same scripts on the three layout
 
 A part of release 2.1 changes every mask, and keeps the outline, the pins, their shapes and order, and the register map of release 1.2 (integration notes, section Release 2.1).
 
-Release 2.1 is commit `3bb1c87`, release 2.0 commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
+Release 3.1 is commit `b955a2e`, release 3.0 commit `b71c11a`, release 2.1 commit `3bb1c87`, release 2.0 commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
 
     git clone <repository> tmc-2.0 && cd tmc-2.0 && git checkout c923b8c
     ln -sfn /var/cache/tmc-2.0 build && make signoff
 
-(and the same with `3bb1c87`, `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of release 2.1's frozen check. `make signoff-1.2` checks that rebuilt layout against the RTL of release 1.2 (`designs/tmc_top_1_2.json`: the RTL of this commit with the array and output row of `eco/rtl_1_2`); release 1.2 itself was signed off at its own commit.
+(and the same with `b71c11a`, `3bb1c87`, `827cb14`, `1a0f74c` and `d1cc753`). In this commit `make eco-metal` rebuilds the final layout of release 1.2 (its base from `eco/rtl_1_1` and `eco/rtl_1_2` with the settings of release 1.1, `FLOW_RELEASE=1.1`, then the metal-only change), which is the start of `tmc_top`'s frozen check. `make signoff-1.2` checks that rebuilt layout against the RTL of release 1.2 (`designs/tmc_top_1_2.json`: the RTL of this commit with the release 1.2 text of the files in `eco/rtl_1_2`); release 1.2 itself was signed off at its own commit.
 
 RTL freeze is declared at `HIDDEN` = 6, and the outline is frozen at 318.60 x 79.65 um (die area 25,376.5 um2, core area 24,520.9 um2), sized for 52% starting utilization.
 The block lies 14% under the target of about 50,000 instances; no cells are added to reach a size, and `HIDDEN` stays at 6 with 17 SRAM macros.
