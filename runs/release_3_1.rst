@@ -38,6 +38,8 @@ The derivative's part, as sign-off printed it::
    PASS  goals        5 of 5 items passed, 0 s
    PASS  record       20 of 20 items passed, 0 s
 
+CI (``.ci/run``) on a clean clone of ``6fc5803``, the release commit with one sentence of the interface specification added, passed: 30 passed, 0 failed, 27.9 minutes.
+
 Figures
 -------
 

@@ -84,3 +84,4 @@ core_reset_layout,6_1_eco,+58.0,0,+4.9,0,0,7800.0,42522,sign-off --record,core_r
 reset_waits,,,,,,,,,make reset-waits,core_reset.rst,"610,560 cases: next core access after a cut waits up to +4 over the interface table on the repaired RTL, +2 on release 3.0's; no hang, no wrong data, no write landed in part"
 release_3_1,6_1_eco,+58.0,0,+4.9,0,0,7800.0,42522,sign-off --release both parts,release_3_1.rst,"make signoff on a clean clone of b955a2e, bare environment: SIGNOFF PASS tmc_top 31 passed and SIGNOFF PASS tmc_top_h8 30 passed; lock, record 20 of 20 and rebuilt (4 of 4, 7 of 7) each; every own check of both parts passes (23 each); 67.4 min beside a DRC draw; figures here are tmc_top's"
 drc_seed1_3_1,6_1_eco,,,,,0,,42522,sign-off drc --seed 1,release_3_1.rst,"tmc_top's working layout (identical to release_3_1): clean; seeds 2 to 6 and the derivative's stopped to keep memory for the release run"
+ci_release_3_1,3_2_place,,,,,,,,CI .ci/run,release_3_1.rst,"clean clone of 6fc5803 (release commit b955a2e and one interface sentence), bare environment and empty HOME: 30 passed, 0 failed, 27.9 min"

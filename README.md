@@ -21,7 +21,7 @@ A netlist check (`make reset-reach`) finds no other place where the fall reaches
 The function at the ports in normal operation, the latency, the register map and `INFO` are those of release 3.0, and `tmc_top` keeps the outline, pins and pin order of release 1.2.
 
 Release 3.1 is run `release_3_1` at commit `b955a2e` (record `runs/release_3_1.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2, laid out and signed off `tmc_top` (`SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, `frozen` 4 of 4) and then the derivative (`SIGNOFF PASS tmc_top_h8: 30 passed; not applicable: frozen, antenna, levels, faults`), both with the release bars and with `lock`, `record` and `rebuilt` passing, and every own check passed on each part, in 67.4 minutes. signoff/pending is empty.
-@@CI@@
+CI (`.ci/run`) on a clean clone of `6fc5803` passed (30 passed, 0 failed, 27.9 minutes). Later commits change records and documents only.
 
 | figure | `tmc_top` | `tmc_top_h8` |
 |---|---|---|
