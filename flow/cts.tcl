@@ -269,6 +269,21 @@ if {$cts(trim_rounds) > 0} {
   trim_clock_leaves core_clk $cts(trim_families) $cts(trim_tolerance) $cts(trim_rounds)
 }
 
+# CLOCK BALANCE
+# Branches outside a window of cts(balance_width) at the slow corner are
+# mended (flow/clock_balance.tcl), since the builder's skew follows the shape
+# it happens to give its top levels.
+if {$cts(balance_width) > 0} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  balance_clock_tree core_clk $cts(balance_width) $cts(balance_changes) $cts(balance_late_weight) \
+    $cts(balance_families) $cts(balance_delay_cells)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # INPUT PORT REGISTERS
 # Registers that take an input port and miss hold at the fast corner by the
 # placement estimate take their clock one level up the tree

@@ -146,6 +146,20 @@ set cts(trim_families) {
   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 }
 set cts(port_hold)   none           ;# ps
+
+# Registers held within a window of balance_width ps of one another at the
+# slow corner on the placement estimate, by a delay buffer ahead of an early
+# branch or a larger cell on a late one (flow/clock_balance.tcl); 0: the tree
+# as built. Sign-off reads arrivals about 8% below these derated ones.
+set cts(balance_width) 24.0
+set cts(balance_changes) 200        ;# trial changes at most
+set cts(balance_late_weight) 4      ;# a late register counts this many early ones
+set cts(balance_families) {
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+set cts(balance_delay_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}  ;# BUFx4 first, then slower
 set cts(scan_order)  walk           ;# scan chains by a walk of the tree; nearest: by the leaf centres
 
 # GLOBAL ROUTE
@@ -189,6 +203,7 @@ if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.1"} {
   set eco(setup_margin) 0.0
   set cts(hold_margin) 10.0
   set cts(scan_order)  nearest
+  set cts(balance_width) 0
   set grt(hold_margin) 5.0
   set eco(hold_margin) 1.0
   set eco(fast_slew)   none
