@@ -65,11 +65,11 @@ The static drop limit of 3% on each rail is shared between the block and the chi
 ======  ==========================  =============================  ========================
 rail    block, pins to worst point  left to the chip, up to pins   worst point in the block
 ======  ==========================  =============================  ========================
-VDD     2.34% (16.4 mV)             0.66% (4.6 mV)                 south-west track SRAM
+VDD     2.33% (16.3 mV)             0.67% (4.7 mV)                 south-west track SRAM
 VSS     1.94% (13.6 mV)             1.06% (7.4 mV)                 south-west track SRAM
 ======  ==========================  =============================  ========================
 
-The block's figures are sign-off's (run ``spares_release``), at 0.70 V, with the feed points at the centres of the supply pins.
+The block's figures are sign-off's (run ``release_3_1``), at 0.70 V, with the feed points at the centres of the supply pins.
 Each SRAM counts with its Liberty power plus the specification's 1.2 mW, about 4.0 mW, and the logic with the activity of the testbench's workload run.
 The chip must hold every supply pin within its share.
 
@@ -79,7 +79,172 @@ Clocks
 ``core_clk`` enters at the middle of the south edge and ``hclk`` at the east edge.
 Each has its own tree inside the block, and the SRAM clock pins hang on the register tree of ``core_clk`` (see the specification, section Clocking).
 The arrivals below count from the clock source with the specification's ``BUFx2_ASAP7_75t_L`` driving the pin, and the "pin" column gives the arrival at the first cell inside the block, which that driver and the pin's wire make up.
-They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (run ``integration_trial`` on the views of run ``release_2_1``).
+They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (integration trial of run ``release_3_1``).
+
+======  ============  ====  =============================  ==============================  ========================
+corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
+======  ============  ====  =============================  ==============================  ========================
+SS      ``core_clk``  19.5  218.9 (193.9 to 238.1)         199.2, 238.6                    211.6 (195.3 to 219.9)
+TT      ``core_clk``  14.1  162.9 (143.3 to 179.7)         148.7, 177.1                    158.0 (146.2 to 167.3)
+FF      ``core_clk``  10.9  131.6 (111.7 to 147.4)         120.5, 142.6                    127.8 (117.6 to 137.7)
+SS      ``hclk``      15.2  134.1 (130.8 to 136.6)         123.5, 144.7
+TT      ``hclk``      10.9  98.0 (94.9 to 100.5)           90.6, 105.5
+FF      ``hclk``      8.4   77.6 (74.4 to 80.2)            71.9, 83.4
+======  ============  ====  =============================  ==============================  ========================
+
+All figures are in ps, over 11,949 registers and 17 SRAMs of ``core_clk`` and 135 registers of ``hclk``, the spare flops among them.
+The first cell inside the block is the BUFx24 root of each clock.
+The root of ``core_clk`` is placed 31 um north of its pin, and its wire is part of the pin column.
+Sign-off's own mean for ``core_clk`` at SS is 217.6 ps on the same layout, from its own extraction (run ``release_3_1``).
+``make integration-trial`` measures the table again (``build/integration/<corner>_clocks.tsv``).
+
+The timing models hold the insertion delay in every port arc, so the chip must propagate its clocks when it times the block, also before its own tree exists.
+With ideal clocks the timer moves the edge by the model's clock tree path instead (``min_clock_tree_path`` and ``max_clock_tree_path`` of each model).
+The chip balances its tree so that the flops at the block's ports are clocked at the block's mean register arrival.
+
+Port timing
+-----------
+
+The budgets of every interface and mode are those of the interface specification (section Port timing).
+To apply them at the chip, each budget is moved by the block's mean register arrival of its clock at the corner: an input delay is the budget plus the late mean for setup and plus the early mean for hold, and an output delay is the budget less the early mean for setup and less the late mean for hold.
+The drive and load of every port are those of the same section.
+
+Worst port slack with the models at a top that does so (integration trial of run ``release_3_1``, ps, setup / hold):
+
+==========================  =====  ===============  ===============  ===============
+interface                   mode   SS               TT               FF
+==========================  =====  ===============  ===============  ===============
+stubs                       func   396.0 / 37.5     467.4 / 20.9     509.4 / 11.0
+tracks                      func   289.8 / 32.4     348.5 / 16.5     380.2 / 6.0
+candidates                  func   383.1 / 52.7     438.4 / 35.7     470.9 / 25.3
+AHB-Lite inputs, hresetn    func   1481.1 / 31.2    1661.0 / 19.2    1760.1 / 7.8
+AHB-Lite outputs            func   1827.3 / 124.8   1906.5 / 82.4    1953.5 / 57.4
+``scan_in``                 shift  5693.5 / 26.2    5761.0 / 20.0    5792.2 / 13.4
+``scan_out``                shift  5477.3 / 91.0    5618.9 / 61.1    5701.1 / 43.6
+==========================  =====  ===============  ===============  ===============
+
+The functional interfaces keep the same hold slack in shift mode.
+Every group agrees with flat timing of the routed block within 3 ps at each corner, once the flat figure of an output group loses its clock reconvergence credit of 3.9 to 8.5 ps, which a model cannot carry.
+``make integration-trial`` writes the comparison of each corner to ``build/integration/<corner>_ports.tsv``.
+
+``core_rst_n`` is asynchronous and takes no budget from the chip.
+The models hold its recovery checks at the clears of the core's reset synchronizer and of the hclk side's copy.
+It reaches the core's flops through their synchronous reset, which takes effect at the second core edge after the fall, and the SRAM enables through one flop in each wrapper.
+It reaches the hclk logic only through the two flops that synchronize the assertion of the hclk side's copy, apart from ``STATUS.CORE_RESET``.
+
+Resets
+------
+
+The two clock domains are reset apart.
+The rules and their cycle counts are in the interface specification (section Clocks and resets), and the chip's reset sequence follows from them:
+
+==============  ==========================================  ================================================  =================================================================
+reset           assertion                                   release                                           first access after the release
+==============  ==========================================  ================================================  =================================================================
+``core_rst_n``  asynchronous, any length                    through a two-stage synchronizer in the core       track and stub ports idle in cycles 1 to 3, a start in cycle 4 accepted when ``RUN`` is set, the first event in bank 0
+``hresetn``     at least four hclk cycles                   on an hclk edge, used directly                    a transfer in the first hclk cycle after the release is served
+==============  ==========================================  ================================================  =================================================================
+
+- A core reset alone empties the core and clears its counters and ``STATION_MASK``, and the SRAM contents survive.
+- ``STATUS.CORE_RESET`` reads 1 from the fall of ``core_rst_n``. The register decode refuses core accesses from the second or third hclk edge after the fall. The hclk side's copy of the core reset is released at the second hclk edge after the rise, or at the first edge at which the decode refuses if that is later, and from then on ``CORE_RESET`` reads 0 and core accesses are served. The registers at 0x0000 to 0x0008 are served throughout.
+- A core access in progress at the fall, or taken after it before the decode refuses, ends with ERROR unless the core's answer came back first. A write taken that way can land after a short core reset although it ends with ERROR (interface specification, section Outcomes where requests meet).
+- An hclk reset alone clears ``CTRL``, so ``RUN`` falls and the core accepts no further start. Events already accepted complete.
+- After both resets the chip loads the lookup and weight SRAMs over AHB-Lite with ``RUN`` clear and then sets ``RUN``. SRAM accesses while ``RUN`` is set in the core or an event is in flight get ERROR.
+- After a core reset alone, software polls ``STATUS`` until ``CORE_RESET`` reads 0 before its next core access.
+
+Scan
+----
+
+The block has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``core_clk`` and chain 15 on ``hclk``.
+In shift mode ``scan_en``, ``test_mode``, ``core_rst_n`` and ``hresetn`` are held high and both clock pins carry the 100 MHz tester clock.
+``scan_en`` switches the flops to shift and holds every clock gate open, and ``test_mode`` takes the resets past their synchronizers.
+The chain order is in ``tmc_top_scan_chains.tsv`` of the hand-off, which the flow writes after the clock tree, where the chains are ordered again.
+Each stage inverts, so a chain of odd length shows its input inverted, and every chain of the final netlist is shifted in simulation by ``make scan-sim``.
+
+The tester takes 40% of the shift period at the scan ports.
+The timing models are written in functional mode, where the scan inputs still carry their setup and hold checks and the scan outputs their clock-to-output arcs, and they matched flat timing in shift mode (see Port timing).
+The paths that ``test_mode`` opens from ``core_rst_n`` past the synchronizers are not in the models, so the chip must hold ``core_rst_n`` high in shift mode by case analysis, as the interface specification requires.
+``scan_en`` and ``test_mode`` have no arcs in the models.
+
+Spare cells
+-----------
+
+The base layers hold 40 groups of spare cells for metal-only changes (see the specification, section Spare cells), 856 cells in all.
+A change in metal alone can take them and nothing else, because every spare already has its place, supply, clock leaf and scan link.
+The zones, group places and distances below are those of the final layout of run ``release_3_1``:
+
+==========  ==================  =====================  =====  ==================================
+zone        x (um)              groups                 cells  group centres, y (um)
+==========  ==================  =====================  =====  ==================================
+west        1.1 to 11.5         ``g00``, ``g01``       42     20, 59
+stations    11.5 to 154.1       ``g02`` to ``g16``     315    about 14, 40 and 66 (46 for ``g09``)
+array       154.1 to 275.5      ``g17`` to ``g31``     315    about 14, 40 and 66, in the openings between the weight SRAMs
+east        275.5 to 317.5      ``g32`` to ``g39``     184    11, 30, 49, 69 in two columns (x 286 and 307)
+==========  ==================  =====================  =====  ==================================
+
+Group ``g19`` stands across the border of the stations and array zones (x 152.0 to 155.4 um), so the spare census, which counts a cell in the zone of its centre, finds 325 spares in the stations zone and 305 in the array.
+Each group holds two SDFHx1 on ``core_clk``, two INVx1, one INVx2, two NAND2x1, two NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO21x1, AO22x1, AND2x2, OR2x2, XOR2x2, XNOR2x2 and BUFx4, and the TIELOx1 that ties their inputs low.
+The east groups hold two more SDFHx1 on ``hclk``.
+Every cell has a spare of each type within 29.0 um, and every cell of the east zone an hclk spare flop within 20.4 um, against the census bound of 30 um.
+
+- The instances are named ``spare_gNN_CELL_I`` (``spare_gNN_SDFHx1_hclk_I`` on hclk), and the tie nets ``spare_gNN_tielo``. ``tmc_top_spares.tsv`` in the hand-off lists every spare with its cell, clock, group, zone and centre.
+- Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
+- The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
+
+The metal-only method has not been tried on this map (record ``release_3_1``, section Not run).
+
+Derivative tmc_top_h8
+---------------------
+
+``tmc_top_h8`` is the same correlator at ``HIDDEN`` = 8 with 19 SRAM macros, delivered since release 3.0 as a hard block of its own beside ``tmc_top``.
+Its ports, their names, widths and edges, its clocks, resets, modes, budgets and register map are those of ``tmc_top``, and ``INFO`` reads 0x02081208.
+Everything in the sections above holds for it, with the figures of this section in place of those of ``tmc_top``.
+
+Views
+~~~~~
+
+``make LEVEL=tmc_top_h8 handoff`` writes the same set of views into ``build/tmc_top_h8/handoff/``, named ``tmc_top_h8*``, and the abstract and the models are committed in ``views/tmc_top_h8/``.
+The derivative also has a timing model of the shift mode at each corner (``tmc_top_h8_shift_ss.lib`` and so on).
+The scan flops' arcs at ``SI`` hold only with ``scan_en`` high, so its functional models can misstate the scan inputs in shift mode, and the chip times the shift mode with the shift models.
+
+Outline, pins and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the abstracts and final layouts of run ``release_3_1``:
+
+========================  ===========================================  ===========================================
+item                      ``tmc_top``                                  ``tmc_top_h8``
+========================  ===========================================  ===========================================
+outline                   318.60 x 79.65 um                            335.88 x 83.97 um (28,203.8 um2)
+signal pins               362: 136 north (M5), 52 south (M5),          the same 362 on the same edges and layers,
+                          126 east (M4), 48 west (M4)                  placed by the rules of the specification
+supply pins               176 VDD, 176 VSS at the M7 strap ends        184 VDD, 186 VSS at the M7 strap ends
+M6 strap pitch            21.6 um                                      23.04 um
+SRAM macros               2 track, 8 lookup, 7 weight                  2 track, 8 lookup, 9 weight
+========================  ===========================================  ===========================================
+
+The pins of the derivative are not at the positions of ``tmc_top``, because its edges are longer, so the chip routes to each part from its own abstract.
+The VSS strap at x = 334.28 um, the last one, has no VDD partner.
+The weight SRAMs stand in two rows of the array zone, columns 0, 2, 4, 6 and the output SRAM in the north row and columns 1, 3, 5 and 7 in the south row.
+None of them is reached from the chip, which sees the whole block as blocked on M1 to M7.
+
+Supply
+~~~~~~
+
+======  ==========================  =============================  ========================
+rail    block, pins to worst point  left to the chip, up to pins   worst point in the block
+======  ==========================  =============================  ========================
+VDD     2.34% (16.4 mV)             0.66% (4.6 mV)                 south-west track SRAM
+VSS     1.95% (13.7 mV)             1.05% (7.3 mV)                 south-west track SRAM
+======  ==========================  =============================  ========================
+
+The figures are sign-off's on the workload at 0.70 V, fed at the centres of the 370 supply pins (run ``release_3_1``), and nearly those of ``tmc_top``, so a chip that carries both parts can hold every pin of either to the same share.
+The flow's own estimate at the ECO stage of the same run, at TT, puts the derivative's worst point on the array logic at mid-height (2.56% and 2.58%), where sign-off reads less than at the track SRAM.
+
+Clocks
+~~~~~~
+
+Arrivals as in section Clocks, on the derivative's SPEF with the 5% derates (``make LEVEL=tmc_top_h8 integration-trial`` in run ``release_3_1``, ps):
 
 ======  ============  ====  =============================  ==============================  ========================
 corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
@@ -92,29 +257,30 @@ TT      ``hclk``      11.9  93.3 (91.6 to 95.0)            85.7, 100.9
 FF      ``hclk``      9.2   73.7 (72.1 to 75.2)            67.9, 79.5
 ======  ============  ====  =============================  ==============================  ========================
 
-All figures are over 13,063 registers and 19 SRAMs of ``core_clk`` and 135 registers of ``hclk`` (run ``release_3_1``).
-The ``core_clk`` mean at SS is 22.1 ps later than that of ``tmc_top`` (218.9 ps on the same script), and its SRAM clocks come 21 ps after the register mean, where those of ``tmc_top`` come 7 ps before it.
+All figures are over 13,063 registers and 19 SRAMs of ``core_clk`` and 135 registers of ``hclk``.
+The root of ``core_clk`` stands next to its pin, so the pin column is shorter than on ``tmc_top``.
+The ``core_clk`` mean at SS is 22.1 ps later than that of ``tmc_top``, and its SRAM clocks come 21 ps after the register mean, where those of ``tmc_top`` come 7 ps before it.
 A chip that carries both parts balances each part's port flops at that part's own mean.
 
 Port timing
 ~~~~~~~~~~~
 
-The timing models by port group, model slack in ps (setup / hold), against ``tmc_top`` (run ``integration_trial`` on the views of each part in run ``release_3_1``):
+Worst port slack with the models, as in section Port timing (integration trial of run ``release_3_1``, ps, setup / hold):
 
-==========================  =====  ===============  ===============  ===============  ===============
-interface                   mode   ``tmc_top`` SS   ``tmc_top_h8``   ``tmc_top`` FF   ``tmc_top_h8``
-                                                    SS                                FF
-==========================  =====  ===============  ===============  ===============  ===============
-stubs                       func   396.0 / 37.5     384.2 / 45.3     509.4 / 11.0     500.6 / 17.0
-tracks                      func   289.8 / 32.4     274.7 / 39.0     380.2 / 6.0      373.7 / 3.1
-candidates                  func   383.1 / 52.7     366.0 / 57.5     470.9 / 25.3     464.4 / 25.6
-AHB-Lite inputs, hresetn    func   1481.1 / 31.2    1409.7 / 28.4    1760.1 / 7.8     1725.2 / 9.4
-AHB-Lite outputs            func   1827.3 / 124.8   1840.3 / 128.7   1953.5 / 57.4    1959.6 / 64.0
-``scan_in``                 shift  5693.5 / 26.2    5635.8 / 25.1    5792.2 / 13.4    5786.4 / 16.9
-``scan_out``                shift  5477.3 / 91.0    5444.8 / 84.6    5701.1 / 43.6    5697.2 / 41.5
-==========================  =====  ===============  ===============  ===============  ===============
+==========================  =====  ===============  ===============  ===============
+interface                   mode   SS               TT               FF
+==========================  =====  ===============  ===============  ===============
+stubs                       func   384.2 / 45.3     461.9 / 28.0     500.6 / 17.0
+tracks                      func   274.7 / 39.0     340.6 / 14.7     373.7 / 3.1
+candidates                  func   366.0 / 57.5     428.0 / 37.6     464.4 / 25.6
+AHB-Lite inputs, hresetn    func   1409.7 / 28.4    1613.5 / 17.8    1725.2 / 9.4
+AHB-Lite outputs            func   1840.3 / 128.7   1915.4 / 88.4    1959.6 / 64.0
+``scan_in``                 shift  5635.8 / 25.1    5730.0 / 21.4    5786.4 / 16.9
+``scan_out``                shift  5444.8 / 84.6    5604.6 / 57.8    5697.2 / 41.5
+==========================  =====  ===============  ===============  ===============
 
-Every group agrees with flat timing of the routed derivative within 3 ps at each corner and in both modes, once an output group loses its reconvergence credit.
+The shift rows are timed with the shift models.
+Every group agrees with flat timing of the routed derivative within 3 ps at each corner and in both modes, once an output group loses its reconvergence credit of 5.9 to 23.2 ps.
 At FF the track inputs keep 3.1 ps of hold slack with the models, 2.9 ps less than on ``tmc_top``.
 
 Power
@@ -128,7 +294,7 @@ Spare cells
 
 The derivative has its own spare map, 919 spares of the mix of release 1.1 in 43 groups (``tmc_top_h8_spares.tsv`` of its hand-off): six columns of groups in the array zone, where ``tmc_top`` has five, so that their pitch stays that of ``tmc_top``.
 Every cell lies within 28.84 um of a spare of each type (stations 28.84, west 26.89, array 26.38, east 21.65 um), and the hclk flops within 20.84 um of every cell of the east zone (run ``release_3_1``).
-The metal-only method was tried on this map (record ``spare_eco_trial``).
+The metal-only method was tried on the derivative's map of release 3.0 (record ``spare_eco_trial``), and not on this one.
 
 Release 3.1
 -----------
@@ -139,7 +305,7 @@ For the chip, a part of release 3.1:
 - changes every mask of either part: cells, placement, clock tree, hold buffers, spare cells and every wire are new;
 - keeps, for ``tmc_top``, the outline, the 362 signal pins with their shapes and positions, their order and the supply pins of release 1.2 (sign-off's frozen check, 0 changes), so the LEF abstract is that of release 3.0, and keeps the derivative's outline and pin rules;
 - keeps the register map and ``INFO`` (version 2), so software cannot tell it from release 3.0 by reading them;
-- changes the hclk side's view of a core reset: ``STATUS.CORE_RESET`` still reads 1 right after the pin falls, but the decode refuses core accesses only from the second or third hclk edge after the fall, and an access taken before that ends with ERROR in the fourth cycle of its data phase or later (interface specification, section Clocks and resets). Software that polls ``STATUS`` after a core reset, as the reset sequence above does, sees no difference;
+- changes the hclk side's view of a core reset: ``STATUS.CORE_RESET`` still reads 1 right after the pin falls, but the decode refuses core accesses only from the second or third hclk edge after the fall, and an access taken before that ends with ERROR in the fourth cycle of its data phase or later (interface specification, section Clocks and resets). Software that polls ``STATUS`` after a core reset, as the reset sequence of section Resets does, sees no difference;
 - needs the timing models of release 3.1 (``views/``).
 
 The timing models of ``tmc_top`` by port group, model slack at SS in ps (setup / hold), against those of release 2.1, which release 3.0 kept (run ``integration_trial`` on the views of each release run):
@@ -169,7 +335,7 @@ For the chip, a part of release 2.1:
 - changes every mask, from the substrate up: cells, placement, clock tree, hold buffers, spare cells and every wire are new;
 - keeps the outline of 318.60 x 79.65 um, the 362 signal pins with their layers, shapes and positions, their order along each edge, and the supply pins at the M7 strap ends of release 1.2, which sign-off's frozen check holds against the final layout of release 1.2 (ports, pins, pin order and outline, 0 changes), so the LEF abstract is that of release 2.0;
 - keeps the register map and ``INFO`` of release 1.2 (version 2, 0x02081206 at ``HIDDEN`` 6), so software cannot tell a part of release 2.1 from one of release 1.2 or 2.0;
-- needs the timing models of release 2.1 (``views/``), whose clock arrivals and port timing are above; the ``core_clk`` mean at SS stays at 223.1 ps against 223.0 ps, so the chip's port budgets stay where release 2.0 put them.
+- needs the timing models of release 2.1 (``views/`` of its commit); the ``core_clk`` mean at SS stays at 223.1 ps against 223.0 ps, so the chip's port budgets stay where release 2.0 put them.
 
 The timing models by port group, model slack at SS in ps (setup / hold), against those of release 2.0 (run ``integration_trial`` on the views of each release run):
 
