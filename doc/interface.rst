@@ -148,9 +148,9 @@ A count of edges after a pin change names the edge at which the state changes, s
 Outcomes where requests meet
 ----------------------------
 
-======================================================================================  ===============================================================================================================================================================================================================================================================
+======================================================================================  ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 case                                                                                    outcome
-======================================================================================  ===============================================================================================================================================================================================================================================================
+======================================================================================  ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 lookup or weight access while run is set in the core                                    ERROR, nothing written
 lookup or weight access while an event is in flight                                     ERROR, nothing written
 ``STATION_MASK`` write while run is set in the core                                     ERROR, mask unchanged
@@ -159,11 +159,11 @@ lookup, weight or ``STATION_MASK`` write right behind a ``CTRL`` write setting `
 lookup or weight read right behind a ``CTRL`` write setting ``RUN``                     served
 ``STATION_MASK`` write right behind a ``CTRL`` write clearing ``RUN``                   taken unless an event is in flight when the write reaches the core, one accepted before run fell in the core included
 register read (0x0010-0x0024) while run is set or events run                            OKAY, current value
-any core access refused by the copy of the core reset                                   ERROR, nothing written (``STATION_MASK`` included)
+core access that the address decode refuses during a core reset                         ERROR, nothing written (``STATION_MASK`` included)
 access to 0x0000-0x0008 during a core reset                                             served normally
 transfer during ``hresetn``                                                             not accepted; ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY
 transfer in the first cycle after ``hresetn`` is released                               served
-core reset while a core access is pending                                               ERROR once the hclk side's copy of the core reset meets it, OKAY if the core's answer came back before; never hangs; a write lands whole or not at all; a read that ends with OKAY returns the addressed word; a request that is up when the core leaves reset is answered with an error and never started
+core reset while a core access is pending                                               ERROR once the hclk side's copy of the core reset meets it, OKAY if the core's answer came back before; never hangs; a read that ends with OKAY returns the addressed word; a write lands whole or not at all; a request that the core half already sees when it leaves reset is answered with an error and never started; a request that rises after the pin falls, before the copy meets the access, can be served once the core has left a short reset, so the write can land after the reset although the access ends with ERROR
 hclk reset while a core access is pending                                               the access is abandoned; the core completes an access that it has taken, without an answer, and a later access is never answered by it; a write lands whole or not at all, with its own address and data
 ``hresetn`` during the data phase of a ``CTRL`` write                                   ``RUN`` is cleared, and the written value never reaches the core
 event start while a lookup or weight access is in progress in the core                  start ignored, as with run clear
@@ -175,7 +175,7 @@ station start without a track start                                             
 valid word outside its open window                                                      counted as stray; dropped
 any word or start of a station whose ``STATION_MASK`` bit is set                        dropped; not counted
 station words in the cycle in which a ``STATION_MASK`` write lands                      taken with the old or the new value of the station's bit
-======================================================================================  ===============================================================================================================================================================================================================================================================
+======================================================================================  ====================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
 Port timing
 -----------
