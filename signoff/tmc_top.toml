@@ -1,6 +1,5 @@
-# Release 2.1: the RTL of release 1.2 with the clock gating of the
-# specification's Clocking section, laid out anew with its clock tree on the
-# floorplan of release 1.2
+# Release 3.2: the RTL of release 3.1, laid out anew with its clock tree
+# balanced by branch, on the floorplan of release 1.2
 include = "signoff/tmc_top.common.toml"
 design = "design.json"
 
@@ -16,7 +15,7 @@ gds = "build/tmc_top/6_1_eco.gds"
 [frozen]
 start = "build/tmc_top_eco/7_1_metal.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 is a new full-mask layout, with the clock gating of release 2.1, on the floorplan of release 1.2"
+reason = "release 3.2 is a new full-mask layout, with the RTL of release 3.1 and a clock tree balanced by branch, on the floorplan of release 1.2"
 
 # DELIVERED VIEWS
 # The abstract and timing models in views/ must equal those that make handoff
@@ -28,3 +27,10 @@ built = "build/tmc_top/handoff/tmc_top.lef"
 [[rebuilt]]
 committed = "views/tmc_top_*.lib"
 built = "build/tmc_top/handoff/tmc_top_*.lib"
+
+# CLOCK SKEW
+# The 25 ps bound of the specification is missed. The skew must not exceed
+# the 37.3 ps given for that miss (release 2.1).
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0373
