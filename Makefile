@@ -177,7 +177,7 @@ place: $(BUILD)/3_2_place.odb
 
 # CLOCK TREE, TIMING AND HOLD REPAIR
 CTS_INPUTS := $(BUILD)/3_2_place.odb $(FLOW_COMMON) flow/cts.tcl flow/gate_clones.tcl flow/clock_trunk.tcl flow/port_registers.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/report_timing.tcl $(SCAN_RESTITCH)
-$(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_LIBS_TYPICAL) $(FLOW_LIBS_FAST) $(PNR_CTS_ARGS) $(FLOW_CLONE_SINKS) $(FLOW_CLONE_SPAN) $(FLOW_TRUNK_LEVELS) $(FLOW_GATE_NETS),$(BUILD)/3_2_place.odb))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(FLOW_LIBS_TYPICAL) $(FLOW_LIBS_FAST) $(PNR_CTS_ARGS) $(FLOW_CLONE_SINKS) $(FLOW_CLONE_SPAN) $(FLOW_TRUNK_LEVELS) $(FLOW_GATE_NETS) $(FLOW_BALANCE_WIDTH),$(BUILD)/3_2_place.odb))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call pnr_stage,4_cts,flow/cts.tcl)

@@ -33,9 +33,9 @@ puts "flow: [llength $sram_clock_pins] SRAM clock pins taken off the clock net"
 # own to one tap for each region of equal register count, with the builder
 # below the taps alone; both are off in the release. FLOW_CLONE_SINKS,
 # FLOW_CLONE_SPAN, FLOW_TRUNK_LEVELS and FLOW_GATE_NETS override the settings
-# for such trials.
+# for such trials, and FLOW_BALANCE_WIDTH the window of the clock balance.
 foreach {key variable} {clone_sinks FLOW_CLONE_SINKS clone_span FLOW_CLONE_SPAN trunk_levels FLOW_TRUNK_LEVELS \
-                        gate_nets FLOW_GATE_NETS} {
+                        gate_nets FLOW_GATE_NETS balance_width FLOW_BALANCE_WIDTH} {
   if {[info exists ::env($variable)]} {
     set cts($key) $::env($variable)
   }
