@@ -150,8 +150,9 @@ set cts(port_hold)   none           ;# ps
 # Registers held within a window of balance_width ps of one another at the
 # slow corner on the placement estimate, by a delay buffer ahead of an early
 # branch or a larger cell on a late one (flow/clock_balance.tcl); 0: the tree
-# as built. Sign-off reads arrivals about 8% below these derated ones.
-set cts(balance_width) 24.0
+# as built. A window of 24 ps left 28.1 and 26.7 ps of skew at sign-off, and
+# 20 ps left 22.3 and 22.9 ps (tmc_top and tmc_top_h8), under the 25 ps bound.
+set cts(balance_width) 20.0
 set cts(balance_changes) 200        ;# trial changes at most
 set cts(balance_late_weight) 4      ;# a late register counts this many early ones
 set cts(balance_families) {
