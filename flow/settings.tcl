@@ -150,8 +150,8 @@ set cts(port_hold)   none           ;# ps
 # Registers held within a window of balance_width ps of one another at the
 # slow corner on the placement estimate, by a delay buffer ahead of an early
 # branch or a larger cell on a late one (flow/clock_balance.tcl); 0: the tree
-# as built. A window of 24 ps left 28.1 and 26.7 ps of skew at sign-off, and
-# 20 ps left 22.3 and 22.9 ps (tmc_top and tmc_top_h8), under the 25 ps bound.
+# as built. A window of 20 ps keeps sign-off's skew at SS under the 25 ps
+# bound on both parts (run record clock_balance).
 set cts(balance_width) 20.0
 set cts(balance_changes) 200        ;# trial changes at most
 set cts(balance_late_weight) 4      ;# a late register counts this many early ones
@@ -182,9 +182,11 @@ set eco(hold_parasitics) router     ;# parasitics of the hold sessions: router, 
 # by about 2 ps on the SRAM inputs and by up to 6 ps on single ends (record
 # hold_gap). The derivative's hold passes therefore time the layout on the
 # open extractor's parasitics. Release 2.1 keeps the router's, so that its
-# layout stays as it was signed off.
+# layout stays as it was signed off. The derivative's last pass keeps 1 ps,
+# because a track input that it left at 0.0 ps read -0.4 ps at sign-off.
 if {[info exists ::env(DESIGN)] && $::env(DESIGN) eq "tmc_top_h8"} {
   set eco(hold_parasitics) open
+  set eco(hold_again) 1.0
 }
 
 # FILL
