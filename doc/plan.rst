@@ -718,6 +718,13 @@ The tree
   The other gates are not copied, because a copy's clock pin and the trunk that reaches it switch in every cycle (about 7 uW a copy on the trials), and each stands at the centre of its registers.
   On the release layout the array's gate has 63 copies and the output row's 15, 253 gate cells on ``core_clk`` in all, every one an ICGx1.
 - The builder builds every tree with a BUFx16f root, those behind the gates among them, so that it balances the gated trees with the cell that stays; the main roots of ``core_clk`` and ``hclk`` then take a BUFx24, which moves every register of the clock alike.
+- Once the tree is built, its branches are balanced (``flow/clock_balance.tcl``).
+  The builder balances gated against ungated branches coarsely, and the shape of its top levels follows small changes of the netlist, so its skew moved between 34 and 45 ps from one layout to the next (run record ``clock_balance``).
+  The register clock arrivals at the slow corner, on the placement estimate, are brought within a window of 20 ps, placed where the fewest registers fall outside it, a late register counting four times.
+  From the branch furthest outside, an early branch gets a delay buffer (BUFx4, else BUFx3 or BUFx2) ahead of its register driver or of a cell above it, and a late branch takes the next larger buffer or clock gate.
+  A change stands only if it brings the registers closer to the window, and at most 200 changes are tried.
+  The buffers are named ``clkbuf_balance_N``.
+  The balance reads the slow corner alone, and its delay buffers shrink at the fast corner, so the spread there can be larger.
 - Hold is repaired once, on extracted wires at the fast corner alone, in the ECO, with a margin of 0.5 ps (sign-off read 0.3 to 0.5 ps less than the flow): neither the tree's estimate nor the global route's repairs hold.
   On release 2.1 the router's extraction read hold 3 ps kinder than sign-off at an SRAM input (+3.8 against +0.8 ps), so the derivative at ``HIDDEN`` = 8 repairs hold on the parasitics of the open extractor that sign-off runs, extracted from the saved layout before each pass (record ``hold_gap``).
   The other repairs of those stages still insert a few buffers named ``hold``, which the buffer census counts with the rest.
