@@ -758,7 +758,7 @@ mean core register insertion delay, SS, extracted (late)         264.2 ps       
 ===============================================================  ===============  ===============  ===============
 
 The own script takes late arrivals with the 5% derate, so its means lie about 5% over sign-off's, which give 242.3, 223.2 and 222.9 ps for the three releases.
-The skew bound of 25 ps is still missed (see the README's open points).
+These trees missed the skew bound of 25 ps. With the balance by branch, release 3.2 meets it at SS on both parts, and ``tmc_top`` reads 26.9 ps at FF (run record ``clock_balance``).
 
 Cause of the tree of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1378,7 +1378,7 @@ The bad input is the final DEF with one spare removed, one resized, one moved by
 Checks run
 ~~~~~~~~~~
 
-``make signoff`` runs every own check on the final layout of each part after sign-off. In run ``release_3_1``, on ``tmc_top``:
+``make signoff`` runs every own check on the final layout of each part after sign-off. In run ``release_3_2``, on ``tmc_top``:
 
 ==========================  ===================================================  ===============================================================
 check                       input                                                result
@@ -1386,9 +1386,9 @@ check                       input                                               
 four-state reset            RTL and final netlist                                pass, 3,035 core and 756 hclk samples, 5 frames, 3,122,947 register samples on the final netlist, none unknown
 four-state reset            RTL without the frame-issue reset                    fail, ``cand_valid`` unknown from 30 ns on
 four-state reset            RTL whose winner takes empty slots                   fail, the winner's scores unknown from the first event
-SLVT share                  final DEF                                            pass, 1,743 of 42,522 cells (4.10%)
+SLVT share                  final DEF                                            pass, 1,895 of 43,230 cells (4.38%)
 SLVT share                  placed DEF swapped to 26%                            fail
-GDS layers                  final GDS                                            pass, no shape above M7 in 170 cells
+GDS layers                  final GDS                                            pass, no shape above M7 in 178 cells
 GDS layers                  drawn layout with M8 and V7                          fail, three shapes listed
 floorplan                   floorplan and placed DEF                             pass, outline as frozen, 51.96% utilization at the floorplan
 floorplan                   damaged placed DEF and settings                      fail, every expected finding

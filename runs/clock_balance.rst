@@ -58,9 +58,14 @@ layout                        estimate spread   delay buffers  cells sized   set
 The delay buffers add cell delay, which shrinks at FF to about half, while the branches that stay late are late by their wires, which do not.
 So the balance at SS leaves ``tmc_top`` 26.9 ps apart at FF.
 
-Both routed without violations, and hold closed in the ECO as before.
+Both routed without violations.
 The window of 20 ps is the release setting.
 On the derivative the balance stopped at its 200 tries, 1.1 ps short of the window.
+
+Sign-off of the derivative's layout then failed hold at FF by 0.4 ps on three track inputs (``trk_data[31]`` to ``u_track_ingest.data_q[31]`` the worst).
+The ECO's last hold pass, which mends real misses only, had left them at 0.0 ps on the open extractor's parasitics, and sign-off read 0.4 ps less.
+That pass now keeps 1.0 ps on the derivative, which ended it at +1.0 ps and gave +0.6 ps at sign-off.
+``tmc_top``'s last pass found +2.6 ps and changed nothing, so its layout is that of the window trial.
 
 Check
 -----

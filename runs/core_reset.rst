@@ -99,7 +99,7 @@ static drop, VDD                            2.33%             2.33%             
 SLVT share                                  1.60%             4.10%             2.46%             1.97%
 ==========================================  ================  ================  ================  ================
 
-The skew of ``tmc_top`` rose by 7.2 ps with the new tree; it was not studied and stays an open point (the bound of 25 ps was missed before).
+The skew of ``tmc_top`` rose by 7.2 ps with the new tree, and that of the derivative by 2.5 ps; the cause, and the balance of release 3.2 that mends it, are in the record ``clock_balance``.
 
 Along the way
 -------------

@@ -85,3 +85,11 @@ reset_waits,,,,,,,,,make reset-waits,core_reset.rst,"610,560 cases: next core ac
 release_3_1,6_1_eco,+58.0,0,+4.9,0,0,7800.0,42522,sign-off --release both parts,release_3_1.rst,"make signoff on a clean clone of b955a2e, bare environment: SIGNOFF PASS tmc_top 31 passed and SIGNOFF PASS tmc_top_h8 30 passed; lock, record 20 of 20 and rebuilt (4 of 4, 7 of 7) each; every own check of both parts passes (23 each); 67.4 min beside a DRC draw; figures here are tmc_top's"
 drc_seed1_3_1,6_1_eco,,,,,0,,42522,sign-off drc --seed 1,release_3_1.rst,"tmc_top's working layout (identical to release_3_1): clean; seeds 2 to 6 and the derivative's stopped to keep memory for the release run"
 ci_release_3_1,3_2_place,,,,,,,,CI .ci/run,release_3_1.rst,"clean clone of 6fc5803 (release commit b955a2e and one interface sentence), bare environment and empty HOME: 30 passed, 0 failed, 27.9 min"
+goals_3_1,6_1_eco,,,,,,,,sign-off clocks and goals,clock_balance.rst,"release 3.1 layouts against the new skew goals: tmc_top fails clock_skew_ns 0.044499 (at most 0.0373), tmc_top_h8 fails 0.036872 (at most 0.0344)"
+balance_24_top,6_1_eco,+47.8,0,+2.4,0,0,7829.5,43220,flow eco slow; sign-off clocks,clock_balance.rst,"balance window 24 ps: 52 delay buffers, 9 cells sized; sign-off skew SS/TT/FF 27.4/26.8/28.1 ps"
+balance_24_h8,6_1_eco,+70.7,0,+2.0,0,0,8613.2,47851,flow eco slow; sign-off clocks,clock_balance.rst,"tmc_top_h8, window 24 ps: 34 delay buffers, 32 cells sized; sign-off skew SS/TT/FF 26.7/21.9/21.5 ps"
+balance_20_top,6_1_eco,+49.4,0,+2.6,0,0,7832.3,43230,flow eco slow; sign-off clocks,clock_balance.rst,"window 20 ps (release setting): 89 delay buffers, 18 cells sized; sign-off skew SS/TT/FF 22.3/24.6/26.9 ps; the DEF equals that of the release working run"
+balance_20_h8,6_1_eco,+65.8,0,+2.2,0,0,8624.6,47954,flow eco slow; sign-off clocks,clock_balance.rst,"tmc_top_h8, window 20 ps: 34 delay buffers, 66 cells sized (200 tries); sign-off skew SS/TT/FF 22.9/20.7/22.7 ps; sign-off --record then failed hold FF by 0.4 ps on trk_data[31]"
+record_3_2_top,6_1_eco,+54.4,0,+2.3,0,0,7832.3,43230,sign-off --record,clock_balance.rst,"tmc_top with the balance: SIGNOFF PASS 30 passed (record written)"
+record_3_2_h8,6_1_eco,+78.6,0,+0.6,0,0,8627.0,47997,sign-off --record,clock_balance.rst,"tmc_top_h8 with the last hold pass at 1 ps: SIGNOFF PASS 29 passed (record written)"
+ci_3_2,3_2_place,,,,,,,,CI .ci/run,release_3_2.rst,"clean clone of 6c99a2d, bare environment and empty HOME: 30 passed, 0 failed, 37.6 min beside the derivative's sign-off"
