@@ -93,3 +93,5 @@ balance_20_h8,6_1_eco,+65.8,0,+2.2,0,0,8624.6,47954,flow eco slow; sign-off cloc
 record_3_2_top,6_1_eco,+54.4,0,+2.3,0,0,7832.3,43230,sign-off --record,clock_balance.rst,"tmc_top with the balance: SIGNOFF PASS 30 passed (record written)"
 record_3_2_h8,6_1_eco,+78.6,0,+0.6,0,0,8627.0,47997,sign-off --record,clock_balance.rst,"tmc_top_h8 with the last hold pass at 1 ps: SIGNOFF PASS 29 passed (record written)"
 ci_3_2,3_2_place,,,,,,,,CI .ci/run,release_3_2.rst,"clean clone of 6c99a2d, bare environment and empty HOME: 30 passed, 0 failed, 37.6 min beside the derivative's sign-off"
+release_3_2,6_1_eco,+54.4,0,+2.3,0,0,7832.3,43230,sign-off --release both parts,release_3_2.rst,"make signoff on a clean clone of e0325dd, bare environment, 75.3 min: SIGNOFF PASS tmc_top 30 passed (lock not applicable: no locked limits beside the clone) and SIGNOFF PASS tmc_top_h8 30 passed (lock 3 of 3); record 20 of 20, rebuilt 4 of 4 and 7 of 7, goals 6 of 6 each; 46 own checks pass; DEFs equal the working runs'; figures here are tmc_top's"
+release_3_2_top_again,6_1_eco,+54.4,0,+2.3,0,0,7832.3,43230,sign-off --release,release_3_2.rst,"tmc_top's sign-off again on the release build with the locked limits beside the clone: SIGNOFF PASS tmc_top 31 passed, lock 3 of 3, frozen 4 of 4"

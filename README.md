@@ -14,50 +14,58 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 3.1 repairs how the asynchronous fall of `core_rst_n` reaches the logic, in both parts, and lays both out anew (record `runs/core_reset.rst`).
-In release 3.0 the hclk side's copy of the core reset fed the slave's and the bridge's next-state logic as soon as the pin fell, so two hclk flops could take the fall at different edges and leave the bus waiting for good, and every SRAM's `ce_in` and `we_in` were gated with the core reset directly, so a fall just before a core edge could leave a half-written word.
-Now the slave and the bridge see the copy through a two-flop synchronizer, `STATUS.CORE_RESET` reads the copy's caught stages into `ahb_hrdata[0]` alone, a core access that the copy meets ends with ERROR from the fourth cycle of its data phase, the bridge keeps an answer given before the reset, and each SRAM wrapper blocks its enables with a flop of the core reset (specification, section Clocks, resets and modes; interface specification, section Clocks and resets).
-A netlist check (`make reset-reach`) finds no other place where the fall reaches logic, and a testbench that drops the pin between clock edges (`make reset-edges`) fails on the RTL of release 3.0 and passes on this one.
-The function at the ports in normal operation, the latency, the register map and `INFO` are those of release 3.0, and `tmc_top` keeps the outline, pins and pin order of release 1.2.
+Release 3.2 balances the core clock tree of both parts by branch and lays both out anew (record `runs/clock_balance.rst`).
+The layouts of release 3.1 had a core_clk skew of 44.5 ps on `tmc_top` and 36.9 ps on the derivative, against the 37.3 ps and 34.4 ps given for the missed 25 ps bound, because the tree builder had given both trees other top levels: on `tmc_top` the ungated registers and a gated tree hung one level up and arrived early, and three gated trees far from their buffers late, and on the derivative the ungated registers arrived last.
+Once the tree is built, the flow now brings the register clock arrivals at the slow corner within a window of 20 ps on the placement estimate, by a delay buffer ahead of an early branch or a larger cell on a late one, each change kept only if it helps (specification, section Clocking).
+Sign-off's skew at SS is now 22.3 ps on `tmc_top` and 22.9 ps on the derivative, under the 25 ps bound, and each part's sign-off configuration holds its skew to the figure of the listed miss as a goal, which the layouts of release 3.1 fail.
+The RTL, the function at the ports, the latency, the register map and `INFO` are those of release 3.1, and `tmc_top` keeps the outline, pins and pin order of release 1.2.
 
-Release 3.1 is run `release_3_1` at commit `b955a2e` (record `runs/release_3_1.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2, laid out and signed off `tmc_top` (`SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, `frozen` 4 of 4) and then the derivative (`SIGNOFF PASS tmc_top_h8: 30 passed; not applicable: frozen, antenna, levels, faults`), both with the release bars and with `lock`, `record` and `rebuilt` passing, and every own check passed on each part, in 67.4 minutes. signoff/pending is empty.
-CI (`.ci/run`) on a clean clone of `6fc5803` passed (30 passed, 0 failed, 27.9 minutes). Later commits change records and documents only.
+Release 3.2 is run `release_3_2` at commit `e0325dd` (record `runs/release_3_2.rst`): from a clean checkout with `build` linked to an empty folder and a bare environment, `make signoff` rebuilt the final layout of release 1.2, laid out and signed off `tmc_top` and then the derivative (`SIGNOFF PASS tmc_top_h8: 30 passed; not applicable: frozen, antenna, levels, faults`), both with the release bars and with `record`, `rebuilt` and `goals` passing, and every own check passed on each part, in 75.3 minutes. The locked limits were not beside the clone when `tmc_top`'s part ran, so its `lock` was not applicable there; with them copied, `tmc_top`'s sign-off was run again on the same build (`SIGNOFF PASS tmc_top: 31 passed; not applicable: antenna, levels, faults`, `lock` 3 of 3, `frozen` 4 of 4). signoff/pending is empty.
+CI (`.ci/run`) on a clean clone of `6c99a2d`, which has the flow and settings of the release, passed (30 passed, 0 failed, 37.6 minutes beside the derivative's sign-off). Later commits change views, records and documents only.
 
 | figure | `tmc_top` | `tmc_top_h8` |
 |---|---|---|
-| setup slack, SS, functional | +58.0 ps | +54.8 ps |
-| hold slack, FF / TT / SS | +4.9 / +12.9 / +24.0 ps | +1.3 / +11.4 / +24.5 ps |
-| shift mode, setup slack SS | +455.3 ps | +413.5 ps |
-| standard cells, spares among them | 42,522 (856) | 48,037 (919) |
-| standard cell area | 7,800.0 um2 | 8,621.7 um2 |
-| die area, utilization routed | 25,376.5 um2, 54.6% | 28,203.8 um2, 54.8% |
-| core_clk skew, SS, sign-off | 44.5 ps | 36.9 ps |
-| mean core register insertion delay, SS, sign-off | 217.6 ps | 240.2 ps |
-| clock network power, workload, TT | 2.39 mW | 2.76 mW |
-| power, workload, TT | 74.69 mW | 83.36 mW |
+| setup slack, SS, functional | +54.4 ps | +78.6 ps |
+| hold slack, FF / TT / SS | +2.3 / +10.7 / +10.7 ps | +0.6 / +11.9 / +25.3 ps |
+| shift mode, setup slack SS | +399.8 ps | +454.8 ps |
+| standard cells, spares among them | 43,230 (856) | 47,997 (919) |
+| standard cell area | 7,832.3 um2 | 8,627.0 um2 |
+| die area, utilization routed | 25,376.5 um2, 54.8% | 28,203.8 um2, 54.8% |
+| core_clk skew, SS / TT / FF, sign-off | 22.3 / 24.6 / 26.9 ps | 22.9 / 20.7 / 22.7 ps |
+| mean core register insertion delay, SS, sign-off | 221.4 ps | 241.4 ps |
+| register clock slew, TT | 45.1 ps | 40.3 ps |
+| clock network power, workload, TT | 2.51 mW | 2.79 mW |
+| power, workload, TT | 74.80 mW | 83.42 mW |
 | static IR drop, VDD / VSS | 2.33% / 1.94% | 2.34% / 1.95% |
 | line and branch coverage | 99.6%, 98.8% | 99.6%, 98.8% |
 | mutants caught, all / control | 28 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 
-The figures are sign-off's on the layouts of run `release_3_1`.
-The one new survivor in each part, the first `seen` flop of the hclk copy stuck at 1, sets the copy one hclk edge early and changes nothing that the locked testbench sees; `make reset-edges` catches it.
+The figures are sign-off's on the layouts of run `release_3_2`; sign-off's `clock_skew_ns` is the largest of the three corners' spreads.
+Against release 3.1 the balance cost `tmc_top` 89 delay buffers and 18 larger cells (0.12 mW of clock power) and the derivative 34 delay buffers and 66 larger cells (0.03 mW), and hold at FF came closer on both (+4.9 to +2.3 ps, +1.3 to +0.6 ps).
 
 Targets of the derivative:
 
 | target | specification | `tmc_top_h8` | met |
 |---|---|---|---|
-| setup | at least +40 ps at SS in functional mode | +54.8 ps | yes |
-| hold | met at FF in both modes | +1.3 ps | yes |
-| shift | met in shift mode | setup +413.5 ps SS, hold +1.3 ps FF | yes |
+| setup | at least +40 ps at SS in functional mode | +78.6 ps | yes |
+| hold | met at FF in both modes | +0.6 ps | yes |
+| shift | met in shift mode | setup +454.8 ps SS, hold +0.6 ps FF | yes |
 | IR drop | at most 3% per rail | 2.34% VDD, 1.95% VSS | yes |
-| Vt mix | SLVT at most 25% | 1.97% | yes |
+| Vt mix | SLVT at most 25% | 3.68% | yes |
 | layers | nothing above M7 in the GDS | none | yes |
 | latency | 201 cycles, at most 210 | 201 | yes |
 | throughput | one pair per cycle, 144 pairs per event, interval 150 | 144 pairs, 150 cycles | yes |
-| cell ceiling | 104,000 | 42,960 synthesized, 48,037 placed | yes |
+| cell ceiling | 104,000 | 42,960 synthesized, 47,997 placed | yes |
 | outline | 4:1 at 52% starting utilization | 335.88 x 83.97 um, 51.90% | yes |
-| spare cells | release 1.1 mix, every cell within 30 um of a spare of each type | 919, worst 28.84 um | yes |
+| spare cells | release 1.1 mix, every cell within 30 um of a spare of each type | 919, worst 28.89 um | yes |
 | scan | the chains of the specification, balanced | 15 core chains of 870 or 871 flops, hclk chain 131 | yes |
+
+### Release 3.1
+
+Release 3.1 (run `release_3_1` at commit `b955a2e`, record `runs/release_3_1.rst`) repaired how the asynchronous fall of `core_rst_n` reaches the logic, in both parts, and laid both out anew (record `runs/core_reset.rst`).
+The hclk side sees the copy through a two-flop synchronizer, `STATUS.CORE_RESET` reads the copy's caught stages into `ahb_hrdata[0]` alone, a core access that the copy meets ends with ERROR from the fourth cycle of its data phase, the bridge keeps an answer given before the reset, and each SRAM wrapper blocks its enables with a flop of the core reset (specification, section Clocks, resets and modes; interface specification, section Clocks and resets).
+A netlist check (`make reset-reach`) finds no other place where the fall reaches logic, and a testbench that drops the pin between clock edges (`make reset-edges`) fails on the RTL of release 3.0 and passes on this one.
+The one new mutant survivor in each part, the first `seen` flop of the hclk copy stuck at 1, sets the copy one hclk edge early and changes nothing that the locked testbench sees; `make reset-edges` catches it.
 
 ### Release 3.0
 
@@ -89,7 +97,7 @@ Against releases 1.2 and 2.0, measured with the same scripts on the three layout
 
 A part of release 2.1 changes every mask, and keeps the outline, the pins, their shapes and order, and the register map of release 1.2 (integration notes, section Release 2.1).
 
-Release 3.1 is commit `b955a2e`, release 3.0 commit `b71c11a`, release 2.1 commit `3bb1c87`, release 2.0 commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
+Release 3.2 is commit `e0325dd`, release 3.1 commit `b955a2e`, release 3.0 commit `b71c11a`, release 2.1 commit `3bb1c87`, release 2.0 commit `c923b8c` (record `runs/release_2_0.rst`), release 1.2 commit `827cb14` (record `runs/release_1_2.rst`), release 1.1 commit `1a0f74c` (record `runs/release_1_1.rst`) and release 1.0 commit `d1cc753` (record `runs/release_1_0.rst`). Each stays buildable from its commit, which holds its own flow, views and sign-off record:
 
     git clone <repository> tmc-2.0 && cd tmc-2.0 && git checkout c923b8c
     ln -sfn /var/cache/tmc-2.0 build && make signoff
@@ -103,29 +111,29 @@ Figures on paths through the SRAMs, power and IR drop are estimates, because the
 
 ## Targets and results
 
-The requirements' targets on `tmc_top`, release 3.1 (those of the derivative are under Status):
+The requirements' targets on `tmc_top`, release 3.2 (those of the derivative are under Status):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +58.0 ps at SS (+322.1 TT, +381.9 FF) | `release_3_1` |
-| hold | met at every corner, 8 ps uncertainty | +4.9 ps at FF, +12.9 ps at TT, +24.0 ps at SS | `release_3_1` |
-| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_3_1` |
-| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +455.3 ps; every chain shifts in simulation | `release_3_1`, `make scan-sim` on the final netlist |
-| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_3_1` (bench `workload`) |
-| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_3_1`, `tests/run_hidden.sh` |
-| resets | each clock domain's reset alone, in mid-traffic, and an access in the first cycle after each | bench runs `core_reset`, `hclk_reset`, `bridge_reset`; `make reset-edges` drops `core_rst_n` between clock edges | `release_3_1` |
-| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist | `release_3_1`, `make mask-mutants` |
-| floorplan of release 1.2 | same outline, ports, pin shapes and pin order | 0 changes in each | sign-off `frozen` in `release_3_1` |
-| size | about 50,000 instances, 17 SRAM macros | 42,522 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_3_1` |
-| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 54.6% routed | `make check-floorplan`, `release_3_1` |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | setup slack +54.4 ps at SS (+314.1 TT, +376.2 FF) | `release_3_2` |
+| hold | met at every corner, 8 ps uncertainty | +2.3 ps at FF, +10.7 ps at TT, +10.7 ps at SS | `release_3_2` |
+| fabric clock | 250 MHz, asynchronous | met in the same run (both clocks, both modes) | `release_3_2` |
+| scan shift | 100 MHz, full scan, 16 chains | shift-mode setup slack +399.8 ps; every chain shifts in simulation | `release_3_2`, `make scan-sim` on the final netlist |
+| throughput | one pair per cycle | 144 pairs per event, one event every 150 cycles | `release_3_2` (bench `workload`) |
+| latency | at most 210 cycles | 199 cycles (197 at `HIDDEN` 4, 201 at 8) | `release_3_2`, `tests/run_hidden.sh` |
+| resets | each clock domain's reset alone, in mid-traffic, and an access in the first cycle after each | bench runs `core_reset`, `hclk_reset`, `bridge_reset`; `make reset-edges` drops `core_rst_n` between clock edges | `release_3_2` |
+| station mask | `STATION_MASK` at 0x0024, `INFO` version 2 | bench run `station_mask` and the review's `mask_review` pass on the RTL and on the final netlist | `release_3_2`, `make mask-mutants` |
+| floorplan of release 1.2 | same outline, ports, pin shapes and pin order | 0 changes in each | sign-off `frozen` in `release_3_2` |
+| size | about 50,000 instances, 17 SRAM macros | 43,230 placed cells (no taps or fill), 856 of them spares; 17 macros | `release_3_2` |
+| outline | 4:1 rectangle, 52% starting utilization | 318.60 x 79.65 um, 54.8% routed | `make check-floorplan`, `release_3_2` |
 | pin edges | stubs north, candidates south, tracks west, AHB-Lite east | the pins of release 1.2; held by the floorplan and abstract checks | `make check-floorplan`, `make check-abstract` |
-| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_3_1`, `make check-gds-layers` |
-| Vt mix | SLVT at most 25% of instances | 4.10% | `make check-slvt` on the final layout |
-| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `release_3_1` |
-| power | | 74.7 mW on the workload (68.4 mW in the SRAMs, 2.39 mW in the clock network) | `release_3_1` |
-| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 856 spares of the release 1.1 mix, every cell within 29.0 um of a spare of each type, spare flops on both clocks in the scan chains | `make check-spares` in `release_3_1` |
-| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 19 of 20 | `release_3_1` |
-| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_3_1` |
+| layers | nothing above M7 | no signal or supply above M7; no shape above M7 in the GDS | `release_3_2`, `make check-gds-layers` |
+| Vt mix | SLVT at most 25% of instances | 4.38% | `make check-slvt` on the final layout |
+| static IR drop | at most 3% per rail, 1.2 mW per SRAM | 2.33% VDD, 1.94% VSS, fed at the M7 strap ends | `release_3_2` |
+| power | | 74.8 mW on the workload (68.4 mW in the SRAMs, 2.51 mW in the clock network) | `release_3_2` |
+| spare cells | a metal-only fix of about 4 flops and 30 gates in any zone | 856 spares of the release 1.1 mix, every cell within 29.0 um of a spare of each type, spare flops on both clocks in the scan chains | `make check-spares` in `release_3_2` |
+| verification | | line coverage 99.6%, branches 98.8%; mutants 28 of 30 and 19 of 20 | `release_3_2` |
+| hand-off views | usable without the database | every port group within 3 ps of flat timing at SS, TT and FF, once each port's own reconvergence credit is taken off | `make integration-trial` in `release_3_2` |
 
 Each run named here has its record or row in [runs/](runs/).
 
@@ -175,17 +183,17 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 - `STATUS.CORE_RESET` takes the copy's caught stages into `ahb_hrdata[0]` without a synchronizer in the block, because the locked testbench reads `STATUS` right after a one-cycle reset and expects it set; one flop takes the fall, and the master's capture of the read data is its second stage.
 - Core flops take the core reset's fall through their synchronous reset, so at the first edge after it some may take it and some not, and one may go metastable; all are cleared at the second edge, and `make reset-reach` shows that no SRAM pin, clock gate enable or hclk flop other than `ahb_hrdata[0]` follows them. Metastability itself is not simulated.
 - A probe that made only the cut of a pending access see the hclk copy one edge late hung the bus: the bridge then sets `orphan` after its handshake has ended. One flop feeds every consumer of the copy, so the split cannot occur as built (record `runs/core_reset.rst`).
-- The core_clk skew misses the bound of 25 ps: 44.5 ps at SS by sign-off's figure on `tmc_top` (37.3 ps on release 2.1 before the repair re-laid it out) and 36.9 ps on the derivative; the new tree was not studied. The attempts of release 2.0 (record `runs/clock_tree_2_0.rst`) and of release 2.1 (record `runs/clock_tree_2_1.rst`) did not reach the bound; a register clock slew bound of 80 ps gave 25.7 ps, but with 21 ps more insertion delay and 78 ps of slew on the tree builder's estimate. The port registers stay within 22.2 ps of the mean arrival, against the port budget of 50 ps.
-- Hold at FF is met by 4.9 ps on `tmc_top` and by 1.3 ps on the derivative (sign-off), both on track inputs (`trk_data[34]`, `trk_data[0]`), whose earliest data is due at the mean clock arrival; paths through the SRAMs rest on their typical views (record `runs/hold_gap.rst` on the extractors).
-- The DRC deck of a sign-off run covers 52 of the 256 windows of `tmc_top` and 62 of the 306 of the derivative, and on the layouts of release 3.1 only the default draw was run; seeds 1 to 24 on the layouts of release 2.1 and 3.0 had covered 203 and 242 windows (record `runs/drc_windows.rst`).
+- The core_clk skew meets the bound of 25 ps at SS on both parts (22.3 and 22.9 ps by sign-off), but not at FF on `tmc_top`, where sign-off reads 26.9 ps: the balance reads the slow corner alone, and its delay buffers shrink at FF while the wires of the latest branches do not (record `runs/clock_balance.rst`). A balance that also holds the fast corner was not tried. The port registers stay within 12.8 ps of the mean arrival, against the port budget of 50 ps.
+- Hold at FF is met by 2.3 ps on `tmc_top` and by 0.6 ps on the derivative (sign-off), on an AHB-Lite write data input into the bridge (`ahb_hwdata[26]`) and on a track input (`trk_data[31]`), whose earliest data is due at the mean clock arrival. On the derivative the flow's last hold pass keeps 1 ps on the open extractor's parasitics, and sign-off read 0.4 ps less on both of its layouts with the balanced tree; paths through the SRAMs rest on their typical views (record `runs/hold_gap.rst` on the extractors).
+- The DRC deck of a sign-off run covers 52 of the 256 windows of `tmc_top` and 62 of the 306 of the derivative, and on the layouts of releases 3.1 and 3.2 only the default draw was run (and seed 1 on `tmc_top` of release 3.1); seeds 1 to 24 on the layouts of release 2.1 and 3.0 had covered 203 and 242 windows (record `runs/drc_windows.rst`).
 - The unit gates of release 2.1 were chosen on the workload that the requirements make the measure of power, whose events are full. With partly filled events a single valid pair holds its unit's gate open for as many cycles as the unit has stages, so at a valid share of 0.25 the array's stage registers would load 4.08 times as often as behind stage gates, about 1.0 mW more clock power by an estimate that no layout has measured (design review R5-7, `make gating-review`). The requirements give no expected occupancy.
-- Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI and was not run on release 3.1. The third survivor, the hclk copy's first `seen` flop stuck at 1, is caught by `make reset-edges`, which sign-off does not run.
-- The `--seed 11` probe of mutants was not run again on release 3.1. Of its release 1.2 survivors, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour; a k-induction engine in place of PDR, tried by hand at a depth of 48 steps on the release 1.2 RTL, passed the base case and failed the induction step from an unreachable state, so the proof needs invariants that relate the two bridges). Its proof of the reset bypass's inverter covers the core's reset synchronizer only, not the hclk copy of release 3.1.
+- Two sign-off mutants of the default draw (a valid-bit clear and a winner-state clear aimed at the other bank) still stand as survivors in sign-off's report, because its prover does not decide them. `make survivor-proofs` proves both change no port, with the model checker under stated assumptions and with a reach to the ports that rests on reading the RTL; it is not part of CI and was not run on releases 3.1 and 3.2. The third survivor, the hclk copy's first `seen` flop stuck at 1, is caught by `make reset-edges`, which sign-off does not run.
+- The `--seed 11` probe of mutants was not run again on releases 3.1 and 3.2. Of its release 1.2 survivors, the bridge's capture enable alone changes nothing that any testbench sees, and no proof of it finished (`make bridge-mutant-proof` fails: the equivalence checker cannot assume the protocol, and the model checker was undecided after an hour; a k-induction engine in place of PDR, tried by hand at a depth of 48 steps on the release 1.2 RTL, passed the base case and failed the induction step from an unreachable state, so the proof needs invariants that relate the two bridges). Its proof of the reset bypass's inverter covers the core's reset synchronizer only, not the hclk copy of release 3.1.
 - The bridge's protection against an old acknowledge after an hclk reset (R2-1) needs the internal hclk reset to last two hclk edges; the minimum `hresetn` pulse of four cycles gives that at the block's port, and the design review says so.
 - The SRAM cells in the GDS are empty and named as their LEF; chip assembly replaces them. Paths through the SRAMs, power and drop rest on their typical views.
 - The timing models of `tmc_top` hold the functional mode only, so the paths that `test_mode` opens from `core_rst_n` are not in them; the chip holds `core_rst_n` high in shift mode. The derivative also has models of the shift mode, because its functional models misstated a scan input in shift mode by 6.3 ps (record `runs/derivative_h8.rst`); `tmc_top`'s trial passes with its functional models.
-- Sign-off's RTL-to-netlist check notes that 641 of its 37,056 compare points (803 of 40,532 on the derivative) rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
+- Sign-off's RTL-to-netlist check notes that 642 of its 37,056 compare points (802 of 40,532 on the derivative) rest on 20,000 random cycles rather than a proof, and it compares with `scan_en` at 0 only, as the project's own proofs do; scan shift is checked only by the scan shift simulation of every chain (`make scan-sim`).
 - The project's equivalence proof of the final netlist merges the 81 copies of the two unit gates (158 on the derivative) into their gates after a structural check of their inputs, because the equivalence checker found no relation with the copies in place (`tools/README.rst`, section Clock gate copies); sign-off's own check proves the netlist with the copies against the synthesized one.
-- The derivative's mean core register insertion delay is 240.2 ps at SS by sign-off, 22.6 ps more than that of `tmc_top`; no target was set on it and its cause was not studied. The chip balances each part at its own mean (integration notes, section Derivative tmc_top_h8).
+- The derivative's mean core register insertion delay is 241.4 ps at SS by sign-off, 20.0 ps more than that of `tmc_top`; no target was set on it and its cause was not studied. The chip balances each part at its own mean (integration notes, section Derivative tmc_top_h8).
 - The derivative's limits leave its outline open until its die area is recorded; its own sign-off configuration holds the die area of 28,203.8 um2 as a goal meanwhile (design review R7-4).
 - The derivative's `ties` case needed a rule that adds events on weight rows that score near zero, and its `random` case events that show every stuck residual bit (`--cover-residuals`); the mutant survivor at 8 that also survives at 6 (the valid-bit clear of the stub ingest) is proved only on `tmc_top`.
