@@ -69,7 +69,7 @@ VDD     2.33% (16.3 mV)             0.67% (4.7 mV)                 south-west tr
 VSS     1.94% (13.6 mV)             1.06% (7.4 mV)                 south-west track SRAM
 ======  ==========================  =============================  ========================
 
-The block's figures are sign-off's (run ``release_3_1``), at 0.70 V, with the feed points at the centres of the supply pins.
+The block's figures are sign-off's (run ``release_3_2``), at 0.70 V, with the feed points at the centres of the supply pins.
 Each SRAM counts with its Liberty power plus the specification's 1.2 mW, about 4.0 mW, and the logic with the activity of the testbench's workload run.
 The chip must hold every supply pin within its share.
 
@@ -79,23 +79,23 @@ Clocks
 ``core_clk`` enters at the middle of the south edge and ``hclk`` at the east edge.
 Each has its own tree inside the block, and the SRAM clock pins hang on the register tree of ``core_clk`` (see the specification, section Clocking).
 The arrivals below count from the clock source with the specification's ``BUFx2_ASAP7_75t_L`` driving the pin, and the "pin" column gives the arrival at the first cell inside the block, which that driver and the pin's wire make up.
-They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (integration trial of run ``release_3_1``).
+They are midway between the early and the late arrival, on the block's SPEF, with the 5% derates (integration trial of run ``release_3_2``).
 
 ======  ============  ====  =============================  ==============================  ========================
 corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
 ======  ============  ====  =============================  ==============================  ========================
-SS      ``core_clk``  19.5  218.9 (193.9 to 238.1)         199.2, 238.6                    211.6 (195.3 to 219.9)
-TT      ``core_clk``  14.1  162.9 (143.3 to 179.7)         148.7, 177.1                    158.0 (146.2 to 167.3)
-FF      ``core_clk``  10.9  131.6 (111.7 to 147.4)         120.5, 142.6                    127.8 (117.6 to 137.7)
-SS      ``hclk``      15.2  134.1 (130.8 to 136.6)         123.5, 144.7
-TT      ``hclk``      10.9  98.0 (94.9 to 100.5)           90.6, 105.5
-FF      ``hclk``      8.4   77.6 (74.4 to 80.2)            71.9, 83.4
+SS      ``core_clk``  19.6  223.3 (213.3 to 234.8)         203.6, 243.0                    211.2 (194.6 to 219.0)
+TT      ``core_clk``  14.1  166.3 (154.2 to 178.0)         152.1, 180.5                    157.8 (145.5 to 166.9)
+FF      ``core_clk``  10.9  134.3 (120.5 to 146.8)         123.2, 145.3                    127.6 (116.7 to 137.6)
+SS      ``hclk``      14.8  134.4 (132.1 to 136.7)         123.7, 145.0
+TT      ``hclk``      10.6  98.5 (96.1 to 101.5)           91.0, 106.0
+FF      ``hclk``      8.1   78.1 (75.6 to 81.2)            72.3, 83.9
 ======  ============  ====  =============================  ==============================  ========================
 
 All figures are in ps, over 11,949 registers and 17 SRAMs of ``core_clk`` and 135 registers of ``hclk``, the spare flops among them.
 The first cell inside the block is the BUFx24 root of each clock.
 The root of ``core_clk`` is placed 31 um north of its pin, and its wire is part of the pin column.
-Sign-off's own mean for ``core_clk`` at SS is 217.6 ps on the same layout, from its own extraction (run ``release_3_1``).
+Sign-off's own mean for ``core_clk`` at SS is 221.4 ps on the same layout, from its own extraction (run ``release_3_2``).
 ``make integration-trial`` measures the table again (``build/integration/<corner>_clocks.tsv``).
 
 The timing models hold the insertion delay in every port arc, so the chip must propagate its clocks when it times the block, also before its own tree exists.
@@ -109,22 +109,22 @@ The budgets of every interface and mode are those of the interface specification
 To apply them at the chip, each budget is moved by the block's mean register arrival of its clock at the corner: an input delay is the budget plus the late mean for setup and plus the early mean for hold, and an output delay is the budget less the early mean for setup and less the late mean for hold.
 The drive and load of every port are those of the same section.
 
-Worst port slack with the models at a top that does so (integration trial of run ``release_3_1``, ps, setup / hold):
+Worst port slack with the models at a top that does so (integration trial of run ``release_3_2``, ps, setup / hold):
 
 ==========================  =====  ===============  ===============  ===============
 interface                   mode   SS               TT               FF
 ==========================  =====  ===============  ===============  ===============
-stubs                       func   396.0 / 37.5     467.4 / 20.9     509.4 / 11.0
-tracks                      func   289.8 / 32.4     348.5 / 16.5     380.2 / 6.0
-candidates                  func   383.1 / 52.7     438.4 / 35.7     470.9 / 25.3
-AHB-Lite inputs, hresetn    func   1481.1 / 31.2    1661.0 / 19.2    1760.1 / 7.8
-AHB-Lite outputs            func   1827.3 / 124.8   1906.5 / 82.4    1953.5 / 57.4
-``scan_in``                 shift  5693.5 / 26.2    5761.0 / 20.0    5792.2 / 13.4
-``scan_out``                shift  5477.3 / 91.0    5618.9 / 61.1    5701.1 / 43.6
+stubs                       func   381.5 / 47.3     461.4 / 30.4     503.3 / 15.6
+tracks                      func   274.7 / 41.0     340.4 / 20.2     373.6 / 8.1
+candidates                  func   365.7 / 71.5     425.7 / 49.4     460.0 / 36.2
+AHB-Lite inputs, hresetn    func   1471.0 / 20.4    1655.4 / 11.2    1757.0 / 2.4
+AHB-Lite outputs            func   1826.6 / 127.1   1905.7 / 84.7    1952.3 / 59.0
+``scan_in``                 shift  5688.3 / 7.2     5751.9 / 17.7    5785.5 / 16.6
+``scan_out``                shift  5622.0 / 86.2    5701.7 / 57.2    5749.1 / 40.5
 ==========================  =====  ===============  ===============  ===============
 
 The functional interfaces keep the same hold slack in shift mode.
-Every group agrees with flat timing of the routed block within 3 ps at each corner, once the flat figure of an output group loses its clock reconvergence credit of 3.9 to 8.5 ps, which a model cannot carry.
+Every group agrees with flat timing of the routed block within 3 ps at each corner, once the flat figure of an output group loses its clock reconvergence credit of 3.8 to 12.8 ps, which a model cannot carry.
 ``make integration-trial`` writes the comparison of each corner to ``build/integration/<corner>_ports.tsv``.
 
 ``core_rst_n`` is asynchronous and takes no budget from the chip.
@@ -171,7 +171,7 @@ Spare cells
 
 The base layers hold 40 groups of spare cells for metal-only changes (see the specification, section Spare cells), 856 cells in all.
 A change in metal alone can take them and nothing else, because every spare already has its place, supply, clock leaf and scan link.
-The zones, group places and distances below are those of the final layout of run ``release_3_1``:
+The zones, group places and distances below are those of the final layout of run ``release_3_2``:
 
 ==========  ==================  =====================  =====  ==================================
 zone        x (um)              groups                 cells  group centres, y (um)
@@ -191,7 +191,7 @@ Every cell has a spare of each type within 29.0 um, and every cell of the east z
 - Gate outputs are open. The flops' ``D`` is tied low, their clock is a leaf of the ungated tree, and they are links of the scan chains (``SE`` on ``scan_en``), so a flop that a change takes keeps the chains and ``tmc_top_scan_chains.tsv`` as they are.
 - The timing models and the abstract hold the spares as they stand. A change that uses them is a new release of the block with new views, and the chip's frozen-layout check then holds the block's base layers unchanged.
 
-The metal-only method has not been tried on this map (record ``release_3_1``, section Not run).
+The metal-only method has not been tried on this map.
 
 Derivative tmc_top_h8
 ---------------------
@@ -210,7 +210,7 @@ The scan flops' arcs at ``SI`` hold only with ``scan_en`` high, so its functiona
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the abstracts and final layouts of run ``release_3_1``:
+From the abstracts and final layouts of run ``release_3_2``:
 
 ========================  ===========================================  ===========================================
 item                      ``tmc_top``                                  ``tmc_top_h8``
@@ -238,63 +238,96 @@ VDD     2.34% (16.4 mV)             0.66% (4.6 mV)                 south-west tr
 VSS     1.95% (13.7 mV)             1.05% (7.3 mV)                 south-west track SRAM
 ======  ==========================  =============================  ========================
 
-The figures are sign-off's on the workload at 0.70 V, fed at the centres of the 370 supply pins (run ``release_3_1``), and nearly those of ``tmc_top``, so a chip that carries both parts can hold every pin of either to the same share.
-The flow's own estimate at the ECO stage of the same run, at TT, puts the derivative's worst point on the array logic at mid-height (2.56% and 2.58%), where sign-off reads less than at the track SRAM.
+The figures are sign-off's on the workload at 0.70 V, fed at the centres of the 370 supply pins (run ``release_3_2``), and nearly those of ``tmc_top``, so a chip that carries both parts can hold every pin of either to the same share.
+The flow's own estimate at the ECO stage of the same run, at TT, puts the derivative's worst point on the array logic at mid-height (2.67% and 2.64%), where sign-off reads less than at the track SRAM.
 
 Clocks
 ~~~~~~
 
-Arrivals as in section Clocks, on the derivative's SPEF with the 5% derates (``make LEVEL=tmc_top_h8 integration-trial`` in run ``release_3_1``, ps):
+Arrivals as in section Clocks, on the derivative's SPEF with the 5% derates (``make LEVEL=tmc_top_h8 integration-trial`` in run ``release_3_2``, ps):
 
 ======  ============  ====  =============================  ==============================  ========================
 corner  clock         pin   registers, mean (min to max)   early and late mean, registers  SRAMs, mean (min to max)
 ======  ============  ====  =============================  ==============================  ========================
-SS      ``core_clk``  7.4   240.9 (228.4 to 266.3)         219.1, 262.8                    262.0 (253.3 to 271.9)
-TT      ``core_clk``  5.5   180.8 (170.9 to 199.4)         165.0, 196.5                    196.7 (190.3 to 202.2)
-FF      ``core_clk``  4.3   147.2 (138.1 to 164.8)         134.8, 159.7                    159.7 (153.3 to 165.8)
-SS      ``hclk``      16.5  128.2 (126.0 to 130.1)         117.4, 138.9
-TT      ``hclk``      11.9  93.3 (91.6 to 95.0)            85.7, 100.9
-FF      ``hclk``      9.2   73.7 (72.1 to 75.2)            67.9, 79.5
+SS      ``core_clk``  7.4   241.6 (232.2 to 254.6)         219.9, 263.4                    252.6 (242.7 to 262.6)
+TT      ``core_clk``  5.5   181.1 (172.1 to 192.1)         165.4, 196.8                    190.0 (181.4 to 197.3)
+FF      ``core_clk``  4.3   147.4 (137.7 to 159.4)         135.0, 159.9                    154.6 (146.9 to 162.9)
+SS      ``hclk``      16.7  128.4 (125.9 to 130.2)         117.6, 139.1
+TT      ``hclk``      12.1  93.4 (91.8 to 95.0)            85.8, 101.0
+FF      ``hclk``      9.3   73.8 (72.2 to 75.2)            68.0, 79.6
 ======  ============  ====  =============================  ==============================  ========================
 
 All figures are over 13,063 registers and 19 SRAMs of ``core_clk`` and 135 registers of ``hclk``.
 The root of ``core_clk`` stands next to its pin, so the pin column is shorter than on ``tmc_top``.
-The ``core_clk`` mean at SS is 22.1 ps later than that of ``tmc_top``, and its SRAM clocks come 21 ps after the register mean, where those of ``tmc_top`` come 7 ps before it.
+The ``core_clk`` mean at SS is 18.3 ps later than that of ``tmc_top``, and its SRAM clocks come 11 ps after the register mean, where those of ``tmc_top`` come 12 ps before it.
 A chip that carries both parts balances each part's port flops at that part's own mean.
 
 Port timing
 ~~~~~~~~~~~
 
-Worst port slack with the models, as in section Port timing (integration trial of run ``release_3_1``, ps, setup / hold):
+Worst port slack with the models, as in section Port timing (integration trial of run ``release_3_2``, ps, setup / hold):
 
 ==========================  =====  ===============  ===============  ===============
 interface                   mode   SS               TT               FF
 ==========================  =====  ===============  ===============  ===============
-stubs                       func   384.2 / 45.3     461.9 / 28.0     500.6 / 17.0
-tracks                      func   274.7 / 39.0     340.6 / 14.7     373.7 / 3.1
-candidates                  func   366.0 / 57.5     428.0 / 37.6     464.4 / 25.6
-AHB-Lite inputs, hresetn    func   1409.7 / 28.4    1613.5 / 17.8    1725.2 / 9.4
-AHB-Lite outputs            func   1840.3 / 128.7   1915.4 / 88.4    1959.6 / 64.0
-``scan_in``                 shift  5635.8 / 25.1    5730.0 / 21.4    5786.4 / 16.9
-``scan_out``                shift  5444.8 / 84.6    5604.6 / 57.8    5697.2 / 41.5
+stubs                       func   374.4 / 44.2     456.8 / 29.3     499.4 / 16.5
+tracks                      func   279.1 / 32.6     342.8 / 13.9     375.2 / 2.6
+candidates                  func   366.0 / 58.6     427.8 / 38.7     464.1 / 26.6
+AHB-Lite inputs, hresetn    func   1439.0 / 27.4    1632.4 / 17.3    1738.5 / 8.9
+AHB-Lite outputs            func   1838.9 / 129.9   1915.7 / 89.3    1959.7 / 63.6
+``scan_in``                 shift  5581.6 / 34.5    5699.4 / 26.2    5770.4 / 20.6
+``scan_out``                shift  5464.9 / 85.9    5610.7 / 58.6    5694.3 / 42.0
 ==========================  =====  ===============  ===============  ===============
 
 The shift rows are timed with the shift models.
-Every group agrees with flat timing of the routed derivative within 3 ps at each corner and in both modes, once an output group loses its reconvergence credit of 5.9 to 23.2 ps.
-At FF the track inputs keep 3.1 ps of hold slack with the models, 2.9 ps less than on ``tmc_top``.
+Every group agrees with flat timing of the routed derivative within 3 ps at each corner and in both modes, once an output group loses its reconvergence credit of 5.9 to 20.4 ps.
+At FF the track inputs keep 2.6 ps of hold slack with the models, 5.5 ps less than on ``tmc_top``.
 
 Power
 ~~~~~
 
-Power on the workload at TT is 83.36 mW against 74.69 mW for ``tmc_top``, of which the 19 SRAMs take 76.43 mW against 68.39 mW for 17, and the clock network 2.76 mW against 2.39 mW (run ``release_3_1``).
+Power on the workload at TT is 83.42 mW against 74.80 mW for ``tmc_top``, of which the 19 SRAMs take 76.43 mW against 68.39 mW for 17, and the clock network 2.79 mW against 2.51 mW (run ``release_3_2``).
 The workload of the derivative runs 20.1 us against 17.6 us, because its configuration loads two more weight SRAMs.
 
 Spare cells
 ~~~~~~~~~~~
 
 The derivative has its own spare map, 919 spares of the mix of release 1.1 in 43 groups (``tmc_top_h8_spares.tsv`` of its hand-off): six columns of groups in the array zone, where ``tmc_top`` has five, so that their pitch stays that of ``tmc_top``.
-Every cell lies within 28.84 um of a spare of each type (stations 28.84, west 26.89, array 26.38, east 21.65 um), and the hclk flops within 20.84 um of every cell of the east zone (run ``release_3_1``).
+Every cell lies within 28.89 um of a spare of each type (stations 28.89, west 26.89, array 26.38, east 21.49 um), and the hclk flops within 20.84 um of every cell of the east zone (run ``release_3_2``).
 The metal-only method was tried on the derivative's map of release 3.0 (record ``spare_eco_trial``), and not on this one.
+
+Release 3.2
+-----------
+
+Release 3.2 lays out ``tmc_top`` and ``tmc_top_h8`` anew with a clock tree that is balanced by branch once it is built (run ``release_3_2``, record ``clock_balance``).
+For the chip, a part of release 3.2:
+
+- changes every mask of either part, because the clock tree, the delay buffers and cell sizes of the balance, the hold buffers and every wire are new;
+- keeps the RTL, the ports, the 362 signal pins with their shapes and positions, the supply pins and the outline of release 3.1, so the LEF abstract of each part is that of release 3.1 and ``tmc_top`` passes sign-off's frozen check (0 changes);
+- keeps the register map and ``INFO`` (version 2), so software cannot tell it from release 3.1;
+- needs the timing models of release 3.2 (``views/``).
+
+The ``core_clk`` registers of ``tmc_top`` now arrive within 21.5 ps of each other at SS, against 44.2 ps in release 3.1, and those of the derivative within 22.4 ps, against 37.9 ps (integration trial, earliest to latest register).
+Sign-off's mean register arrival of ``core_clk`` at SS moves from 217.6 to 221.4 ps on ``tmc_top`` and from 240.2 to 241.4 ps on the derivative.
+The chip counts its port budgets from these means, so it moves them by 3.8 and 1.2 ps.
+
+The timing models of ``tmc_top`` by port group, model slack at SS in ps (setup / hold), against those of release 3.1 (integration trial of runs ``release_3_1`` and ``release_3_2``):
+
+==========================  =====  ===============  ===============
+interface                   mode   release 3.1      release 3.2
+==========================  =====  ===============  ===============
+stubs                       func   396.0 / 37.5     381.5 / 47.3
+tracks                      func   289.8 / 32.4     274.7 / 41.0
+candidates                  func   383.1 / 52.7     365.7 / 71.5
+AHB-Lite inputs, hresetn    func   1481.1 / 31.2    1471.0 / 20.4
+AHB-Lite outputs            func   1827.3 / 124.8   1826.6 / 127.1
+``scan_in``                 shift  5693.5 / 26.2    5688.3 / 7.2
+``scan_out``                shift  5477.3 / 91.0    5622.0 / 86.2
+==========================  =====  ===============  ===============
+
+The smallest hold margins with the models are now those of the AHB-Lite inputs at FF, 2.4 ps against 7.8 ps, and of the scan inputs in shift mode at SS, 7.2 ps against 26.2 ps (section Port timing).
+Power on the workload at TT is 74.80 mW on ``tmc_top`` and 83.42 mW on the derivative, of which the clock network takes 2.51 and 2.79 mW (2.39 and 2.76 mW in release 3.1), and the static drop is 2.33% and 2.34% on VDD.
+Each part keeps its spare mix and count, 856 and 919 spares, and every cell lies within 29.0 and 28.89 um of a spare of each type (``tmc_top_spares.tsv`` and ``tmc_top_h8_spares.tsv`` of its hand-off).
 
 Release 3.1
 -----------
@@ -306,7 +339,7 @@ For the chip, a part of release 3.1:
 - keeps, for ``tmc_top``, the outline, the 362 signal pins with their shapes and positions, their order and the supply pins of release 1.2 (sign-off's frozen check, 0 changes), so the LEF abstract is that of release 3.0, and keeps the derivative's outline and pin rules;
 - keeps the register map and ``INFO`` (version 2), so software cannot tell it from release 3.0 by reading them;
 - changes the hclk side's view of a core reset: ``STATUS.CORE_RESET`` still reads 1 right after the pin falls, but the decode refuses core accesses only from the second or third hclk edge after the fall, and an access taken before that ends with ERROR in the fourth cycle of its data phase or later (interface specification, section Clocks and resets). Software that polls ``STATUS`` after a core reset, as the reset sequence of section Resets does, sees no difference;
-- needs the timing models of release 3.1 (``views/``).
+- needs the timing models of release 3.1 (``views/`` of its commit).
 
 The timing models of ``tmc_top`` by port group, model slack at SS in ps (setup / hold), against those of release 2.1, which release 3.0 kept (run ``integration_trial`` on the views of each release run):
 
