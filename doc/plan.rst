@@ -1408,7 +1408,24 @@ reach of the core reset     synthesized netlist                                 
 reach of the core reset     netlist of the RTL of release 3.0                    fail, 34 macro pins, 1 clock gate enable, 54 hclk flops
 ==========================  ===================================================  ===============================================================
 
-On the derivative the rows read: four-state reset 3,119,524 register samples on the final netlist, none unknown; SLVT 945 of 48,037 cells (1.97%); GDS layers 163 cells; floorplan 51.97% at the floorplan, outline as frozen; scan shift 16 chains, 0 mismatches; equivalence with 158 gate copies merged; abstract 362 signal and 370 supply pins; integration trial within 3 ps with the shift-mode models in shift mode; spare census 919 spares, every cell within 28.84 um of each type; reach of the core reset with 19 SRAM enable flops.
-The figures of the derivative are those of the same checks on its layout in the working run of the repair, which run ``release_3_1`` rebuilt unchanged (its views equal those committed).
+On the derivative every bad input fails too, and the checks pass with these figures:
+
+==========================  =====================================================================================
+check                       result on ``tmc_top_h8``
+==========================  =====================================================================================
+four-state reset            3,119,524 register samples on the final netlist, none unknown
+SLVT share                  1,764 of 47,997 cells (3.68%)
+GDS layers                  no shape above M7 in 179 cells
+floorplan                   outline as frozen, 51.97% utilization at the floorplan
+scan shift                  16 chains, 0 mismatches
+equivalence                 158 copies merged
+abstract                    362 signal and 370 supply pins
+integration trial           every port group within 3 ps of flat timing, with the shift-mode models in shift mode
+spare census                919 spares, every cell within 28.89 um of each type
+supply feed                 184 VDD and 186 VSS pins, as the configuration lists them
+reach of the core reset     816 core flops cleared as a whole, 19 SRAM enable flops
+==========================  =====================================================================================
+
+The figures of both parts are those of run ``release_3_2``.
 
 In release 1.0 (run ``release_1_0``) the equivalence row proved the netlist of global placement, the default of the CI flow, although this table named the final netlist. ``make signoff`` has since proved the final netlist.
