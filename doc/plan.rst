@@ -711,7 +711,7 @@ The tree
 ~~~~~~~~
 
 - ``core_clk`` enters at the south pin of release 1.2, and the tree builder builds one tree for every core register, clock gate copy and SRAM driver.
-  It bounds skew at 40 ps and register clock slew at 60 ps at the slow corner (tools notes, section Place and route), which keeps the register clock pins at 43.6 ps at TT, under sign-off's 60 ps, and lets more neighbouring registers share a leaf than release 2.0's 45 ps did.
+  It bounds skew at 40 ps and register clock slew at 60 ps at the slow corner (tools notes, section Place and route), which keeps the register clock pins at 45.1 ps at TT on ``tmc_top`` (40.3 ps on the derivative; sign-off's figure, run ``release_3_2``), under sign-off's 60 ps, and lets more neighbouring registers share a leaf than release 2.0's 45 ps did.
   Its wires are estimated on M5.
 - Cluster copies of the two unit gates (``flow/gate_clones.tcl``): before the tree, each unit gate is copied once for each cluster of its registers, found by halving them at the median of the longer side until each cluster holds at most 48 registers within 32 um a side.
   Each copy has the gate's cell, clock, enable and test enable, drives its cluster alone, stands at the cluster's centre and is named after the gate with ``_cN`` (its gated net likewise).

@@ -2,8 +2,8 @@
 
 `tmc_top` is one sector correlator of a level-1 trigger ASIC.
 It takes the tracks and muon stubs of one 60-degree phi sector, scores all 144 track-stub pairs of an event with an INT8 network at one pair per cycle, gives each stub to its best track and sends up to 18 candidates out.
-The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 42,522 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
-Its derivative `tmc_top_h8` is the same correlator with eight hidden columns, 48,037 standard cells (919 spares) and 19 SRAM macros, on an outline of its own.
+The block is flat, runs at 1.0 GHz on ASAP7 with the metal stack cut to M1-M7, and holds 43,230 standard cells, 856 of them spare cells for metal-only changes, and 17 SRAM macros at `HIDDEN` = 6.
+Its derivative `tmc_top_h8` is the same correlator with eight hidden columns, 47,997 standard cells (919 spares) and 19 SRAM macros, on an outline of its own.
 Each part is delivered to chip integration as a hard macro: GDS, LEF abstract, Liberty models for SS, TT and FF, netlist, SPEF and constraints, built by `make handoff` (`make LEVEL=tmc_top_h8 handoff` for the derivative).
 
 ![Routed layout of tmc_top](runs/tmc_top_final.png)
