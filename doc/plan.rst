@@ -716,7 +716,7 @@ The tree
 - Cluster copies of the two unit gates (``flow/gate_clones.tcl``): before the tree, each unit gate is copied once for each cluster of its registers, found by halving them at the median of the longer side until each cluster holds at most 48 registers within 32 um a side.
   Each copy has the gate's cell, clock, enable and test enable, drives its cluster alone, stands at the cluster's centre and is named after the gate with ``_cN`` (its gated net likewise).
   The other gates are not copied, because a copy's clock pin and the trunk that reaches it switch in every cycle (about 7 uW a copy on the trials), and each stands at the centre of its registers.
-  On the release layout the array's gate has 63 copies and the output row's 15, 253 gate cells on ``core_clk`` in all, every one an ICGx1.
+  On the layouts of run ``release_3_2`` the array's gate has 66 copies and the output row's 15 on ``tmc_top`` (135 and 23 on the derivative), 256 gate cells on ``core_clk`` in all (333 on the derivative), each an ICGx1 but for the 10 (9) that the balance took to ICGx2.
 - The builder builds every tree with a BUFx16f root, those behind the gates among them, so that it balances the gated trees with the cell that stays; the main roots of ``core_clk`` and ``hclk`` then take a BUFx24, which moves every register of the clock alike.
 - Once the tree is built, its branches are balanced (``flow/clock_balance.tcl``).
   The builder balances gated against ungated branches coarsely, and the shape of its top levels follows small changes of the netlist, so its skew moved between 34 and 45 ps from one layout to the next (run record ``clock_balance``).
@@ -731,7 +731,7 @@ The tree
   While it repairs, the fast session bounds slew at 140 ps, the share of the 320 ps limit that the fast corner reaches when the slow one is at it; a session at the slow corner alone then repairs any limit still missed, and a last pass at the fast corner mends real hold misses only.
 - The ECO repairs setup on extracted wires to a margin of 45 ps at SS, for the target of +40 ps.
 - Once the tree is built, the scan chains are stitched again by leaf, the leaves in the order of a walk of the tree (at each cell its branches in nearest-neighbour order of their centres), so that consecutive leaves share the clock path as far down as the tree allows, and the flops of a leaf in nearest-neighbour order.
-  The chains stay 15 of 795 or 796 ``core_clk`` flops and one of 128 ``hclk`` flops, spare flops among them; the order is written to ``scan_chains_tree.tsv``.
+  The chains stay 15 of ``core_clk`` flops and one of ``hclk`` flops, spare flops among them (796 or 797 and 131 flops on the layout of run ``release_3_2``); the order is written to ``scan_chains_tree.tsv``.
 - The SRAM clock pins come off the clock net before the tree: the builder would give them a macro tree of their own that clocks them early.
   After the tree each SRAM is driven by a BUFx12 of its own, beside its pin edge, fed from the net that drives the leaf nearest to it.
 - The spare flops hang on the tree as sinks of ``core_clk`` (hclk spares of ``hclk``), and the scan walk stitches them with their leaves.
@@ -997,7 +997,7 @@ Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
 
 The array zone gets six columns of spare groups by three rows, so that the column pitch (24.6 um) is that of ``tmc_top`` (24.3 um), and the other zones keep their grids: 43 groups and 919 cells in all.
-The 13,170 scan flops (the spare flops among them) form 16 chains as at 6: 15 core_clk chains of 869 or 870 flops and the hclk chain of 128.
+The scan flops, the spare flops among them, form 16 chains as at 6: on the layout of run ``release_3_2`` 13,192 flops in 15 core_clk chains of 870 or 871 flops and the hclk chain of 131.
 
 Sizing
 ~~~~~~
