@@ -486,6 +486,23 @@ hold-paths:
 CLOCK_FINAL ?= $(FINAL)
 CLOCK_STUDY ?= $(BUILD)/clock_study
 CLOCK_LABEL ?= $(notdir $(BUILD))
+# Worst slew at the clock pins of the final layout at each corner on its
+# extracted parasitics, by kind of pin (register, clock gate, SRAM) and clock
+# (flow/clock_pin_slew.tcl). Sign-off's clock-pin slew figure counts the
+# register pins alone.
+SLEW_STUDY ?= $(BUILD)/clock_pin_slew
+.PHONY: clock-pin-slew
+clock-pin-slew: THREADS = 2
+clock-pin-slew:
+	@mkdir -p $(SLEW_STUDY)
+	@for corner in slow typical fast; do echo $$corner; done | xargs -P 3 -L 1 sh -c ' \
+	  SLEW_DB=$(CLOCK_FINAL) SLEW_CORNER=$$0 SLEW_SDC=$(SDC_FUNC) SLEW_SPEF=$(CLOCK_FINAL).spef SLEW_OUT=$(SLEW_STUDY)/$$0.tsv \
+	    $(PNR_RUN) -log $(SLEW_STUDY)/$$0.log flow/clock_pin_slew.tcl > /dev/null 2>&1 || { tail -5 $(SLEW_STUDY)/$$0.log; exit 1; }'
+	@for corner in slow typical fast; do \
+	  awk -F'\t' -v corner=$$corner 'NR > 1 { key = $$1 " " $$2; n[key]++; if ($$5 + 0 > worst[key] + 0) { worst[key] = $$5; at[key] = $$3 } } \
+	    END { for (key in n) printf "%-8s %-18s %6d pins, worst %7.2f ps at %s\n", corner, key, n[key], worst[key], at[key] }' \
+	    $(SLEW_STUDY)/$$corner.tsv | sort -k2,3; done | tee $(SLEW_STUDY)/summary.txt
+
 .PHONY: clock-study
 clock-study: THREADS = 2
 clock-study:
