@@ -185,7 +185,7 @@ The ASAP7 kit and its platform files are read where they are installed, and none
 - Core flops take the core reset's fall through their synchronous reset, so at the first edge after it some may take it and some not, and one may go metastable; all are cleared at the second edge, and `make reset-reach` shows that no SRAM pin, clock gate enable or hclk flop other than `ahb_hrdata[0]` follows them. Metastability itself is not simulated.
 - A probe that made only the cut of a pending access see the hclk copy one edge late hung the bus: the bridge then sets `orphan` after its handshake has ended. One flop feeds every consumer of the copy, so the split cannot occur as built (record `runs/core_reset.rst`).
 - The core_clk skew meets the bound of 25 ps at SS on both parts (22.3 and 22.9 ps by sign-off), but not at FF on `tmc_top`, where sign-off reads 26.9 ps: the balance reads the slow corner alone, and its delay buffers shrink at FF while the wires of the latest branches do not (record `runs/clock_balance.rst`). A balance that also holds the fast corner was not tried. The port registers stay within 12.8 ps of the mean arrival, against the port budget of 50 ps.
-- The tree builder bounds the slew at register clock pins, and sign-off's clock-pin slew figure (45.1 ps on `tmc_top`, 40.3 ps on the derivative, at TT) counts those alone. The clock pins of the clock gates are slower: `make clock-pin-slew` on the final layouts of run `release_3_2`, on the flow's extracted parasitics, reads at worst 61.8 ps at TT and 74.8 ps at SS on `tmc_top` (station 1's select gate) and 50.5 and 63.2 ps on the derivative (station 3's residual gate), against 46.1 / 58.0 ps and 41.6 / 60.1 ps at the register pins on the same parasitics. The gates are within their Liberty limit (320 ps), which sign-off's electrical check holds; what the slower edge at a gate costs in its clock-to-output is inside the arrivals that sign-off times.
+- The tree builder bounds the slew at register clock pins, and sign-off's clock-pin slew figure (45.1 ps on `tmc_top`, 40.3 ps on the derivative, at TT) counts those alone. The clock pins of the clock gates are slower: `make clock-pin-slew` on the final layouts of run `release_3_2`, on the flow's extracted parasitics, reads at worst 61.8 ps at TT and 74.8 ps at SS on `tmc_top` (station 1's select gate) and 50.5 and 63.2 ps on the derivative (station 3's residual gate), against 46.1 / 58.0 ps and 41.6 / 60.1 ps at the register pins on the same parasitics (record `runs/clock_pin_slew.rst`). The gates are within their Liberty limit (320 ps), which sign-off's electrical check holds; what the slower edge at a gate costs in its clock-to-output is inside the arrivals that sign-off times.
 - Hold at FF is met by 2.3 ps on `tmc_top` and by 0.6 ps on the derivative (sign-off), on an AHB-Lite write data input into the bridge (`ahb_hwdata[26]`) and on a track input (`trk_data[31]`), whose earliest data is due at the mean clock arrival. On the derivative the flow's last hold pass keeps 1 ps on the open extractor's parasitics, and sign-off read 0.4 ps less on both of its layouts with the balanced tree; paths through the SRAMs rest on their typical views (record `runs/hold_gap.rst` on the extractors).
 - The DRC deck of a sign-off run covers 52 of the 256 windows of `tmc_top` and 62 of the 306 of the derivative, and on the layouts of releases 3.1 and 3.2 only the default draw was run (and seed 1 on `tmc_top` of release 3.1); seeds 1 to 24 on the layouts of release 2.1 and 3.0 had covered 203 and 242 windows (record `runs/drc_windows.rst`).
 - The unit gates of release 2.1 were chosen on the workload that the requirements make the measure of power, whose events are full. With partly filled events a single valid pair holds its unit's gate open for as many cycles as the unit has stages, so at a valid share of 0.25 the array's stage registers would load 4.08 times as often as behind stage gates, about 1.0 mW more clock power by an estimate that no layout has measured (design review R5-7, `make gating-review`). The requirements give no expected occupancy.
