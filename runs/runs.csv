@@ -96,3 +96,4 @@ ci_3_2,3_2_place,,,,,,,,CI .ci/run,release_3_2.rst,"clean clone of 6c99a2d, bare
 release_3_2,6_1_eco,+54.4,0,+2.3,0,0,7832.3,43230,sign-off --release both parts,release_3_2.rst,"make signoff on a clean clone of e0325dd, bare environment, 75.3 min: SIGNOFF PASS tmc_top 30 passed (lock not applicable: no locked limits beside the clone) and SIGNOFF PASS tmc_top_h8 30 passed (lock 3 of 3); record 20 of 20, rebuilt 4 of 4 and 7 of 7, goals 6 of 6 each; 46 own checks pass; DEFs equal the working runs'; figures here are tmc_top's"
 release_3_2_top_again,6_1_eco,+54.4,0,+2.3,0,0,7832.3,43230,sign-off --release,release_3_2.rst,"tmc_top's sign-off again on the release build with the locked limits beside the clone: SIGNOFF PASS tmc_top 31 passed, lock 3 of 3, frozen 4 of 4"
 clock_pin_slew,6_1_eco,,,,,,,,flow extraction SS/TT/FF,clock_pin_slew.rst,"make clock-pin-slew on the release_3_2 layouts: worst clock gate pin 74.8 ps SS / 61.8 ps TT on tmc_top (50.5 TT / 63.2 SS on tmc_top_h8), register pins 58.0 / 46.1 (60.1 / 41.6); sign-off's clock_slew_ps counts register pins alone"
+ci_clock_pin_slew,3_2_place,,,,,,,,CI .ci/run,,"clean clone of d21456d (adds make clock-pin-slew, documents only besides), bare environment and empty HOME: 30 passed, 0 failed, 29.1 min"
